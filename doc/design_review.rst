@@ -1,0 +1,141 @@
+Design review
+=============
+
+The architecture was reviewed before design work, and again later, by working
+concrete cases through it. Each finding below shows a case that failed on the
+plan as it then stood, the change that was made, and the test or run that now
+covers it. Bench runs are named by their ``+test=`` argument. A finding whose
+covering run does not pass yet is listed under Open items in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Frames 513 cycles apart: pair 0 of frame n+1 reads a plane macro in the cycle in which pair 510 of frame n writes it, and one access is lost.
+     - serious
+     - The macro follows the pair index, and a pair arriving in the other cycle parity waits one cycle in a pair-wide register.
+     - bench ``gaps`` (odd gaps between and inside frames, images against the model)
+   * - DR-2
+     - An integration of two frames at full rate: the previous dump ends about 5 cycles too late, so every second image is lost.
+     - serious
+     - The shortest integration is 3 frames, and the stall tolerance of the image receiver is stated.
+     - bench ``workload`` (length 3, no overrun) and ``stall`` (stalls up to the tolerance, then an overrun)
+   * - DR-3
+     - A source paced at one beat every 8 cycles: the zero row pairs at the end of a frame stall the ingest, and a frame takes about 730 cycles.
+     - serious
+     - Row pairs are presented interleaved (0, 8, 1, 9, ...), so a zero pair follows every data pair.
+     - bench ``paced`` (512 cycles a frame measured)
+   * - DR-4
+     - Shadow coefficients loaded, swap requested, next coefficient write held until the swap: no integration boundary comes and AXI4-Lite locks.
+     - serious
+     - A coefficient write during a pending swap completes with SLVERR, a status bit shows the pending swap, and the swap is taken at once while the slice is not accumulating.
+     - bench ``coef``
+   * - DR-5
+     - From power-up the divider was held in reset, so the ctrl registers saw no edge and were unknown when the core read them.
+     - serious
+     - The divider runs through reset, ctrl leaves reset first and the core two cycles later, and handshake outputs fall with reset at once.
+     - four-state reset simulation; bench ``reset``
+   * - DR-6
+     - An asynchronous release reaches two slices on either side of a core edge, so their ctrl_clk edges are 714 ps apart.
+     - serious
+     - ``rst_n`` is released synchronously with an input budget and timed recovery and removal, and the divider phase is set on a fixed edge after the release.
+     - timing run (recovery and removal); bench ``reset`` (first AXI4-Lite access on the stated edge)
+   * - DR-7
+     - The first frame of an integration has an early ``tlast`` and is dropped, so the next frame adds onto old plane contents or the count slips.
+     - serious
+     - A malformed frame is padded or cut to length and carried on marked void. It adds nothing, and a void first frame writes zeros.
+     - bench ``tlast`` (early and late, on a first frame and in mid-integration)
+   * - DR-8
+     - At L = 1 the two pixels of a plane word come 32 cycles apart, and the second first-frame write replaces the first pixel with stale data.
+     - serious
+     - At L = 1 the first frame still reads the word and replaces only its own half.
+     - the bench at L = 1, run in CI outside sign-off
+   * - DR-9
+     - A core reset while beat 500 waits with ``tready`` low: ``tvalid`` falls without a handshake and the receiver joins two images.
+     - serious
+     - The core reset first closes the open image with one beat that carries ``tlast`` and the abort flag.
+     - bench ``core_reset``
+   * - DR-10
+     - Two sinks that share only the first 70 ps of the tree: derates alone spread their arrivals by 41 ps, and uncertainty adds 20.
+     - serious
+     - Insertion delay and skew are measured as sink arrivals at each corner without derates or uncertainty.
+     - clock report at every corner on the routed layout (not run yet)
+   * - DR-11
+     - The corner-turn band carries about 2.9 W/mm2 of macro power; single feed points every 40 um give about 3.1% of drop.
+     - serious
+     - Each rail is fed over 16 um bump pads on its M9 straps on a 40 um grid, and the grid is checked by an IR run at the floorplan stage.
+     - IR run at the floorplan stage; the sign-off IR check later
+   * - DR-12
+     - Eight separate mask word writes give one frame a half-old mask.
+     - minor
+     - A commit bit, taken at the next frame start.
+     - bench ``mask``
+   * - DR-13
+     - A mean from first input to last output counts the pipeline fill: at least 608 cycles a frame.
+     - minor
+     - The figure is the mean interval between accepted frame starts after the first integration.
+     - bench ``workload`` (``FIGURE frame_cycles``)
+   * - DR-14
+     - A clock gate after the divider, with its enable tied, passes no edge in the timer and hides the ctrl domain.
+     - minor
+     - A clock buffer cell after the divider register carries the generated clock.
+     - placed timing report, which shows ctrl paths
+   * - DR-15
+     - Accumulator saturation was silent.
+     - minor
+     - A sticky SATURATION error bit.
+     - bench ``saturate``
+   * - DR-16
+     - The unit estimates summed to about 82,000 cells before kept registers, scan and repair, not 85,000 placed.
+     - minor
+     - Figures corrected; more than about 100,000 synthesized cells at L = 2 sends L to 1.
+     - trial synthesis count in the run records
+
+Second review
+-------------
+
+These cases were found later by reading the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed by neither mode, and there the ctrl domain is clocked earlier than in ``func``, so a ctrl-to-core path with 20 ps of hold slack in ``func`` has about -50 ps.
+     - serious
+     - A third timing mode, ``capture``, with the ctrl domain on core_clk through the multiplexer, timed and repaired at both corners.
+     - timing run in mode ``capture``
+   * - DR-18
+     - Enable cleared and a swap requested 20 cycles after the last frame of an integration is accepted: the swap is taken at once and the frames still in the pipeline are corrected with the new set.
+     - serious
+     - The slice counts as not accumulating only when no accumulated frame remains between ingest and the plane write.
+     - bench ``coef`` (swap after disable with frames in flight)
+   * - DR-19
+     - A sync realigns the count in mid-integration, and the fate of the partial sum (a short image, or none) was not defined.
+     - serious
+     - A realigning sync discards the unfinished integration: no plane swap and no image, and a pending coefficient swap is taken there.
+     - bench ``sync``
+   * - DR-20
+     - Which frame a sync marks was ambiguous, so timing distribution and the slice could disagree by one frame for ever without a loss of sync.
+     - serious
+     - A sync edge marks the frame that starts in the same cycle or the next one to start; the window is in the interface specification.
+     - bench ``sync`` (sync in the cycle of beat 0, and between frame starts)
+   * - DR-21
+     - A core reset set and cleared by software while the image receiver stalls is either lost or cuts the packet.
+     - serious
+     - The request is latched, the held beat and the abort beat complete, then a core reset of fixed length follows, with a busy status bit that defines its minimum length.
+     - bench ``core_reset``

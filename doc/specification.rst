@@ -1,0 +1,455 @@
+E-field imaging slice specification
+===================================
+
+The slice turns one sub-band of a 256-element dual-polarization array into
+full-Stokes sky images. Antenna samples on a 16 x 16 lattice are padded to a
+32 x 32 aperture grid, transformed in two dimensions for each polarization,
+corrected for polarization leakage pixel by pixel, and squared into the four
+Stokes parameters. These are accumulated over an integration of 3 to 65,535
+frames and sent out as a 32 x 32 image while the next integration accumulates.
+
+The block is one flat level, ``efi_slice``, on ASAP7 at 1.4 GHz (714 ps),
+closed under the 15-year long-life grade. The ports and registers are specified
+in the interface specification. The bit-exact reference is ``model/efi_model.py``.
+
+Throughput and sizing
+---------------------
+
+The parameter ``LANES`` (L) is the number of pixels per cycle through every
+transform and the Stokes path. It is 1 or 2, and every unit works at both. A
+frame holds 2 x 1024 grid points, so one frame takes 1024 / L cycles.
+
+========================= ============== ==============
+Figure                    L = 2          L = 1
+========================= ============== ==============
+Cycles per frame          512            1024
+Frame rate at 714 ps      2.73 M/s       1.37 M/s
+Sample beats per cycle    1/8            1/16
+Image beats per frame     2              1
+Dump of one image         1024 cycles    1024 cycles
+========================= ============== ==============
+
+An image holds 1024 pixels and is sent at one pixel a beat, so the dump takes
+1024 cycles plus a few cycles of read and port latency. An integration of two
+frames lasts only 1024 cycles at L = 2, which is why the shortest integration
+is 3 frames.
+
+The value of L is set by the trial synthesis, to come nearest 85,000 placed
+cells. The result is recorded in the run records.
+
+Units and pipeline
+------------------
+
+====================== ========= =========================================================
+Unit                   Clock     Function
+====================== ========= =========================================================
+``clock_reset``        core      clock divider, clock multiplexer, reset synchronizers, core reset sequence
+``axil_regs``          ctrl      AXI4-Lite slave and register file
+``ingest``             core      sample port, flag mask, row-pair staging
+``row_fft`` (x2)       core      32-point row transforms, X and Y
+``corner_turn`` (x2)   core      double-buffered corner-turn, 4 x 256x64 macros each
+``col_fft`` (x2)       core      32-point column transforms, X and Y
+``correction``         core      2 x 2 leakage matrix per pixel, 4 x 256x128 macros
+``stokes``             core      Stokes products and accumulation, 4 x 256x256 macros
+``image_out``          core      image dump on the image stream
+``frame_control``      core      frame count, sync check, frame tags, status
+====================== ========= =========================================================
+
+Every frame carries a five-bit tag from ingest to the plane write. The tag is
+decided when the frame starts and tells each unit what to do with the frame.
+
+===== ======== ============================================================
+Bit   Name     Meaning
+===== ======== ============================================================
+0     accum    the frame is accumulated; otherwise it is dropped at the Stokes unit
+1     first    first frame of an integration: written without adding
+2     last     last frame of an integration: the plane sets swap after it
+3     void     malformed frame: adds nothing (a void first frame writes zeros)
+4     swap     the pending coefficient swap is taken before this frame
+===== ======== ============================================================
+
+The transforms run free on a 32-cycle slot counter. A block of 32 points
+enters in 32 consecutive cycles starting at a slot boundary, and leaves at a
+fixed latency in bit-reversed order. X and Y units run in lockstep.
+
+Ingest
+~~~~~~
+
+Sample beats arrive in lattice order, row-major, four antennas a beat. A frame
+is 64 beats. Antenna ``a`` (0 to 255) sits at lattice row ``a / 16`` and column
+``a mod 16``, in beat ``a / 4``, bits ``[16j+15:16j]`` with ``j = a mod 4``:
+
+========== =========================
+Bits       Field (4-bit signed)
+========== =========================
+[3:0]      X real
+[7:4]      X imaginary
+[11:8]     Y real
+[15:12]    Y imaginary
+========== =========================
+
+Ingest zeroes every antenna whose working mask bit is set, stages two lattice
+rows, and presents grid rows 2q and 2q+1 together (row pair q), one point a
+cycle each, with points 16 to 31 of every row and rows 16 to 31 set to zero.
+Row pairs are presented in the order q = 0, 8, 1, 9, ..., 7, 15, so a zero pair
+follows every data pair. A data pair needs 8 beats and the two pairs take 64
+cycles, so a source that offers one beat every 8 cycles keeps the full rate.
+At L = 1 the single lane takes the two rows of a pair in consecutive blocks.
+
+A frame starts when beat 0 is accepted. Beat 0 is the first beat after reset or
+after a beat with ``tlast``. A frame whose ``tlast`` comes on beat k < 63 is
+padded with zeros. A frame without ``tlast`` on beat 63 has its further beats
+accepted and discarded up to and including the beat with ``tlast``. Either frame
+is counted and carried on marked void, so that the frame count, the sync check
+and the integration position are unaffected.
+
+The working mask is loaded from the eight mask registers at the first frame
+start after a mask commit. The frame that starts in that cycle uses the new
+mask, and the mask never changes inside a frame.
+
+Transforms
+~~~~~~~~~~
+
+Each transform is a 32-point radix-2\ :sup:`2` single-delay-feedback pipeline,
+decimation in frequency. All arithmetic is two's complement, ``>>>`` is an
+arithmetic shift, and every twiddle multiply rounds half up once at its output.
+
+The twiddle table holds ``W[e] = (wr, wi)`` for e = 0 to 31 as 10-bit signed
+constants, ``wr = floor(256 cos(2 pi e / 32) + 0.5)`` and
+``wi = floor(-256 sin(2 pi e / 32) + 0.5)``. Multiplying ``(ar, ai)`` by ``W[e]``
+gives ``re = (ar wr - ai wi + 128) >>> 8`` and ``im = (ar wi + ai wr + 128) >>> 8``.
+
+With the input ``x[0..31]`` in natural order, the stages are:
+
+#. Span 16: ``y[n] = x[n] + x[n+16]`` and ``y[n+16] = x[n] - x[n+16]``, n = 0 to 15.
+#. Span 8: in each half (offset ``o = 0`` or 16), ``a = y[o+n]``, ``b = y[o+n+8]``,
+   n = 0 to 7. In the upper half b is first multiplied by -j, that is
+   ``(br, bi)`` becomes ``(bi, -br)``. Then ``z[o+n] = a + b`` and ``z[o+n+8] = a - b``.
+#. Twiddle: position ``p = 16 k1 + 8 k2 + n3`` is multiplied by ``W[n3 (k1 + 2 k2)]``.
+#. Span 4: in each block of 8, ``u[o+n] = z[o+n] + z[o+n+4]`` and
+   ``u[o+n+4] = z[o+n] - z[o+n+4]``, n = 0 to 3.
+#. Span 2: in each block of 4 (index m = 0 to 7), ``a = u[o+n]``, ``b = u[o+n+2]``,
+   n = 0 or 1. In odd blocks b is first multiplied by -j. Then ``v[o+n] = a + b``
+   and ``v[o+n+2] = a - b``.
+#. Twiddle: position p with ``c = p & 1``, ``k1 = (p >> 2) & 1``,
+   ``k2 = (p >> 1) & 1`` is multiplied by ``W[4 c (k1 + 2 k2)]``.
+#. Span 1: ``w[p] = v[p] + v[p+1]`` and ``w[p+1] = v[p] - v[p+1]`` for even p.
+
+Output position s holds frequency bin ``bitrev5(s)``, and positions leave in
+order s = 0 to 31.
+
+The row transform multiplies each 4-bit sample by 4 at its input and keeps 12 +
+12 bits. The column transform takes these as they are and keeps 16 + 16 bits.
+Neither can overflow. Only 16 of the 32 inputs of a row or column are nonzero,
+so the first stage does not grow the magnitude, and the four other stages at
+most double it. The row output is therefore at most
+``16 x 4 x 8 x sqrt(2) = 724`` in magnitude, plus a few units of rounding, within
+the 12-bit range of 2,047. The column output is at most ``16 x 1027 = 16,432``,
+within the 16-bit range of 32,767.
+
+Corner-turn
+~~~~~~~~~~~
+
+Each polarization has two buffers of two 256x64 macros. The row side fills one
+buffer while the column side reads the other, and the roles swap at a frame
+boundary once both sides are done. A word holds the two pixels of one column
+``u`` from grid rows 2q and 2q+1, which the two row lanes emit in the same cycle.
+The macro is ``u mod 2`` and the word address is ``(u / 2) x 16 + q``.
+
+======== ===============================
+Bits     Field
+======== ===============================
+[11:0]   row 2q, real
+[23:12]  row 2q, imaginary
+[35:24]  row 2q+1, real
+[47:36]  row 2q+1, imaginary
+[63:48]  zero
+======== ===============================
+
+Only the data pairs (q = 0 to 7) are written and read. The column side feeds
+zeros for grid rows 16 to 31. This leaves about 48 cycles between the last write
+of a frame and the first write of the frame after next into the same buffer, so
+the buffer turnaround costs no throughput. At L = 1 the output of an even row is
+staged in flip-flops until the odd row supplies the other half of each word,
+because the macros have no write mask.
+
+A new frame may start only while its buffer is free, or while the buffer's
+previous frame is being read from column pair 14 on. The remaining reads then
+finish before the new frame's first writes reach the same words.
+
+Pixels and the pair index
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column transform of column u gives bin v. Image pixel ``(v, u)`` has the
+raster index ``n = 32 v + u``. At L = 2 the column lanes take columns 2p and
+2p+1 together, p = 0 to 15, and each block emits positions s = 0 to 31 with
+``v = bitrev5(s)``. The pair index ``i = 32 p + s`` is the arrival order within a
+frame, and the pair holds pixel ``u = 2p`` in its low half and ``u = 2p + 1`` in
+its high half. At L = 1 one lane takes the columns in order, and pixel (u, v)
+keeps the same pair index with half ``u mod 2``.
+
+The coefficient and plane macros of a set are split by the parity of the pair
+index: pair i is in macro ``i mod 2`` at word address ``i / 2``.
+
+Correction
+~~~~~~~~~~
+
+The correction forms ``X' = Jxx X + Jxy Y`` and ``Y' = Jyx X + Jyy Y`` for each
+pixel. Each coefficient is 8 + 8 bits, two's complement, with 6 fraction bits
+(64 is 1.0). A complex product is ``re = Jr Xr - Ji Xi``, ``im = Jr Xi + Ji Xr``.
+Each component of the sum is rounded, ``(x + 32) >>> 6``, and clipped to 16 bits.
+A clip sets the CLIP error bit.
+
+A coefficient word (256x128) holds one pair:
+
+========== ========================================
+Bits       Field
+========== ========================================
+[63:0]     low pixel (u even)
+[127:64]   high pixel (u odd)
+========== ========================================
+
+and each 64-bit pixel field holds ``Jxx [15:0]``, ``Jxy [31:16]``, ``Jyx [47:32]``
+and ``Jyy [63:48]``, each coefficient with its real part in the low byte.
+
+The active set is two macros and the shadow set the other two. The shadow set
+is written from AXI4-Lite. A swap request makes the shadow set active at the
+next integration start, for the whole of that integration. While the slice is
+not accumulating the swap is taken at once. The slice counts as not
+accumulating only when it is disabled or waiting for a sync, and no accumulated
+frame remains between ingest and the plane write. A frame accepted before the
+slice was disabled is therefore still corrected with the coefficients of its own
+integration.
+
+Stokes accumulation
+~~~~~~~~~~~~~~~~~~~
+
+With ``X' = (xr, xi)`` and ``Y' = (yr, yi)``, the Stokes unit forms eight real
+products per pixel and
+
+==== =====================================
+I    xr xr + xi xi + yr yr + yi yi
+Q    xr xr + xi xi - yr yr - yi yi
+U    2 (xr yr + xi yi)
+V    2 (xi yr - xr yi)
+==== =====================================
+
+Each is scaled to 24 bits as ``(value + 512) >>> 10``. The largest scaled value
+is 2\ :sup:`22`, so a 32-bit accumulator takes at least 512 frames of full-scale
+input before it saturates. The accumulators saturate at -2\ :sup:`31` and
+2\ :sup:`31` - 1, and a saturation sets the sticky SATURATION error bit.
+
+The first frame of an integration writes its values without reading the old
+ones, so the planes need no clearing. A void frame adds nothing, and a void
+first frame writes zeros. A frame that is not accumulated touches nothing.
+
+A plane word (256x256) holds the pair, low pixel in ``[127:0]``. A pixel is
+``{V, U, Q, I}`` with I in the low 32 bits. A plane set is two macros, split by
+pair parity, so that each macro alternates a read cycle and a write cycle:
+
+======= ================================================
+Cycle   Action
+======= ================================================
+t       read address presented to macro A
+t+1     read data captured beside macro A
+t+2     sums captured, saturated, first-frame select applied
+t+3     sums written to macro A in its write slot
+======= ================================================
+
+A pair whose arrival cycle has the other parity, after a gap of an odd number of
+cycles, is delayed by one cycle in a pair-wide register, so that every read
+falls in its macro's read slot whatever the gaps. At L = 2 a word is read again
+only one frame later, and at L = 1 its second pixel comes 32 cycles after the
+first, so the loop has no read-after-write hazard. At L = 1 the first frame
+still reads the word and replaces only the half that it updates, because the
+macros have no write mask.
+
+Image output
+~~~~~~~~~~~~
+
+When the last frame of an integration has been written and no dump is in
+progress, the plane sets swap and the finished set is sent in raster order, one
+pixel a beat. If an integration ends while the previous dump is still in
+progress, no swap takes place, the next integration overwrites the set that just
+finished, OVERRUN is set and DROP_COUNT increments. The dump in progress always
+completes intact.
+
+At the full input rate the receiver may hold ``tready`` low for a total of
+``N x 512 - 1040`` cycles during each image at L = 2 (``N x 1024 - 1040`` at
+L = 1) without an overrun, where N is the integration length.
+
+Framing and sync
+----------------
+
+``frame_control`` counts the frames of each integration. ``sync_in`` is a pulse
+of at least one core cycle. A rising edge of ``sync_in`` marks frame n when it is
+sampled after the start of frame n-1 and no later than the cycle in which frame
+n starts. The sync port register and the sample port register have the same
+delay, so the two are compared in the same cycle.
+
+=================================== =======================================================
+Event at a frame start              Outcome
+=================================== =======================================================
+marked, count would be 0            normal integration start
+marked, count would not be 0        LOSS_OF_SYNC set; the unfinished integration is discarded (no swap, no image); a new integration starts at count 0 in the same plane set, and a pending coefficient swap is taken there
+not marked, count wraps to 0        LOSS_OF_SYNC set; the integration starts on the slice's own count
+not marked, count not 0             normal
+=================================== =======================================================
+
+After ENABLE is set, and after any reset, the slice drops frames until the first
+frame marked by a sync, so that every integration starts aligned. Clearing
+ENABLE in mid-integration discards that integration. Frames that arrive while
+the slice is disabled are accepted at full rate and dropped. The integration
+length is read at each count-0 frame and holds for that integration.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` enters at the middle of the south edge. ``ctrl_clk`` is core_clk
+divided by two in ``clock_reset``. The divider register drives a clock buffer
+cell, on whose output the generated clock is defined, and a clock multiplexer
+then passes core_clk instead when ``test_mode`` is 1. The two clocks are
+synchronous. A path between them is timed as one core cycle, and a level that
+crosses from core to ctrl is held for at least two core cycles. Every command
+from ctrl to core is a level held for one ctrl cycle, and its effect in the core
+domain is the same whether it is seen once or twice.
+
+Release sequence
+~~~~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released synchronously to the core
+clock root, with an input budget and timed recovery and removal. The divider
+keeps toggling through reset, because all other registers use synchronous reset
+and need clock edges. E0 is the core edge at which the core reset synchronizer
+first samples ``rst_n`` high.
+
+======== ================================================================
+Edge     Event
+======== ================================================================
+E1       divider register loaded with 0 (phase set)
+E2       first ctrl_clk rising edge after the release
+E6       first ctrl edge at which the ctrl domain leaves reset
+E8       first core edge at which the core domain leaves reset
+E8       earliest AXI4-Lite handshake (ctrl edge)
+E9       earliest sample beat accepted on ``s_axis``
+======== ================================================================
+
+Every slice therefore leaves reset on the same core edge, and ctrl_clk has the
+same phase in every slice. The ctrl domain leaves reset first, so the core never
+reads configuration that is still in reset. The handshake outputs of every port
+fall in the same instant reset is asserted, because each is a register gated by
+the reset of the logic behind it.
+
+``rst_n`` must stay low for at least 2 core cycles.
+
+Core reset
+~~~~~~~~~~
+
+Writing CMD.CORE_RESET resets the core domain alone. It clears the data path and
+the frame state and keeps the configuration. The request is latched and
+CORE_RESET_BUSY is set at once, and ``s_axis_tready`` falls. If an image is open,
+the beat held on the image stream completes and one abort beat follows
+(``tlast`` = 1, ``tuser[1]`` = 1, data zero), unless the held beat was already
+the last of the image. The core reset is then applied for exactly 16 core
+cycles, and CORE_RESET_BUSY clears when it has been released. The minimum length
+of a core reset is therefore defined by CORE_RESET_BUSY: wait until it reads 0
+before you access the slice again. If the image receiver never takes the held
+beat, the core reset waits for it, and only ``rst_n`` can end the wait.
+
+================================= ====================================================
+Cleared by a core reset           Kept
+================================= ====================================================
+ingest staging, transforms        all registers in the ctrl domain
+corner-turn and plane-set state   active coefficient set, macro contents
+frame count, sync state, tags     working flag mask
+image_out state                   error bits and counters
+================================= ====================================================
+
+While CORE_RESET_BUSY is set, coefficient writes complete with SLVERR, and a
+second CMD.CORE_RESET does nothing.
+
+Modes
+~~~~~
+
+=========== =========== ========= =====================================================
+Mode        test_mode   scan_en   Clocks
+=========== =========== ========= =====================================================
+``func``    0           0         core_clk 714 ps, ctrl_clk 1,428 ps (divided)
+``shift``   1           1         one scan clock at 10 ns, the ctrl domain on core_clk
+``capture`` 1           0         one clock at 10 ns, the ctrl domain on core_clk
+=========== =========== ========= =====================================================
+
+Every flip-flop outside the reset synchronizers is scanned, in 16 chains
+stitched by location. Clock gates are kit ICG cells behind a wrapper, with their
+test enable on ``scan_en``. In capture the ctrl domain is clocked by core_clk
+through the multiplexer, earlier than in ``func`` by the divider's clock-to-output
+and the buffer, so paths between the two domains have less hold margin there
+than in either of the other modes. The capture mode is therefore timed as a mode
+of its own.
+
+Memories
+--------
+
+All sixteen macros are kit macros behind wrappers (``sram_256x64``,
+``sram_256x128``, ``sram_256x256``), clocked by core_clk, with one port each.
+Every macro input and output is registered in a flip-flop placed beside the
+macro's pin edge, so a read returns data in the capture register two cycles
+after the address register is loaded. The kit's behavioural models OR new data
+into old on a write, so the project's own models in ``tb/models/`` are used in
+simulation.
+
+====================== ======= ================== ===============================
+Wrapper                Count   Kit macro          Use
+====================== ======= ================== ===============================
+``sram_256x64``        8       fakeram_256x64     corner-turn buffers
+``sram_256x128``       4       fakeram_256x128    coefficient sets
+``sram_256x256``       4       fakeram7_256x256   Stokes plane sets
+====================== ======= ================== ===============================
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) setup is checked with a late derate of
+1.05 x 1.05 on cells (1.155 on the typical-only macros) and 20 ps of
+uncertainty. Of the 714 ps cycle about 600 ps is left for logic and wire after
+uncertainty, clock-to-output and setup, so every multiplier is pipelined in two
+or more stages and every macro pin is registered. A macro read has the least
+margin: its 218 ps clock-to-output becomes 252 ps with the derate, which leaves
+about 400 ps for the wire from the macro to its capture register.
+
+Floorplan
+---------
+
+The outline follows the data flow from west to east. The 84 um macros are
+stacked two high, so the core is at least 170 um tall. X is processed in the
+north half and Y in the south half until the correction joins them.
+
+======= ==========================================================================
+Band    Contents, west to east
+======= ==========================================================================
+1       ``ingest`` at the west pins, row transforms X (north) and Y (south)
+2       corner-turn macros, a 2 x 2 block for each polarization, pins facing a shared channel
+3       column transforms X (north) and Y (south)
+4       coefficient macros, two columns of two, pins facing a channel
+5       ``correction`` and the Stokes products
+6       Stokes plane macros, two columns of two, pins facing the accumulate loops, then a logic strip for ``image_out`` at the east edge
+======= ==========================================================================
+
+The macros occupy 22,400 um\ :sup:`2` (8 x 16.72 x 42, 4 x 16.72 x 84 and
+4 x 33.25 x 84 um). With about 11,000 um\ :sup:`2` of standard cells at a
+starting utilization of 63%, the core is about 53,000 um\ :sup:`2`, which at
+about 2:1 gives a core of roughly 170 x 320 um. The layout scripts derive the
+exact outline, and the run records give it.
+
+The clock tree runs a trunk on M5 and M6 from the south pin to the middle of the
+core and branches to the six bands. Insertion delay is at most 380 ps on
+core_clk and 450 ps on ctrl_clk, and skew at most 60 ps, measured as sink
+arrivals at each corner without derates or uncertainty. Macro clock pins are
+taken from an earlier tap, at the early end of the skew window. Clock slew is at
+most 45 ps at every pin of the tree.
+
+M1 and M2 carry the cell rails. Straps on M5, M6 and M7 tie them to a mesh on M8
+and M9, which carry power only and form the supply pins. Each rail is fed where
+the chip's bump pads sit over the slice: 16 um pads on the rail's M9 straps on a
+40 um grid. Static IR drop is at most 2% per rail, with 6, 4 and 2.5 mW for each
+256x256, 256x128 and 256x64 macro.
