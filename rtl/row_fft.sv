@@ -1,0 +1,207 @@
+// Row transform
+module row_fft #(
+  parameter int LANES = 2
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  output logic                          slot_next,
+  input  logic                          in_valid,
+  input  logic                          in_sof,
+  input  logic                          in_eof,
+  input  logic                          in_void,
+  input  logic [4:0]                    in_tag,
+  input  logic [3:0]                    in_pair,
+  input  logic                          in_odd,
+  input  logic signed [LANES-1:0][3:0]  in_re,
+  input  logic signed [LANES-1:0][3:0]  in_im,
+  output logic                          out_valid,
+  output logic                          out_sof,
+  output logic                          out_eof,
+  output logic                          out_void,
+  output logic [4:0]                    out_tag,
+  output logic [3:0]                    out_pair,
+  output logic                          out_odd,
+  output logic [4:0]                    out_bin,
+  output logic signed [LANES-1:0][11:0] out_re,
+  output logic signed [LANES-1:0][11:0] out_im
+);
+
+  // Slot counter, the position of the point at the inputs
+  logic [4:0] slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot      <= '0;
+      slot_next <= 1'b0;
+    end else begin
+      slot      <= slot + 5'd1;
+      slot_next <= slot == 5'd30;
+    end
+  end
+
+  // Stage controls, each aligned with the point it steers
+  logic       s1_second;
+  logic       s2_second;
+  logic       s2_rotate;
+  logic [4:0] tw1_exponent;
+  logic       s3_second;
+  logic       s4_second;
+  logic       s4_rotate;
+  logic [1:0] tw2_sel;
+  logic       s5_second;
+  logic [4:0] out_position;
+
+  // Take the position at each stage from the slot, less the pipeline depth
+  // modulo 32. Each control uses only some bits of its position.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] s2_position;
+  logic [4:0] tw1_position;
+  logic [4:0] s3_position;
+  logic [4:0] s4_position;
+  logic [4:0] tw2_position;
+  logic [4:0] s5_position;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign s2_position  = slot - 5'd17;
+  assign tw1_position = slot - 5'd25;
+  assign s3_position  = slot - 5'd28;
+  assign s4_position  = slot - 5'd1;
+  assign tw2_position = slot - 5'd4;
+  assign s5_position  = slot - 5'd6;
+
+  always_ff @(posedge clk) begin
+    s1_second    <= slot[4];
+    s2_second    <= s2_position[3];
+    s2_rotate    <= s2_position[4];
+    tw1_exponent <= 5'(tw1_position[2:0] * {tw1_position[3], tw1_position[4]});
+    s3_second    <= s3_position[2];
+    s4_second    <= s4_position[1];
+    s4_rotate    <= s4_position[2];
+    tw2_sel      <= tw2_position[0] ? {tw2_position[1], tw2_position[2]} : 2'd0;
+    s5_second    <= s5_position[0];
+    out_position <= slot - 5'd8;
+  end
+
+  // Twiddle 1 lookup, shared by the lanes
+  logic signed [9:0] tw1_table_re;
+  logic signed [9:0] tw1_table_im;
+  logic signed [9:0] tw1_re;
+  logic signed [9:0] tw1_im;
+
+  fft_twiddle u_twiddle (
+    .exponent (tw1_exponent),
+    .w_re     (tw1_table_re),
+    .w_im     (tw1_table_im)
+  );
+
+  always_ff @(posedge clk) begin
+    tw1_re <= tw1_table_re;
+    tw1_im <= tw1_table_im;
+  end
+
+  // Lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    fft_lane #(
+      .IN_W     (4),
+      .IN_SHIFT (2),
+      .S1_W     (7),
+      .S2_W     (8),
+      .T1_W     (9),
+      .S3_W     (10),
+      .S4_W     (11),
+      .T2_W     (11),
+      .S5_W     (12)
+    ) u_lane (
+      .clk       (clk),
+      .in_re     (in_re[lane]),
+      .in_im     (in_im[lane]),
+      .s1_second (s1_second),
+      .s2_second (s2_second),
+      .s2_rotate (s2_rotate),
+      .tw1_re    (tw1_re),
+      .tw1_im    (tw1_im),
+      .s3_second (s3_second),
+      .s4_second (s4_second),
+      .s4_rotate (s4_rotate),
+      .tw2_sel   (tw2_sel),
+      .s5_second (s5_second),
+      .out_re    (out_re[lane]),
+      .out_im    (out_im[lane])
+    );
+  end
+
+  // Block sideband
+  // A block's outputs start 41 cycles after its inputs, past the next slot
+  // boundary, so the sideband waits in a second register in between.
+  logic       head_valid;
+  logic       head_sof;
+  logic       head_eof;
+  logic       head_void;
+  logic [4:0] head_tag;
+  logic [3:0] head_pair;
+  logic       head_odd;
+  logic       wait_valid;
+  logic       wait_sof;
+  logic       wait_eof;
+  logic       wait_void;
+  logic [4:0] wait_tag;
+  logic [3:0] wait_pair;
+  logic       wait_odd;
+  logic       block_eof;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_sof   <= 1'b0;
+      head_eof   <= 1'b0;
+      wait_valid <= 1'b0;
+      wait_sof   <= 1'b0;
+      wait_eof   <= 1'b0;
+      out_valid  <= 1'b0;
+      out_sof    <= 1'b0;
+      out_eof    <= 1'b0;
+      block_eof  <= 1'b0;
+    end else begin
+      if (slot == 5'd0) begin
+        head_valid <= in_valid;
+        head_sof   <= in_valid & in_sof;
+        wait_valid <= head_valid;
+        wait_sof   <= head_sof;
+        wait_eof   <= head_eof;
+      end
+      if (slot == 5'd31) begin
+        head_eof <= in_valid & in_eof;
+      end
+      if (slot == 5'd8) begin
+        out_valid <= wait_valid;
+        block_eof <= wait_eof;
+      end
+      out_sof <= slot == 5'd8 && wait_sof;
+      out_eof <= slot == 5'd7 && block_eof;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot == 5'd0) begin
+      head_tag  <= in_tag;
+      head_pair <= in_pair;
+      head_odd  <= in_odd;
+      wait_tag  <= head_tag;
+      wait_pair <= head_pair;
+      wait_odd  <= head_odd;
+      wait_void <= head_void;
+    end
+    if (slot == 5'd31) begin
+      head_void <= in_void;
+    end
+    if (slot == 5'd8) begin
+      out_tag  <= wait_tag;
+      out_pair <= wait_pair;
+      out_odd  <= wait_odd;
+      out_void <= wait_void;
+    end
+  end
+
+  assign out_bin = {out_position[0], out_position[1], out_position[2], out_position[3], out_position[4]};
+
+endmodule
