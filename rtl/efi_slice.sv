@@ -200,6 +200,7 @@ module efi_slice #(
   ingest #(.LANES(LANES)) u_ingest (
     .clk             (core_clk),
     .rst             (core_rst),
+    .blk_rst         (core_blk_rst),
     .port_en         (core_port_en),
     .stop            (core_reset_busy),
     .scan_en         (scan_en),
