@@ -106,9 +106,11 @@ image whose last beat has ``tuser[1]`` set.
 Registers
 ---------
 
-AXI4-Lite with 16-bit byte addresses and 32-bit data. A write with ``wstrb``
-other than 4'hF writes nothing and completes with SLVERR. An address that is not
-listed below completes with SLVERR, and a read of it returns 0.
+AXI4-Lite with 16-bit byte addresses and 32-bit data. Address bits [1:0] are
+ignored. A write with ``wstrb`` other than 4'hF writes nothing and completes with
+SLVERR, and so does a write to a read-only register (ID, STATUS and the
+counters). An address that is not listed below completes with SLVERR, and a read
+of it returns 0.
 
 =============== ================= ======= ==============
 Offset          Name              Access  Reset
