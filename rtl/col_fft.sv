@@ -24,11 +24,13 @@ module col_fft #(
 );
 
   // Slot counter, the position of the point at the inputs
+  // The column slot starts 15 cycles after the row slot. With the row latency of 41 cycles this puts the first
+  // column slot after a frame's last row block early enough that the corner-turn costs no throughput at L = 2.
   logic [4:0] slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot      <= '0;
+      slot      <= 5'd15;
       slot_next <= 1'b0;
     end else begin
       slot      <= slot + 5'd1;
