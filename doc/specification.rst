@@ -167,15 +167,19 @@ Bits     Field
 ======== ===============================
 
 Only the data pairs (q = 0 to 7) are written and read. The column side feeds
-zeros for grid rows 16 to 31. This leaves about 48 cycles between the last write
-of a frame and the first write of the frame after next into the same buffer, so
-the buffer turnaround costs no throughput. At L = 1 the output of an even row is
-staged in flip-flops until the odd row supplies the other half of each word,
-because the macros have no write mask.
+zeros for grid rows 16 to 31, so the reads of a frame take the first 16 cycles of
+each 32-cycle column block. At L = 1 the output of an even row is staged in
+flip-flops until the odd row supplies the other half of each word, because the
+macros have no write mask.
 
-A new frame may start only while its buffer is free, or while the buffer's
-previous frame is being read from column pair 14 on. The remaining reads then
-finish before the new frame's first writes reach the same words.
+The column side starts a frame at the first column slot after the frame's last
+row block, because only then is the void bit of its tag known. The column slot
+runs 15 cycles after the row slot, which with the row latency of 41 cycles keeps
+the buffer turnaround within the frame period at L = 2. A new frame may start
+only when the last read of its buffer's previous frame is certain to come before
+the new frame's first write (from column pair 14, row 14 at L = 2, and column 29,
+row 14 at L = 1), because a write must neither meet an unread word nor share a
+cycle with a read of the same macro.
 
 Pixels and the pair index
 ~~~~~~~~~~~~~~~~~~~~~~~~~
