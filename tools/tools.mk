@@ -1,0 +1,33 @@
+# Tool invocations
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis
+# $(call synth_run,LANES,OUT_DIR) writes OUT_DIR/efi_slice.v with its reports and log, and a copy of the
+# constraints that it was built with in OUT_DIR/constraints. A third argument of 1 keeps the unit boundaries.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_THREADS ?= 4
+SYNTH_INPUTS := $(SYNTH_SCRIPT) $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) constraints/grade.tcl
+
+define synth_run
+mkdir -p $(2)
+$(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) $(or $(3),0) > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
+grep -E '^Note: \[FLOW-04[026]\]' $(2)/synth.log | cut -c1-160 || true
+echo "$$(grep -c '^Warning' $(2)/synth.log) warnings in $(2)/synth.log"
+rm -rf $(2)/constraints
+cp -r constraints $(2)/constraints
+endef
+
+# Trial synthesis at both sizes
+.PHONY: synth-trial synth-units
+synth-trial:
+	$(call synth_run,1,build/efi_slice/trial/lanes1)
+	$(call synth_run,2,build/efi_slice/trial/lanes2)
+
+# Cell counts by unit, from runs that keep the unit boundaries
+synth-units:
+	$(call synth_run,1,build/efi_slice/trial/units1,1)
+	$(call synth_run,2,build/efi_slice/trial/units2,1)
