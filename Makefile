@@ -1,0 +1,106 @@
+# E-field imaging slice
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := efi_slice
+LANES ?= 2
+BUILD ?= build/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+# Results repeat only at a fixed thread count
+THREADS ?= 8
+
+include tools/tools.mk
+
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+SDC ?= constraints/func.sdc
+SDC_INPUTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+FIGURE := doc/figures/$(DESIGN)_placed.png
+
+export DESIGN THREADS PLATFORM_DIR NETLIST
+export BUILD_DIR := $(BUILD)
+export SDC_FILES := $(SDC)
+
+.PHONY: flow synth floorplan power scan place check-floorplan picture clean FORCE
+
+flow: place check-floorplan
+
+# Stage keys
+# A key is rewritten only when the content of the stage's inputs changes, so a stage reruns on a changed
+# input and never on a touched one. Each key takes in the key of the stage before.
+define update_key
+@mkdir -p $(@D)
+@{ echo "$(LAYOUT_TOOL) $(THREADS) $(LANES)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+define run_stage
+$(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings/kit.tcl
+
+# Synthesis
+synth: $(NETLIST)
+
+$(BUILD)/synth/key: $(SYNTH_INPUTS) FORCE
+	$(update_key)
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/key
+	$(call synth_run,$(LANES),$(BUILD)/synth)
+
+# Floorplan
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+$(BUILD)/floorplan/key: $(NETLIST) $(SDC_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl \
+    flow/settings/floorplan.tcl FORCE
+	$(update_key)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/key
+	$(call run_stage,floorplan)
+
+# Power grid
+power: $(BUILD)/power/$(DESIGN).odb
+
+$(BUILD)/power/key: $(BUILD)/floorplan/key $(FLOW_COMMON) flow/power.tcl flow/settings/power.tcl FORCE
+	$(update_key)
+
+$(BUILD)/power/$(DESIGN).odb: $(BUILD)/power/key | $(BUILD)/floorplan/$(DESIGN).odb
+	$(call run_stage,power)
+
+# Scan
+scan: $(BUILD)/scan/$(DESIGN).odb
+
+$(BUILD)/scan/key: $(BUILD)/power/key $(FLOW_COMMON) flow/scan.tcl flow/settings/scan.tcl FORCE
+	$(update_key)
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/key | $(BUILD)/power/$(DESIGN).odb
+	$(call run_stage,scan)
+
+# Placement
+place: $(BUILD)/place/$(DESIGN).odb
+
+$(BUILD)/place/key: $(BUILD)/scan/key $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl FORCE
+	$(update_key)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/key | $(BUILD)/scan/$(DESIGN).odb
+	$(call run_stage,place)
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/place/$(DESIGN).def \
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --settings flow/settings --kit $(PLATFORM_DIR)
+
+# Picture of the placed layout
+picture: $(FIGURE)
+
+$(FIGURE): $(BUILD)/place/key scripts/layout_picture.tcl | $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FIGURE=$@ PLACED_DEF=$(BUILD)/place/$(DESIGN).def \
+	  openroad -no_init -no_splash -gui scripts/layout_picture.tcl
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth floorplan power scan place)

@@ -1,0 +1,149 @@
+# Common flow steps
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings/kit.tcl
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set stage_start [clock seconds]
+set_thread_count $::env(THREADS)
+
+proc read_kit {} {
+  global kit_tech_lef kit_cell_lefs kit_macros kit_slow_libs kit_dir
+  read_lef $kit_tech_lef
+  foreach lef $kit_cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $kit_macros {
+    read_lef $kit_dir/lef/$macro.lef
+  }
+  foreach lib $kit_slow_libs {
+    read_liberty $lib
+  }
+  foreach macro $kit_macros {
+    read_liberty $kit_dir/lib/NLDM/$macro.lib
+  }
+}
+
+# Read the stage before
+proc read_stage {stage} {
+  global build_dir design
+  read_kit
+  read_db $build_dir/$stage/$design.odb
+}
+
+proc write_stage {stage} {
+  global build_dir design stage_start
+  write_db $build_dir/$stage/$design.odb
+  write_def $build_dir/$stage/$design.def
+  set minutes [expr {([clock seconds] - $stage_start) / 60.0}]
+  puts [format "%s: done in %.1f min" $stage $minutes]
+  set out [open $build_dir/$stage/runtime.txt w]
+  puts $out [format "%.1f" $minutes]
+  close $out
+}
+
+# Read the constraints
+# A name that matches nothing stops the flow, so every query goes through a guard while the files are read.
+proc read_constraints {files} {
+  set guarded {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $guarded {
+    rename ::$command ::unguarded_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::unguarded_COMMAND {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraints: COMMAND [lindex $args end] matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {
+    foreach file $files {
+      read_sdc $file
+    }
+  } message]
+  foreach command $guarded {
+    rename ::$command {}
+    rename ::unguarded_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Stop on an unconstrained endpoint
+proc check_constraints {report} {
+  check_setup -verbose > $report
+  set in [open $report]
+  set text [read $in]
+  close $in
+  foreach problem {{unconstrained endpoint} unclocked} {
+    if {[string match -nocase "*$problem*" $text]} {
+      error "constraints: $problem endpoints, see $report"
+    }
+  }
+  puts "constraints: check_setup clean of unconstrained endpoints"
+}
+
+# Check the macros
+# A macro must be placed and fixed, inside the core, on the manufacturing grid and clear of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign $corners x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] ox oy
+    if {$grid > 0 && ($ox % $grid || $oy % $grid)} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other box_other} $boxes {
+      lassign $box_other a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $corners
+  }
+  if {[llength $faults]} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [expr {[llength $boxes] / 2}] legal"
+}
+
+# Check the supplies
+# Every supply pin of every instance must sit on a net of its own kind.
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "supplies: [llength $loose] supply pins unconnected, such as [lrange $loose 0 4]"
+  }
+  puts "supplies: every supply pin connected"
+}

@@ -1,0 +1,339 @@
+# Floorplan
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/settings/floorplan.tcl
+set stage_dir $build_dir/floorplan
+
+read_kit
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints $::env(SDC_FILES)
+check_constraints $stage_dir/check_setup.txt
+
+# Measure the netlist
+# Only registers keep their unit in the flat netlist, so every other cell is counted in the unit whose
+# registers or macros it feeds, by a walk back through the fan-in cones.
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  expr {[$master getWidth] * [$master getHeight] / 1e6}
+}
+set owner [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first . $name] > 0} {
+    dict set owner $name [lindex [split $name .] 0]
+    lappend queue $inst
+  }
+}
+while {[llength $queue]} {
+  set next {}
+  foreach inst $queue {
+    set unit [dict get $owner [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        if {![dict exists $owner [$source getName]]} {
+          dict set owner [$source getName] $unit
+          lappend next $source
+        }
+      }
+    }
+  }
+  set queue $next
+}
+set cell_area 0.0
+set macro_area 0.0
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + [cell_area $inst]}]
+    continue
+  }
+  set area [cell_area $inst]
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $owner [$inst getName]]} {
+    dict update unit_area [dict get $owner [$inst getName]] total {
+      set total [expr {[info exists total] ? $total + $area : $area}]
+    }
+  }
+}
+puts [format "floorplan: %.0f um2 of cells, %.0f um2 of macros" $cell_area $macro_area]
+foreach unit [lsort [dict keys $unit_area]] {
+  puts [format "floorplan: %-16s %7.0f um2" $unit [dict get $unit_area $unit]]
+}
+
+# Size the core
+# The height is the larger of the macro stack and a 2:1 outline, and both sides fall on the site grid.
+foreach lib [$db getLibs] {
+  if {[set found [$lib findSite $kit_site]] ne "NULL"} {
+    set site $found
+  }
+}
+set row_height [expr {[$site getHeight] / 1000.0}]
+set site_width [expr {[$site getWidth] / 1000.0}]
+set core_area [expr {($cell_area + $macro_area) / $fp_utilization}]
+set core_height [expr {max($fp_min_core_height, sqrt($core_area / $fp_aspect))}]
+set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin $fp_core_margin
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $kit_tracks
+puts [format "floorplan: core %.2f x %.2f um, %.1f%% start utilization" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Size the bands
+# Macro bands take their columns, channel and halos. The logic bands share the rest by their units' area.
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]
+}
+proc block_width {block} {
+  global fp_macro_blocks fp_macro_halo
+  set spec [dict get $fp_macro_blocks $block]
+  set widest 0.0
+  foreach row [dict get $spec rows] {
+    lassign $row west east
+    set width [expr {[lindex [macro_size $west] 0] + [lindex [macro_size $east] 0]}]
+    set widest [expr {max($widest, $width)}]
+  }
+  expr {$widest + [dict get $spec channel] + 2 * $fp_macro_halo}
+}
+set fixed_width 0.0
+set logic_area 0.0
+foreach band $fp_bands {
+  lassign $band kind what
+  if {$kind eq "macros"} {
+    set fixed_width [expr {$fixed_width + [block_width $what]}]
+  } else {
+    foreach unit $what {
+      if {[dict exists $unit_area $unit]} {
+        set logic_area [expr {$logic_area + [dict get $unit_area $unit]}]
+      }
+    }
+  }
+}
+set free_width [expr {$core_width - $fixed_width}]
+set widths {}
+set last [expr {[llength $fp_bands] - 1}]
+foreach band $fp_bands {
+  lassign $band kind what
+  if {$kind eq "macros"} {
+    lappend widths [block_width $what]
+    continue
+  }
+  set area 0.0
+  foreach unit $what {
+    if {[dict exists $unit_area $unit]} {
+      set area [expr {$area + [dict get $unit_area $unit]}]
+    }
+  }
+  lappend widths [expr {$free_width * $area / $logic_area}]
+}
+
+# Widen the east strip to its least width at the cost of the other logic bands
+set short [expr {$fp_east_strip_min - [lindex $widths $last]}]
+if {$short > 0} {
+  set others [expr {$free_width - [lindex $widths $last]}]
+  set scaled {}
+  foreach band $fp_bands width $widths {
+    if {[lindex $band 0] eq "logic"} {
+      set width [expr {$width * ($others - $short) / $others}]
+    }
+    lappend scaled $width
+  }
+  set widths [lreplace $scaled $last $last $fp_east_strip_min]
+}
+
+# Keep the middle of the die in a logic band
+# clock_reset sits at the clock pin and axil_regs at the middle of the north edge. When the middle falls in or
+# near a macro band, that band moves by the shorter way, and the logic bands on either side trade the width.
+set middle [expr {$core_width / 2}]
+set x 0.0
+set index 0
+foreach band $fp_bands width $widths {
+  set x1 [expr {$x + $width}]
+  if {[lindex $band 0] eq "macros" && $x - $fp_middle_margin < $middle && $middle < $x1 + $fp_middle_margin} {
+    set west_move [expr {$x1 - ($middle - $fp_middle_margin)}]
+    set east_move [expr {($middle + $fp_middle_margin) - $x}]
+    set west_width [lindex $widths [expr {$index - 1}]]
+    set east_width [lindex $widths [expr {$index + 1}]]
+    if {$west_move <= $east_move && $west_width - $west_move >= $fp_min_logic_band} {
+      set shift [expr {-$west_move}]
+    } elseif {$east_width - $east_move >= $fp_min_logic_band} {
+      set shift $east_move
+    } else {
+      error "floorplan: no logic band can take the middle of the die"
+    }
+    lset widths [expr {$index - 1}] [expr {$west_width + $shift}]
+    lset widths [expr {$index + 1}] [expr {$east_width - $shift}]
+    puts [format "floorplan: %s band moved %.1f um to clear the middle" [lindex $band 1] $shift]
+    break
+  }
+  set x $x1
+  incr index
+}
+
+# Place the macro blocks
+# West columns face east (MY, or R180 when flipped) and east columns face west (R0, or MX when flipped). Even
+# rows are flipped so that the control pins of each pair of rows meet in its middle.
+set core_x0 $margin
+set core_y0 $margin
+set core_y1 [expr {$margin + $core_height}]
+set x $core_x0
+set band_edges {}
+set macro_orients {}
+set channels {}
+foreach band $fp_bands width $widths {
+  lassign $band kind what
+  lappend band_edges [list $kind $x [expr {$x + $width}]]
+  if {$kind eq "macros"} {
+    set spec [dict get $fp_macro_blocks $what]
+    set rows [dict get $spec rows]
+    set stack 0.0
+    foreach row $rows {
+      set stack [expr {$stack + [lindex [macro_size [lindex $row 0]] 1]}]
+    }
+    set gap [expr {($core_height - $stack) / max(1, [llength $rows] - 1)}]
+    set west_width 0.0
+    foreach row $rows {
+      set west_width [expr {max($west_width, [lindex [macro_size [lindex $row 0]] 0])}]
+    }
+    set channel_x0 [expr {$x + $fp_macro_halo + $west_width}]
+    set channel_x1 [expr {$channel_x0 + [dict get $spec channel]}]
+    set y $core_y1
+    set index 0
+    foreach row $rows {
+      lassign $row west east
+      lassign [macro_size $west] west_w height
+      set y [expr {$y - $height}]
+      set flipped [expr {$index % 2 == 0}]
+      set west_orient [expr {$flipped ? "R180" : "MY"}]
+      set east_orient [expr {$flipped ? "MX" : "R0"}]
+      set west_x [expr {$channel_x0 - $west_w}]
+      foreach {name orient mx} [list $west $west_orient $west_x $east $east_orient $channel_x1] {
+        set location [list [format %.3f $mx] [format %.3f $y]]
+        place_macro -macro_name $name -location $location -orientation $orient -exact
+        [$block findInst $name] setPlacementStatus FIRM
+        lappend macro_orients $name $orient
+      }
+      set y [expr {$y - $gap}]
+      incr index
+    }
+
+    lappend channels [list $channel_x0 $channel_x1]
+  }
+  set x [expr {$x + $width}]
+}
+foreach edge $band_edges {
+  puts [format "floorplan: %s band %.1f to %.1f um" {*}$edge]
+}
+check_macros
+
+# Find the middle band
+set middle [expr {$margin + $core_width / 2}]
+set middle_band {}
+foreach edge $band_edges {
+  lassign $edge kind x0 x1
+  if {$x0 <= $middle && $middle < $x1} {
+    set middle_band $edge
+  }
+}
+if {[lindex $middle_band 0] ne "logic"} {
+  error "floorplan: the middle of the die falls in a macro band"
+}
+lassign $middle_band -> middle_x0 middle_x1
+
+# Cut rows and place taps
+# Taps stand on a 25 um pitch, so that no cell is more than half that from one along its row.
+tapcell -distance $fp_tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+  -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
+
+# Keep the channels sparse
+# A blockage may not cover a fixed cell, so each channel's blockage stops short of the end caps at the macro
+# halos and leaves a gap at every tap column.
+set dbu 1000.0
+foreach channel [expr {$fp_channel_max_density < 100 ? $channels : {}}] {
+  lassign $channel channel_x0 channel_x1
+  set inset [expr {$fp_macro_halo + $fp_channel_inset}]
+  set spans [list [list [expr {$channel_x0 + $inset}] [expr {$channel_x1 - $inset}]]]
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set tap_x0 [expr {[$box xMin] / $dbu - 0.1}]
+    set tap_x1 [expr {[$box xMax] / $dbu + 0.1}]
+    set cut {}
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$tap_x1 <= $x0 || $tap_x0 >= $x1} {
+        lappend cut $span
+        continue
+      }
+      if {$tap_x0 > $x0} {
+        lappend cut [list $x0 $tap_x0]
+      }
+      if {$tap_x1 < $x1} {
+        lappend cut [list $tap_x1 $x1]
+      }
+    }
+    set spans $cut
+  }
+  foreach span $spans {
+    lassign $span x0 x1
+    if {$x1 - $x0 > 0.5} {
+      create_blockage -region [list $x0 $core_y0 $x1 $core_y1] -max_density $fp_channel_max_density
+    }
+  }
+}
+
+# Place the clock pin at the middle of the south edge
+set track_pitch 0.048
+set track_offset 0.012
+set clock_x [expr {round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+place_pin -pin_name $fp_clock_port -layer $fp_pin_ver_layer -location [list $clock_x 0] \
+  -pin_size $fp_clock_pin_size -force_to_die_boundary
+
+# Place the other pins by edge
+# North and south pins stay within a window on the middle of the die, clipped to the middle logic band, and
+# the south group leaves room around the clock.
+set window_x0 [expr {max($middle_x0 + 1, $margin + $core_width / 2 - $fp_pin_window / 2)}]
+set window_x1 [expr {min($middle_x1 - 1, $margin + $core_width / 2 + $fp_pin_window / 2)}]
+foreach {edge patterns} $fp_pin_edges {
+  set names [lmap port [get_ports $patterns] {get_property $port name}]
+  set names [lsearch -all -inline -not -exact $names $fp_clock_port]
+  switch $edge {
+    west  { set region left:* }
+    east  { set region right:* }
+    north { set region [format "top:%.2f-%.2f" $window_x0 $window_x1] }
+    south { set region [format "bottom:%.2f-%.2f" $window_x0 $window_x1] }
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+place_pins -hor_layers $fp_pin_hor_layer -ver_layers $fp_pin_ver_layer -min_distance 0.096 \
+  -exclude [format "bottom:%.2f-%.2f" [expr {$clock_x - 2}] [expr {$clock_x + 2}]]
+
+# Record the macro orientations
+set out [open $stage_dir/macros.txt w]
+foreach {name orient} $macro_orients {
+  puts $out "$name $orient"
+}
+close $out
+
+write_stage floorplan
