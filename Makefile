@@ -5,7 +5,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 DESIGN := efi_slice
-LANES ?= 2
+LANES ?= 1
 BUILD ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3

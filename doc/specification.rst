@@ -35,7 +35,8 @@ frames lasts only 1024 cycles at L = 2, which is why the shortest integration
 is 3 frames.
 
 The value of L is set by the trial synthesis, to come nearest 85,000 placed
-cells. The result is recorded in the run records.
+cells. The trial placed 132,719 cells at L = 2 and 90,407 at L = 1, so the slice
+is built at L = 1. It then sustains one frame every 1,024 cycles.
 
 Units and pipeline
 ------------------

@@ -1,6 +1,6 @@
 // E-field imaging slice
 module efi_slice #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

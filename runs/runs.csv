@@ -3,3 +3,4 @@ synthesis,synth-l2-trial,synthesis,-0.091,-39.9,0.008,,,35412,93464,LANES=2; Ope
 synthesis,synth-l1-trial,synthesis,-0.092,-25.4,0.008,,,31334,63338,LANES=1; OpenSTA on the netlist with ideal clocks and no wires; area includes 22015 um2 of macros
 layout,place-trial-blocked,placement,-1.389,-1286.4,,,,40881,134828,LANES=2 trial netlist; 55% partial blockages in the macro channels; ideal clocks at the slow corner with the grade derates
 layout,place-trial,placement,-0.189,-181.3,,,,40763,132719,LANES=2 trial netlist; macro channels open; ideal clocks at the slow corner with the grade derates; area is cells taps and macros
+layout,place-trial-l1,placement,-0.164,-128.7,,,,,90407,LANES=1 trial netlist; open channels; ideal clocks at the slow corner with the grade derates
