@@ -13,9 +13,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 # rst_n also reaches the port enables, which gate the handshake outputs and the handshakes inside ingest and
 # image_out. Those enables cannot move at the release, because the flops behind them are still in reset then, and
 # the assertion is asynchronous. These paths are bounded to one ctrl_clk period, budgets included, in place of
-# the core cycle that the clocks give. The recovery and removal checks at the synchronizers and the clock gate
-# enables are not data pins of registers, so they keep the core cycle.
-set_max_delay -ignore_clock_latency 1428 -from [get_ports rst_n] -to [all_registers -data_pins]
+# the core cycle that the clocks give. The synchronizers' asynchronous pins are among the data pins and are left
+# out, so the release stays a single-cycle recovery and removal check there. Clock gate enables keep the core cycle.
+set reset_enable_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![string match "u_clock_reset.u_*_sync.*" [get_full_name $pin]]} {
+    lappend reset_enable_pins $pin
+  }
+}
+set_max_delay -ignore_clock_latency 1428 -from [get_ports rst_n] -to $reset_enable_pins
 set_max_delay -ignore_clock_latency 1428 -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid
   s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
 
