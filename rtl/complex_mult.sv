@@ -6,8 +6,8 @@ module complex_mult #(
   input  logic                    clk,
   input  logic signed [IN_W-1:0]  a_re,
   input  logic signed [IN_W-1:0]  a_im,
-  input  logic signed [9:0]       w_re,
-  input  logic signed [9:0]       w_im,
+  input  logic signed [9:0]       w_re_next,
+  input  logic signed [9:0]       w_im_next,
   output logic signed [OUT_W-1:0] p_re,
   output logic signed [OUT_W-1:0] p_im
 );
@@ -16,17 +16,41 @@ module complex_mult #(
   localparam int LOW_W  = IN_W + 6;
   localparam int SUM_W  = IN_W + 10;
 
+  // Register the twiddle for each product
+  // The twiddle arrives one cycle ahead of the data, and each product takes its
+  // own copy. A single register for all products of both lanes needed a buffer
+  // tree ahead of the multipliers.
+  logic signed [9:0] re_re_w;
+  logic signed [9:0] im_im_w;
+  logic signed [9:0] re_im_w;
+  logic signed [9:0] im_re_w;
+
+  always_ff @(posedge clk) begin
+    re_re_w <= w_re_next;
+    im_im_w <= w_im_next;
+    re_im_w <= w_im_next;
+    im_re_w <= w_re_next;
+  end
+
   // Split each twiddle into a signed high part and an unsigned low part.
   // The products are then 5 bits deep and fit one stage at the slow corner.
-  logic signed [4:0] w_re_high;
-  logic signed [4:0] w_im_high;
-  logic signed [5:0] w_re_low;
-  logic signed [5:0] w_im_low;
+  logic signed [4:0] re_re_w_high;
+  logic signed [4:0] im_im_w_high;
+  logic signed [4:0] re_im_w_high;
+  logic signed [4:0] im_re_w_high;
+  logic signed [5:0] re_re_w_low;
+  logic signed [5:0] im_im_w_low;
+  logic signed [5:0] re_im_w_low;
+  logic signed [5:0] im_re_w_low;
 
-  assign w_re_high = w_re[9:5];
-  assign w_im_high = w_im[9:5];
-  assign w_re_low  = {1'b0, w_re[4:0]};
-  assign w_im_low  = {1'b0, w_im[4:0]};
+  assign re_re_w_high = re_re_w[9:5];
+  assign im_im_w_high = im_im_w[9:5];
+  assign re_im_w_high = re_im_w[9:5];
+  assign im_re_w_high = im_re_w[9:5];
+  assign re_re_w_low  = {1'b0, re_re_w[4:0]};
+  assign im_im_w_low  = {1'b0, im_im_w[4:0]};
+  assign re_im_w_low  = {1'b0, re_im_w[4:0]};
+  assign im_re_w_low  = {1'b0, im_re_w[4:0]};
 
   // Partial products
   logic signed [HIGH_W-1:0] re_re_high;
@@ -39,14 +63,14 @@ module complex_mult #(
   logic signed [LOW_W-1:0]  im_re_low;
 
   always_ff @(posedge clk) begin
-    re_re_high <= a_re * w_re_high;
-    im_im_high <= a_im * w_im_high;
-    re_im_high <= a_re * w_im_high;
-    im_re_high <= a_im * w_re_high;
-    re_re_low  <= a_re * w_re_low;
-    im_im_low  <= a_im * w_im_low;
-    re_im_low  <= a_re * w_im_low;
-    im_re_low  <= a_im * w_re_low;
+    re_re_high <= a_re * re_re_w_high;
+    im_im_high <= a_im * im_im_w_high;
+    re_im_high <= a_re * re_im_w_high;
+    im_re_high <= a_im * im_re_w_high;
+    re_re_low  <= a_re * re_re_w_low;
+    im_im_low  <= a_im * im_im_w_low;
+    re_im_low  <= a_re * re_im_w_low;
+    im_re_low  <= a_im * im_re_w_low;
   end
 
   // Combine, round half up

@@ -13,30 +13,62 @@ module fft_lane #(
   input  logic                   clk,
   input  logic signed [IN_W-1:0] in_re,
   input  logic signed [IN_W-1:0] in_im,
-  input  logic                   s1_second,
-  input  logic                   s2_second,
-  input  logic                   s2_rotate,
-  input  logic signed [9:0]      tw1_re,
-  input  logic signed [9:0]      tw1_im,
-  input  logic                   s3_second,
-  input  logic                   s4_second,
-  input  logic                   s4_rotate,
-  input  logic [1:0]             tw2_sel,
-  input  logic                   s5_second,
+  input  logic                   s1_second_next,
+  input  logic                   s2_second_next,
+  input  logic                   s2_rotate_next,
+  input  logic signed [9:0]      tw1_re_next,
+  input  logic signed [9:0]      tw1_im_next,
+  input  logic                   s3_second_next,
+  input  logic                   s4_second_next,
+  input  logic                   s4_rotate_next,
+  input  logic [1:0]             tw2_sel_next,
+  input  logic                   s5_second_next,
   output logic signed [S5_W-1:0] out_re,
   output logic signed [S5_W-1:0] out_im
 );
 
-  // Input register
-  logic signed [IN_W-1:0] x_re;
-  logic signed [IN_W-1:0] x_im;
+  // Stage controls
+  // The controls arrive one cycle early and are registered here, once for the
+  // real and once for the imaginary part. A shared select that steers every bit
+  // of both lanes needs a buffer tree that does not fit in the adder's cycle.
+  logic       s1_second_re;
+  logic       s1_second_im;
+  logic       s2_second_re;
+  logic       s2_second_im;
+  logic       s2_rotate_re;
+  logic       s2_rotate_im;
+  logic       s3_second_re;
+  logic       s3_second_im;
+  logic       s4_second_re;
+  logic       s4_second_im;
+  logic       s4_rotate_re;
+  logic       s4_rotate_im;
+  logic [1:0] tw2_sel_re;
+  logic [1:0] tw2_sel_im;
+  logic       s5_second_re;
+  logic       s5_second_im;
 
   always_ff @(posedge clk) begin
-    x_re <= in_re;
-    x_im <= in_im;
+    s1_second_re <= s1_second_next;
+    s1_second_im <= s1_second_next;
+    s2_second_re <= s2_second_next;
+    s2_second_im <= s2_second_next;
+    s2_rotate_re <= s2_rotate_next;
+    s2_rotate_im <= s2_rotate_next;
+    s3_second_re <= s3_second_next;
+    s3_second_im <= s3_second_next;
+    s4_second_re <= s4_second_next;
+    s4_second_im <= s4_second_next;
+    s4_rotate_re <= s4_rotate_next;
+    s4_rotate_im <= s4_rotate_next;
+    tw2_sel_re   <= tw2_sel_next;
+    tw2_sel_im   <= tw2_sel_next;
+    s5_second_re <= s5_second_next;
+    s5_second_im <= s5_second_next;
   end
 
   // Stage 1, span 16
+  // The inputs come straight from the source unit's output registers.
   logic signed [S1_W-1:0] s1_line_re [16];
   logic signed [S1_W-1:0] s1_line_im [16];
   logic signed [S1_W-1:0] s1_a_re;
@@ -48,18 +80,18 @@ module fft_lane #(
 
   assign s1_a_re = s1_line_re[15];
   assign s1_a_im = s1_line_im[15];
-  assign s1_b_re = S1_W'(x_re) <<< IN_SHIFT;
-  assign s1_b_im = S1_W'(x_im) <<< IN_SHIFT;
+  assign s1_b_re = S1_W'(in_re) <<< IN_SHIFT;
+  assign s1_b_im = S1_W'(in_im) <<< IN_SHIFT;
 
   always_ff @(posedge clk) begin
-    s1_line_re[0] <= s1_second ? s1_a_re - s1_b_re : s1_b_re;
-    s1_line_im[0] <= s1_second ? s1_a_im - s1_b_im : s1_b_im;
+    s1_line_re[0] <= s1_second_re ? s1_a_re - s1_b_re : s1_b_re;
+    s1_line_im[0] <= s1_second_im ? s1_a_im - s1_b_im : s1_b_im;
     for (int i = 1; i < 16; i++) begin
       s1_line_re[i] <= s1_line_re[i-1];
       s1_line_im[i] <= s1_line_im[i-1];
     end
-    s1_re <= s1_second ? s1_a_re + s1_b_re : s1_a_re;
-    s1_im <= s1_second ? s1_a_im + s1_b_im : s1_a_im;
+    s1_re <= s1_second_re ? s1_a_re + s1_b_re : s1_a_re;
+    s1_im <= s1_second_im ? s1_a_im + s1_b_im : s1_a_im;
   end
 
   // Stage 2, span 8, -j on the upper half
@@ -74,18 +106,18 @@ module fft_lane #(
 
   assign s2_a_re = s2_line_re[7];
   assign s2_a_im = s2_line_im[7];
-  assign s2_b_re = s2_rotate ? S2_W'(s1_im) : S2_W'(s1_re);
-  assign s2_b_im = s2_rotate ? -S2_W'(s1_re) : S2_W'(s1_im);
+  assign s2_b_re = s2_rotate_re ? S2_W'(s1_im) : S2_W'(s1_re);
+  assign s2_b_im = s2_rotate_im ? -S2_W'(s1_re) : S2_W'(s1_im);
 
   always_ff @(posedge clk) begin
-    s2_line_re[0] <= s2_second ? s2_a_re - s2_b_re : S2_W'(s1_re);
-    s2_line_im[0] <= s2_second ? s2_a_im - s2_b_im : S2_W'(s1_im);
+    s2_line_re[0] <= s2_second_re ? s2_a_re - s2_b_re : S2_W'(s1_re);
+    s2_line_im[0] <= s2_second_im ? s2_a_im - s2_b_im : S2_W'(s1_im);
     for (int i = 1; i < 8; i++) begin
       s2_line_re[i] <= s2_line_re[i-1];
       s2_line_im[i] <= s2_line_im[i-1];
     end
-    s2_re <= s2_second ? s2_a_re + s2_b_re : s2_a_re;
-    s2_im <= s2_second ? s2_a_im + s2_b_im : s2_a_im;
+    s2_re <= s2_second_re ? s2_a_re + s2_b_re : s2_a_re;
+    s2_im <= s2_second_im ? s2_a_im + s2_b_im : s2_a_im;
   end
 
   // Twiddle 1
@@ -96,13 +128,13 @@ module fft_lane #(
     .IN_W  (S2_W),
     .OUT_W (T1_W)
   ) u_twiddle_1 (
-    .clk  (clk),
-    .a_re (s2_re),
-    .a_im (s2_im),
-    .w_re (tw1_re),
-    .w_im (tw1_im),
-    .p_re (t1_re),
-    .p_im (t1_im)
+    .clk       (clk),
+    .a_re      (s2_re),
+    .a_im      (s2_im),
+    .w_re_next (tw1_re_next),
+    .w_im_next (tw1_im_next),
+    .p_re      (t1_re),
+    .p_im      (t1_im)
   );
 
   // Stage 3, span 4
@@ -121,14 +153,14 @@ module fft_lane #(
   assign s3_b_im = S3_W'(t1_im);
 
   always_ff @(posedge clk) begin
-    s3_line_re[0] <= s3_second ? s3_a_re - s3_b_re : s3_b_re;
-    s3_line_im[0] <= s3_second ? s3_a_im - s3_b_im : s3_b_im;
+    s3_line_re[0] <= s3_second_re ? s3_a_re - s3_b_re : s3_b_re;
+    s3_line_im[0] <= s3_second_im ? s3_a_im - s3_b_im : s3_b_im;
     for (int i = 1; i < 4; i++) begin
       s3_line_re[i] <= s3_line_re[i-1];
       s3_line_im[i] <= s3_line_im[i-1];
     end
-    s3_re <= s3_second ? s3_a_re + s3_b_re : s3_a_re;
-    s3_im <= s3_second ? s3_a_im + s3_b_im : s3_a_im;
+    s3_re <= s3_second_re ? s3_a_re + s3_b_re : s3_a_re;
+    s3_im <= s3_second_im ? s3_a_im + s3_b_im : s3_a_im;
   end
 
   // Stage 4, span 2, -j on odd blocks
@@ -143,76 +175,94 @@ module fft_lane #(
 
   assign s4_a_re = s4_line_re[1];
   assign s4_a_im = s4_line_im[1];
-  assign s4_b_re = s4_rotate ? S4_W'(s3_im) : S4_W'(s3_re);
-  assign s4_b_im = s4_rotate ? -S4_W'(s3_re) : S4_W'(s3_im);
+  assign s4_b_re = s4_rotate_re ? S4_W'(s3_im) : S4_W'(s3_re);
+  assign s4_b_im = s4_rotate_im ? -S4_W'(s3_re) : S4_W'(s3_im);
 
   always_ff @(posedge clk) begin
-    s4_line_re[0] <= s4_second ? s4_a_re - s4_b_re : S4_W'(s3_re);
-    s4_line_im[0] <= s4_second ? s4_a_im - s4_b_im : S4_W'(s3_im);
+    s4_line_re[0] <= s4_second_re ? s4_a_re - s4_b_re : S4_W'(s3_re);
+    s4_line_im[0] <= s4_second_im ? s4_a_im - s4_b_im : S4_W'(s3_im);
     s4_line_re[1] <= s4_line_re[0];
     s4_line_im[1] <= s4_line_im[0];
-    s4_re <= s4_second ? s4_a_re + s4_b_re : s4_a_re;
-    s4_im <= s4_second ? s4_a_im + s4_b_im : s4_a_im;
+    s4_re <= s4_second_re ? s4_a_re + s4_b_re : s4_a_re;
+    s4_im <= s4_second_im ? s4_a_im + s4_b_im : s4_a_im;
   end
 
   // Twiddle 2, W8 only
   // The four W8 twiddles are 1, -j and +-181 (1 -+ j) / 256, so the general
   // multiplier is replaced by a sum or difference and one constant multiply.
   // The result is the same as the table multiply, rounding included.
-  localparam int ROT_W  = S4_W + 1;
-  localparam int PROD_W = ROT_W + 9;
+  localparam int ROT_W    = S4_W + 1;
+  localparam int COARSE_W = ROT_W + 4;
+  localparam int SUM_W    = ROT_W + 5;
 
-  logic signed [ROT_W-1:0]  rot_re;
-  logic signed [ROT_W-1:0]  rot_im;
-  logic                     rot_scale;
-  logic signed [T2_W-1:0]   t2_re;
-  logic signed [T2_W-1:0]   t2_im;
-  logic signed [9:0]        w8_re;
-
-  // The rounded-away bits, the headroom and the imaginary part of W[4] are
-  // left unused.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [9:0]        w8_im;
-  logic signed [PROD_W-1:0] prod_re;
-  logic signed [PROD_W-1:0] prod_im;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  fft_twiddle u_w8 (
-    .exponent (5'd4),
-    .w_re     (w8_re),
-    .w_im     (w8_im)
-  );
+  logic signed [ROT_W-1:0]    rot_re;
+  logic signed [ROT_W-1:0]    rot_im;
+  logic                       rot_scale_re;
+  logic                       rot_scale_im;
+  logic signed [COARSE_W-1:0] coarse_re;
+  logic signed [COARSE_W-1:0] coarse_im;
+  logic signed [ROT_W-1:0]    fine_re;
+  logic signed [ROT_W-1:0]    fine_im;
+  logic signed [T2_W-1:0]     t2_re;
+  logic signed [T2_W-1:0]     t2_im;
 
   // Select the rotation for W[4 * tw2_sel]
   always_ff @(posedge clk) begin
-    case (tw2_sel)
-      2'd0: begin
-        rot_re <= ROT_W'(s4_re);
-        rot_im <= ROT_W'(s4_im);
-      end
-      2'd1: begin
-        rot_re <= ROT_W'(s4_re) + ROT_W'(s4_im);
-        rot_im <= ROT_W'(s4_im) - ROT_W'(s4_re);
-      end
-      2'd2: begin
-        rot_re <= ROT_W'(s4_im);
-        rot_im <= -ROT_W'(s4_re);
-      end
-      default: begin
-        rot_re <= ROT_W'(s4_im) - ROT_W'(s4_re);
-        rot_im <= -ROT_W'(s4_re) - ROT_W'(s4_im);
-      end
+    case (tw2_sel_re)
+      2'd0:    rot_re <= ROT_W'(s4_re);
+      2'd1:    rot_re <= ROT_W'(s4_re) + ROT_W'(s4_im);
+      2'd2:    rot_re <= ROT_W'(s4_im);
+      default: rot_re <= ROT_W'(s4_im) - ROT_W'(s4_re);
     endcase
-    rot_scale <= tw2_sel[0];
+    case (tw2_sel_im)
+      2'd0:    rot_im <= ROT_W'(s4_im);
+      2'd1:    rot_im <= ROT_W'(s4_im) - ROT_W'(s4_re);
+      2'd2:    rot_im <= -ROT_W'(s4_re);
+      default: rot_im <= -ROT_W'(s4_re) - ROT_W'(s4_im);
+    endcase
+    rot_scale_re <= tw2_sel_re[0];
+    rot_scale_im <= tw2_sel_im[0];
   end
 
-  // Scale by 181 and round half up
-  assign prod_re = PROD_W'(rot_re) * PROD_W'(w8_re) + PROD_W'(128);
-  assign prod_im = PROD_W'(rot_im) * PROD_W'(w8_re) + PROD_W'(128);
+  // Split the scaled value in two parts
+  // 181 x + 128 is taken as 16 (11 x) plus 5 x + 128, and 256 x + 128 for the
+  // unscaled rotations as 16 (16 x) plus 128. Both parts are kept in units of
+  // 16: the fine part's low four bits cannot carry into the result, so they are
+  // dropped here.
+  function automatic logic signed [COARSE_W-1:0] coarse_part(input logic signed [ROT_W-1:0] x,
+                                                            input logic scale);
+    logic signed [COARSE_W-1:0] wide;
+    wide = COARSE_W'(x);
+    return scale ? (wide <<< 3) + (wide <<< 1) + wide : wide <<< 4;
+  endfunction
+
+  function automatic logic signed [ROT_W-1:0] fine_part(input logic signed [ROT_W-1:0] x,
+                                                       input logic scale);
+    logic signed [COARSE_W-1:0] wide;
+    wide = scale ? (COARSE_W'(x) <<< 2) + COARSE_W'(x) + COARSE_W'(128) : COARSE_W'(128);
+    return ROT_W'(wide >>> 4);
+  endfunction
 
   always_ff @(posedge clk) begin
-    t2_re <= rot_scale ? prod_re[8 +: T2_W] : T2_W'(rot_re);
-    t2_im <= rot_scale ? prod_im[8 +: T2_W] : T2_W'(rot_im);
+    coarse_re <= coarse_part(rot_re, rot_scale_re);
+    coarse_im <= coarse_part(rot_im, rot_scale_im);
+    fine_re   <= fine_part(rot_re, rot_scale_re);
+    fine_im   <= fine_part(rot_im, rot_scale_im);
+  end
+
+  // Add the parts and drop the fraction
+  // The low bits and the headroom of the sums are left unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [SUM_W-1:0] sum_re;
+  logic signed [SUM_W-1:0] sum_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sum_re = SUM_W'(coarse_re) + SUM_W'(fine_re);
+  assign sum_im = SUM_W'(coarse_im) + SUM_W'(fine_im);
+
+  always_ff @(posedge clk) begin
+    t2_re <= sum_re[4 +: T2_W];
+    t2_im <= sum_im[4 +: T2_W];
   end
 
   // Stage 5, span 1
@@ -225,10 +275,10 @@ module fft_lane #(
   assign s5_b_im = S5_W'(t2_im);
 
   always_ff @(posedge clk) begin
-    s5_line_re <= s5_second ? s5_line_re - s5_b_re : s5_b_re;
-    s5_line_im <= s5_second ? s5_line_im - s5_b_im : s5_b_im;
-    out_re     <= s5_second ? s5_line_re + s5_b_re : s5_line_re;
-    out_im     <= s5_second ? s5_line_im + s5_b_im : s5_line_im;
+    s5_line_re <= s5_second_re ? s5_line_re - s5_b_re : s5_b_re;
+    s5_line_im <= s5_second_im ? s5_line_im - s5_b_im : s5_b_im;
+    out_re     <= s5_second_re ? s5_line_re + s5_b_re : s5_line_re;
+    out_im     <= s5_second_im ? s5_line_im + s5_b_im : s5_line_im;
   end
 
 endmodule

@@ -39,7 +39,8 @@ module row_fft #(
     end
   end
 
-  // Stage controls, each aligned with the point it steers
+  // Stage controls
+  // Each lane registers its own copy, so these are set one cycle early.
   logic       s1_second;
   logic       s2_second;
   logic       s2_rotate;
@@ -51,9 +52,11 @@ module row_fft #(
   logic       s5_second;
   logic [4:0] out_position;
 
-  // Take the position at each stage from the slot, less the pipeline depth
-  // modulo 32. Each control uses only some bits of its position.
+  // Each position is the slot less the pipeline depth ahead of the stage, plus
+  // one for each control register on the way (three for the twiddle), modulo
+  // 32. Each control uses only some bits of its position.
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] s1_position;
   logic [4:0] s2_position;
   logic [4:0] tw1_position;
   logic [4:0] s3_position;
@@ -62,15 +65,16 @@ module row_fft #(
   logic [4:0] s5_position;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign s2_position  = slot - 5'd17;
-  assign tw1_position = slot - 5'd25;
-  assign s3_position  = slot - 5'd28;
-  assign s4_position  = slot - 5'd1;
-  assign tw2_position = slot - 5'd4;
-  assign s5_position  = slot - 5'd6;
+  assign s1_position  = slot + 5'd2;
+  assign s2_position  = slot - 5'd15;
+  assign tw1_position = slot - 5'd23;
+  assign s3_position  = slot - 5'd26;
+  assign s4_position  = slot + 5'd1;
+  assign tw2_position = slot - 5'd2;
+  assign s5_position  = slot - 5'd5;
 
   always_ff @(posedge clk) begin
-    s1_second    <= slot[4];
+    s1_second    <= s1_position[4];
     s2_second    <= s2_position[3];
     s2_rotate    <= s2_position[4];
     tw1_exponent <= 5'(tw1_position[2:0] * {tw1_position[3], tw1_position[4]});
@@ -112,21 +116,21 @@ module row_fft #(
       .T2_W     (11),
       .S5_W     (12)
     ) u_lane (
-      .clk       (clk),
-      .in_re     (in_re[lane]),
-      .in_im     (in_im[lane]),
-      .s1_second (s1_second),
-      .s2_second (s2_second),
-      .s2_rotate (s2_rotate),
-      .tw1_re    (tw1_re),
-      .tw1_im    (tw1_im),
-      .s3_second (s3_second),
-      .s4_second (s4_second),
-      .s4_rotate (s4_rotate),
-      .tw2_sel   (tw2_sel),
-      .s5_second (s5_second),
-      .out_re    (out_re[lane]),
-      .out_im    (out_im[lane])
+      .clk            (clk),
+      .in_re          (in_re[lane]),
+      .in_im          (in_im[lane]),
+      .s1_second_next (s1_second),
+      .s2_second_next (s2_second),
+      .s2_rotate_next (s2_rotate),
+      .tw1_re_next    (tw1_re),
+      .tw1_im_next    (tw1_im),
+      .s3_second_next (s3_second),
+      .s4_second_next (s4_second),
+      .s4_rotate_next (s4_rotate),
+      .tw2_sel_next   (tw2_sel),
+      .s5_second_next (s5_second),
+      .out_re         (out_re[lane]),
+      .out_im         (out_im[lane])
     );
   end
 
