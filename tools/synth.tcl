@@ -59,6 +59,11 @@ set_reset_inputs rst_n
 # Read the mission constraints
 read_sdc -read_dir /opt/signoff -read_dir $lib_dir constraints/func.sdc
 
+# Ask for margin on setup
+# Synthesis trades any time left over for area until its own estimate just meets the clock, so it gets 60 ps more
+# setup uncertainty than sign-off, to leave room for wires and the clock tree.
+set_clock_uncertainty -setup 80 [all_clocks]
+
 # Keep the clock cells
 # A clock gate whose enable is constant would otherwise be swept, and the divider's buffer carries ctrl_clk.
 set clock_cells [get_cells {*.u_icg u_clock_reset.u_ctrl_clk_buf.* u_clock_reset.u_ctrl_clk_mux.*}]
