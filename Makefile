@@ -104,3 +104,35 @@ $(FIGURE): $(BUILD)/place/key scripts/layout_picture.tcl | $(BUILD)/place/$(DESI
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan power scan place)
+
+# Checks of the model, the units and the whole slice
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+OTHER_LANES := $(if $(filter 1,$(LANES)),2,1)
+
+.PHONY: ci model-check unit-tests function bench-other-lanes early
+
+ci: model-check unit-tests function bench-other-lanes flow early
+
+model-check:
+	$(PYTHON) -m pytest -q model
+	$(PYTHON) model/generate.py --check
+
+unit-tests:
+	$(PYTHON) tests/unit/fft/run.py
+	$(PYTHON) tests/unit/ct/run.py
+	$(PYTHON) tests/unit/correction/run.py
+	$(PYTHON) tests/unit/ctrl/run.py
+	$(PYTHON) tests/unit/ingest/run.py
+	$(MAKE) -C tests/unit/stokes
+
+# Lock, design description and bench in sign-off
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+# The bench at the size that sign-off does not build
+bench-other-lanes:
+	$(PYTHON) tests/run_bench.py --lanes $(OTHER_LANES)
+
+# Constraints and taps of the placed layout
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
