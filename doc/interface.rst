@@ -156,6 +156,11 @@ CMD
   merged with it.
 
 STATUS
+  SWAP_PENDING clears when the new set is in use, that is when the first frame
+  of the next integration reaches the correction (about 700 cycles after that
+  frame starts at L = 1), or at once while the slice is not accumulating.
+  ACTIVE_SET is 0 after ``rst_n``.
+
   ===== ================ ==================================================
   Bit   Name             Meaning
   ===== ================ ==================================================

@@ -371,7 +371,8 @@ image_out state                   error bits and counters
 ================================= ====================================================
 
 While CORE_RESET_BUSY is set, coefficient writes complete with SLVERR, and a
-second CMD.CORE_RESET does nothing.
+second CMD.CORE_RESET does nothing. A sync pulse that arrives while the core is in
+reset is lost, so after a core reset the slice waits for the next sync.
 
 Modes
 ~~~~~
