@@ -37,7 +37,7 @@ module correction #(
   output logic signed [LANES-1:0][15:0] yc_im
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 5;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_scan_en;
@@ -80,7 +80,6 @@ module correction #(
   logic [3:0][7:0]   mem_addr;
   logic [127:0]      mem_wdata;
   logic [3:0][127:0] mem_rdata;
-  logic [3:0][127:0] capture;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,7 +95,6 @@ module correction #(
     if (coef_wr) begin
       mem_wdata <= coef_data;
     end
-    capture <= mem_rdata;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_port
@@ -150,7 +148,7 @@ module correction #(
   logic [DEPTH:1][4:0] step_tag;
   logic [DEPTH:1][8:0] step_index;
   logic [DEPTH:1]      step_odd;
-  logic [3:1][1:0]     step_macro;
+  logic [2:1][1:0]     step_macro;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,7 +166,7 @@ module correction #(
     step_tag   <= {step_tag[DEPTH-1:1], in_tag};
     step_index <= {step_index[DEPTH-1:1], in_index};
     step_odd   <= {step_odd[DEPTH-1:1], in_odd};
-    step_macro <= {step_macro[2:1], read_set, in_index[0]};
+    step_macro <= {step_macro[1], read_set, in_index[0]};
   end
 
   assign out_valid = step_valid[DEPTH];
@@ -178,93 +176,87 @@ module correction #(
   assign out_index = step_index[DEPTH];
   assign out_odd   = step_odd[DEPTH];
 
-  // Coefficient word of the pair
-  logic [127:0] coef_word;
+  // Select the word of the pair
+  // The macro, and at one lane the half of the word, is chosen ahead of the capture registers. The multipliers
+  // then start from flops.
+  logic [127:0]           read_word;
+  logic [LANES-1:0][63:0] lane_word;
 
-  assign coef_word = capture[step_macro[3]];
+  assign read_word = mem_rdata[step_macro[2]];
+
+  if (LANES == 2) begin : g_pair
+    assign lane_word = read_word;
+  end else begin : g_single
+    assign lane_word = step_odd[2] ? read_word[127:64] : read_word[63:0];
+  end
 
   // Products, sums and saturation per lane
+  // Each complex product J D is formed from three real products, with c = D.re (J.re + J.im),
+  // a = J.im (D.re + D.im) and b = J.re (D.im - D.re) giving J D = (c - a, c + b). The operand sums are taken
+  // into the capture stage, where the macro output and the sample delay leave time.
   logic [LANES-1:0][3:0] lane_clip;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic signed [15:0] data_xr [1:3];
-    logic signed [15:0] data_xi [1:3];
-    logic signed [15:0] data_yr [1:3];
-    logic signed [15:0] data_yi [1:3];
-    logic        [63:0] field;
+    logic signed [15:0] sample_re [2][1:2];
+    logic signed [15:0] sample_im [2][1:2];
+    logic signed [15:0] data_re [2];
+    logic signed [16:0] data_sum [2];
+    logic signed [16:0] data_difference [2];
+    logic signed [7:0]  coef_re [4];
+    logic signed [7:0]  coef_im [4];
+    logic signed [8:0]  coef_sum [4];
 
-    // Delay the samples to the coefficient capture
+    // Delay X (index 0) and Y (index 1) to the capture
     always_ff @(posedge clk) begin
-      data_xr[1] <= x_re[lane];
-      data_xi[1] <= x_im[lane];
-      data_yr[1] <= y_re[lane];
-      data_yi[1] <= y_im[lane];
-      for (int k = 2; k <= 3; k++) begin
-        data_xr[k] <= data_xr[k-1];
-        data_xi[k] <= data_xi[k-1];
-        data_yr[k] <= data_yr[k-1];
-        data_yi[k] <= data_yi[k-1];
+      sample_re[0][1] <= x_re[lane];
+      sample_im[0][1] <= x_im[lane];
+      sample_re[1][1] <= y_re[lane];
+      sample_im[1][1] <= y_im[lane];
+      for (int p = 0; p < 2; p++) begin
+        sample_re[p][2] <= sample_re[p][1];
+        sample_im[p][2] <= sample_im[p][1];
       end
     end
 
-    if (LANES == 2) begin : g_pair
-      assign field = coef_word[64*lane +: 64];
-    end else begin : g_single
-      assign field = step_odd[3] ? coef_word[127:64] : coef_word[63:0];
+    // Form the sample sums
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 2; p++) begin
+        data_re[p]         <= sample_re[p][2];
+        data_sum[p]        <= 17'(sample_re[p][2]) + 17'(sample_im[p][2]);
+        data_difference[p] <= 17'(sample_im[p][2]) - 17'(sample_re[p][2]);
+      end
     end
 
-    logic signed [7:0] jxx_re;
-    logic signed [7:0] jxx_im;
-    logic signed [7:0] jxy_re;
-    logic signed [7:0] jxy_im;
-    logic signed [7:0] jyx_re;
-    logic signed [7:0] jyx_im;
-    logic signed [7:0] jyy_re;
-    logic signed [7:0] jyy_im;
+    // Capture Jxx, Jxy, Jyx and Jyy with their sums
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 4; c++) begin
+        coef_re[c]  <= lane_word[lane][16*c+:8];
+        coef_im[c]  <= lane_word[lane][16*c+8+:8];
+        coef_sum[c] <= 9'(signed'(lane_word[lane][16*c+:8])) + 9'(signed'(lane_word[lane][16*c+8+:8]));
+      end
+    end
 
-    assign jxx_re = field[7:0];
-    assign jxx_im = field[15:8];
-    assign jxy_re = field[23:16];
-    assign jxy_im = field[31:24];
-    assign jyx_re = field[39:32];
-    assign jyx_im = field[47:40];
-    assign jyy_re = field[55:48];
-    assign jyy_im = field[63:56];
-
-    // Form the sixteen products
-    logic signed [23:0] product [16];
+    // Form the twelve products, Jxx and Jyx with X, Jxy and Jyy with Y
+    logic signed [24:0] common [4];
+    logic signed [24:0] re_term [4];
+    logic signed [24:0] im_term [4];
 
     always_ff @(posedge clk) begin
-      product[0]  <= jxx_re * data_xr[3];
-      product[1]  <= jxx_im * data_xi[3];
-      product[2]  <= jxy_re * data_yr[3];
-      product[3]  <= jxy_im * data_yi[3];
-      product[4]  <= jxx_re * data_xi[3];
-      product[5]  <= jxx_im * data_xr[3];
-      product[6]  <= jxy_re * data_yi[3];
-      product[7]  <= jxy_im * data_yr[3];
-      product[8]  <= jyx_re * data_xr[3];
-      product[9]  <= jyx_im * data_xi[3];
-      product[10] <= jyy_re * data_yr[3];
-      product[11] <= jyy_im * data_yi[3];
-      product[12] <= jyx_re * data_xi[3];
-      product[13] <= jyx_im * data_xr[3];
-      product[14] <= jyy_re * data_yi[3];
-      product[15] <= jyy_im * data_yr[3];
+      for (int c = 0; c < 4; c++) begin
+        common[c]  <= data_re[c%2] * coef_sum[c];
+        re_term[c] <= coef_im[c] * data_sum[c%2];
+        im_term[c] <= coef_re[c] * data_difference[c%2];
+      end
     end
 
-    // Sum with the rounding constant
+    // Sum with the rounding constant, scale and saturate to 16 bits
     logic signed [25:0] total [4];
-
-    always_ff @(posedge clk) begin
-      total[0] <= 26'(product[0]) - 26'(product[1]) + 26'(product[2]) - 26'(product[3]) + 26'sd32;
-      total[1] <= 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]) + 26'sd32;
-      total[2] <= 26'(product[8]) - 26'(product[9]) + 26'(product[10]) - 26'(product[11]) + 26'sd32;
-      total[3] <= 26'(product[12]) + 26'(product[13]) + 26'(product[14]) + 26'(product[15]) + 26'sd32;
-    end
-
-    // Scale and saturate to 16 bits
     logic signed [15:0] result [4];
+
+    assign total[0] = 26'(common[0]) - 26'(re_term[0]) + 26'(common[1]) - 26'(re_term[1]) + 26'sd32;
+    assign total[1] = 26'(common[0]) + 26'(im_term[0]) + 26'(common[1]) + 26'(im_term[1]) + 26'sd32;
+    assign total[2] = 26'(common[2]) - 26'(re_term[2]) + 26'(common[3]) - 26'(re_term[3]) + 26'sd32;
+    assign total[3] = 26'(common[2]) + 26'(im_term[2]) + 26'(common[3]) + 26'(im_term[3]) + 26'sd32;
 
     for (genvar k = 0; k < 4; k++) begin : g_component
       logic signed [19:0] scaled;

@@ -40,11 +40,10 @@ module frame_control (
   logic        sync_pending;
   logic        marked;
   logic        aligned;
-  logic [15:0] count;
-  logic [15:0] length;
-  logic [15:0] count_expected;
-  logic [15:0] count_next;
-  logic [15:0] length_next;
+  logic [15:0] remaining;
+  logic        at_end;
+  logic        before_end;
+  logic        restart;
   logic        accumulate;
   logic        lost_sync;
   logic        swap_tagged;
@@ -82,25 +81,21 @@ module frame_control (
   assign marked = sync_pending | sync_rise;
 
   // Position of the frame in its integration
-  assign count_expected = (count == length - 16'd1) ? 16'd0 : count + 16'd1;
-
+  // The frames left after the current one are counted down. Flags for one and for none left are registered
+  // ahead of the next frame start, and the tag needs no compare with the length.
   always_comb begin
     accumulate = 1'b0;
     lost_sync = 1'b0;
-    count_next = count;
-    length_next = length;
+    restart = 1'b0;
     if (cfg_enable) begin
       if (!aligned) begin
         accumulate = marked;
-        count_next = 16'd0;
+        restart = 1'b1;
       end else begin
         accumulate = 1'b1;
-        lost_sync = marked ? count_expected != 16'd0 : count_expected == 16'd0;
-        count_next = marked ? 16'd0 : count_expected;
+        lost_sync = marked ^ at_end;
+        restart = marked | at_end;
       end
-    end
-    if (accumulate && count_next == 16'd0) begin
-      length_next = cfg_int_len;
     end
   end
 
@@ -110,8 +105,9 @@ module frame_control (
   always_ff @(posedge clk) begin
     if (rst) begin
       aligned     <= 1'b0;
-      count       <= 16'd0;
-      length      <= 16'd3;
+      remaining   <= 16'd2;
+      at_end      <= 1'b0;
+      before_end  <= 1'b0;
       swap_tagged <= 1'b0;
     end else begin
       if (!cfg_enable) begin
@@ -120,12 +116,19 @@ module frame_control (
         aligned <= 1'b1;
       end
       if (frame_start && accumulate) begin
-        count  <= count_next;
-        length <= length_next;
+        if (restart) begin
+          remaining  <= cfg_int_len - 16'd1;
+          at_end     <= cfg_int_len == 16'd1;
+          before_end <= cfg_int_len == 16'd2;
+        end else begin
+          remaining  <= remaining - 16'd1;
+          at_end     <= before_end;
+          before_end <= remaining == 16'd2;
+        end
       end
       if (!swap_req) begin
         swap_tagged <= 1'b0;
-      end else if (frame_start && accumulate && count_next == 16'd0 && take_swap) begin
+      end else if (frame_start && accumulate && restart && take_swap) begin
         swap_tagged <= 1'b1;
       end
     end
@@ -143,9 +146,9 @@ module frame_control (
   always_comb begin
     tag_next = 5'd0;
     tag_next[TAG_ACCUM] = accumulate;
-    tag_next[TAG_FIRST] = accumulate & (count_next == 16'd0);
-    tag_next[TAG_LAST] = accumulate & (count_next == length_next - 16'd1);
-    tag_next[TAG_SWAP] = accumulate & (count_next == 16'd0) & take_swap;
+    tag_next[TAG_FIRST] = accumulate & restart;
+    tag_next[TAG_LAST] = accumulate & (restart ? cfg_int_len == 16'd1 : before_end);
+    tag_next[TAG_SWAP] = accumulate & restart & take_swap;
   end
 
   always_ff @(posedge clk) begin
@@ -183,6 +186,18 @@ module frame_control (
   end
 
   // Counters survive a core reset
+  // The events are registered first and counted a cycle later, to keep the carry chains off the paths from
+  // the other units.
+  logic [3:0] count_events;
+
+  always_ff @(posedge clk) begin
+    if (blk_rst) begin
+      count_events <= 4'd0;
+    end else begin
+      count_events <= {short_frame | long_frame, overrun, image_sent, frame_start};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (blk_rst) begin
       frame_count     <= 32'd0;
@@ -190,16 +205,16 @@ module frame_control (
       drop_count      <= 32'd0;
       bad_frame_count <= 32'd0;
     end else begin
-      if (frame_start) begin
+      if (count_events[0]) begin
         frame_count <= frame_count + 32'd1;
       end
-      if (image_sent) begin
+      if (count_events[1]) begin
         image_count <= image_count + 32'd1;
       end
-      if (overrun) begin
+      if (count_events[2]) begin
         drop_count <= drop_count + 32'd1;
       end
-      if (short_frame || long_frame) begin
+      if (count_events[3]) begin
         bad_frame_count <= bad_frame_count + 32'd1;
       end
     end

@@ -39,24 +39,37 @@ module ingest #(
   output logic signed [LANES-1:0][3:0] y_im
 );
 
-  typedef enum logic [1:0] {
-    NORMAL,
-    PAD,
-    DISCARD
-  } accept_mode_t;
-
   // Port side
-  accept_mode_t mode;
-  accept_mode_t mode_next;
-  logic [5:0]   accept_pos;
-  logic [5:0]   accept_pos_next;
   logic         tready_q;
   logic         fire;
-  logic         port_valid;
+  logic         keep;
   logic [5:0]   port_pos;
-  logic [63:0]  port_data;
-  logic         frame_void;
+  logic         port_discard;
+  logic         port_first;
+  logic         port_end;
+  logic         hold;
+  logic         hold_next;
+  logic         mask_taken;
   logic [4:0]   pending_tag;
+
+  // Skid buffer, head and spare entry
+  logic         head_valid;
+  logic [63:0]  head_data;
+  logic [5:0]   head_pos;
+  logic         head_short;
+  logic         head_bad;
+  logic         head_mask;
+  logic         spare_valid;
+  logic [63:0]  spare_data;
+  logic [5:0]   spare_pos;
+  logic         spare_short;
+  logic         spare_bad;
+  logic         spare_mask;
+  logic         head_open;
+  logic         head_from_spare;
+  logic         head_valid_next;
+  logic         spare_valid_next;
+  logic         pop;
 
   // Flag mask
   logic         mask_load;
@@ -66,11 +79,15 @@ module ingest #(
   logic [63:0]  masked_data;
 
   // Staging write
+  logic         padding;
   logic [5:0]   pad_pos;
+  logic         pad_write;
+  logic         pad_done;
+  logic         frame_void;
+  logic         void_now;
   logic         write_go;
   logic [5:0]   write_pos;
   logic [63:0]  write_data;
-  logic         pad_write;
   logic [1:0]   full;
   logic [1:0]   full_next;
   logic [1:0]   fill_done;
@@ -98,75 +115,43 @@ module ingest #(
   logic         frees_next;
   logic         block_frees;
 
+  assign s_axis_tready = tready_q & port_en;
   assign fire = s_axis_tvalid & s_axis_tready;
 
-  // Follow the beat position and the frame boundaries
-  always_comb begin
-    mode_next = mode;
-    accept_pos_next = accept_pos;
-    if (fire) begin
-      if (mode == DISCARD) begin
-        if (s_axis_tlast) begin
-          mode_next = NORMAL;
-        end
-      end else if (s_axis_tlast && accept_pos != 6'd63) begin
-        mode_next = PAD;
-        accept_pos_next = 6'd0;
-      end else if (!s_axis_tlast && accept_pos == 6'd63) begin
-        mode_next = DISCARD;
-        accept_pos_next = 6'd0;
-      end else begin
-        accept_pos_next = accept_pos + 6'd1;
-      end
-    end
-    if (pad_write && pad_pos == 6'd63) begin
-      mode_next = NORMAL;
-    end
-  end
+  // Follow the frame at the port
+  // Beats after a late tlast are taken and dropped here and never enter the skid buffer.
+  assign port_first = port_pos == 6'd0;
+  assign port_end = port_pos == 6'd63;
+  assign keep = fire & ~port_discard;
 
-  // Raise tready only when the next beat is sure to find room a cycle later
   always_ff @(posedge clk) begin
     if (rst) begin
-      mode       <= NORMAL;
-      accept_pos <= 6'd0;
-      tready_q   <= 1'b0;
-    end else begin
-      mode       <= mode_next;
-      accept_pos <= accept_pos_next;
-      if (stop || mode_next == PAD) begin
-        tready_q <= 1'b0;
-      end else if (mode_next == DISCARD || accept_pos_next[2:0] != 3'd0) begin
-        tready_q <= 1'b1;
+      port_pos     <= 6'd0;
+      port_discard <= 1'b0;
+    end else if (fire) begin
+      if (port_discard) begin
+        port_discard <= ~s_axis_tlast;
+      end else if (s_axis_tlast) begin
+        port_pos <= 6'd0;
+      end else if (port_end) begin
+        port_pos     <= 6'd0;
+        port_discard <= 1'b1;
       end else begin
-        tready_q <= ~full_next[accept_pos_next[3]];
+        port_pos <= port_pos + 6'd1;
       end
     end
   end
 
-  assign s_axis_tready = tready_q & port_en;
-
-  // Report frame events
+  // Report frame events from the port handshake
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_start <= 1'b0;
       short_frame <= 1'b0;
       long_frame  <= 1'b0;
     end else begin
-      frame_start <= fire & (mode == NORMAL) & (accept_pos == 6'd0);
-      short_frame <= fire & (mode == NORMAL) & s_axis_tlast & (accept_pos != 6'd63);
-      long_frame  <= fire & (mode == NORMAL) & ~s_axis_tlast & (accept_pos == 6'd63);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_void <= 1'b0;
-    end else if (fire && mode == NORMAL) begin
-      if (accept_pos == 6'd0) begin
-        frame_void <= s_axis_tlast;
-      end else if (s_axis_tlast != (accept_pos == 6'd63)) begin
-        frame_void <= 1'b1;
-      end
+      frame_start <= keep & port_first;
+      short_frame <= keep & s_axis_tlast & ~port_end;
+      long_frame  <= keep & ~s_axis_tlast & port_end;
     end
   end
 
@@ -176,25 +161,77 @@ module ingest #(
     end
   end
 
-  // Register the beat at the port
+  // Mark the frame that takes a mask commit
+  // The mask is loaded later, when that frame's first beat leaves the skid buffer. The request is marked here
+  // once and not again until mask_req falls.
+  always_ff @(posedge clk) begin
+    if (rst || !mask_req) begin
+      mask_taken <= 1'b0;
+    end else if (keep && port_first) begin
+      mask_taken <= 1'b1;
+    end
+  end
+
+  // Fill the skid buffer
+  // tready is a flop, high only while the spare entry is free. The head is the beat that the staging write
+  // looks at next. A free entry loads the port in every cycle, beat or not, to keep tvalid off the load enables
+  // of the data flops.
+  assign head_open = ~head_valid | pop;
+  assign head_from_spare = pop & spare_valid;
+  assign head_valid_next = (keep & head_open) | head_from_spare | (head_valid & ~pop);
+  assign spare_valid_next = (keep & ~head_open) | (spare_valid & ~pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_valid <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      port_valid <= fire & (mode == NORMAL);
+      head_valid  <= head_valid_next;
+      spare_valid <= spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
-      port_pos  <= accept_pos;
-      port_data <= s_axis_tdata;
+    if (head_from_spare) begin
+      head_data  <= spare_data;
+      head_pos   <= spare_pos;
+      head_short <= spare_short;
+      head_bad   <= spare_bad;
+      head_mask  <= spare_mask;
+    end else if (head_open) begin
+      head_data  <= s_axis_tdata;
+      head_pos   <= port_pos;
+      head_short <= s_axis_tlast & ~port_end;
+      head_bad   <= s_axis_tlast ^ port_end;
+      head_mask  <= port_first & mask_req & ~mask_taken;
+    end
+    if (!spare_valid) begin
+      spare_data  <= s_axis_tdata;
+      spare_pos   <= port_pos;
+      spare_short <= s_axis_tlast & ~port_end;
+      spare_bad   <= s_axis_tlast ^ port_end;
+      spare_mask  <= port_first & mask_req & ~mask_taken;
     end
   end
 
-  // Load the working mask at a frame start
+  // Raise tready while the spare entry stays free
+  // A short frame also holds tready low until its padding is written, because the next frame's tag must not
+  // replace the pending one before the first pair buffer of the short frame is complete.
+  assign hold_next = (keep & s_axis_tlast & ~port_end) | (hold & ~pad_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold     <= 1'b0;
+      tready_q <= 1'b0;
+    end else begin
+      hold     <= hold_next;
+      tready_q <= ~stop & ~spare_valid_next & ~hold_next;
+    end
+  end
+
+  // Load the working mask with the first beat of the frame
   // The working mask survives a core reset, so only the block reset clears it.
-  assign mask_load = (fire && mode == NORMAL && accept_pos == 6'd0 && mask_req && !mask_ack) || blk_rst;
+  assign mask_load = (pop && head_mask) || blk_rst;
 
   clock_gate u_mask_gate (
     .clk         (clk),
@@ -216,32 +253,50 @@ module ingest #(
       mask_ack <= 1'b0;
     end else if (!mask_req) begin
       mask_ack <= 1'b0;
-    end else if (fire && mode == NORMAL && accept_pos == 6'd0) begin
+    end else if (pop && head_mask) begin
       mask_ack <= 1'b1;
     end
   end
 
   // Zero the flagged antennas of the beat
-  assign beat_mask = working_mask[4*port_pos+:4];
+  // The beat that loads the mask is written in the same cycle and takes its flags from the new mask.
+  assign beat_mask = head_mask ? cfg_mask[3:0] : working_mask[4*head_pos+:4];
 
   for (genvar j = 0; j < 4; j++) begin : g_flag
-    assign masked_data[16*j+15:16*j] = beat_mask[j] ? 16'd0 : port_data[16*j+15:16*j];
+    assign masked_data[16*j+15:16*j] = beat_mask[j] ? 16'd0 : head_data[16*j+15:16*j];
   end
 
-  // Write the beat or a padding beat into its pair buffer
-  // A beat in the port register always finds room, so padding only fills the cycles it leaves free.
-  assign pad_write = !port_valid && mode == PAD && !full[pad_pos[3]];
-  assign write_go = port_valid | pad_write;
-  assign write_pos = port_valid ? port_pos : pad_pos;
-  assign write_data = port_valid ? masked_data : 64'd0;
+  // Write the head beat or a padding beat into its pair buffer
+  // A beat that opens a pair buffer waits until the buffer is free. Padding runs alone, because the head waits
+  // while it does.
+  assign pop = head_valid & ~padding & ((head_pos[2:0] != 3'd0) | ~full[head_pos[3]]);
+  assign pad_write = padding & ~full[pad_pos[3]];
+  assign pad_done = pad_write & (pad_pos == 6'd63);
+  assign write_go = pop | pad_write;
+  assign write_pos = padding ? pad_pos : head_pos;
+  assign write_data = padding ? 64'd0 : masked_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      padding <= 1'b0;
       pad_pos <= 6'd0;
-    end else if (fire && mode == NORMAL) begin
-      pad_pos <= accept_pos + 6'd1;
+    end else if (pop && head_short) begin
+      padding <= 1'b1;
+      pad_pos <= head_pos + 6'd1;
     end else if (pad_write) begin
+      padding <= ~pad_done;
       pad_pos <= pad_pos + 6'd1;
+    end
+  end
+
+  // Mark a frame void from any beat with an early or late tlast
+  assign void_now = (frame_void & (head_pos != 6'd0)) | head_bad;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_void <= 1'b0;
+    end else if (pop) begin
+      frame_void <= void_now;
     end
   end
 
@@ -281,7 +336,7 @@ module ingest #(
       first_tag <= pending_tag;
     end
     if (write_go && write_pos == 6'd63) begin
-      last_void <= frame_void;
+      last_void <= padding ? frame_void : void_now;
     end
   end
 

@@ -117,10 +117,22 @@ module tb_ingest #(
   int           short_seen = 0;
   int           long_seen = 0;
   int           starts_seen = 0;
+  bit           start_due = 1'b0;
+  bit           short_due = 1'b0;
+  bit           long_due = 1'b0;
 
   always @(posedge clk) begin
     int f;
     logic [63:0] beat;
+
+    // Check that each frame event follows its handshake by one cycle
+    if (!rst && (frame_start !== start_due || short_frame !== short_due || long_frame !== long_due)) begin
+      fail($sformatf("frame events %0b%0b%0b, expected %0b%0b%0b", frame_start, short_frame, long_frame, start_due,
+                     short_due, long_due));
+    end
+    start_due = 1'b0;
+    short_due = 1'b0;
+    long_due = 1'b0;
 
     if (!rst && tvalid && tready) begin
       if (discarding) begin
@@ -129,6 +141,7 @@ module tb_ingest #(
         end
       end else begin
         if (beat_index == 0) begin
+          start_due = 1'b1;
           if (mask_req && !mask_ack) begin
             working_mask = cfg_mask;
           end
@@ -152,11 +165,13 @@ module tb_ingest #(
         if (tlast && beat_index != 63) begin
           reference_void[f] = 1'b1;
           short_expected++;
+          short_due = 1'b1;
           frames_seen++;
           beat_index = 0;
         end else if (!tlast && beat_index == 63) begin
           reference_void[f] = 1'b1;
           long_expected++;
+          long_due = 1'b1;
           discarding = 1'b1;
           frames_seen++;
           beat_index = 0;
@@ -256,8 +271,9 @@ module tb_ingest #(
     end
   end
 
-  // Offer beats, back to back or one every spacing cycles
+  // Offer beats, back to back, one every spacing cycles, or with random gaps of up to three cycles (spacing 0)
   task automatic send_frame(input int beats, input int last_at, input int spacing);
+    int gap;
     for (int b = 0; b < beats; b++) begin
       tdata = {$urandom, $urandom};
       tlast = (b == last_at);
@@ -265,8 +281,9 @@ module tb_ingest #(
       do @(posedge clk); while (!tready);
       #1;
       tvalid = 1'b0;
-      if (spacing > 1) begin
-        repeat (spacing - 1) @(posedge clk);
+      gap = (spacing == 0) ? $urandom_range(3) : spacing - 1;
+      if (gap > 0) begin
+        repeat (gap) @(posedge clk);
         #1;
       end
       if (b == last_at) begin
@@ -336,6 +353,15 @@ module tb_ingest #(
                      long_expected));
     end
     $display("  short frames %0d, long frames %0d", short_seen, long_seen);
+
+    $display("ingest LANES=%0d: random gaps, short frames back to back", LANES);
+    for (int f = 0; f < 6; f++) begin
+      send_frame(64, 63, 0);
+      send_frame(64, $urandom_range(2), 0);
+      send_frame(64, $urandom_range(8, 62), 0);
+      send_frame(80, 64 + $urandom_range(15), 0);
+    end
+    drain();
 
     $display("ingest LANES=%0d: mask commit at a frame start", LANES);
     for (int w = 0; w < 8; w++) begin
