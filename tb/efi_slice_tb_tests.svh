@@ -426,6 +426,9 @@
     write_int_len(3);
     write_enable(1'b1);
 
+    // Write mask words without a commit, which must change nothing
+    write_mask(1);
+
     // Two frames under mask 0, then commit mask 1 between frames
     push_frame(4, BEATS, 1'b1);
     push_frame(4);
