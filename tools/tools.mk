@@ -31,3 +31,8 @@ synth-trial:
 synth-units:
 	$(call synth_run,1,build/efi_slice/trial/units1,1)
 	$(call synth_run,2,build/efi_slice/trial/units2,1)
+
+# Four-state simulation
+# A command that runs a testbench from unknown register contents and exits non-zero on an error. The caller
+# replaces {files} with a file list and {top} with the testbench module.
+FOUR_STATE_SIM := $(SIM_TOOL) sim --seed 1 -f {files} --top {top}
