@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Clock insertion delay and skew at every corner"""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+from checks_common import CORNERS, latest_def, say, verdict
+from timing_runs import read_table, sessions
+
+NAME = "clock_latency"
+INSERTION_LIMIT_PS = {"core_clk": 380.0, "ctrl_clk": 450.0}
+SKEW_LIMIT_PS = 60.0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", type=Path, help="layout to time, by default the latest stage")
+    parser.add_argument("--jobs", type=int, default=2)
+    args = parser.parse_args()
+
+    layout = args.layout or latest_def()
+    if layout is None:
+        return verdict(NAME, ["no layout found"], "")
+    say(NAME, f"nominal sink arrivals of {layout}, without derates or uncertainty")
+    results = sessions(NAME, layout, [(corner, "func") for corner in CORNERS], args.jobs)
+
+    faults = []
+    say(NAME, f"{'corner':6} {'clock':8} {'sinks':>6} {'macros':>6} {'earliest':>9} {'latest':>9} {'skew':>7}")
+    for (corner, _), folder in results.items():
+        if folder is None:
+            faults.append(f"the timing run at {corner} failed")
+            continue
+        # Leave out the registers that generate a clock
+        # The divider register sits at the root, because ctrl_clk's insertion counts from it. Its own arrival
+        # belongs to the ctrl_clk tree, and counted as a core_clk sink it would open the skew by about 250 ps.
+        rows = read_table(folder / "clock_pins.tsv")
+        generators = {row["pin"].rsplit("/", 1)[0] for row in rows if row["sink"] != "1"}
+        arrivals = {}
+        for row in rows:
+            if row["sink"] != "1":
+                continue
+            if row["pin"].rsplit("/", 1)[0] in generators:
+                say(NAME, f"{corner:6} {row['pin']} generates a clock, arrival {float(row['arrival_ps']):.1f} ps")
+                continue
+            if not row["clocks"] or math.isnan(float(row["arrival_ps"])):
+                faults.append(f"{row['pin']} has no clock arrival at {corner}")
+                continue
+            for clock in row["clocks"].split(","):
+                arrivals.setdefault(clock, []).append((float(row["arrival_ps"]), row["pin"], row["cell"]))
+        for clock, limit in INSERTION_LIMIT_PS.items():
+            sinks = sorted(arrivals.get(clock, []))
+            if not sinks:
+                faults.append(f"{clock} reaches no sink at {corner}")
+                continue
+            earliest, latest = sinks[0], sinks[-1]
+            skew = latest[0] - earliest[0]
+            macros = sum(1 for _, _, cell in sinks if cell.startswith("fakeram"))
+            say(NAME, f"{corner:6} {clock:8} {len(sinks):6} {macros:6} {earliest[0]:9.1f} {latest[0]:9.1f} "
+                f"{skew:7.1f}")
+            if latest[0] > limit:
+                faults.append(f"{clock} insertion {latest[0]:.1f} ps at {corner} over {limit:.0f} ps ({latest[1]})")
+            if skew > SKEW_LIMIT_PS:
+                faults.append(f"{clock} skew {skew:.1f} ps at {corner} over {SKEW_LIMIT_PS:.0f} ps "
+                              f"({earliest[1]} to {latest[1]})")
+    return verdict(NAME, faults, "insertion and skew within their caps at " + ", ".join(CORNERS))
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,34 @@
+# Sign-off run and the project's own checks
+
+OWN_CHECK_DEF = $(BUILD)/final/$(DESIGN).def
+OWN_CHECK_JOBS ?= 2
+
+OWN_CHECKS := scan_shift reset_unknowns clock_latency clock_slew clock_trunk unaged_hold slvt_share outline \
+  bump_sources
+
+scan_shift_ARGS = --def $(OWN_CHECK_DEF) --chains $(BUILD)/scan/chains.txt --jobs $(OWN_CHECK_JOBS)
+reset_unknowns_ARGS = --simulator '$(FOUR_STATE_SIM)'
+clock_latency_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
+clock_slew_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
+clock_trunk_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
+unaged_hold_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
+slvt_share_ARGS = --def $(OWN_CHECK_DEF)
+outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).def
+bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check signoff/$(DESIGN).toml
+
+.PHONY: signoff own-checks
+
+# Run the sign-off command, then the own checks
+# Both run to the end whatever fails first, so that one run shows everything that is open.
+signoff: $(BUILD)/final/$(DESIGN).gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@failed=""; \
+	$(foreach check,$(OWN_CHECKS),echo "=== $(check)"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/$(check).py $($(check)_ARGS) || failed="$$failed $(check)"; ) \
+	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
+	echo "own checks PASS"
