@@ -22,7 +22,11 @@ foreach pin [all_registers -data_pins] {
   }
 }
 set_max_delay -ignore_clock_latency 1428 -from [get_ports rst_n] -to $reset_enable_pins
-set_max_delay -ignore_clock_latency 1428 -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid
+# Bound the handshake outputs behind the port enables
+# These must fall within one ctrl_clk period of rst_n falling at the pin. The timer adds the input budget of rst_n
+# and the output budget of each port to these port-to-port paths, so the bound is 1428 ps plus 357 ps plus the
+# largest output budget (715 ps on AXI4-Lite). The pins lie on opposite edges of the die.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid
   s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
 
 # Sync from timing distribution
