@@ -934,6 +934,9 @@ module efi_slice_tb;
   logic [1:0] stalled_user = '0;
   longint image_first_cycle = 0;
   int stall_cycles = 0;
+  bit tready_previous = 1'b0;
+  longint tready_fall_cycle = 0;
+  longint tready_rise_cycle = 0;
 
   task automatic image_beat();
     int slot;
@@ -1025,6 +1028,14 @@ module efi_slice_tb;
         pending_mark = 1'b1;
       end
       sync_previous = sync_in;
+      if (rst_n && tready_previous != s_axis_tready) begin
+        if (s_axis_tready) begin
+          tready_rise_cycle = cycle;
+        end else begin
+          tready_fall_cycle = cycle;
+        end
+      end
+      tready_previous = s_axis_tready;
       if (s_axis_tvalid && s_axis_tready) begin
         sample_taken = 1'b1;
         if (slice_beat == 0) begin

@@ -120,6 +120,16 @@
     write_int_len(4);
     wait_frames(8);
     write_int_len(5);
+    wait_source_idle();
+
+    // Step the idle time before each frame by one cycle over more than a
+    // transform slot. In one of these frames the first row pair is complete
+    // in the cycle before a block may start, and its tag must still be its own.
+    for (int position = 0; position < 35; position++) begin
+      job = make_job(any_frame(), BEATS, position % 5 == 0);
+      job.gap_before = 300 + position;
+      job_queue.push_back(job);
+    end
     finish_test();
   endtask
 
@@ -493,6 +503,22 @@
     push_frame(1);
     finish_test();
     check(expected_error[ERR_CLIP], "bench model expected no clip");
+
+    // Reset the core at stepped delays behind frame 3. With set c the frame
+    // never clips, so CLIP stays clear whatever the reset leaves in the
+    // transforms.
+    need_set(SET_C);
+    clear_errors();
+    for (int delay = 0; delay <= 720; delay += 20) begin
+      push_frame(3);
+      wait_source_idle();
+      wait_cycles(delay);
+      core_reset_now();
+      wait_status(ST_CORE_RESET_BUSY, 1'b0);
+      wait_cycles(200);
+    end
+    note("core resets behind frame 3 done");
+    check_registers();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -512,6 +538,11 @@
     job_queue.delete();
     source_abandon = 1'b1;
   endtask
+
+  // An idle core reset holds s_axis_tready low for its 16 cycles of reset
+  // plus 3, which close the idle image stream and release the port.
+  localparam int CORE_RESET_TREADY_FALL = 5;
+  localparam int CORE_RESET_TREADY_LOW = 19;
 
   task automatic test_core_reset();
     logic [31:0] status;
@@ -612,7 +643,15 @@
         write_command(CMD_CORE_RESET);
       end
       model_core_reset();
+      requested = write_taken_cycle;
       wait_status(ST_CORE_RESET_BUSY, 1'b0);
+      note($sformatf("tready fell %0d cycles after the command and rose %0d cycles later",
+                     tready_fall_cycle - requested, tready_rise_cycle - tready_fall_cycle));
+      check(tready_fall_cycle - requested == CORE_RESET_TREADY_FALL
+            && tready_rise_cycle - tready_fall_cycle == CORE_RESET_TREADY_LOW,
+            $sformatf("core reset: s_axis_tready low from %0d to %0d cycles after the command, expected %0d to %0d",
+                      tready_fall_cycle - requested, tready_rise_cycle - requested, CORE_RESET_TREADY_FALL,
+                      CORE_RESET_TREADY_FALL + CORE_RESET_TREADY_LOW));
       wait_status(ST_SWAP_PENDING, 1'b0);
       active_set = 1 - active_set;
       reg_expect(ADDR_STATUS, 32'(active_set) << ST_ACTIVE_SET, 32'h3F);
