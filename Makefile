@@ -89,6 +89,71 @@ $(BUILD)/place/key: $(BUILD)/scan/key $(FLOW_COMMON) flow/place.tcl flow/setting
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/key | $(BUILD)/scan/$(DESIGN).odb
 	$(call run_stage,place)
 
+# Clock tree
+.PHONY: cts route eco finish routed-picture
+
+FLOW_LATE := $(FLOW_COMMON) flow/timing.tcl flow/settings/corners.tcl
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+$(BUILD)/cts/key: $(BUILD)/place/key $(FLOW_LATE) flow/cts.tcl flow/settings/cts.tcl FORCE
+	$(update_key)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/key | $(BUILD)/place/$(DESIGN).odb
+	$(call run_stage,cts)
+
+# Routing
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/route/key: $(BUILD)/cts/key $(FLOW_LATE) flow/route.tcl flow/settings/cts.tcl flow/settings/route.tcl FORCE
+	$(update_key)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/key | $(BUILD)/cts/$(DESIGN).odb
+	$(call run_stage,route)
+
+# Routed repair
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/key: $(BUILD)/route/key $(FLOW_LATE) flow/eco.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+    flow/settings/eco.tcl FORCE
+	$(update_key)
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/key | $(BUILD)/route/$(DESIGN).odb
+	$(call run_stage,eco)
+
+# Finishing
+# The stage writes the filled layout and the netlist, and KLayout streams the GDS with the kit's cells.
+KLAYOUT ?= klayout
+FINAL := $(BUILD)/final
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x256.lef)
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+finish: $(FINAL)/$(DESIGN).gds
+
+$(FINAL)/key: $(BUILD)/eco/key $(FLOW_LATE) flow/finish.tcl flow/settings/finish.tcl scripts/stream_gds.py FORCE
+	$(update_key)
+
+$(FINAL)/$(DESIGN).odb: $(FINAL)/key | $(BUILD)/eco/$(DESIGN).odb
+	@mkdir -p $(BUILD)/finish
+	$(call run_stage,finish)
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def_path=$(FINAL)/$(DESIGN).def -rd lef_paths="$(KIT_LEFS)" \
+	  -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds_paths="$(KIT_GDS)" -rd out_path=$@ \
+	  -rd top=$(DESIGN) -rd empty="fakeram*" 2>&1 | tee $(FINAL)/stream.log
+
+# Picture of the routed layout
+ROUTED_FIGURE := doc/figures/$(DESIGN)_routed.png
+
+routed-picture: $(ROUTED_FIGURE)
+
+$(ROUTED_FIGURE): $(FINAL)/key scripts/routed_picture.tcl | $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FIGURE=$@ ROUTED_DEF=$(FINAL)/$(DESIGN).def \
+	  openroad -no_init -no_splash -gui scripts/routed_picture.tcl
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/place/$(DESIGN).def \

@@ -229,7 +229,20 @@ foreach band $fp_bands width $widths {
       foreach {name orient mx} [list $west $west_orient $west_x $east $east_orient $channel_x1] {
         set location [list [format %.3f $mx] [format %.3f $y]]
         place_macro -macro_name $name -location $location -orientation $orient -exact
-        [$block findInst $name] setPlacementStatus FIRM
+        # Move the macro onto the M4 tracks
+        # Its pins lie 60 nm off a 48 nm grid from its edge, so at most origins no pin is on a track and the
+        # router finds no access point. A move of under 48 nm toward the middle of the core puts them on it.
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] ox oy
+        set bbox [[$inst findITerm addr_in\[0\]] getBBox]
+        set centre [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        set delta [expr {(($centre - 12) % 48 + 48) % 48}]
+        if {$delta > 0} {
+          set move [expr {$y < ($core_y0 + $core_y1) / 2 ? 48 - $delta : -$delta}]
+          $inst setPlacementStatus PLACED
+          $inst setLocation $ox [expr {$oy + $move}]
+        }
+        $inst setPlacementStatus FIRM
         lappend macro_orients $name $orient
       }
       set y [expr {$y - $gap}]

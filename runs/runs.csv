@@ -4,3 +4,7 @@ synthesis,synth-l1-trial,synthesis,-0.092,-25.4,0.008,,,31334,63338,LANES=1; Ope
 layout,place-trial-blocked,placement,-1.389,-1286.4,,,,40881,134828,LANES=2 trial netlist; 55% partial blockages in the macro channels; ideal clocks at the slow corner with the grade derates
 layout,place-trial,placement,-0.189,-181.3,,,,40763,132719,LANES=2 trial netlist; macro channels open; ideal clocks at the slow corner with the grade derates; area is cells taps and macros
 layout,place-trial-l1,placement,-0.164,-128.7,,,,,90407,LANES=1 trial netlist; open channels; ideal clocks at the slow corner with the grade derates
+layout,cts-first,clock tree,-0.263,-138.5,-0.166,,,,,LANES=1 netlist before the path fixes; macros on BUFx4 buffers and the divider on its leaf; slow corner on placement parasitics; 15673 hold buffers
+layout,route-off-track,global route,-0.261,-136.9,0.002,0,,,,LANES=1 netlist before the path fixes; detailed routing stopped with DRT-0073 because every macro pin lies between the M4 tracks
+layout,route-l1,detailed route,-0.082,-92.3,0.017,0,2,35976,102378,LANES=1 with the bounded reset paths; macros moved onto the M4 tracks; extracted at the slow corner; both router markers are on the clock pin shape
+layout,eco-l1,final,-0.078,-85.2,0.021,0,2,35852,102437,LANES=1 with the bounded reset paths; GDS streamed; area is cells taps and macros without fill; sign-off figures in the routing record

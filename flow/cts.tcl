@@ -1,0 +1,241 @@
+# Clock tree
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/timing.tcl
+source $flow_dir/settings/cts.tcl
+set stage_dir $build_dir/cts
+
+read_stage_corners place
+read_constraints $::env(SDC_FILES)
+source $kit_rc
+set_wire_rc -clock -layer $corner_clock_wire_layer
+set_dont_use $kit_dont_use
+set_routing_layers -signal $kit_signal_layers -clock $cts_trunk_layers
+set block [ord::get_db_block]
+
+# Repair the scan_en tree
+estimate_parasitics -placement
+puts "cts: scan_en tree of [repair_buffer_tree $cts_scan_enable_port] buffers kept"
+
+# Split scan links off the divider
+# The divider drives ctrl_clk and the next flop of its chain from one pin, and repair never pads a clock net, so
+# the chain gets a buffer of its own there.
+foreach generator [clock_generators] {
+  foreach out [get_pins -of_objects [get_cells $generator] -filter "direction==output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        insert_buffer -buffer_cell $cts_scan_link_buffer -load_pins [get_full_name $pin] \
+          -buffer_name scan_link_buffer -net_name scan_link_net
+        puts "cts: scan link from $generator to [get_full_name $pin] buffered"
+      }
+    }
+  }
+}
+
+# Take the divider off the clock
+# The builder would otherwise delay the whole core tree to meet the ctrl flops, which hang below the divider.
+set generator_pins {}
+foreach name [clock_generators] {
+  set iterm [[$block findInst $name] findITerm $cts_sink_clock_pin]
+  lappend generator_pins $name $iterm
+  $iterm disconnect
+}
+
+# Take the macros off the clock
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm $cts_macro_clock_pin]
+    lappend macro_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
+
+# Build the trees
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
+  -max_slew $cts_max_slew -sink_clustering_size $cts_leaf_fanout -apply_ndr none
+report_cts -out_file $stage_dir/cts.txt
+
+# Hang a pin on a tap of the tree through a buffer of its own
+proc hang_pin {iterm tap master location} {
+  set block [ord::get_db_block]
+  set name [string map {. _ / _ $ _ [ _ ] _} [[$iterm getInst] getName]]_clock
+  lassign $location x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+}
+
+# Buffer the clock pin
+# The port's driver sees the specification's 5 fF already, so the tree is fed through the lightest buffer,
+# placed at the pin, to keep the first slew under 45 ps.
+set pin_box [[lindex [[$block findBTerm $cts_clock_port] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMax] / double($dbu) + 1.0}]
+insert_buffer -buffer_cell $cts_pin_buffer -net $cts_clock_port -location [list $pin_x $pin_y] \
+  -buffer_name clock_pin_buffer -net_name clock_pin_net
+set feed_net {}
+foreach iterm [[[$block findBTerm $cts_clock_port] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set feed_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+$feed_net setSigType CLOCK
+
+# Hang the divider on the pin buffer
+# The ctrl tree hangs below the divider, so the divider is clocked from the pin buffer's output through
+# repeaters along the way and a buffer beside it, and the ctrl flops come out close to the core flops.
+foreach iterm [$feed_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [$iterm getAvgXY] -> tap_x tap_y
+  }
+}
+foreach {name iterm} $generator_pins {
+  lassign [$iterm getAvgXY] -> x y
+  set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+  set hops [expr {max(1, int(ceil($distance / $cts_repeater_distance)))}]
+  set net $feed_net
+  for {set hop 0} {$hop < $hops} {incr hop} {
+    set master [[ord::get_db] findMaster $cts_divider_buffer]
+    set repeater [odb::dbInst_create $block $master ${name}_repeater_$hop]
+    set along [expr {double($hop) / $hops}]
+    $repeater setLocation [expr {round($tap_x + ($x - $tap_x) * $along)}] \
+      [expr {round($tap_y + ($y - $tap_y) * $along)}]
+    $repeater setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_repeater_${hop}_net]
+    $out setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
+    set net $out
+  }
+  hang_pin $iterm $net $cts_divider_buffer [list $x $y]
+  puts [format "cts: %s hung on %s through %d repeaters over %.1f um" $name [$feed_net getName] $hops $distance]
+}
+
+# Hang each macro on the branch above its nearest leaf
+# A leaf is a tree buffer that drives a sink, and its input net is a branch, which carries buffers alone.
+proc is_tree_buffer {inst} {
+  string match -nocase {BUF*} [[$inst getMaster] getName]
+}
+proc leaf_buffers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![is_tree_buffer $inst]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        set has_sink 0
+        foreach load [$out getITerms] {
+          if {[$load isInputSignal] && ![is_tree_buffer [$load getInst]]} {
+            set has_sink 1
+          }
+        }
+        if {$has_sink} {
+          lappend leaves $inst
+        }
+        lappend next $out
+      }
+    }
+    set queue $next
+  }
+  return $leaves
+}
+set leaves [leaf_buffers $feed_net]
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set nearest {}
+  set best 1e18
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm A] getAvgXY] -> x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set branch [[$nearest findITerm A] getNet]
+  hang_pin $iterm $branch $cts_macro_buffer [list $pin_x $pin_y]
+  puts [format "cts: %s on %s, %.1f um from its leaf" [[$iterm getInst] getName] [$branch getName] \
+    [expr {double($best) / $dbu}]]
+}
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure the trees before repair
+report_clock_tree $stage_dir/clocks_built.txt
+
+# Repair timing behind the tree
+read_built_constraints
+estimate_parasitics -placement
+report_slacks cts $stage_dir/slacks_built.txt
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+# Rule the trunk
+# A clock net that reaches no register or macro pin gets the wide, spaced rule. The port's own net keeps the
+# default width, because the M5 pin is narrower than the rule.
+create_ndr -name $cts_trunk_rule -width $cts_trunk_width -spacing $cts_trunk_spacing
+lassign [clock_tree_pins] sinks tree
+set sink_nets [lsort -unique [lmap pin $sinks {get_full_name [get_nets -of_objects $pin]}]]
+set trunk 0
+foreach net [sta::find_all_clk_nets] {
+  set name [get_full_name $net]
+  if {$name ni $sink_nets && ![llength [get_ports -quiet -of_objects $net]]} {
+    assign_ndr -ndr $cts_trunk_rule -net $name
+    incr trunk
+  }
+}
+puts "cts: $trunk trunk nets on $cts_trunk_layers under $cts_trunk_rule"
+
+# Report timing and trees
+report_slacks cts $stage_dir/slacks.txt
+set clocks [report_clock_tree $stage_dir/clocks.txt]
+report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $stage_dir/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+set faults {}
+foreach corner {slow fast} {
+  foreach {clock limit} $cts_insertion_limits {
+    if {![dict exists $clocks $corner $clock]} {
+      continue
+    }
+    lassign [dict get $clocks $corner $clock] insertion skew
+    if {$insertion > $limit} {
+      lappend faults [format "%s insertion %.1f ps at %s over %d" $clock $insertion $corner $limit]
+    }
+    if {$skew > $cts_skew_limit} {
+      lappend faults [format "%s skew %.1f ps at %s over %d" $clock $skew $corner $cts_skew_limit]
+    }
+  }
+}
+if {[dict get $clocks slew] > $cts_slew_limit} {
+  lappend faults [format "clock slew %.1f ps over %d" [dict get $clocks slew] $cts_slew_limit]
+}
+foreach fault $faults {
+  puts "cts: MISS $fault"
+}
+
+write_stage cts

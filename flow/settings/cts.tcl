@@ -1,0 +1,52 @@
+# Clock tree targets
+
+# Tree cells
+# LVT buffers only, because the tree must meet its slew at the slow corner. The root drives the trunk from the
+# south pin to the middle of the core.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+
+# Aims of the builder, in ps
+# Skew and slew keep some room under the specification's 60 ps and 45 ps for the routed wires. Leaves of up to
+# 40 sinks take a level out of the tree, about 30 ps of insertion at the slow corner.
+set cts_max_skew 40
+set cts_max_slew 41
+set cts_leaf_fanout 40
+
+# Limits that the stage reports against, in ps
+set cts_insertion_limits {core_clk 380 ctrl_clk 450}
+set cts_skew_limit 60
+set cts_slew_limit 45
+
+# Trunk
+# Every clock net that reaches no register or macro pin is routed on M5 and M6 at twice the width and spacing.
+set cts_trunk_layers M5-M6
+set cts_trunk_rule clock_trunk
+set cts_trunk_width {M5:M6 *2}
+set cts_trunk_spacing {M5:M6 *2}
+
+# Macro clock pins
+# The macros are taken off the net while the builder works, then each gets its own buffer on the branch net
+# above its nearest leaf, so that it is clocked a little earlier than the flops around it. A macro clock pin
+# loads 25 fF, so its buffer is a large one.
+set cts_macro_clock_pin clk
+set cts_macro_buffer BUFx12_ASAP7_75t_L
+
+# Clock pin and divider
+# A light buffer at the pin feeds the root. The divider hangs on its output through repeaters at most 60 um
+# apart.
+set cts_clock_port core_clk
+set cts_pin_buffer BUFx4_ASAP7_75t_L
+set cts_sink_clock_pin CLK
+set cts_divider_buffer BUFx12f_ASAP7_75t_L
+set cts_repeater_distance 60
+
+# Scan enable, free while its tree is repaired
+set cts_scan_enable_port scan_en
+
+# Buffer between a clock net and a scan input that it drives
+set cts_scan_link_buffer BUFx2_ASAP7_75t_L
+
+# Timing repair after the tree, in ps
+set cts_setup_margin 0
+set cts_hold_margin 15
