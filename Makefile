@@ -201,3 +201,22 @@ bench-other-lanes:
 # Constraints and taps of the placed layout
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
+
+# Hand-off views: GDS, abstract, netlist, timing views and parasitics at each corner, constraints
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+.PHONY: handoff
+
+handoff: $(FINAL)/$(DESIGN).gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) \
+	  $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(corner).log; exit 1; };)
+	cp $(FINAL)/$(DESIGN).gds $(HANDOFF)/
+	rm -rf $(HANDOFF)/constraints && cp -r constraints $(HANDOFF)/constraints
+	$(PYTHON) scripts/pin_order.py $(FINAL)/$(DESIGN).def --out $(HANDOFF)/pin_order.csv
+	@ls -l $(HANDOFF)
+
+# Sign-off run and the project's own checks
+include scripts/own_checks.mk

@@ -1,0 +1,45 @@
+# Hand-off views at one corner
+
+source [file dirname [file normalize [info script]]]/common.tcl
+set corner $::env(HANDOFF_CORNER)
+set stage_dir $build_dir/handoff
+file mkdir $stage_dir
+
+# Read the kit at this corner only
+# With several corners in one session a view takes the slow clock-to-output at the fast corner too.
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+  read_lef $lef
+}
+foreach macro $kit_macros {
+  read_lef $kit_dir/lef/$macro.lef
+}
+foreach lib $kit_slow_libs {
+  read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+foreach macro $kit_macros {
+  read_liberty $kit_dir/lib/NLDM/$macro.lib
+}
+read_db $build_dir/final/$design.odb
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $stage_dir/${design}_$corner.spef
+read_spef $stage_dir/${design}_$corner.spef
+
+# Read the mission constraints without port drivers
+set ::sdc_view_without_drivers 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+
+# Write the timing view
+write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
+puts "handoff: wrote ${design}_$corner.lib and ${design}_$corner.spef"
+
+# Write the abstract and the netlist once
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
+  write_verilog $stage_dir/$design.v
+  puts "handoff: wrote $design.lef and $design.v"
+}
