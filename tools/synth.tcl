@@ -60,9 +60,15 @@ set_reset_inputs rst_n
 read_sdc -read_dir /opt/signoff -read_dir $lib_dir constraints/func.sdc
 
 # Ask for margin on setup
-# Synthesis trades any time left over for area until its own estimate just meets the clock, so it gets 60 ps more
+# Synthesis trades any time left over for area until its own estimate just meets the clock, so it gets 110 ps more
 # setup uncertainty than sign-off, to leave room for wires and the clock tree.
-set_clock_uncertainty -setup 80 [all_clocks]
+set_clock_uncertainty -setup 130 [all_clocks]
+
+# Leave the core-to-ctrl crossing to the layout
+# The synthesis timer reads one path of this crossing as 143 ps short, where the layout timer finds 256 ps to
+# spare, and it then relaxes the whole clock and builds slow adders everywhere. The layout and sign-off time the
+# crossing in full.
+set_false_path -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
 
 # Keep the clock cells
 # A clock gate whose enable is constant would otherwise be swept, and the divider's buffer carries ctrl_clk.
