@@ -37,7 +37,7 @@ module correction #(
   output logic signed [LANES-1:0][15:0] yc_im
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 6;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_scan_en;
@@ -249,14 +249,25 @@ module correction #(
       end
     end
 
-    // Sum with the rounding constant, scale and saturate to 16 bits
+    // Combine each product triple, with the rounding constant on the first
+    logic signed [25:0] part_re [4];
+    logic signed [25:0] part_im [4];
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 4; c++) begin
+        part_re[c] <= 26'(common[c]) - 26'(re_term[c]) + ((c % 2 == 0) ? 26'sd32 : 26'sd0);
+        part_im[c] <= 26'(common[c]) + 26'(im_term[c]) + ((c % 2 == 0) ? 26'sd32 : 26'sd0);
+      end
+    end
+
+    // Sum, scale and saturate to 16 bits
     logic signed [25:0] total [4];
     logic signed [15:0] result [4];
 
-    assign total[0] = 26'(common[0]) - 26'(re_term[0]) + 26'(common[1]) - 26'(re_term[1]) + 26'sd32;
-    assign total[1] = 26'(common[0]) + 26'(im_term[0]) + 26'(common[1]) + 26'(im_term[1]) + 26'sd32;
-    assign total[2] = 26'(common[2]) - 26'(re_term[2]) + 26'(common[3]) - 26'(re_term[3]) + 26'sd32;
-    assign total[3] = 26'(common[2]) + 26'(im_term[2]) + 26'(common[3]) + 26'(im_term[3]) + 26'sd32;
+    assign total[0] = part_re[0] + part_re[1];
+    assign total[1] = part_im[0] + part_im[1];
+    assign total[2] = part_re[2] + part_re[3];
+    assign total[3] = part_im[2] + part_im[3];
 
     for (genvar k = 0; k < 4; k++) begin : g_component
       logic signed [19:0] scaled;

@@ -95,29 +95,41 @@ module fft_lane #(
   end
 
   // Stage 2, span 8, -j on the upper half
+  // The imaginary part of -j b is taken by choosing between a sum and a difference, to keep the negation
+  // out of the adder's carry path.
   logic signed [S2_W-1:0] s2_line_re [8];
   logic signed [S2_W-1:0] s2_line_im [8];
   logic signed [S2_W-1:0] s2_a_re;
   logic signed [S2_W-1:0] s2_a_im;
   logic signed [S2_W-1:0] s2_b_re;
-  logic signed [S2_W-1:0] s2_b_im;
   logic signed [S2_W-1:0] s2_re;
   logic signed [S2_W-1:0] s2_im;
 
   assign s2_a_re = s2_line_re[7];
   assign s2_a_im = s2_line_im[7];
   assign s2_b_re = s2_rotate_re ? S2_W'(s1_im) : S2_W'(s1_re);
-  assign s2_b_im = s2_rotate_im ? -S2_W'(s1_re) : S2_W'(s1_im);
 
   always_ff @(posedge clk) begin
     s2_line_re[0] <= s2_second_re ? s2_a_re - s2_b_re : S2_W'(s1_re);
-    s2_line_im[0] <= s2_second_im ? s2_a_im - s2_b_im : S2_W'(s1_im);
+    if (!s2_second_im) begin
+      s2_line_im[0] <= S2_W'(s1_im);
+    end else if (s2_rotate_im) begin
+      s2_line_im[0] <= s2_a_im + S2_W'(s1_re);
+    end else begin
+      s2_line_im[0] <= s2_a_im - S2_W'(s1_im);
+    end
     for (int i = 1; i < 8; i++) begin
       s2_line_re[i] <= s2_line_re[i-1];
       s2_line_im[i] <= s2_line_im[i-1];
     end
     s2_re <= s2_second_re ? s2_a_re + s2_b_re : s2_a_re;
-    s2_im <= s2_second_im ? s2_a_im + s2_b_im : s2_a_im;
+    if (!s2_second_im) begin
+      s2_im <= s2_a_im;
+    end else if (s2_rotate_im) begin
+      s2_im <= s2_a_im - S2_W'(s1_re);
+    end else begin
+      s2_im <= s2_a_im + S2_W'(s1_im);
+    end
   end
 
   // Twiddle 1
@@ -169,22 +181,32 @@ module fft_lane #(
   logic signed [S4_W-1:0] s4_a_re;
   logic signed [S4_W-1:0] s4_a_im;
   logic signed [S4_W-1:0] s4_b_re;
-  logic signed [S4_W-1:0] s4_b_im;
   logic signed [S4_W-1:0] s4_re;
   logic signed [S4_W-1:0] s4_im;
 
   assign s4_a_re = s4_line_re[1];
   assign s4_a_im = s4_line_im[1];
   assign s4_b_re = s4_rotate_re ? S4_W'(s3_im) : S4_W'(s3_re);
-  assign s4_b_im = s4_rotate_im ? -S4_W'(s3_re) : S4_W'(s3_im);
 
   always_ff @(posedge clk) begin
     s4_line_re[0] <= s4_second_re ? s4_a_re - s4_b_re : S4_W'(s3_re);
-    s4_line_im[0] <= s4_second_im ? s4_a_im - s4_b_im : S4_W'(s3_im);
+    if (!s4_second_im) begin
+      s4_line_im[0] <= S4_W'(s3_im);
+    end else if (s4_rotate_im) begin
+      s4_line_im[0] <= s4_a_im + S4_W'(s3_re);
+    end else begin
+      s4_line_im[0] <= s4_a_im - S4_W'(s3_im);
+    end
     s4_line_re[1] <= s4_line_re[0];
     s4_line_im[1] <= s4_line_im[0];
     s4_re <= s4_second_re ? s4_a_re + s4_b_re : s4_a_re;
-    s4_im <= s4_second_im ? s4_a_im + s4_b_im : s4_a_im;
+    if (!s4_second_im) begin
+      s4_im <= s4_a_im;
+    end else if (s4_rotate_im) begin
+      s4_im <= s4_a_im - S4_W'(s3_re);
+    end else begin
+      s4_im <= s4_a_im + S4_W'(s3_im);
+    end
   end
 
   // Twiddle 2, W8 only

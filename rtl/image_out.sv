@@ -50,23 +50,35 @@ module image_out (
 
   // Beat sources
   logic closing;
-  logic load_pixel;
+  logic opened;
+  logic load_next;
+  logic move;
   logic load_abort;
   logic pop;
   logic issue;
   logic finish;
 
-  assign closing    = busy && close_req;
-  assign load_pixel = busy && !close_req && out_free && fill != 2'd0;
-  assign pop        = load_pixel && half;
+  // Staged beat
+  // Pixels wait in a staging register so that the output register only chooses between the staged beat, the
+  // abort beat and its own value. The port's ready then reaches the data flops through the enable alone.
+  logic         next_valid;
+  logic [127:0] next_data;
+  logic         next_last;
+  logic         next_first;
 
-  // An image with no beat loaded has not opened, so it ends without an abort beat
-  assign load_abort = closing && out_free && beat != 11'd0 && !(handshake && out_last);
+  assign closing   = busy && close_req;
+  assign move      = out_free && next_valid && !closing;
+  assign load_next = busy && !close_req && fill != 2'd0 && (!next_valid || out_free);
+  assign pop       = load_next && half;
+
+  // An image with no beat presented has not opened, so it ends without an abort beat. A staged beat that was
+  // never presented is dropped.
+  assign load_abort = closing && out_free && opened && !(handshake && out_last);
 
   // Reserve a word slot for every read in flight. A slot freed in this cycle can be taken at once.
   assign issue = busy && !close_req && !read_count[9] && (reserved != 2'(DEPTH) || pop);
 
-  assign finish = (handshake && out_last) || (closing && beat == 11'd0);
+  assign finish = (handshake && out_last) || (closing && !opened);
 
   // Dump state
   always_ff @(posedge clk) begin
@@ -135,7 +147,7 @@ module image_out (
       if (pop) begin
         read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
       end
-      if (load_pixel) begin
+      if (load_next) begin
         half <= !half;
         beat <= beat + 11'd1;
       end
@@ -148,22 +160,39 @@ module image_out (
     end
   end
 
-  // Load the next pixel or the abort beat
+  // Stage the next pixel
   logic [255:0] head;
 
   assign head = buffer[read_ptr];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= load_pixel || load_abort;
+    if (rst || !busy || closing) begin
+      next_valid <= 1'b0;
+    end else if (!next_valid || out_free) begin
+      next_valid <= load_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_pixel) begin
-      out_data <= half ? head[255:128] : head[127:0];
+    if (load_next) begin
+      next_data  <= half ? head[255:128] : head[127:0];
+      next_last  <= beat == 11'd1023;
+      next_first <= beat == 11'd0;
+    end
+  end
+
+  // Present the staged pixel or the abort beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= move || load_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      out_data <= next_data;
     end else if (load_abort) begin
       out_data <= '0;
     end
@@ -173,12 +202,21 @@ module image_out (
     if (rst) begin
       out_last <= 1'b0;
       out_user <= 2'b00;
-    end else if (load_pixel) begin
-      out_last <= beat == 11'd1023;
-      out_user <= {1'b0, beat == 11'd0};
+    end else if (move) begin
+      out_last <= next_last;
+      out_user <= {1'b0, next_first};
     end else if (load_abort) begin
       out_last <= 1'b1;
       out_user <= 2'b10;
+    end
+  end
+
+  // Mark the image open once its first beat is presented
+  always_ff @(posedge clk) begin
+    if (rst || !busy) begin
+      opened <= 1'b0;
+    end else if (move) begin
+      opened <= 1'b1;
     end
   end
 

@@ -6,7 +6,7 @@ module tb_correction #(
 
   localparam int FRAMES = 5;
   localparam int CYCLES = 1024 / LANES;
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
 
   logic                          clk = 1'b0;
   logic                          rst = 1'b1;
