@@ -192,7 +192,7 @@ unit-tests:
 
 # Lock, design description and bench in sign-off
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 # The bench at the size that sign-off does not build
 bench-other-lanes:
