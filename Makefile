@@ -24,9 +24,9 @@ export DESIGN THREADS PLATFORM_DIR NETLIST
 export BUILD_DIR := $(BUILD)
 export SDC_FILES := $(SDC)
 
-.PHONY: flow synth floorplan power scan place check-floorplan picture clean FORCE
+.PHONY: flow synth floorplan power scan place check-floorplan check-flow picture clean FORCE
 
-flow: place check-floorplan
+flow: finish check-floorplan check-flow
 
 # Stage keys
 # A key is rewritten only when the content of the stage's inputs changes, so a stage reruns on a changed
@@ -159,6 +159,10 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/place/$(DESIGN).def \
 	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --settings flow/settings --kit $(PLATFORM_DIR)
 
+# Router markers, final slack and unconstrained endpoints, against signoff/pending
+check-flow: $(FINAL)/$(DESIGN).gds
+	$(PYTHON) scripts/check_flow.py --build $(BUILD) --pending signoff/pending --design $(DESIGN)
+
 # Picture of the placed layout
 picture: $(FIGURE)
 
@@ -168,7 +172,7 @@ $(FIGURE): $(BUILD)/place/key scripts/layout_picture.tcl | $(BUILD)/place/$(DESI
 	  openroad -no_init -no_splash -gui scripts/layout_picture.tcl
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan power scan place)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan power scan place cts route eco finish final)
 
 # Checks of the model, the units and the whole slice
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

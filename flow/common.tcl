@@ -147,3 +147,75 @@ proc check_supplies {} {
   }
   puts "supplies: every supply pin connected"
 }
+
+# Find a port's buffer tree
+# Returns the buffers and inverters that the port reaches through buffers and inverters alone, and their nets.
+proc buffer_tree {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set cells {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend cells [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  list $cells [lmap net $nets {$net getName}]
+}
+
+# Keep a port's buffer tree
+# Returns the count of its buffers and inverters.
+proc keep_buffer_tree {port} {
+  lassign [buffer_tree $port] cells nets
+  set_dont_touch [get_cells $cells]
+  set_dont_touch [get_nets $nets]
+  llength $cells
+}
+
+# Repair and keep the scan_en tree
+# Every mode holds scan_en constant, and the parasitics of a net under case analysis are neither estimated nor
+# extracted, so repair would see the tree without wires. The tree is released, repaired with the port free and
+# its wires estimated, then kept again.
+proc repair_buffer_tree {port estimate slew_margin} {
+  lassign [buffer_tree $port] cells nets
+  unset_dont_touch [get_cells $cells]
+  unset_dont_touch [get_nets $nets]
+  unset_case_analysis [get_ports $port]
+  estimate_parasitics $estimate
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports $port]
+  estimate_parasitics $estimate
+  keep_buffer_tree $port
+}
+
+# Buffer the bare ports
+# A signal port must meet a buffer: an input drives buffers alone, an output is driven by one. Clock ports are
+# left alone. Returns the new buffers.
+proc buffer_bare_ports {master} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set safe [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell $master -net $name -buffer_name ${safe}_port_buffer -net_name ${safe}_port_net
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      lappend added [[$iterm getInst] getName]
+    }
+  }
+  return $added
+}

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 
 # Repair the scan_en tree
 estimate_parasitics -placement
-puts "cts: scan_en tree of [repair_buffer_tree $cts_scan_enable_port] buffers kept"
+puts "cts: scan_en tree of [repair_buffer_tree $cts_scan_enable_port -placement $cts_scan_enable_margin] buffers kept"
 
 # Split scan links off the divider
 # The divider drives ctrl_clk and the next flop of its chain from one pin, and repair never pads a clock net, so
@@ -73,25 +73,50 @@ proc hang_pin {iterm tap master location} {
 }
 
 # Buffer the clock pin
-# The port's driver sees the specification's 5 fF already, so the tree is fed through the lightest buffer,
-# placed at the pin, to keep the first slew under 45 ps.
+# Both buffers stand in the first row over the pin, and are kept from repair, which would size the first one up
+# and load the port beyond its slew limit.
 set pin_box [[lindex [[$block findBTerm $cts_clock_port] getBPins] 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {[$pin_box yMax] / double($dbu) + 1.0}]
-insert_buffer -buffer_cell $cts_pin_buffer -net $cts_clock_port -location [list $pin_x $pin_y] \
-  -buffer_name clock_pin_buffer -net_name clock_pin_net
-set feed_net {}
+set pin_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+foreach {master name} [list $cts_pin_driver clock_pin_driver $cts_pin_buffer clock_pin_buffer] {
+  insert_buffer -buffer_cell $master -net $cts_clock_port -location [list $pin_x $pin_y] \
+    -buffer_name $name -net_name ${name}_net
+}
 foreach iterm [[[$block findBTerm $cts_clock_port] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
-    set feed_net [[[$iterm getInst] findITerm Y] getNet]
+    set pin_buffer [$iterm getInst]
   }
 }
+foreach iterm [[[$pin_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set driver [$iterm getInst]
+  }
+}
+set_dont_touch [get_cells [list [$pin_buffer getName] [$driver getName]]]
+
+# Fix the pin buffer in the first row, centred on the pin
+# A row further up adds 0.05 fF of wire to the port, which already stands within 0.3 fF of its slew limit.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set first_row {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$first_row eq "" || $row_y < [lindex [$first_row getOrigin] 1]} {
+    set first_row $row
+  }
+}
+lassign [$first_row getOrigin] row_x row_y
+set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$pin_buffer getMaster] getWidth] / 2}]
+$pin_buffer setOrient [$first_row getOrient]
+$pin_buffer setLocation [expr {$row_x + round(double($centre - $row_x) / $site_width) * $site_width}] $row_y
+$pin_buffer setPlacementStatus FIRM
+[[$pin_buffer findITerm Y] getNet] setSigType CLOCK
+set feed_net [[$driver findITerm Y] getNet]
 $feed_net setSigType CLOCK
 
-# Hang the divider on the pin buffer
-# The ctrl tree hangs below the divider, so the divider is clocked from the pin buffer's output through
-# repeaters along the way and a buffer beside it, and the ctrl flops come out close to the core flops.
+# Hang the divider on the pin driver
+# The ctrl tree hangs below the divider, so the divider is clocked straight from the pin driver's net, or through
+# repeaters and a buffer beside it where placement left it far from the pin.
 foreach iterm [$feed_net getITerms] {
   if {[$iterm isOutputSignal]} {
     lassign [$iterm getAvgXY] -> tap_x tap_y
@@ -100,12 +125,17 @@ foreach iterm [$feed_net getITerms] {
 foreach {name iterm} $generator_pins {
   lassign [$iterm getAvgXY] -> x y
   set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-  set hops [expr {max(1, int(ceil($distance / $cts_repeater_distance)))}]
+  set hops [expr {max(0, int(ceil($distance / $cts_repeater_distance)) - 1)}]
+  if {$hops == 0} {
+    $iterm connect $feed_net
+    puts [format "cts: %s on %s, %.1f um away" $name [$feed_net getName] $distance]
+    continue
+  }
   set net $feed_net
   for {set hop 0} {$hop < $hops} {incr hop} {
     set master [[ord::get_db] findMaster $cts_divider_buffer]
     set repeater [odb::dbInst_create $block $master ${name}_repeater_$hop]
-    set along [expr {double($hop) / $hops}]
+    set along [expr {($hop + 1.0) / ($hops + 1)}]
     $repeater setLocation [expr {round($tap_x + ($x - $tap_x) * $along)}] \
       [expr {round($tap_y + ($y - $tap_y) * $along)}]
     $repeater setPlacementStatus PLACED
@@ -183,6 +213,7 @@ report_clock_tree $stage_dir/clocks_built.txt
 
 # Repair timing behind the tree
 read_built_constraints
+read_test_modes
 estimate_parasitics -placement
 report_slacks cts $stage_dir/slacks_built.txt
 repair_design

@@ -9,6 +9,7 @@ set stage_dir $build_dir/eco
 
 read_stage_corners route
 read_built_constraints
+read_test_modes
 source $kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $kit_signal_layers -clock $cts_trunk_layers
@@ -21,7 +22,11 @@ set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
 if {!$setup_miss && !$hold_miss} {
   puts "eco: nothing to repair"
+  file copy -force $build_dir/route/report.txt $stage_dir/report.txt
   write_stage eco
+  report_slacks eco $stage_dir/slacks.txt
+  report_modes_setup $stage_dir
+  report_clock_tree $stage_dir/clocks.txt
   exit
 }
 
@@ -72,6 +77,7 @@ write_stage eco
 # Report timing and trees on extracted wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 report_slacks eco $stage_dir/slacks.txt
+report_modes_setup $stage_dir
 report_clock_tree $stage_dir/clocks.txt
 report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 > $stage_dir/hold_paths.txt

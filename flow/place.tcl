@@ -1,6 +1,7 @@
 # Placement
 
 source [file dirname [info script]]/common.tcl
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/power.tcl
 set stage_dir $build_dir/place
@@ -13,6 +14,34 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $kit_signal_layers -clock $kit_clock_layers
 check_macros
 
+# Keep the scan_en tree
+# scan_en is constant in every mode, so repair would take the tree's buffers out as useless.
+puts "place: scan_en tree of [keep_buffer_tree $place_scan_enable_port] buffers kept"
+
+# Fence clock_reset at the clock pin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm $fp_clock_port] getBPins] 0] getBBox]
+lassign $place_clock_entry_size width height
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set region [odb::dbRegion_create $block clock_entry]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {$pin_x + round($place_clock_entry_offset * $dbu)}] [$core yMin] \
+  [expr {$pin_x + round(($place_clock_entry_offset + $width) * $dbu)}] [expr {[$core yMin] + round($height * $dbu)}]
+set group [odb::dbGroup_create $region clock_entry]
+set fenced 0
+foreach inst [$block getInsts] {
+  foreach pattern $place_clock_entry_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr fenced
+      break
+    }
+  }
+}
+puts "place: $fenced cells fenced at the clock pin"
+
 # Buffer the ports
 buffer_ports
 
@@ -24,10 +53,33 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 
+# Repair the scan_en tree
+puts "place: scan_en tree of [repair_buffer_tree $place_scan_enable_port -placement $place_scan_enable_margin] buffers kept"
+
+# Buffer the ports again where setup repair took their buffers out
+# A port that reaches logic with no buffer between fails the sign-off check of port buffers. The new buffers are
+# kept from later repair.
+set rebuffered [buffer_bare_ports $place_port_buffer]
+if {[llength $rebuffered]} {
+  set_dont_touch [get_cells $rebuffered]
+}
+puts "place: [llength $rebuffered] ports buffered again"
+
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Lift the fence
+# The clock tree puts its pin buffer beside the pin, which an exclusive fence would push away.
+set farthest 0.0
+foreach inst [$group getInsts] {
+  lassign [$inst getLocation] x y
+  set farthest [expr {max($farthest, (abs($x - $pin_x) + abs($y - [$pin_box yMax])) / double($dbu))}]
+}
+puts [format "place: fenced cells within %.1f um of the clock pin" $farthest]
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 global_connect
 check_supplies
 estimate_parasitics -placement

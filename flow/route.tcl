@@ -22,7 +22,10 @@ report_slacks route $stage_dir/slacks_global.txt
 
 # Repair timing on the global routes
 global_route -start_incremental
-puts "route: scan_en tree of [repair_buffer_tree $cts_scan_enable_port] buffers kept"
+set kept [repair_buffer_tree $cts_scan_enable_port -global_routing $route_scan_enable_margin]
+puts "route: scan_en tree of $kept buffers kept"
+read_test_modes
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin

@@ -31,40 +31,45 @@ proc read_stage_corners {stage} {
 }
 
 # Read the constraints behind a built tree
-# Port budgets then count from the mean clock arrival at the registers.
+# Port budgets then count from the mean clock arrival at the registers. The mission constraints form the mode
+# func, which takes over the default mode and its corners.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
+  set ::timing_modes func
+  set_mode func
   read_constraints $::env(SDC_FILES)
   set_propagated_clock [all_clocks]
 }
 
-# Repair and keep the scan_en tree
-# In mission mode scan_en is held by case analysis, so repair sees its buffers as free to take out and
-# leaves its slew alone. The tree is repaired with the port free, then kept as it is.
-proc repair_buffer_tree {port} {
-  unset_case_analysis [get_ports $port]
-  repair_design
-  set_case_analysis 0 [get_ports $port]
-  keep_buffer_tree $port
+# Add the test modes
+# Each test mode gets a scene at each corner, so that hold repair also covers the scan links that run from the
+# ctrl flops into the core domain while both are clocked from core_clk.
+proc read_test_modes {} {
+  global corner_names corner_libs corner_test_modes kit_macros kit_dir
+  foreach {mode file} $corner_test_modes {
+    set_mode $mode
+    read_constraints $::constraints_dir/$file
+    set_propagated_clock [all_clocks]
+    foreach corner $corner_names {
+      set libs [dict get $corner_libs $corner]
+      foreach macro $kit_macros {
+        lappend libs $kit_dir/lib/NLDM/$macro.lib
+      }
+      define_scene ${corner}_$mode -mode $mode -liberty $libs
+    }
+    lappend ::timing_modes $mode
+  }
+  set_mode func
 }
 
-# Keep a port's buffer tree
-# Returns the count of buffers and inverters that the port reaches through buffers and inverters alone.
-proc keep_buffer_tree {port} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set cells {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend cells [$inst getName]
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
+# Write check_setup for every mode
+proc report_modes_setup {stage_dir} {
+  global corner_test_modes
+  foreach mode [concat func [dict keys $corner_test_modes]] {
+    set_mode $mode
+    check_setup -verbose > $stage_dir/check_setup_$mode.txt
   }
-  set_dont_touch [get_cells $cells]
-  set_dont_touch [get_nets [lmap net $nets {$net getName}]]
-  llength $cells
+  set_mode func
 }
 
 # Find the clock generators
@@ -122,17 +127,34 @@ proc clock_tree_pins {} {
 # Measure the trees without derates
 # Insertion and skew are the latest and the spread of the rising arrivals at the sinks of each clock, without the
 # grade's derates or uncertainty. With both corners loaded, the late arrivals are the slow corner's and the early
-# ones the fast corner's. Slew is the worst at any pin of the tree. The grade's derates are read again at the end.
+# ones the fast corner's. The arrivals are the extremes over every mode, so the derates come off in each. The test
+# modes clock the ctrl flops from core_clk as well, so a sink that a generated clock reaches counts under that
+# clock. Slew is the worst at any pin of the tree. The grade's derates are read again at the end.
 proc report_clock_tree {file} {
-  unset_timing_derate
+  set modes [expr {[info exists ::timing_modes] ? $::timing_modes : {}}]
+  foreach mode $modes {
+    set_mode $mode
+    unset_timing_derate
+  }
+  if {[llength $modes]} {
+    set_mode func
+  } else {
+    unset_timing_derate
+  }
   lassign [clock_tree_pins] sinks tree
   set out [open $file w]
   set result {}
   foreach {corner min_max} {slow max fast min} {
     set arrivals {}
     foreach pin $sinks {
-      set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-      dict lappend arrivals $clock [expr {1e12 * [sta::Pin_arrival $pin rise $min_max]}]
+      set clocks [get_property $pin clocks]
+      set clock [lindex $clocks 0]
+      foreach candidate $clocks {
+        if {[get_property $candidate is_generated]} {
+          set clock $candidate
+        }
+      }
+      dict lappend arrivals [get_full_name $clock] [expr {1e12 * [sta::Pin_arrival $pin rise $min_max]}]
     }
     foreach clock [lsort [dict keys $arrivals]] {
       set values [lsort -real [dict get $arrivals $clock]]
@@ -160,18 +182,26 @@ proc report_clock_tree {file} {
   puts $out $line
   puts "clocks: $line"
   close $out
-  source $::constraints_dir/grade.tcl
+  foreach mode $modes {
+    set_mode $mode
+    source $::constraints_dir/grade.tcl
+  }
+  if {[llength $modes]} {
+    set_mode func
+  } else {
+    source $::constraints_dir/grade.tcl
+  }
   dict set result slew $worst
   return $result
 }
 
-# Report setup and hold by corner
+# Report setup and hold by scene
+# A scene is a corner in a mode: slow and fast in func, slow_shift and so on in the test modes.
 proc report_slacks {stage file} {
-  global corner_names
   set out [open $file w]
-  foreach corner $corner_names {
-    set scene [sta::find_scene $corner]
-    set line [format "%s wns_ps %.1f tns_ps %.1f hold_ps %.1f hold_tns_ps %.1f" $corner \
+  foreach name [lmap scene [get_scenes] {get_name $scene}] {
+    set scene [sta::find_scene $name]
+    set line [format "%s wns_ps %.1f tns_ps %.1f hold_ps %.1f hold_tns_ps %.1f" $name \
       [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
       [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
       [expr {1e12 * [sta::worst_slack_scene $scene min]}] \

@@ -8,3 +8,5 @@ layout,cts-first,clock tree,-0.263,-138.5,-0.166,,,,,LANES=1 netlist before the 
 layout,route-off-track,global route,-0.261,-136.9,0.002,0,,,,LANES=1 netlist before the path fixes; detailed routing stopped with DRT-0073 because every macro pin lies between the M4 tracks
 layout,route-l1,detailed route,-0.082,-92.3,0.017,0,2,35976,102378,LANES=1 with the bounded reset paths; macros moved onto the M4 tracks; extracted at the slow corner; both router markers are on the clock pin shape
 layout,eco-l1,final,-0.078,-85.2,0.021,0,2,35852,102437,LANES=1 with the bounded reset paths; GDS streamed; area is cells taps and macros without fill; sign-off figures in the routing record
+layout,final-l1-ed5fa6e,final,0.0007,0,0.0077,0,2,36668,108160,LANES=1 on ed5fa6e with the committed flow; the flow's own extracted timing in func only; ctrl_clk 477.9 ps and port slew 47.1 ps at SS
+layout,final-l1-round2,final,-0.000127,-0.000127,0.011303,0,0,36683,107340,LANES=1 on ed5fa6e; sign-off slack in func shift and capture; clock entry fenced at the pin; scan_en tree kept; see the second routed layout record

@@ -11,3 +11,6 @@ set corner_libs [dict create \
 # Clock wires
 # Clock nets are estimated on M5, the trunk layer, in place of the platform's average over all layers.
 set corner_clock_wire_layer M5
+
+# Test modes timed beside func, by the file in constraints/ that holds each
+set corner_test_modes {shift shift.sdc capture capture.sdc}

@@ -7,10 +7,11 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f
 set cts_root_buffer BUFx24_ASAP7_75t_L
 
 # Aims of the builder, in ps
-# Skew and slew keep some room under the specification's 60 ps and 45 ps for the routed wires. Leaves of up to
-# 40 sinks take a level out of the tree, about 30 ps of insertion at the slow corner.
+# Skew and slew keep some room under the specification's 60 ps and 45 ps for the routed wires, which raised the
+# slew at some branch nets by 5 ps over the builder's aim. Leaves of up to 40 sinks take a level out of the tree,
+# about 30 ps of insertion at the slow corner.
 set cts_max_skew 40
-set cts_max_slew 41
+set cts_max_slew 38
 set cts_leaf_fanout 40
 
 # Limits that the stage reports against, in ps
@@ -33,16 +34,20 @@ set cts_macro_clock_pin clk
 set cts_macro_buffer BUFx12_ASAP7_75t_L
 
 # Clock pin and divider
-# A light buffer at the pin feeds the root. The divider hangs on its output through repeaters at most 60 um
-# apart.
+# The port's driver gives 45 ps of slew at 5.6 fF, and the specification's load takes 5 fF of that, so the pin
+# buffer is the kit's buffer with the least input (HB1xp67, 0.31 fF) and stands right at the pin. It is too weak
+# for the root, so a BUFx4 beside it drives the root and the divider's clock pin. Where placement leaves the
+# divider over 60 um away, it hangs on that net through repeaters and a buffer of its own.
 set cts_clock_port core_clk
-set cts_pin_buffer BUFx4_ASAP7_75t_L
+set cts_pin_buffer HB1xp67_ASAP7_75t_L
+set cts_pin_driver BUFx4_ASAP7_75t_L
 set cts_sink_clock_pin CLK
-set cts_divider_buffer BUFx12f_ASAP7_75t_L
+set cts_divider_buffer BUFx4_ASAP7_75t_L
 set cts_repeater_distance 60
 
-# Scan enable, free while its tree is repaired
+# Scan enable, free while its tree is repaired 10% under the slew limit
 set cts_scan_enable_port scan_en
+set cts_scan_enable_margin 10
 
 # Buffer between a clock net and a scan input that it drives
 set cts_scan_link_buffer BUFx2_ASAP7_75t_L

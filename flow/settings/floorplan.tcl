@@ -73,6 +73,7 @@ set fp_clock_port core_clk
 set fp_pin_window 60.0
 set fp_pin_hor_layer M4
 set fp_pin_ver_layer M5
-set fp_clock_pin_size {0.048 0.8}
+# M5 takes only the widths of its width table (0.024, 0.12 um and up), so the clock pin is a single track wide
+set fp_clock_pin_size {0.024 0.8}
 
 set fp_tap_distance 25

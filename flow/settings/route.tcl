@@ -8,6 +8,9 @@ set route_layer_adjustment 0.25
 set route_setup_margin 0
 set route_hold_margin 10
 
+# The scan_en tree is repaired on the global routes 10% under the slew limit
+set route_scan_enable_margin 10
+
 # Antennas
 set route_antenna_margin 10
 
