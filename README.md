@@ -12,36 +12,51 @@ long-life grade, and is handed to chip integration as a hardened block.
 
 ## Targets and measured results
 
-Figures come from the runs recorded in runs/ on this branch. The layout
-figures are at placement (ideal clocks, slow corner, grade derates).
+Layout figures come from the routed layout of commit 191da02 (run `final-l1-round2`,
+`runs/layout_round2.rst`), timed by the sign-off command's slack and electrical
+checks and the project's own clock scripts. The whole sign-off run is the one in
+`runs/signoff_first.rst`, made on an earlier layout of the same flow.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame period (bench workload) | 512 cycles (stated for L = 2) | 1,024 cycles at L = 1, 512 at L = 2 | bench `workload` |
-| Placed cells | about 85,000 | 90,831 at L = 1 | placement run |
-| Setup at SS, placement | WNS no worse than -36 ps | -3.3 ps (routed +0.7 ps) | placement run |
-| core_clk / ctrl_clk | 714 / 1,428 ps | constrained | constraints/ |
-| Starting utilization, aspect | 63%, about 2:1 | 63.0%, 2.0 | floorplan run |
-| IR drop at floorplan (bump-pad feeds, macro power) | 2% per rail | 0.51% VDD, 0.64% VSS | power-grid run |
-| Bench | BENCH PASS, 12 runs | 12 of 12 pass, about 5 s | sign-off `bench` |
+| Frame period (bench workload) | 512 cycles (stated for L = 2) | 1,024 at L = 1 (built), 512 at L = 2 | bench `workload` |
+| Placed cells | about 85,000 | 90,831 at L = 1 | `runs/lanes_choice.rst`, timing round 2 |
+| Setup at SS after placement | no worse than -36 ps | -3.3 ps | scratch build with the final RTL |
+| Setup at SS after routing | 0 | -0.13 ps, one endpoint | sign-off slack check |
+| Hold, every mode and corner | 0 | +11.3 ps worst | sign-off slack check |
+| core_clk insertion / skew | 380 ps / 60 ps | 374 ps / 30 ps at SS | own clock script |
+| ctrl_clk insertion | 450 ps | 447 ps at SS | own clock script |
+| Clock slew at every tree pin | 45 ps | 45.2 ps at the clock port | own slew script |
+| Data slew | 75 ps | met | sign-off electrical check |
+| Trunk on M5 and M6 | every trunk net | 131 of 138 nets | own trunk script |
+| Starting utilization, aspect | 63%, about 2:1 | 63.0%, 1.79:1 | floorplan check |
+| IR drop (bump-pad feeds) | 2% per rail | passed | sign-off `ir`, first whole run |
+| Bench | 12 runs, BENCH PASS | 12 of 12, about 6 s | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | 98.8% lines, 97.4% branches | sign-off `coverage` |
-| Insertion delay, skew, clock slew | 380 / 450 ps, 60 ps, 45 ps | not yet measured | clock tree not built |
-| Routing, DRC, LVS, sign-off | SIGNOFF PASS | not yet run | |
+| Coverage | 90% lines and branches | 98.8%, 97.4% | sign-off `coverage` |
+| SLVT share | 25% | 0% | own script |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | `runs/signoff_first.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the bit-exact model and
 its vectors; the full-size RTL at L = 1 and 2; the self-checking bench with
 mutants and coverage; constraints for the `func`, `shift` and `capture` modes
-with the grade script; the flow through placement with scan.
+with the grade script; the flow from synthesis to GDS with scan, clock tree,
+routing, routed repair and the hand-off views (`make handoff`).
 
-Open:
+The design is not signed off. Open, each with its figure in `signoff/pending`:
 
 - The throughput goal of 512 cycles a frame is stated for L = 2. The trial
   placement put L = 2 at 132,719 cells and L = 1 at 90,407, so the slice is built
-  at L = 1, which sustains 1,024 cycles a frame (see `runs/lanes_choice.rst`).
-- Whole sign-off run: structure, crossings, slack (hold in test modes), electrical (scan_en slew) and the throughput goal fail; see runs/ and signoff/pending.
+  at L = 1, which sustains 1,024 cycles a frame (`runs/lanes_choice.rst`).
+- Setup after routing misses by 0.13 ps on one endpoint.
+- The AXI4-Lite port enable takes `rst_n` outside the synchronizers, which the
+  reset-crossing rule rejects, and two address bits are unread without an entry.
+- Clock slew at the clock port is 45.2 ps, seven trunk nets leave M5 and M6,
+  and the outline is 1.79:1.
+- No whole sign-off run has been made on the latest layout. RTL freeze is not
+  declared.
 
 ## Running it
 
