@@ -93,7 +93,7 @@ First review
      - Accumulator saturation was silent.
      - minor
      - A sticky SATURATION error bit.
-     - bench ``saturate``
+     - bench ``saturation``
    * - DR-16
      - The unit estimates summed to about 82,000 cells before kept registers, scan and repair, not 85,000 placed.
      - minor
