@@ -21,7 +21,7 @@ checks and the project's own clock scripts. The whole sign-off run is the one in
 |---|---|---|---|
 | Frame period (bench workload) | 512 cycles (stated for L = 2) | 1,024 at L = 1 (built), 512 at L = 2 | bench `workload` |
 | Placed cells | about 85,000 | 90,831 at L = 1 | `runs/lanes_choice.rst`, timing round 2 |
-| Setup at SS after placement | no worse than -36 ps | -3.3 ps | scratch build with the final RTL |
+| Setup at SS after placement | no worse than -36 ps | +12.2 ps | CI flow run on a clean clone of 191da02 |
 | Setup at SS after routing | 0 | -0.13 ps, one endpoint | sign-off slack check |
 | Hold, every mode and corner | 0 | +11.3 ps worst | sign-off slack check |
 | core_clk insertion / skew | 380 ps / 60 ps | 374 ps / 30 ps at SS | own clock script |
