@@ -115,3 +115,21 @@ What was not checked
 
 Only the slack and electrical groups of the sign-off command and the three clock checks were run on these
 layouts. DRC, LVS, equivalence, gate simulation, power and IR drop were not.
+
+Clean-clone CI run
+------------------
+
+``.ci/run`` was run on a fresh clone of commit 191da02 with an empty home folder. Every step passed in about 16
+minutes. The flow's own figures were::
+
+    place: cells 90839
+    place: utilization 67.6%
+    place: wns_ps 12.2
+    eco: slow wns_ps 23.7 tns_ps 0.0 hold_ps 1.3 hold_tns_ps 0.0      (before the routed repair)
+    eco: slow wns_ps -8.0 tns_ps -55.6 hold_ps 26.7 hold_tns_ps 0.0    (after it)
+    check_flow: open  setup in func at SS: -8.0 ps (pending)
+    check_flow: PASS (1 items open on the pending list)
+
+The routed repair again lost setup (+23.7 to -8.0 ps), as on run 4. Its cause is not found, and the pending row
+stands until it is. The pictures ``doc/figures/efi_slice_placed.png`` and ``efi_slice_routed.png`` come from
+this run.

@@ -11,3 +11,4 @@ layout,eco-l1,final,-0.078,-85.2,0.021,0,2,35852,102437,LANES=1 with the bounded
 layout,final-l1-ed5fa6e,final,0.0007,0,0.0077,0,2,36668,108160,LANES=1 on ed5fa6e with the committed flow; the flow's own extracted timing in func only; ctrl_clk 477.9 ps and port slew 47.1 ps at SS
 layout,final-l1-round2,final,-0.000127,-0.000127,0.011303,0,0,36683,107340,LANES=1 on ed5fa6e; sign-off slack in func shift and capture; clock entry fenced at the pin; scan_en tree kept; see the second routed layout record
 signoff,signoff-first,sign-off,-0.064,-57.8,-0.0125,0,0,52073,,whole run at e02aef1: 23 passed; structure crossings slack electrical goals record failed
+layout,ci-clean-191da02,final,-0.008,-0.056,0.0118,0,0,,90839,clean clone of 191da02 through .ci/run with an empty HOME: placement +12.2 ps and 67.6% utilization; flow's own timing after the routed repair -8.0 ps (pending); check_flow and check_floorplan pass with their pending rows; about 16 minutes in all
