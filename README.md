@@ -12,10 +12,12 @@ long-life grade, and is handed to chip integration as a hardened block.
 
 ## Targets and measured results
 
-Layout figures come from the routed layout of commit 191da02 (run `final-l1-round2`, and the pictures and placed slack from its clean-clone CI run `ci-clean-191da02`,
-`runs/layout_round2.rst`), timed by the sign-off command's slack and electrical
-checks and the project's own clock scripts. The whole sign-off run is the one in
-`runs/signoff_first.rst`, made on an earlier layout of the same flow.
+Layout figures come from commit 191da02. The routed figures are from run
+`final-l1-round2` and the placed slack and pictures from the clean-clone CI run
+`ci-clean-191da02` (both in `runs/layout_round2.rst`), timed by the sign-off
+command's slack and electrical checks and the project's own clock scripts. The
+whole sign-off run is the one in `runs/signoff_first.rst`, made on an earlier
+layout of the same flow.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
