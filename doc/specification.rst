@@ -342,8 +342,9 @@ E9       earliest sample beat accepted on ``s_axis``
 Every slice therefore leaves reset on the same core edge, and ctrl_clk has the
 same phase in every slice. The ctrl domain leaves reset first, so the core never
 reads configuration that is still in reset. The handshake outputs of every port
-fall in the same instant reset is asserted, because each is a register gated by
-the reset of the logic behind it.
+fall in the same instant reset is asserted: each is a register gated by the
+second stage of its domain's reset synchronizer, which ``rst_n`` sets
+asynchronously. ``rst_n`` reaches no other register or gate.
 
 ``rst_n`` must stay low for at least 2 core cycles.
 

@@ -78,7 +78,9 @@ module clock_reset (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign ctrl_port_en = rst_n & ~ctrl_rst;
+  // The synchronizer is set asynchronously, so the ctrl port closes as soon as rst_n falls, and rst_n itself
+  // reaches only the synchronizers.
+  assign ctrl_port_en = ~ctrl_rst;
 
   // Release the core domain two core cycles after ctrl
   always_ff @(posedge core_clk) begin
@@ -151,6 +153,8 @@ module clock_reset (
     end
   end
 
-  assign core_port_en = rst_n & ~core_rst;
+  // The core synchronizer closes the core ports as soon as rst_n falls, and core_rst keeps them closed through
+  // the release and through a core reset.
+  assign core_port_en = ~core_sync_rst & ~core_rst;
 
 endmodule

@@ -58,6 +58,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words on 4-byte addresses, so the byte offset within a word is ignored (Interface, section Registers: address bits [1:0] are ignored)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
