@@ -36,3 +36,10 @@ synth-units:
 # A command that runs a testbench from unknown register contents and exits non-zero on an error. The caller
 # replaces {files} with a file list and {top} with the testbench module.
 FOUR_STATE_SIM := $(SIM_TOOL) sim --seed 1 -f {files} --top {top}
+
+# Equivalence
+# $(call equiv_run,NETLIST,STAGES_DIR,WORK_DIR) proves the netlist equal to the RTL at LANES, with scan held off
+# and the scan outputs taken off both sides. The synthesis stages guide the search.
+define equiv_run
+tools/equiv.sh $(1) $(2) $(3) $(LANES) $(THREADS)
+endef
