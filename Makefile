@@ -144,6 +144,12 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
 	  -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds_paths="$(KIT_GDS)" -rd out_path=$@ \
 	  -rd top=$(DESIGN) -rd empty="fakeram*" 2>&1 | tee $(FINAL)/stream.log
 
+# Equivalence of the final netlist to the RTL, with scan held off
+.PHONY: equiv
+
+equiv: $(FINAL)/$(DESIGN).gds
+	$(call equiv_run,$(FINAL)/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv)
+
 # Picture of the routed layout
 ROUTED_FIGURE := doc/figures/$(DESIGN)_routed.png
 
@@ -180,7 +186,7 @@ OTHER_LANES := $(if $(filter 1,$(LANES)),2,1)
 
 .PHONY: ci model-check unit-tests function bench-other-lanes early
 
-ci: model-check unit-tests function bench-other-lanes flow early
+ci: model-check unit-tests function bench-other-lanes flow equiv early
 
 model-check:
 	$(PYTHON) -m pytest -q model
