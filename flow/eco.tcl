@@ -16,7 +16,7 @@ set_routing_layers -signal $kit_signal_layers -clock $cts_trunk_layers
 keep_buffer_tree $cts_scan_enable_port
 
 # Time the routed layout
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+time_extracted $stage_dir
 report_slacks eco $stage_dir/slacks_routed.txt
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
@@ -75,7 +75,7 @@ close $out
 write_stage eco
 
 # Report timing and trees on extracted wires
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+time_extracted $stage_dir
 report_slacks eco $stage_dir/slacks.txt
 report_modes_setup $stage_dir
 report_clock_tree $stage_dir/clocks.txt

@@ -66,7 +66,7 @@ close $out
 write_stage route
 
 # Report timing and trees on extracted wires
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+time_extracted $stage_dir
 report_slacks route $stage_dir/slacks.txt
 report_clock_tree $stage_dir/clocks.txt
 report_checks -path_delay max -group_path_count 5 > $stage_dir/setup_paths.txt

@@ -211,3 +211,13 @@ proc report_slacks {stage file} {
   }
   close $out
 }
+
+# Time the routed layout on its extracted wires
+# The extraction reaches the timer only through a SPEF file, read here for every corner. Without it the timer
+# keeps the wires it had before, the placement or global-route estimates or none.
+proc time_extracted {stage_dir} {
+  global kit_dir design
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $stage_dir/$design.spef
+  read_spef $stage_dir/$design.spef
+}
