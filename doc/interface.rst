@@ -35,7 +35,7 @@ Port                 Dir   Bits   Clock      Function
 ==================== ===== ====== ========== =============================================
 
 ``ctrl_clk`` is ``core_clk`` divided by two inside the slice. Its rising edges
-fall on every second core edge from E2 on, where E0 is the core edge that
+fall on every second core edge from E3 on, where E0 is the core edge that
 samples the release of ``rst_n`` (see the specification, section Release
 sequence). The AXI4-Lite ports are timed against ctrl_clk as it arrives at the
 slice's registers.

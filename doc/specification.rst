@@ -326,17 +326,19 @@ Release sequence
 clock root, with an input budget and timed recovery and removal. The divider
 keeps toggling through reset, because all other registers use synchronous reset
 and need clock edges. E0 is the core edge at which the core reset synchronizer
-first samples ``rst_n`` high.
+first samples ``rst_n`` high. The divider finds the release from the second
+stage of that synchronizer and a copy of it one edge later, because the first
+stage of a synchronizer feeds nothing but the second.
 
 ======== ================================================================
 Edge     Event
 ======== ================================================================
-E1       divider register loaded with 0 (phase set)
-E2       first ctrl_clk rising edge after the release
-E6       first ctrl edge at which the ctrl domain leaves reset
-E8       first core edge at which the core domain leaves reset
-E8       earliest AXI4-Lite handshake (ctrl edge)
-E9       earliest sample beat accepted on ``s_axis``
+E2       divider register loaded with 0 (phase set)
+E3       first ctrl_clk rising edge after the release
+E7       first ctrl edge at which the ctrl domain leaves reset
+E9       first core edge at which the core domain leaves reset
+E9       earliest AXI4-Lite handshake (ctrl edge)
+E10      earliest sample beat accepted on ``s_axis``
 ======== ================================================================
 
 Every slice therefore leaves reset on the same core edge, and ctrl_clk has the
@@ -446,7 +448,22 @@ The macros occupy 22,400 um\ :sup:`2` (8 x 16.72 x 42, 4 x 16.72 x 84 and
 4 x 33.25 x 84 um). With about 11,000 um\ :sup:`2` of standard cells at a
 starting utilization of 63%, the core is about 53,000 um\ :sup:`2`, which at
 about 2:1 gives a core of roughly 170 x 320 um. The layout scripts derive the
-exact outline, and the run records give it.
+exact outline from the synthesized cell area, and at RTL freeze it is:
+
+============================ ==================================
+Outline                      Value
+============================ ==================================
+Die                          306.88 x 171.45 um
+Core                         304.72 x 170.10 um
+Core offset in the die       1.08 um west, east and north, 0.27 um south
+Aspect (core)                1.79:1
+Starting utilization         63.0%
+============================ ==================================
+
+The core height is set by the macro stack, and the 63% starting utilization
+then sets the width, so the outline is 1.79:1 rather than 2:1. A 2:1 outline
+would need a starting utilization of about 56%. The south edge keeps only one
+row of margin so that the clock pin's buffer stands 0.4 um from the die edge.
 
 The clock tree runs a trunk on M5 and M6 from the south pin to the middle of the
 core and branches to the six bands. Insertion delay is at most 380 ps on
@@ -454,6 +471,12 @@ core_clk and 450 ps on ctrl_clk, and skew at most 60 ps, measured as sink
 arrivals at each corner without derates or uncertainty. Macro clock pins are
 taken from an earlier tap, at the early end of the skew window. Clock slew is at
 most 45 ps at every pin of the tree.
+
+The clock port itself is the tightest pin. Its driver and load as the
+constraints model them (``BUFx2_ASAP7_75t_R`` and 5 fF) reach 45 ps at the slow
+corner with about 0.4 fF more, so the port sees one small buffer
+(``HB1xp67``, 0.31 fF) in the first row over a 0.42 um pin, and a second buffer
+beside it drives the root.
 
 M1 and M2 carry the cell rails. Straps on M5, M6 and M7 tie them to a mesh on M8
 and M9, which carry power only and form the supply pins. Each rail is fed where

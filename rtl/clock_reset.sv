@@ -22,8 +22,8 @@ module clock_reset (
     RELEASING
   } sequence_state_t;
 
-  logic            core_sync_early;
   logic            core_sync_rst;
+  logic            core_sync_late;
   logic            divider;
   logic            divider_clk;
   logic [2:0]      release_delay;
@@ -34,19 +34,28 @@ module clock_reset (
   logic            sequence_rst;
 
   // Synchronize rst_n to the core clock
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_core_sync (
     .clk       (core_clk),
     .rst_n     (rst_n),
     .deassert  (1'b1),
-    .rst_early (core_sync_early),
+    .rst_early (),
     .rst       (core_sync_rst)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Delay the core synchronizer by one edge
+  // The first stage may feed only the second, so the divider finds the release edge from the second stage and
+  // this copy of it.
+  always_ff @(posedge core_clk) begin
+    core_sync_late <= core_sync_rst;
+  end
 
   // Divide by two
   // The divider runs through reset because every other register resets synchronously. It is cleared on the
-  // edge after the first one that sees rst_n high, so ctrl_clk rises on the second core edge after that one.
+  // second edge after the first one that sees rst_n high, so ctrl_clk rises on the third.
   always_ff @(posedge core_clk) begin
-    if (core_sync_rst && !core_sync_early) begin
+    if (core_sync_late && !core_sync_rst) begin
       divider <= 1'b0;
     end else begin
       divider <= ~divider;
@@ -66,13 +75,13 @@ module clock_reset (
   );
 
   // Release the ctrl domain from the core synchronizer
-  // The ctrl synchronizer waits for the core synchronizer, not for rst_n, so that a ctrl edge taken before
-  // the divider phase is set cannot release it early.
+  // The ctrl synchronizer waits for the edge that sets the divider phase, not for rst_n, so that a ctrl edge
+  // taken before the phase is set cannot release it early.
   /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_ctrl_sync (
     .clk       (ctrl_clk),
     .rst_n     (rst_n),
-    .deassert  (~core_sync_rst),
+    .deassert  (~core_sync_late),
     .rst_early (),
     .rst       (ctrl_rst)
   );

@@ -55,7 +55,13 @@ module efi_slice_tb;
 
   // Ports
   logic core_clk = 1'b0;
-  logic rst_n = 1'b0;
+
+  // rst_n starts high so that the first reset gives it a falling edge, which
+  // sets the reset synchronizers at once, as their level-sensitive set does in
+  // silicon. Held low from time zero, it would leave them in the random start
+  // state until their first clock edge.
+  logic rst_n = 1'b1;
+
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
@@ -266,12 +272,12 @@ module efi_slice_tb;
   // Reset state and the ctrl clock phase
 
   // The bench releases rst_n between edges. E0 is the next rising edge, and
-  // ctrl_clk rises on the even edges from E2 on.
+  // ctrl_clk rises on the odd edges from E3 on.
   longint release_cycle = -1;
   int reset_epoch = 0;
 
   function automatic bit ctrl_edge_now();
-    return release_cycle >= 0 && cycle >= release_cycle + 2 && ((cycle - release_cycle) % 2) == 0;
+    return release_cycle >= 0 && cycle >= release_cycle + 3 && ((cycle - release_cycle) % 2) == 1;
   endfunction
 
   function automatic longint edge_number();
@@ -925,8 +931,8 @@ module efi_slice_tb;
   // ---------------------------------------------------------------------------
   // Port monitor
 
-  // Outputs are judged only from the second edge of the first reset, since
-  // the reset synchronizers take one edge to act on a random start state.
+  // Outputs are judged from the first edge that sees rst_n low. Before that
+  // edge they show the random start state.
   bit reset_seen = 1'b0;
   bit stream_stalled = 1'b0;
   logic [127:0] stalled_data = '0;
@@ -994,15 +1000,17 @@ module efi_slice_tb;
   // Check reset gating and held beats at every edge
   task automatic port_checks();
     longint edge_index = edge_number();
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+    end
     if (!reset_seen) begin
-      reset_seen = !rst_n;
       return;
     end
-    if (!rst_n || (edge_index >= 0 && edge_index <= 8)) begin
+    if (!rst_n || (edge_index >= 0 && edge_index <= 9)) begin
       check(!s_axis_tready, $sformatf("s_axis_tready high in reset (E%0d)", edge_index));
       check(!m_axis_tvalid, $sformatf("m_axis_tvalid high in reset (E%0d)", edge_index));
     end
-    if (!rst_n || (edge_index >= 0 && edge_index <= 6)) begin
+    if (!rst_n || (edge_index >= 0 && edge_index <= 7)) begin
       check(!s_axil_awready && !s_axil_wready && !s_axil_arready,
             $sformatf("AXI4-Lite ready high in reset (E%0d)", edge_index));
       check(!s_axil_bvalid && !s_axil_rvalid, $sformatf("AXI4-Lite response valid in reset (E%0d)", edge_index));
@@ -1252,7 +1260,7 @@ module efi_slice_tb;
     end
   endtask
 
-  // Time the first AXI4-Lite handshake (E8) and the first beat (E9)
+  // Time the first AXI4-Lite handshake (E9) and the first beat (E10)
   task automatic release_checks();
     logic [31:0] id;
     longint read_edge = -1;
@@ -1271,7 +1279,7 @@ module efi_slice_tb;
     end
     @(negedge core_clk);
     s_axil_arvalid = 1'b0;
-    check(read_edge == 8, $sformatf("first AXI4-Lite handshake at E%0d, expected E8", read_edge));
+    check(read_edge == 9, $sformatf("first AXI4-Lite handshake at E%0d, expected E9", read_edge));
     do begin
       @(posedge core_clk);
     end while (!(ctrl_edge_now() && s_axil_rvalid) && edge_number() < 60);
@@ -1283,8 +1291,8 @@ module efi_slice_tb;
     while (frames_started == first_frames && edge_number() < 40) begin
       @(negedge core_clk);
     end
-    check(frames_started > first_frames && frame_start_cycle[frame_start_cycle.size() - 1] - release_cycle == 9,
-          $sformatf("first beat after reset not taken at E9 (frames %0d)", frames_started - first_frames));
+    check(frames_started > first_frames && frame_start_cycle[frame_start_cycle.size() - 1] - release_cycle == 10,
+          $sformatf("first beat after reset not taken at E10 (frames %0d)", frames_started - first_frames));
   endtask
 
   task automatic read_lanes();

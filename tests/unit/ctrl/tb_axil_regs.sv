@@ -348,8 +348,8 @@ module tb_axil_regs #(
       previous_ctrl = ctrl_clk;
     end
     $display("  arready first high after E%0d, first handshake at E%0d", first_ready, first_fire);
-    expect_value("first arready edge", 128'(first_ready), 128'd6);
-    expect_value("first handshake edge", 128'(first_fire), 128'd8);
+    expect_value("first arready edge", 128'(first_ready), 128'd7);
+    expect_value("first handshake edge", 128'(first_fire), 128'd9);
     @(posedge ctrl_clk);
     #1;
     arvalid = 1'b0;

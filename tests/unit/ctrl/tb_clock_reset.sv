@@ -58,12 +58,12 @@ module tb_clock_reset;
 
   // Sample between edges: the value after edge k is what edge k+1 sees
   task automatic release_and_check(input int low_cycles);
-    logic [15:0] ctrl_clk_seen;
-    logic [15:0] ctrl_rst_seen;
-    logic [15:0] core_rst_seen;
-    logic [15:0] blk_rst_seen;
-    logic [15:0] ctrl_en_seen;
-    logic [15:0] core_en_seen;
+    logic [16:0] ctrl_clk_seen;
+    logic [16:0] ctrl_rst_seen;
+    logic [16:0] core_rst_seen;
+    logic [16:0] blk_rst_seen;
+    logic [16:0] ctrl_en_seen;
+    logic [16:0] core_en_seen;
 
     @(negedge core_clk);
     #1;
@@ -75,7 +75,7 @@ module tb_clock_reset;
     rst_n = 1'b1;
 
     // The next rising edge is E0
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 17; k++) begin
       @(negedge core_clk);
       ctrl_clk_seen[k] = ctrl_clk;
       ctrl_rst_seen[k] = ctrl_rst;
@@ -85,20 +85,20 @@ module tb_clock_reset;
       core_en_seen[k] = core_port_en;
     end
 
-    for (int k = 1; k < 16; k++) begin
-      check($sformatf("ctrl_clk after E%0d", k), ctrl_clk_seen[k], k[0] == 1'b0);
+    for (int k = 2; k < 17; k++) begin
+      check($sformatf("ctrl_clk after E%0d", k), ctrl_clk_seen[k], k[0] == 1'b1);
     end
-    check("ctrl_rst seen at E4", ctrl_rst_seen[3], 1'b1);
-    check("ctrl_rst seen at E6", ctrl_rst_seen[5], 1'b0);
-    check("ctrl_port_en before E6", ctrl_en_seen[3], 1'b0);
-    check("ctrl_port_en after E6", ctrl_en_seen[5], 1'b1);
-    check("core_rst seen at E7", core_rst_seen[6], 1'b1);
-    check("core_rst seen at E8", core_rst_seen[7], 1'b0);
-    check("core_blk_rst seen at E7", blk_rst_seen[6], 1'b1);
-    check("core_blk_rst seen at E8", blk_rst_seen[7], 1'b0);
-    check("core_port_en seen at E7", core_en_seen[6], 1'b0);
-    check("core_port_en seen at E8", core_en_seen[7], 1'b1);
-    for (int k = 8; k < 16; k++) begin
+    check("ctrl_rst seen at E5", ctrl_rst_seen[4], 1'b1);
+    check("ctrl_rst seen at E7", ctrl_rst_seen[6], 1'b0);
+    check("ctrl_port_en seen at E5", ctrl_en_seen[4], 1'b0);
+    check("ctrl_port_en seen at E7", ctrl_en_seen[6], 1'b1);
+    check("core_rst seen at E8", core_rst_seen[7], 1'b1);
+    check("core_rst seen at E9", core_rst_seen[8], 1'b0);
+    check("core_blk_rst seen at E8", blk_rst_seen[7], 1'b1);
+    check("core_blk_rst seen at E9", blk_rst_seen[8], 1'b0);
+    check("core_port_en seen at E8", core_en_seen[7], 1'b0);
+    check("core_port_en seen at E9", core_en_seen[8], 1'b1);
+    for (int k = 9; k < 17; k++) begin
       check($sformatf("core_rst after E%0d", k), core_rst_seen[k], 1'b0);
       check($sformatf("ctrl_rst after E%0d", k), ctrl_rst_seen[k], 1'b0);
     end
