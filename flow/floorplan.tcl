@@ -89,10 +89,10 @@ set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set margin $fp_core_margin
 set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {$core_height + $margin + $fp_south_margin}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin $fp_south_margin [expr {$margin + $core_width}] [expr {$fp_south_margin + $core_height}]]
 source $kit_tracks
 puts [format "floorplan: core %.2f x %.2f um, %.1f%% start utilization" $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -193,8 +193,8 @@ foreach band $fp_bands width $widths {
 # West columns face east (MY, or R180 when flipped) and east columns face west (R0, or MX when flipped). Even
 # rows are flipped so that the control pins of each pair of rows meet in its middle.
 set core_x0 $margin
-set core_y0 $margin
-set core_y1 [expr {$margin + $core_height}]
+set core_y0 $fp_south_margin
+set core_y1 [expr {$fp_south_margin + $core_height}]
 set x $core_x0
 set band_edges {}
 set macro_orients {}

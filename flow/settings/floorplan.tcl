@@ -6,6 +6,9 @@ set fp_utilization 0.63
 set fp_aspect 2.0
 set fp_min_core_height 170.0
 set fp_core_margin 1.08
+# The clock port's driver and load of the specification leave 0.4 fF for the pin buffer and its wire at 45 ps of
+# slew, so the south edge keeps one row between the die edge and the core, and the pin buffer sits 0.35 um in.
+set fp_south_margin 0.27
 
 # Macro blocks
 # Each block is two columns of macros with their pins facing a shared channel. Rows are listed from north to
@@ -73,7 +76,8 @@ set fp_clock_port core_clk
 set fp_pin_window 60.0
 set fp_pin_hor_layer M4
 set fp_pin_ver_layer M5
-# M5 takes only the widths of its width table (0.024, 0.12 um and up), so the clock pin is a single track wide
-set fp_clock_pin_size {0.024 0.8}
+# M5 takes only the widths of its width table (0.024, 0.12 um and up), so the clock pin is a single track wide.
+# The router covers the whole pin with wire, so the pin ends just past the pin buffer's input.
+set fp_clock_pin_size {0.024 0.42}
 
 set fp_tap_distance 25
