@@ -20,10 +20,13 @@ set cts_skew_limit 60
 set cts_slew_limit 45
 
 # Trunk
-# Every clock net that reaches no register or macro pin is routed on M5 and M6 at twice the width and spacing.
+# Every clock net that reaches no register or macro pin is routed on M5 and M6 at twice the spacing. It keeps the
+# default width, because M5 and M6 take only the widths of their width tables (0.024 and 0.12 um on M5, 0.032
+# and 0.16 um on M6), and a double-width wire needed so many tracks that the router moved it to M7 in the
+# crowded macro channels.
 set cts_trunk_layers M5-M6
 set cts_trunk_rule clock_trunk
-set cts_trunk_width {M5:M6 *2}
+set cts_trunk_width {M5:M6 *1}
 set cts_trunk_spacing {M5:M6 *2}
 
 # Macro clock pins
