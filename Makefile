@@ -200,9 +200,9 @@ unit-tests:
 	$(PYTHON) tests/unit/ingest/run.py
 	$(MAKE) -C tests/unit/stokes
 
-# Lock, design description and bench in sign-off
+# Lock, design description, bench, mutants and coverage in sign-off
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # The bench at the size that sign-off does not build
 bench-other-lanes:
@@ -223,7 +223,9 @@ handoff: $(FINAL)/$(DESIGN).gds flow/handoff.tcl
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) \
 	  $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(corner).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(corner).log; exit 1; };)
-	cp $(FINAL)/$(DESIGN).gds $(HANDOFF)/
+	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).odb $(HANDOFF)/
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/clock_latency.py --def $(FINAL)/$(DESIGN).def \
+	  --table $(HANDOFF)/clock_latency.txt
 	rm -rf $(HANDOFF)/constraints && cp -r constraints $(HANDOFF)/constraints
 	$(PYTHON) scripts/pin_order.py $(FINAL)/$(DESIGN).def --out $(HANDOFF)/pin_order.csv
 	@ls -l $(HANDOFF)

@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", type=Path, help="layout to time, by default the latest stage")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--table", type=Path, help="also write the figures to this file, for the hand-off")
     args = parser.parse_args()
 
     layout = args.layout or latest_def()
@@ -27,6 +28,7 @@ def main():
     results = sessions(NAME, layout, [(corner, "func") for corner in CORNERS], args.jobs)
 
     faults = []
+    table = []
     say(NAME, f"{'corner':6} {'clock':8} {'sinks':>6} {'macros':>6} {'earliest':>9} {'latest':>9} {'skew':>7}")
     for (corner, _), folder in results.items():
         if folder is None:
@@ -59,11 +61,19 @@ def main():
             macros = sum(1 for _, _, cell in sinks if cell.startswith("fakeram"))
             say(NAME, f"{corner:6} {clock:8} {len(sinks):6} {macros:6} {earliest[0]:9.1f} {latest[0]:9.1f} "
                 f"{skew:7.1f}")
+            mean = sum(arrival for arrival, _, _ in sinks) / len(sinks)
+            table.append(f"{corner}\t{clock}\t{len(sinks)}\t{earliest[0]:.1f}\t{mean:.1f}\t{latest[0]:.1f}\t{skew:.1f}")
             if latest[0] > limit:
                 faults.append(f"{clock} insertion {latest[0]:.1f} ps at {corner} over {limit:.0f} ps ({latest[1]})")
             if skew > SKEW_LIMIT_PS:
                 faults.append(f"{clock} skew {skew:.1f} ps at {corner} over {SKEW_LIMIT_PS:.0f} ps "
                               f"({earliest[1]} to {latest[1]})")
+    if args.table:
+        with open(args.table, "w") as out:
+            out.write(f"# Clock arrivals at the register and macro clock pins of {layout.name}, in ps, without derates\n")
+            out.write("corner\tclock\tsinks\tearliest_ps\tmean_ps\tlatest_ps\tskew_ps\n")
+            out.write("\n".join(table) + "\n")
+        say(NAME, f"wrote {args.table}")
     return verdict(NAME, faults, "insertion and skew within their caps at " + ", ".join(CORNERS))
 
 

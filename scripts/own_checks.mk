@@ -20,9 +20,12 @@ bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check signoff/$(DESIGN).toml
 
 # Run the sign-off command, then the own checks
 # Both run to the end whatever fails first, so that one run shows everything that is open.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final/$(DESIGN).gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
