@@ -45,6 +45,8 @@ module ingest #(
   logic         keep;
   logic [5:0]   port_pos;
   logic         port_discard;
+  logic [5:0]   port_pos_taken;
+  logic         port_discard_taken;
   logic         port_first;
   logic         port_end;
   logic         hold;
@@ -124,21 +126,27 @@ module ingest #(
   assign port_end = port_pos == 6'd63;
   assign keep = fire & ~port_discard;
 
+  // Work out the state after a beat ahead of the handshake
+  // s_axis_tvalid arrives late from the pin, so it only selects between this and the held state.
+  always_comb begin
+    port_pos_taken     = port_pos + 6'd1;
+    port_discard_taken = port_discard;
+    if (port_discard) begin
+      port_pos_taken     = port_pos;
+      port_discard_taken = ~s_axis_tlast;
+    end else if (s_axis_tlast || port_end) begin
+      port_pos_taken     = 6'd0;
+      port_discard_taken = ~s_axis_tlast;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_pos     <= 6'd0;
       port_discard <= 1'b0;
     end else if (fire) begin
-      if (port_discard) begin
-        port_discard <= ~s_axis_tlast;
-      end else if (s_axis_tlast) begin
-        port_pos <= 6'd0;
-      end else if (port_end) begin
-        port_pos     <= 6'd0;
-        port_discard <= 1'b1;
-      end else begin
-        port_pos <= port_pos + 6'd1;
-      end
+      port_pos     <= port_pos_taken;
+      port_discard <= port_discard_taken;
     end
   end
 
