@@ -57,6 +57,35 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
   -max_slew $cts_max_slew -sink_clustering_size $cts_leaf_fanout -apply_ndr none
 report_cts -out_file $stage_dir/cts.txt
 
+# Take out the tree buffers in front of the clock mux
+# The builder roots a tree on each one-sink net between the divider's buffer and the mux, and its BUFx24 there
+# only adds about 24 ps to ctrl_clk's insertion.
+set mux [$block findInst $cts_clock_mux]
+foreach iterm [$mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach load [$net getITerms] {
+    incr loads [$load isInputSignal]
+  }
+  set driver [$net getFirstOutput]
+  if {$loads != 1 || $driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]]} {
+    continue
+  }
+  set feed [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $feed
+  puts "cts: [$buffer getName] taken out in front of [$mux getName]"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
 # Hang a pin on a tap of the tree through a buffer of its own
 proc hang_pin {iterm tap master location} {
   set block [ord::get_db_block]
@@ -185,12 +214,21 @@ proc leaf_buffers {net} {
   }
   return $leaves
 }
+
+# Spread the macros over the branches
+# Each branch takes at most a few macro buffers, because every one adds 1.2 fF to a net that the builder sized
+# without it, and four on one branch raised its slew to 47 ps at SS.
 set leaves [leaf_buffers $feed_net]
+set hung [dict create]
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] -> pin_x pin_y
   set nearest {}
   set best 1e18
   foreach leaf $leaves {
+    set branch [[$leaf findITerm A] getNet]
+    if {[dict exists $hung [$branch getName]] && [dict get $hung [$branch getName]] >= $cts_macros_per_branch} {
+      continue
+    }
     lassign [[$leaf findITerm A] getAvgXY] -> x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
@@ -199,10 +237,12 @@ foreach iterm $macro_pins {
     }
   }
   set branch [[$nearest findITerm A] getNet]
+  dict incr hung [$branch getName]
   hang_pin $iterm $branch $cts_macro_buffer [list $pin_x $pin_y]
   puts [format "cts: %s on %s, %.1f um from its leaf" [[$iterm getInst] getName] [$branch getName] \
     [expr {double($best) / $dbu}]]
 }
+
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

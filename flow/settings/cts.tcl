@@ -35,6 +35,7 @@ set cts_trunk_spacing {M5:M6 *2}
 # loads 25 fF, so its buffer is a large one.
 set cts_macro_clock_pin clk
 set cts_macro_buffer BUFx12_ASAP7_75t_L
+set cts_macros_per_branch 3
 
 # Clock pin and divider
 # The port's driver gives 45 ps of slew at 5.6 fF, and the specification's load takes 5 fF of that, so the pin
@@ -46,6 +47,7 @@ set cts_pin_buffer HB1xp67_ASAP7_75t_L
 set cts_pin_driver BUFx4_ASAP7_75t_L
 set cts_sink_clock_pin CLK
 set cts_divider_buffer BUFx4_ASAP7_75t_L
+set cts_clock_mux u_clock_reset.u_ctrl_clk_mux.u_mux
 set cts_repeater_distance 60
 
 # Scan enable, free while its tree is repaired 10% under the slew limit
