@@ -74,8 +74,8 @@ reason = "scan flops and chains are inserted in the layout; the RTL ties the cha
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 17.146, 30.130], ["M9", 17.146, 36.130], ["M9", 17.146, 42.130], ["M9", 17.146, 70.130], ["M9", 17.146, 76.130], ["M9", 17.146, 82.130], ["M9", 17.146, 110.130], ["M9", 17.146, 116.130], ["M9", 17.146, 122.130], ["M9", 17.146, 150.130], ["M9", 17.146, 156.130], ["M9", 17.146, 162.130], ["M9", 25.146, 30.130], ["M9", 25.146, 36.130], ["M9", 25.146, 42.130], ["M9", 25.146, 70.130], ["M9", 25.146, 76.130], ["M9", 25.146, 82.130], ["M9", 25.146, 110.130], ["M9", 25.146, 116.130], ["M9", 25.146, 122.130], ["M9", 25.146, 150.130], ["M9", 25.146, 156.130], ["M9", 25.146, 162.130], ["M9", 57.146, 30.130], ["M9", 57.146, 36.130], ["M9", 57.146, 42.130], ["M9", 57.146, 70.130], ["M9", 57.146, 76.130], ["M9", 57.146, 82.130], ["M9", 57.146, 110.130], ["M9", 57.146, 116.130], ["M9", 57.146, 122.130], ["M9", 57.146, 150.130], ["M9", 57.146, 156.130], ["M9", 57.146, 162.130], ["M9", 65.146, 30.130], ["M9", 65.146, 36.130], ["M9", 65.146, 42.130], ["M9", 65.146, 70.130], ["M9", 65.146, 76.130], ["M9", 65.146, 82.130], ["M9", 65.146, 110.130], ["M9", 65.146, 116.130], ["M9", 65.146, 122.130], ["M9", 65.146, 150.130], ["M9", 65.146, 156.130], ["M9", 65.146, 162.130], ["M9", 97.146, 30.130], ["M9", 97.146, 36.130], ["M9", 97.146, 42.130], ["M9", 97.146, 70.130], ["M9", 97.146, 76.130], ["M9", 97.146, 82.130], ["M9", 97.146, 110.130], ["M9", 97.146, 116.130], ["M9", 97.146, 122.130], ["M9", 97.146, 150.130], ["M9", 97.146, 156.130], ["M9", 97.146, 162.130], ["M9", 105.146, 30.130], ["M9", 105.146, 36.130], ["M9", 105.146, 42.130], ["M9", 105.146, 70.130], ["M9", 105.146, 76.130], ["M9", 105.146, 82.130], ["M9", 105.146, 110.130], ["M9", 105.146, 116.130], ["M9", 105.146, 122.130], ["M9", 105.146, 150.130], ["M9", 105.146, 156.130], ["M9", 105.146, 162.130], ["M9", 137.146, 30.130], ["M9", 137.146, 36.130], ["M9", 137.146, 42.130], ["M9", 137.146, 70.130], ["M9", 137.146, 76.130], ["M9", 137.146, 82.130], ["M9", 137.146, 110.130], ["M9", 137.146, 116.130], ["M9", 137.146, 122.130], ["M9", 137.146, 150.130], ["M9", 137.146, 156.130], ["M9", 137.146, 162.130], ["M9", 145.146, 30.130], ["M9", 145.146, 36.130], ["M9", 145.146, 42.130], ["M9", 145.146, 70.130], ["M9", 145.146, 76.130], ["M9", 145.146, 82.130], ["M9", 145.146, 110.130], ["M9", 145.146, 116.130], ["M9", 145.146, 122.130], ["M9", 145.146, 150.130], ["M9", 145.146, 156.130], ["M9", 145.146, 162.130], ["M9", 177.146, 30.130], ["M9", 177.146, 36.130], ["M9", 177.146, 42.130], ["M9", 177.146, 70.130], ["M9", 177.146, 76.130], ["M9", 177.146, 82.130], ["M9", 177.146, 110.130], ["M9", 177.146, 116.130], ["M9", 177.146, 122.130], ["M9", 177.146, 150.130], ["M9", 177.146, 156.130], ["M9", 177.146, 162.130], ["M9", 185.146, 30.130], ["M9", 185.146, 36.130], ["M9", 185.146, 42.130], ["M9", 185.146, 70.130], ["M9", 185.146, 76.130], ["M9", 185.146, 82.130], ["M9", 185.146, 110.130], ["M9", 185.146, 116.130], ["M9", 185.146, 122.130], ["M9", 185.146, 150.130], ["M9", 185.146, 156.130], ["M9", 185.146, 162.130], ["M9", 217.146, 30.130], ["M9", 217.146, 36.130], ["M9", 217.146, 42.130], ["M9", 217.146, 70.130], ["M9", 217.146, 76.130], ["M9", 217.146, 82.130], ["M9", 217.146, 110.130], ["M9", 217.146, 116.130], ["M9", 217.146, 122.130], ["M9", 217.146, 150.130], ["M9", 217.146, 156.130], ["M9", 217.146, 162.130], ["M9", 225.146, 30.130], ["M9", 225.146, 36.130], ["M9", 225.146, 42.130], ["M9", 225.146, 70.130], ["M9", 225.146, 76.130], ["M9", 225.146, 82.130], ["M9", 225.146, 110.130], ["M9", 225.146, 116.130], ["M9", 225.146, 122.130], ["M9", 225.146, 150.130], ["M9", 225.146, 156.130], ["M9", 225.146, 162.130], ["M9", 257.146, 30.130], ["M9", 257.146, 36.130], ["M9", 257.146, 42.130], ["M9", 257.146, 70.130], ["M9", 257.146, 76.130], ["M9", 257.146, 82.130], ["M9", 257.146, 110.130], ["M9", 257.146, 116.130], ["M9", 257.146, 122.130], ["M9", 257.146, 150.130], ["M9", 257.146, 156.130], ["M9", 257.146, 162.130], ["M9", 265.146, 30.130], ["M9", 265.146, 36.130], ["M9", 265.146, 42.130], ["M9", 265.146, 70.130], ["M9", 265.146, 76.130], ["M9", 265.146, 82.130], ["M9", 265.146, 110.130], ["M9", 265.146, 116.130], ["M9", 265.146, 122.130], ["M9", 265.146, 150.130], ["M9", 265.146, 156.130], ["M9", 265.146, 162.130], ["M9", 297.146, 30.130], ["M9", 297.146, 36.130], ["M9", 297.146, 42.130], ["M9", 297.146, 70.130], ["M9", 297.146, 76.130], ["M9", 297.146, 82.130], ["M9", 297.146, 110.130], ["M9", 297.146, 116.130], ["M9", 297.146, 122.130], ["M9", 297.146, 150.130], ["M9", 297.146, 156.130], ["M9", 297.146, 162.130]]
-sources.VSS = [["M9", 5.146, 10.130], ["M9", 5.146, 16.130], ["M9", 5.146, 22.130], ["M9", 5.146, 50.130], ["M9", 5.146, 56.130], ["M9", 5.146, 62.130], ["M9", 5.146, 90.130], ["M9", 5.146, 96.130], ["M9", 5.146, 102.130], ["M9", 5.146, 130.130], ["M9", 5.146, 136.130], ["M9", 5.146, 142.130], ["M9", 37.146, 10.130], ["M9", 37.146, 16.130], ["M9", 37.146, 22.130], ["M9", 37.146, 50.130], ["M9", 37.146, 56.130], ["M9", 37.146, 62.130], ["M9", 37.146, 90.130], ["M9", 37.146, 96.130], ["M9", 37.146, 102.130], ["M9", 37.146, 130.130], ["M9", 37.146, 136.130], ["M9", 37.146, 142.130], ["M9", 45.146, 10.130], ["M9", 45.146, 16.130], ["M9", 45.146, 22.130], ["M9", 45.146, 50.130], ["M9", 45.146, 56.130], ["M9", 45.146, 62.130], ["M9", 45.146, 90.130], ["M9", 45.146, 96.130], ["M9", 45.146, 102.130], ["M9", 45.146, 130.130], ["M9", 45.146, 136.130], ["M9", 45.146, 142.130], ["M9", 77.146, 10.130], ["M9", 77.146, 16.130], ["M9", 77.146, 22.130], ["M9", 77.146, 50.130], ["M9", 77.146, 56.130], ["M9", 77.146, 62.130], ["M9", 77.146, 90.130], ["M9", 77.146, 96.130], ["M9", 77.146, 102.130], ["M9", 77.146, 130.130], ["M9", 77.146, 136.130], ["M9", 77.146, 142.130], ["M9", 85.146, 10.130], ["M9", 85.146, 16.130], ["M9", 85.146, 22.130], ["M9", 85.146, 50.130], ["M9", 85.146, 56.130], ["M9", 85.146, 62.130], ["M9", 85.146, 90.130], ["M9", 85.146, 96.130], ["M9", 85.146, 102.130], ["M9", 85.146, 130.130], ["M9", 85.146, 136.130], ["M9", 85.146, 142.130], ["M9", 117.146, 10.130], ["M9", 117.146, 16.130], ["M9", 117.146, 22.130], ["M9", 117.146, 50.130], ["M9", 117.146, 56.130], ["M9", 117.146, 62.130], ["M9", 117.146, 90.130], ["M9", 117.146, 96.130], ["M9", 117.146, 102.130], ["M9", 117.146, 130.130], ["M9", 117.146, 136.130], ["M9", 117.146, 142.130], ["M9", 125.146, 10.130], ["M9", 125.146, 16.130], ["M9", 125.146, 22.130], ["M9", 125.146, 50.130], ["M9", 125.146, 56.130], ["M9", 125.146, 62.130], ["M9", 125.146, 90.130], ["M9", 125.146, 96.130], ["M9", 125.146, 102.130], ["M9", 125.146, 130.130], ["M9", 125.146, 136.130], ["M9", 125.146, 142.130], ["M9", 157.146, 10.130], ["M9", 157.146, 16.130], ["M9", 157.146, 22.130], ["M9", 157.146, 50.130], ["M9", 157.146, 56.130], ["M9", 157.146, 62.130], ["M9", 157.146, 90.130], ["M9", 157.146, 96.130], ["M9", 157.146, 102.130], ["M9", 157.146, 130.130], ["M9", 157.146, 136.130], ["M9", 157.146, 142.130], ["M9", 165.146, 10.130], ["M9", 165.146, 16.130], ["M9", 165.146, 22.130], ["M9", 165.146, 50.130], ["M9", 165.146, 56.130], ["M9", 165.146, 62.130], ["M9", 165.146, 90.130], ["M9", 165.146, 96.130], ["M9", 165.146, 102.130], ["M9", 165.146, 130.130], ["M9", 165.146, 136.130], ["M9", 165.146, 142.130], ["M9", 197.146, 10.130], ["M9", 197.146, 16.130], ["M9", 197.146, 22.130], ["M9", 197.146, 50.130], ["M9", 197.146, 56.130], ["M9", 197.146, 62.130], ["M9", 197.146, 90.130], ["M9", 197.146, 96.130], ["M9", 197.146, 102.130], ["M9", 197.146, 130.130], ["M9", 197.146, 136.130], ["M9", 197.146, 142.130], ["M9", 205.146, 10.130], ["M9", 205.146, 16.130], ["M9", 205.146, 22.130], ["M9", 205.146, 50.130], ["M9", 205.146, 56.130], ["M9", 205.146, 62.130], ["M9", 205.146, 90.130], ["M9", 205.146, 96.130], ["M9", 205.146, 102.130], ["M9", 205.146, 130.130], ["M9", 205.146, 136.130], ["M9", 205.146, 142.130], ["M9", 237.146, 10.130], ["M9", 237.146, 16.130], ["M9", 237.146, 22.130], ["M9", 237.146, 50.130], ["M9", 237.146, 56.130], ["M9", 237.146, 62.130], ["M9", 237.146, 90.130], ["M9", 237.146, 96.130], ["M9", 237.146, 102.130], ["M9", 237.146, 130.130], ["M9", 237.146, 136.130], ["M9", 237.146, 142.130], ["M9", 245.146, 10.130], ["M9", 245.146, 16.130], ["M9", 245.146, 22.130], ["M9", 245.146, 50.130], ["M9", 245.146, 56.130], ["M9", 245.146, 62.130], ["M9", 245.146, 90.130], ["M9", 245.146, 96.130], ["M9", 245.146, 102.130], ["M9", 245.146, 130.130], ["M9", 245.146, 136.130], ["M9", 245.146, 142.130], ["M9", 277.146, 10.130], ["M9", 277.146, 16.130], ["M9", 277.146, 22.130], ["M9", 277.146, 50.130], ["M9", 277.146, 56.130], ["M9", 277.146, 62.130], ["M9", 277.146, 90.130], ["M9", 277.146, 96.130], ["M9", 277.146, 102.130], ["M9", 277.146, 130.130], ["M9", 277.146, 136.130], ["M9", 277.146, 142.130], ["M9", 285.146, 10.130], ["M9", 285.146, 16.130], ["M9", 285.146, 22.130], ["M9", 285.146, 50.130], ["M9", 285.146, 56.130], ["M9", 285.146, 62.130], ["M9", 285.146, 90.130], ["M9", 285.146, 96.130], ["M9", 285.146, 102.130], ["M9", 285.146, 130.130], ["M9", 285.146, 136.130], ["M9", 285.146, 142.130]]
+sources.VDD = [["M9", 19.225, 29.725], ["M9", 19.225, 35.725], ["M9", 19.225, 41.725], ["M9", 19.225, 69.725], ["M9", 19.225, 75.725], ["M9", 19.225, 81.725], ["M9", 19.225, 109.725], ["M9", 19.225, 115.725], ["M9", 19.225, 121.725], ["M9", 19.225, 149.725], ["M9", 19.225, 155.725], ["M9", 19.225, 161.725], ["M9", 27.225, 29.725], ["M9", 27.225, 35.725], ["M9", 27.225, 41.725], ["M9", 27.225, 69.725], ["M9", 27.225, 75.725], ["M9", 27.225, 81.725], ["M9", 27.225, 109.725], ["M9", 27.225, 115.725], ["M9", 27.225, 121.725], ["M9", 27.225, 149.725], ["M9", 27.225, 155.725], ["M9", 27.225, 161.725], ["M9", 59.225, 29.725], ["M9", 59.225, 35.725], ["M9", 59.225, 41.725], ["M9", 59.225, 69.725], ["M9", 59.225, 75.725], ["M9", 59.225, 81.725], ["M9", 59.225, 109.725], ["M9", 59.225, 115.725], ["M9", 59.225, 121.725], ["M9", 59.225, 149.725], ["M9", 59.225, 155.725], ["M9", 59.225, 161.725], ["M9", 67.225, 29.725], ["M9", 67.225, 35.725], ["M9", 67.225, 41.725], ["M9", 67.225, 69.725], ["M9", 67.225, 75.725], ["M9", 67.225, 81.725], ["M9", 67.225, 109.725], ["M9", 67.225, 115.725], ["M9", 67.225, 121.725], ["M9", 67.225, 149.725], ["M9", 67.225, 155.725], ["M9", 67.225, 161.725], ["M9", 99.225, 29.725], ["M9", 99.225, 35.725], ["M9", 99.225, 41.725], ["M9", 99.225, 69.725], ["M9", 99.225, 75.725], ["M9", 99.225, 81.725], ["M9", 99.225, 109.725], ["M9", 99.225, 115.725], ["M9", 99.225, 121.725], ["M9", 99.225, 149.725], ["M9", 99.225, 155.725], ["M9", 99.225, 161.725], ["M9", 107.225, 29.725], ["M9", 107.225, 35.725], ["M9", 107.225, 41.725], ["M9", 107.225, 69.725], ["M9", 107.225, 75.725], ["M9", 107.225, 81.725], ["M9", 107.225, 109.725], ["M9", 107.225, 115.725], ["M9", 107.225, 121.725], ["M9", 107.225, 149.725], ["M9", 107.225, 155.725], ["M9", 107.225, 161.725], ["M9", 139.225, 29.725], ["M9", 139.225, 35.725], ["M9", 139.225, 41.725], ["M9", 139.225, 69.725], ["M9", 139.225, 75.725], ["M9", 139.225, 81.725], ["M9", 139.225, 109.725], ["M9", 139.225, 115.725], ["M9", 139.225, 121.725], ["M9", 139.225, 149.725], ["M9", 139.225, 155.725], ["M9", 139.225, 161.725], ["M9", 147.225, 29.725], ["M9", 147.225, 35.725], ["M9", 147.225, 41.725], ["M9", 147.225, 69.725], ["M9", 147.225, 75.725], ["M9", 147.225, 81.725], ["M9", 147.225, 109.725], ["M9", 147.225, 115.725], ["M9", 147.225, 121.725], ["M9", 147.225, 149.725], ["M9", 147.225, 155.725], ["M9", 147.225, 161.725], ["M9", 179.225, 29.725], ["M9", 179.225, 35.725], ["M9", 179.225, 41.725], ["M9", 179.225, 69.725], ["M9", 179.225, 75.725], ["M9", 179.225, 81.725], ["M9", 179.225, 109.725], ["M9", 179.225, 115.725], ["M9", 179.225, 121.725], ["M9", 179.225, 149.725], ["M9", 179.225, 155.725], ["M9", 179.225, 161.725], ["M9", 187.225, 29.725], ["M9", 187.225, 35.725], ["M9", 187.225, 41.725], ["M9", 187.225, 69.725], ["M9", 187.225, 75.725], ["M9", 187.225, 81.725], ["M9", 187.225, 109.725], ["M9", 187.225, 115.725], ["M9", 187.225, 121.725], ["M9", 187.225, 149.725], ["M9", 187.225, 155.725], ["M9", 187.225, 161.725], ["M9", 219.225, 29.725], ["M9", 219.225, 35.725], ["M9", 219.225, 41.725], ["M9", 219.225, 69.725], ["M9", 219.225, 75.725], ["M9", 219.225, 81.725], ["M9", 219.225, 109.725], ["M9", 219.225, 115.725], ["M9", 219.225, 121.725], ["M9", 219.225, 149.725], ["M9", 219.225, 155.725], ["M9", 219.225, 161.725], ["M9", 227.225, 29.725], ["M9", 227.225, 35.725], ["M9", 227.225, 41.725], ["M9", 227.225, 69.725], ["M9", 227.225, 75.725], ["M9", 227.225, 81.725], ["M9", 227.225, 109.725], ["M9", 227.225, 115.725], ["M9", 227.225, 121.725], ["M9", 227.225, 149.725], ["M9", 227.225, 155.725], ["M9", 227.225, 161.725], ["M9", 259.225, 29.725], ["M9", 259.225, 35.725], ["M9", 259.225, 41.725], ["M9", 259.225, 69.725], ["M9", 259.225, 75.725], ["M9", 259.225, 81.725], ["M9", 259.225, 109.725], ["M9", 259.225, 115.725], ["M9", 259.225, 121.725], ["M9", 259.225, 149.725], ["M9", 259.225, 155.725], ["M9", 259.225, 161.725], ["M9", 267.225, 29.725], ["M9", 267.225, 35.725], ["M9", 267.225, 41.725], ["M9", 267.225, 69.725], ["M9", 267.225, 75.725], ["M9", 267.225, 81.725], ["M9", 267.225, 109.725], ["M9", 267.225, 115.725], ["M9", 267.225, 121.725], ["M9", 267.225, 149.725], ["M9", 267.225, 155.725], ["M9", 267.225, 161.725], ["M9", 299.225, 29.725], ["M9", 299.225, 35.725], ["M9", 299.225, 41.725], ["M9", 299.225, 69.725], ["M9", 299.225, 75.725], ["M9", 299.225, 81.725], ["M9", 299.225, 109.725], ["M9", 299.225, 115.725], ["M9", 299.225, 121.725], ["M9", 299.225, 149.725], ["M9", 299.225, 155.725], ["M9", 299.225, 161.725]]
+sources.VSS = [["M9", 7.225, 9.725], ["M9", 7.225, 15.725], ["M9", 7.225, 21.725], ["M9", 7.225, 49.725], ["M9", 7.225, 55.725], ["M9", 7.225, 61.725], ["M9", 7.225, 89.725], ["M9", 7.225, 95.725], ["M9", 7.225, 101.725], ["M9", 7.225, 129.725], ["M9", 7.225, 135.725], ["M9", 7.225, 141.725], ["M9", 39.225, 9.725], ["M9", 39.225, 15.725], ["M9", 39.225, 21.725], ["M9", 39.225, 49.725], ["M9", 39.225, 55.725], ["M9", 39.225, 61.725], ["M9", 39.225, 89.725], ["M9", 39.225, 95.725], ["M9", 39.225, 101.725], ["M9", 39.225, 129.725], ["M9", 39.225, 135.725], ["M9", 39.225, 141.725], ["M9", 47.225, 9.725], ["M9", 47.225, 15.725], ["M9", 47.225, 21.725], ["M9", 47.225, 49.725], ["M9", 47.225, 55.725], ["M9", 47.225, 61.725], ["M9", 47.225, 89.725], ["M9", 47.225, 95.725], ["M9", 47.225, 101.725], ["M9", 47.225, 129.725], ["M9", 47.225, 135.725], ["M9", 47.225, 141.725], ["M9", 79.225, 9.725], ["M9", 79.225, 15.725], ["M9", 79.225, 21.725], ["M9", 79.225, 49.725], ["M9", 79.225, 55.725], ["M9", 79.225, 61.725], ["M9", 79.225, 89.725], ["M9", 79.225, 95.725], ["M9", 79.225, 101.725], ["M9", 79.225, 129.725], ["M9", 79.225, 135.725], ["M9", 79.225, 141.725], ["M9", 87.225, 9.725], ["M9", 87.225, 15.725], ["M9", 87.225, 21.725], ["M9", 87.225, 49.725], ["M9", 87.225, 55.725], ["M9", 87.225, 61.725], ["M9", 87.225, 89.725], ["M9", 87.225, 95.725], ["M9", 87.225, 101.725], ["M9", 87.225, 129.725], ["M9", 87.225, 135.725], ["M9", 87.225, 141.725], ["M9", 119.225, 9.725], ["M9", 119.225, 15.725], ["M9", 119.225, 21.725], ["M9", 119.225, 49.725], ["M9", 119.225, 55.725], ["M9", 119.225, 61.725], ["M9", 119.225, 89.725], ["M9", 119.225, 95.725], ["M9", 119.225, 101.725], ["M9", 119.225, 129.725], ["M9", 119.225, 135.725], ["M9", 119.225, 141.725], ["M9", 127.225, 9.725], ["M9", 127.225, 15.725], ["M9", 127.225, 21.725], ["M9", 127.225, 49.725], ["M9", 127.225, 55.725], ["M9", 127.225, 61.725], ["M9", 127.225, 89.725], ["M9", 127.225, 95.725], ["M9", 127.225, 101.725], ["M9", 127.225, 129.725], ["M9", 127.225, 135.725], ["M9", 127.225, 141.725], ["M9", 159.225, 9.725], ["M9", 159.225, 15.725], ["M9", 159.225, 21.725], ["M9", 159.225, 49.725], ["M9", 159.225, 55.725], ["M9", 159.225, 61.725], ["M9", 159.225, 89.725], ["M9", 159.225, 95.725], ["M9", 159.225, 101.725], ["M9", 159.225, 129.725], ["M9", 159.225, 135.725], ["M9", 159.225, 141.725], ["M9", 167.225, 9.725], ["M9", 167.225, 15.725], ["M9", 167.225, 21.725], ["M9", 167.225, 49.725], ["M9", 167.225, 55.725], ["M9", 167.225, 61.725], ["M9", 167.225, 89.725], ["M9", 167.225, 95.725], ["M9", 167.225, 101.725], ["M9", 167.225, 129.725], ["M9", 167.225, 135.725], ["M9", 167.225, 141.725], ["M9", 199.225, 9.725], ["M9", 199.225, 15.725], ["M9", 199.225, 21.725], ["M9", 199.225, 49.725], ["M9", 199.225, 55.725], ["M9", 199.225, 61.725], ["M9", 199.225, 89.725], ["M9", 199.225, 95.725], ["M9", 199.225, 101.725], ["M9", 199.225, 129.725], ["M9", 199.225, 135.725], ["M9", 199.225, 141.725], ["M9", 207.225, 9.725], ["M9", 207.225, 15.725], ["M9", 207.225, 21.725], ["M9", 207.225, 49.725], ["M9", 207.225, 55.725], ["M9", 207.225, 61.725], ["M9", 207.225, 89.725], ["M9", 207.225, 95.725], ["M9", 207.225, 101.725], ["M9", 207.225, 129.725], ["M9", 207.225, 135.725], ["M9", 207.225, 141.725], ["M9", 239.225, 9.725], ["M9", 239.225, 15.725], ["M9", 239.225, 21.725], ["M9", 239.225, 49.725], ["M9", 239.225, 55.725], ["M9", 239.225, 61.725], ["M9", 239.225, 89.725], ["M9", 239.225, 95.725], ["M9", 239.225, 101.725], ["M9", 239.225, 129.725], ["M9", 239.225, 135.725], ["M9", 239.225, 141.725], ["M9", 247.225, 9.725], ["M9", 247.225, 15.725], ["M9", 247.225, 21.725], ["M9", 247.225, 49.725], ["M9", 247.225, 55.725], ["M9", 247.225, 61.725], ["M9", 247.225, 89.725], ["M9", 247.225, 95.725], ["M9", 247.225, 101.725], ["M9", 247.225, 129.725], ["M9", 247.225, 135.725], ["M9", 247.225, 141.725], ["M9", 279.225, 9.725], ["M9", 279.225, 15.725], ["M9", 279.225, 21.725], ["M9", 279.225, 49.725], ["M9", 279.225, 55.725], ["M9", 279.225, 61.725], ["M9", 279.225, 89.725], ["M9", 279.225, 95.725], ["M9", 279.225, 101.725], ["M9", 279.225, 129.725], ["M9", 279.225, 135.725], ["M9", 279.225, 141.725], ["M9", 287.225, 9.725], ["M9", 287.225, 15.725], ["M9", 287.225, 21.725], ["M9", 287.225, 49.725], ["M9", 287.225, 55.725], ["M9", 287.225, 61.725], ["M9", 287.225, 89.725], ["M9", 287.225, 95.725], ["M9", 287.225, 101.725], ["M9", 287.225, 129.725], ["M9", 287.225, 135.725], ["M9", 287.225, 141.725]]
 
 [[crossing]]
 scheme = "reset"
