@@ -12,3 +12,7 @@ layout,final-l1-ed5fa6e,final,0.0007,0,0.0077,0,2,36668,108160,LANES=1 on ed5fa6
 layout,final-l1-round2,final,-0.000127,-0.000127,0.011303,0,0,36683,107340,LANES=1 on ed5fa6e; sign-off slack in func shift and capture; clock entry fenced at the pin; scan_en tree kept; see the second routed layout record
 signoff,signoff-first,sign-off,-0.064,-57.8,-0.0125,0,0,52073,,whole run at e02aef1: 23 passed; structure crossings slack electrical goals record failed
 layout,ci-clean-191da02,final,-0.008,-0.056,0.0118,0,0,,90839,clean clone of 191da02 through .ci/run with an empty HOME: placement +12.2 ps and 67.6% utilization; flow's own timing after the routed repair -8.0 ps (pending); check_flow and check_floorplan pass with their pending rows; about 16 minutes in all
+layout,final-f22e1f6,final,0.0022,0,0.0105,0,0,13925,106985,RTL of f22e1f6 and flow of 712fd8c; the flow's own timing on extracted wires; placement -79.7 ps with ideal clocks and 88682 cells; see the final sign-off record
+signoff,signoff-final-1,sign-off,0.00648,0,0.010522,0,0,52541,106985,whole run on the final layout: 26 passed; ir failed on stale pad positions; goals open
+signoff,signoff-final-2,sign-off,0.00648,0,0.010522,0,0,52541,106985,whole run after the pad positions were written again: SIGNOFF OPEN with 27 passed and goals open; IR 1.44%; recorded in runs/signoff.csv
+layout,ci-clean-00157c7,final,0.0022,0,0.0105,0,0,,88682,clean clone of 00157c7 through .ci/run with an empty HOME: every step passed in 15.6 minutes; equivalence proved

@@ -8,57 +8,65 @@ the four Stokes parameters over 3 to 65,535 frames into 32 x 32 images. It is
 built on ASAP7 at 1.4 GHz (714 ps) with 16 SRAM macros, under a 15-year
 long-life grade, and is handed to chip integration as a hardened block.
 
-![Placed layout](doc/figures/efi_slice_placed.png)
+![Routed layout](doc/figures/efi_slice_routed.png)
 
 ## Targets and measured results
 
-Layout figures come from commit 191da02. The routed figures are from run
-`final-l1-round2` and the placed slack and pictures from the clean-clone CI run
-`ci-clean-191da02` (both in `runs/layout_round2.rst`), timed by the sign-off
-command's slack and electrical checks and the project's own clock scripts. The
-whole sign-off run is the one in `runs/signoff_first.rst`, made on an earlier
-layout of the same flow.
+Layout figures come from the final layout of commit 712fd8c (RTL of f22e1f6),
+built by `make flow` and judged by the whole sign-off run and the project's own
+checks in `runs/signoff_final.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame period (bench workload) | 512 cycles (stated for L = 2) | 1,024 at L = 1 (built), 512 at L = 2 | bench `workload` |
-| Placed cells | about 85,000 | 90,831 at L = 1 | `runs/lanes_choice.rst`, timing round 2 |
-| Setup at SS after placement | no worse than -36 ps | +12.2 ps | CI flow run on a clean clone of 191da02 |
-| Setup at SS after routing | 0 | -0.13 ps, one endpoint | sign-off slack check |
-| Hold, every mode and corner | 0 | +11.3 ps worst | sign-off slack check |
-| core_clk insertion / skew | 380 ps / 60 ps | 374 ps / 30 ps at SS | own clock script |
-| ctrl_clk insertion | 450 ps | 447 ps at SS | own clock script |
-| Clock slew at every tree pin | 45 ps | 45.2 ps at the clock port | own slew script |
-| Data slew | 75 ps | met | sign-off electrical check |
-| Trunk on M5 and M6 | every trunk net | 131 of 138 nets | own trunk script |
-| Starting utilization, aspect | 63%, about 2:1 | 63.0%, 1.79:1 | floorplan check |
-| IR drop (bump-pad feeds) | 2% per rail | passed | sign-off `ir`, first whole run |
-| Bench | 12 runs, BENCH PASS | 12 of 12, about 6 s | sign-off `bench` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | 98.8%, 97.4% | sign-off `coverage` |
-| SLVT share | 25% | 0% | own script |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | `runs/signoff_first.rst` |
+| Frame period (bench workload) | 512 cycles (stated for L = 2) | 1,024 at L = 1 (built), 512 at L = 2 | sign-off `goals`, bench |
+| Placed cells | about 85,000 | 88,682 at L = 1 | placement stage |
+| Setup at SS after placement | no worse than -36 ps | -79.7 ps (met after the tree) | placement stage, ideal clocks |
+| Setup, every mode, SS and FF | 0 | +6.5 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +10.5 ps | sign-off `slack` |
+| Unaged hold at SS and FF | 0 | met | own `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 370.1 ps / 25.5 ps at SS | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 412.9 ps at SS | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 44.8 ps (the clock port) | own `clock_slew` |
+| Trunk on M5 and M6 | every trunk net | 132 of 148 nets | own `clock_trunk` |
+| Starting utilization, aspect | 63%, about 2:1 | 63.0%, 1.79:1 | floorplan check, own `outline` |
+| IR drop (bump-pad feeds) | 2% per rail | 1.29% VDD, 1.44% VSS | sign-off `ir` |
+| Bench | 12 runs, BENCH PASS | 12 of 12, about 5 s | sign-off `bench` |
+| Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 18 of 20; 98.8% lines, 96.4% branches | sign-off `mutants`, `coverage` |
+| Equivalence to the RTL | proof | equivalent | `make equiv`, sign-off `equiv` and `rtl` |
+| SLVT share | 25% | 0% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, `goals` open | `runs/signoff_final.rst` |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the bit-exact model and
-its vectors; the full-size RTL at L = 1 and 2; the self-checking bench with
-mutants and coverage; constraints for the `func`, `shift` and `capture` modes
-with the grade script; the flow from synthesis to GDS with scan, clock tree,
-routing, routed repair and the hand-off views (`make handoff`).
+RTL freeze is declared at commit f22e1f6. Later RTL changes need a reason from
+a report, a review or a failing test.
 
-The design is not signed off. Open, each with its figure in `signoff/pending`:
+Closed: the specification, interface, integration notes and review table; the
+bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
+self-checking bench with mutants and coverage; constraints for the `func`,
+`shift` and `capture` modes with the grade script; the flow from synthesis to
+GDS with scan, clock tree, routing, routed repair and the hand-off views
+(`make handoff`); the equivalence proof of the final netlist in CI. Setup and
+hold are met in every mode at SS and FF, and so are the aged and unaged hold,
+the clock insertion, skew and slew reports.
+
+The design is not signed off. The first three items below stand in
+`signoff/pending` with their figures:
 
 - The throughput goal of 512 cycles a frame is stated for L = 2. The trial
   placement put L = 2 at 132,719 cells and L = 1 at 90,407, so the slice is built
   at L = 1, which sustains 1,024 cycles a frame (`runs/lanes_choice.rst`).
-- Setup after routing misses by 0.13 ps on one endpoint.
-- The AXI4-Lite port enable takes `rst_n` outside the synchronizers, which the
-  reset-crossing rule rejects, and two address bits are unread without an entry.
-- Clock slew at the clock port is 45.2 ps, seven trunk nets leave M5 and M6,
-  and the outline is 1.79:1.
-- No whole sign-off run has been made on the latest layout. RTL freeze is not
-  declared.
+- Sixteen of 148 clock trunk nets leave M5 and M6, mostly onto M7 in the macro
+  channels, where the detailed router leaves the global routes. The trunk
+  report of the grade therefore fails.
+- The outline is 1.79:1 against about 2:1: the macro stack fixes the height and
+  the 63% starting utilization the width.
+- The placed layout misses its -36 ps setup target; timing is met after the
+  clock tree and routing.
+- Four mutants survive without a better test (listed in `runs/signoff_final.rst`).
+- The sign-off command's own comparison of the netlist with the RTL left 385 of
+  45,958 compare points to random simulation; the equivalence proof in CI covers
+  the whole netlist.
 
 ## Running it
 
@@ -67,9 +75,13 @@ Every check runs from a clean checkout with the installed tools:
     make ci
 
 runs the model checks, the unit tests, the sign-off command's lock, design,
-bench and mutant checks, the bench at the other size, the layout flow and the
-sign-off command's early check on the placed layout. `.ci/run` installs what
-these need and calls `make ci`.
+bench, mutant and coverage checks, the bench at the other size, the layout flow
+through detailed routing with its router and slack checks, the equivalence
+proof of the final netlist (`make equiv`) and the sign-off command's early check
+on the placed layout. `make signoff` runs the whole sign-off command and then
+the project's own checks, and `make handoff` writes the hand-off views. `.ci/run` installs what
+these need and calls `make ci`. A clean clone of commit 00157c7 passed
+`.ci/run` with an empty home folder in 16 minutes, with the same final layout.
 
 Required tools:
 
