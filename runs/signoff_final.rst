@@ -126,8 +126,11 @@ What is open
 
 - Four mutants survive (see above); the bars of 85% and 70% are met.
 - Sixteen of 148 trunk nets carry wire off M5 and M6 (340 um on M7 in all, the longest run 63.6 um). The cause
-  is the detailed router, which leaves the global routes in the crowded macro channels. Not tried: clock
-  blockages for signals on M5 in the channels, or routing the trunk in a session of its own before the signals.
+  is the detailed router, which leaves the global routes in the crowded macro channels. One more trial gave
+  the trunk rule twenty times the M7 spacing: M7 trunk wire fell from 340 to 183 um, but the same 16 nets
+  still left M5 and M6 (M4 rose from 126 to 151 um) and setup fell to +0.3 ps in the flow, so it was not
+  kept. Not tried: blockages for signals on M5 in the channels, or routing the trunk in a session of its own
+  before the signals.
 - The outline is 1.79:1 against about 2:1 (specification, section Floorplan).
 - The placed layout reads -79.7 ps of setup with ideal clocks (``u_stokes.product`` to ``u_stokes.scaled``,
   through a full adder that placement left with 188 ps), against -36 ps. Repair after the tree met it.
