@@ -87,14 +87,15 @@ Source ``constraints/grade.tcl`` after the block's views are read. It applies
 the long-life grade: 5% on-chip variation on cells and nets, the end-of-life
 share on late cell delays, and 10% on macros that have only a typical view.
 The port budgets in the constraints assume that every input is driven by
-``BUFx2_ASAP7_75t_R`` and every port carries 5 fF. Hold inside the block was
-met with 11 ps or more at the fast corner. Keep a few picoseconds of that for
-the difference between the block's own timing and flat timing at the top.
+``BUFx2_ASAP7_75t_R`` and every port carries 5 fF. Hold inside the block is
+met with 10.5 ps to spare at the fast corner and setup with 6.5 ps at the slow
+corner. Keep a few picoseconds of the hold margin for the difference between
+the block's own timing and flat timing at the top.
 
 Test
 ----
 
 ``test_mode`` = 1 puts the ctrl domain on core_clk. With ``scan_en`` = 1 the
 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched by location, and each chain's length is in the scan report of the
-layout. In mission mode hold ``test_mode`` and ``scan_en`` at 0.
+stitched by location, 14,488 flip-flops in all, and the layout's scan stage
+lists each chain in ``chains.txt``. In mission mode hold ``test_mode`` and ``scan_en`` at 0.
