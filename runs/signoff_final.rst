@@ -116,15 +116,30 @@ own checks) ended::
 The own checks gave the same results as above, but ``bump_sources``, which passed. runs/signoff.csv holds
 this run's figures.
 
-The four surviving mutants are not yet answered by better tests: ``u_stokes.sum[263]`` stuck at 0 as the
-clip condition (stokes, line 411), bit 28 of the corner-turn capture inverted (corner_turn, line 227),
-``core_rst`` stuck at 0 in ``u_image_out.landing`` (image_out, line 123), and ``u_corner_turn_x.wr_store``
-stuck at 1 (corner_turn, line 73).
+Four mutants survived. Each was read against the RTL and run through all 12 bench runs on an instrumented
+copy, and none can change what the slice does, so no test can catch them:
+
+- ``u_stokes.sum[263]`` stuck at 0 as the negative clip condition (stokes, line 411). This bit is the sign of
+  Stokes I in the even half. I is a sum of squares, its stored value never falls below zero, and the negative
+  clip cannot occur on that lane.
+- Bit 28 of the corner-turn capture register inverted at its input (corner_turn, line 227). The bit belongs to
+  the odd row's half, which is read one edge after the load, when the mutant has flipped it back. Two loads in
+  a row never happen, because fetches come only on even rows.
+- ``core_rst`` stuck at 0 in ``u_image_out.landing`` (image_out, line 123). The read enable is cleared by the
+  same reset, so ``landing`` empties itself within three edges, and the buffer writes it causes are
+  overwritten before they are read. ``core_rst`` lasts at least 10 edges.
+- ``u_corner_turn_x.wr_store`` stuck at 1 (corner_turn, line 73). The extra writes land on addresses that the
+  odd-row block overwrites at once, on addresses of idle pairs that are never read, or in the other buffer
+  after its last read (position 1006 of 1019).
+
+The same study found a gap in the bench: it never drives an accumulator into negative saturation. Q, U and V
+can reach it (a coefficient set with Y' = -X' sends U to -I within 517 frames), at about 2.3 s more a bench
+run. It was not added, and negative saturation of Q, U and V is not simulated.
 
 What is open
 ------------
 
-- Four mutants survive (see above); the bars of 85% and 70% are met.
+- The bench does not reach negative saturation of Q, U or V (see above).
 - Sixteen of 148 trunk nets carry wire off M5 and M6 (340 um on M7 in all, the longest run 63.6 um). The cause
   is the detailed router, which leaves the global routes in the crowded macro channels. One more trial gave
   the trunk rule twenty times the M7 spacing: M7 trunk wire fell from 340 to 183 um, but the same 16 nets

@@ -63,7 +63,9 @@ The design is not signed off. The first three items below stand in
   the 63% starting utilization the width.
 - The placed layout misses its -36 ps setup target; timing is met after the
   clock tree and routing.
-- Four mutants survive without a better test (listed in `runs/signoff_final.rst`).
+- The four surviving mutants cannot change the slice's behaviour (reasons in
+  `runs/signoff_final.rst`). The bench does not drive Q, U or V into negative
+  saturation.
 - The sign-off command's own comparison of the netlist with the RTL left 385 of
   45,958 compare points to random simulation; the equivalence proof in CI covers
   the whole netlist.
