@@ -43,12 +43,13 @@ module efi_slice_tb;
   localparam int PIXELS = 1024;
   localparam int PAIRS = 512;
   localparam int POOL = 8;
-  localparam int SETS = 4;
+  localparam int SETS = 5;
   localparam int MASKS = 2;
   localparam int SET_A = 0;
   localparam int SET_B = 1;
   localparam int SET_C = 2;
   localparam int SET_D = 3;
+  localparam int SET_E = 4;
   localparam int UNKNOWN = -1;
   localparam int RING = 4;
   localparam int MAX_ERRORS = 20;
@@ -213,7 +214,8 @@ module efi_slice_tb;
       SET_A: return "a";
       SET_B: return "b";
       SET_C: return "c";
-      default: return "d";
+      SET_D: return "d";
+      default: return "e";
     endcase
   endfunction
 

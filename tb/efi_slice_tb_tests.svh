@@ -476,6 +476,7 @@
 
   task automatic test_saturation();
     int frames = 517;
+    int negative_frames = 521;
     logic [31:0] error;
     void'($value$plusargs("saturation_frames=%d", frames));
     need_set(SET_C);
@@ -519,6 +520,22 @@
     end
     note("core resets behind frame 3 done");
     check_registers();
+
+    // Negative saturation with set e, where Y' = -X' drives U toward -I
+    need_set(SET_E);
+    clear_errors();
+    write_int_len(negative_frames);
+    write_enable(1'b1);
+    for (int position = 0; position < negative_frames; position++) begin
+      push_frame(3, BEATS, position == 0);
+    end
+    wait_source_idle(2 * negative_frames * frame_period + 20000);
+    check(accumulator[0][2] == 32'sh8000_0000, $sformatf("bench model U of pixel 0 is %h", accumulator[0][2]));
+    wait_images(8 * frame_period);
+    reg_read(ADDR_ERROR, error);
+    check(error[ERR_SATURATION], $sformatf("SATURATION clear after %0d frames of set e", negative_frames));
+    check(error[ERR_CLIP] == 1'b0, "CLIP set with set e");
+    finish_test();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -772,7 +789,7 @@
       "registers": test_registers();
       "mask": test_mask();
       "saturation": begin
-        watchdog_cycles = cycle + 700 * frame_period + 200000;
+        watchdog_cycles = cycle + 1400 * frame_period + 200000;
         test_saturation();
       end
       "core_reset": test_core_reset();
