@@ -134,12 +134,15 @@ copy, and none can change what the slice does, so no test can catch them:
 
 The same study found a gap in the bench: it never drives an accumulator into negative saturation. Q, U and V
 can reach it (a coefficient set with Y' = -X' sends U to -I within 517 frames), at about 2.3 s more a bench
-run. It was not added, and negative saturation of Q, U and V is not simulated.
+run. The saturation run now drives U of pixel 0 to -I with a coefficient set e (Y' = -X', 521 frames, about
+1 s more) and checks the clipped image against the model. Negative saturation of Q and V is still not
+simulated. The whole sign-off run above was made before this bench change; the lock, design, bench and
+coverage checks passed again after it.
 
 What is open
 ------------
 
-- The bench does not reach negative saturation of Q, U or V (see above).
+- The bench does not reach negative saturation of Q or V (see above).
 - Sixteen of 148 trunk nets carry wire off M5 and M6 (340 um on M7 in all, the longest run 63.6 um). The cause
   is the detailed router, which leaves the global routes in the crowded macro channels. One more trial gave
   the trunk rule twenty times the M7 spacing: M7 trunk wire fell from 340 to 183 um, but the same 16 nets

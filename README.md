@@ -64,8 +64,8 @@ The design is not signed off. The first three items below stand in
 - The placed layout misses its -36 ps setup target; timing is met after the
   clock tree and routing.
 - The four surviving mutants cannot change the slice's behaviour (reasons in
-  `runs/signoff_final.rst`). The bench does not drive Q, U or V into negative
-  saturation.
+  `runs/signoff_final.rst`). The bench drives U into negative saturation but
+  not Q or V.
 - The sign-off command's own comparison of the netlist with the RTL left 385 of
   45,958 compare points to random simulation; the equivalence proof in CI covers
   the whole netlist.
