@@ -16,3 +16,4 @@ layout,final-f22e1f6,final,0.0022,0,0.0105,0,0,13925,106985,RTL of f22e1f6 and f
 signoff,signoff-final-1,sign-off,0.00648,0,0.010522,0,0,52541,106985,whole run on the final layout: 26 passed; ir failed on stale pad positions; goals open
 signoff,signoff-final-2,sign-off,0.00648,0,0.010522,0,0,52541,106985,whole run after the pad positions were written again: SIGNOFF OPEN with 27 passed and goals open; IR 1.44%; recorded in runs/signoff.csv
 layout,ci-clean-00157c7,final,0.0022,0,0.0105,0,0,,88682,clean clone of 00157c7 through .ci/run with an empty HOME: every step passed in 15.6 minutes; equivalence proved
+layout,ci-clean-9aeb2b5,final,0.0022,0,0.0105,0,0,,88682,clean clone of 9aeb2b5 through .ci/run with an empty HOME: every step passed in 10.8 minutes; bench with negative saturation of U; equivalence proved

@@ -82,8 +82,9 @@ through detailed routing with its router and slack checks, the equivalence
 proof of the final netlist (`make equiv`) and the sign-off command's early check
 on the placed layout. `make signoff` runs the whole sign-off command and then
 the project's own checks, and `make handoff` writes the hand-off views. `.ci/run` installs what
-these need and calls `make ci`. A clean clone of commit 00157c7 passed
-`.ci/run` with an empty home folder in 16 minutes, with the same final layout.
+these need and calls `make ci`. A clean clone of commit 9aeb2b5 passed
+`.ci/run` with an empty home folder in 11 minutes, with the same final layout
+as the whole sign-off run.
 
 Required tools:
 
