@@ -17,3 +17,10 @@ signoff,signoff-final-1,sign-off,0.00648,0,0.010522,0,0,52541,106985,whole run o
 signoff,signoff-final-2,sign-off,0.00648,0,0.010522,0,0,52541,106985,whole run after the pad positions were written again: SIGNOFF OPEN with 27 passed and goals open; IR 1.44%; recorded in runs/signoff.csv
 layout,ci-clean-00157c7,final,0.0022,0,0.0105,0,0,,88682,clean clone of 00157c7 through .ci/run with an empty HOME: every step passed in 15.6 minutes; equivalence proved
 layout,ci-clean-9aeb2b5,final,0.0022,0,0.0105,0,0,,88682,clean clone of 9aeb2b5 through .ci/run with an empty HOME: every step passed in 10.8 minutes; bench with negative saturation of U; equivalence proved
+layout,trial-pin-margin,final,0.0074,0,0.0121,0,0,,,trial on 81a8c38 RTL: one-row south margin and 0.42 um clock pin; port slew 44.8 ps in the own check (45.1 before); kept
+layout,trial-trunk-rule,detailed route,0.0063,0,0.0120,0,0,,,trial: trunk rule at default width and double spacing; core_clk 362.9 ps ctrl_clk 429.9 ps; the same trunk nets left M5/M6; kept for legal widths
+layout,trial-macros-nearest,final,0.0012,0,0.0099,0,0,,,trial: macro buffers on the nearest branch (four on one); flow slew 50.3 ps and own check 47.4 ps at a macro buffer; not kept
+layout,trial-macros-two,final,-0.0263,-0.673,0.0109,0,0,,,trial: at most two macro buffers a branch; macros moved to leaves 20 um away; setup -26.3 ps in the flow; not kept
+layout,trial-macros-three,final,0.0022,0,0.0105,0,0,,,trial: at most three macro buffers a branch; own slew 44.8 ps and latency passed; kept (the final layout)
+layout,trial-branch-upsize,final,-0.0060,-0.0131,0.0121,0,0,,,trial: nearest branch with its driver resized to BUFx24 when it takes three or more macro buffers; setup -6.0 ps; not kept
+layout,trial-m7-spacing,final,0.0003,0,0.0107,0,0,,,trial: trunk rule with 20x M7 spacing; M7 trunk wire 340 to 183 um but still 16 nets off M5/M6; setup +0.3 ps; not kept

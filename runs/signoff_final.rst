@@ -41,7 +41,17 @@ ctrl_clk insertion and macro branches
 
 The tree builder put a BUFx24 on the one-sink net between the divider's buffer and the clock mux, and ctrl_clk
 read 457 ps at SS against 450. The clock stage takes it out. Four macro buffers hung on one branch raised that
-branch to 47.4 ps of slew, so a branch now takes at most three.
+branch to 47.4 ps of slew, so a branch now takes at most three. Three trial layouts decided the limit (rows
+``trial-macros-*`` and ``trial-branch-upsize`` in the run table):
+
+================================== ================== ==========================
+Macro buffers                      Setup, flow (ps)   Worst clock slew, own (ps)
+================================== ================== ==========================
+nearest branch (up to four)        +1.2               47.4
+at most two a branch               -26.3              not measured
+at most three a branch             +2.2               44.8
+nearest, branch driver resized     -6.0               44.8
+================================== ================== ==========================
 
 Input path into ingest
 ----------------------
