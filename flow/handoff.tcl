@@ -2,7 +2,7 @@
 
 source [file dirname [file normalize [info script]]]/common.tcl
 set corner $::env(HANDOFF_CORNER)
-set stage_dir $build_dir/handoff
+set stage_dir $::env(HANDOFF_DIR)
 file mkdir $stage_dir
 
 # Read the kit at this corner only
@@ -23,6 +23,7 @@ foreach macro $kit_macros {
 read_db $build_dir/final/$design.odb
 
 # Extract the routed wires
+# The kit has one set of extraction rules, so the three corners get the same wires.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $stage_dir/${design}_$corner.spef
 read_spef $stage_dir/${design}_$corner.spef
@@ -37,9 +38,8 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 puts "handoff: wrote ${design}_$corner.lib and ${design}_$corner.spef"
 
-# Write the abstract and the netlist once
+# Write the abstract once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
-  write_verilog $stage_dir/$design.v
-  puts "handoff: wrote $design.lef and $design.v"
+  puts "handoff: wrote $design.lef"
 }

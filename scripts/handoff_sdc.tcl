@@ -1,0 +1,30 @@
+# Resolved constraints of one mode at one corner
+
+source [file dirname [file normalize [info script]]]/../flow/settings/kit.tcl
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set handoff_dir $::env(HANDOFF_DIR)
+set design $::env(DESIGN)
+
+# Read the final netlist and its wires at this corner
+foreach lib $kit_slow_libs {
+  read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+foreach macro $kit_macros {
+  read_liberty $kit_dir/lib/NLDM/$macro.lib
+}
+read_verilog $handoff_dir/$design.v
+link_design $design
+read_spef $handoff_dir/${design}_$corner.spef
+
+# Read the mode behind the built tree
+# Port budgets then count from the register nearest the mean clock arrival at this corner, which the written
+# file names as each delay's reference pin. The choice can differ between corners.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Write the constraints with every value resolved
+set sdc_file $handoff_dir/${design}_${mode}_$corner.sdc
+write_sdc -no_timestamp $sdc_file
+puts "handoff: wrote [file tail $sdc_file]"
