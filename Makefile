@@ -213,22 +213,116 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
 
 # Hand-off views: GDS, abstract, netlist, timing views and parasitics at each corner, constraints
+# Each corner's views come from a layout session of their own, and the timer resolves each mode's constraints
+# at each corner. HANDOFF_THREADS sets their threads and leaves the stage keys, which hold THREADS, alone.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift capture
+HANDOFF_THREADS ?= $(THREADS)
+STA ?= sta
 
-.PHONY: handoff
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SPEFS := $(HANDOFF_LIBS:.lib=.spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .def .odb .v)
 
-handoff: $(FINAL)/$(DESIGN).gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_CORNER=$(corner) \
-	  $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(corner).log 2>&1 \
-	  || { tail -20 $(HANDOFF)/$(corner).log; exit 1; };)
-	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).odb $(HANDOFF)/
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/clock_latency.py --def $(FINAL)/$(DESIGN).def \
-	  --table $(HANDOFF)/clock_latency.txt
-	rm -rf $(HANDOFF)/constraints && cp -r constraints $(HANDOFF)/constraints
-	$(PYTHON) scripts/pin_order.py $(FINAL)/$(DESIGN).def --out $(HANDOFF)/pin_order.csv
+.PHONY: handoff handoff-check
+
+# The source constraints need the sign-off command's helper, so an older hand-off's copy of them is removed.
+handoff: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
+    $(HANDOFF)/grade.tcl $(HANDOFF)/pin_order.csv $(HANDOFF)/clock_latency.txt $(HANDOFF)/source.txt
+	rm -rf $(HANDOFF)/constraints
 	@ls -l $(HANDOFF)
+
+# A copy is rewritten only when it differs, so a netlist left by an older hand-off is replaced too.
+$(HANDOFF_COPIES): $(FINAL)/$(DESIGN).gds FORCE
+	@mkdir -p $(@D)
+	cmp -s $(FINAL)/$(@F) $@ || cp $(FINAL)/$(@F) $@
+
+# The grade script is handed over for the top. The written constraints already hold its derates.
+$(HANDOFF)/grade.tcl: constraints/grade.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Timing view, parasitics and, at SS, the abstract of one corner
+# GRADE_AGED is dropped so that the views always carry the end-of-life grade.
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).gds flow/handoff.tcl $(FLOW_COMMON) $(SDC_INPUTS)
+	@mkdir -p $(HANDOFF)/logs
+	env -u GRADE_AGED HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS) \
+	  $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/views_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# Constraints of one mode at one corner, resolved by the timer
+define handoff_sdc
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF)/$(DESIGN).v scripts/handoff_sdc.tcl \
+    flow/settings/kit.tcl $(SDC_INPUTS)
+	@mkdir -p $(HANDOFF)/logs
+	env -u GRADE_AGED HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF) \
+	  $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \
+	  > $(HANDOFF)/logs/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+$(HANDOFF)/pin_order.csv: $(FINAL)/$(DESIGN).gds scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $(FINAL)/$(DESIGN).def --out $@
+
+$(HANDOFF)/clock_latency.txt: $(FINAL)/$(DESIGN).gds scripts/clock_latency.py
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/clock_latency.py --def $(FINAL)/$(DESIGN).def --table $@
+
+# The checkout that the layout's stage keys were last brought up to date with
+$(HANDOFF)/source.txt: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	{ echo "commit $$(git describe --always --dirty)"; echo "final key $$(cut -c1-16 $(FINAL)/key)"; } > $@
+
+# Read-back of the views
+# Each mode and corner is read in a fresh session of the layout tool and of the timer, and so is the timing view
+# in a wrapper that carries the block's port budgets. A session's log ends with its exit code, and the judge
+# fails on an unexplained error or warning, on a session that did not finish and on a lost port.
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_COMPARE_CORNERS := SS FF
+HANDOFF_WAIVERS := scripts/handoff_waivers.txt
+HANDOFF_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),flat_$(mode)_$(corner)) \
+  wrapper_$(corner))
+HANDOFF_CHECK_LOGS := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/$(session).layout.log \
+  $(HANDOFF_CHECK)/$(session).timer.log)
+
+handoff-check: $(HANDOFF_CHECK_LOGS) scripts/handoff_check.py $(HANDOFF_WAIVERS)
+	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --check-dir $(HANDOFF_CHECK) --design $(DESIGN) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --compare-corners $(HANDOFF_COMPARE_CORNERS) \
+	  --waivers $(HANDOFF_WAIVERS) 2>&1 | tee $(HANDOFF_CHECK)/summary.txt
+
+define handoff_check_session
+$(HANDOFF_CHECK)/$(1).layout.log: $(2) flow/handoff_check.tcl $(FLOW_COMMON) | handoff
+	@mkdir -p $(HANDOFF_CHECK)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) CHECK_KIND=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) \
+	  THREADS=$(HANDOFF_THREADS) $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl \
+	  > $$@.new 2>&1; echo "exit $$$$?" >> $$@.new; mv $$@.new $$@
+
+$(HANDOFF_CHECK)/$(1).timer.log: $(2) scripts/handoff_check_timer.tcl flow/settings/kit.tcl | handoff
+	@mkdir -p $(HANDOFF_CHECK)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) CHECK_KIND=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) \
+	  $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_check_timer.tcl \
+	  > $$@.new 2>&1; echo "exit $$$$?" >> $$@.new; mv $$@.new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_session,flat_$(mode)_$(corner),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc $(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN).v,flat,$(corner),$(mode)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_session,wrapper_$(corner),$(HANDOFF_CHECK)/wrapper_$(corner).sdc $(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN).lef,wrapper,$(corner),func)))
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/wrapper_$(corner).layout.log \
+  $(HANDOFF_CHECK)/wrapper_$(corner).timer.log): $(HANDOFF)/grade.tcl
+
+# Wrapper around the timing view, with the budgets moved from their reference pins to the clock port
+$(HANDOFF_CHECK)/wrapper_%.sdc: $(HANDOFF_CHECK)/flat_func_%.timer.log scripts/handoff_wrapper.py
+	$(PYTHON) scripts/handoff_wrapper.py --design $(DESIGN) --netlist $(HANDOFF)/$(DESIGN).v \
+	  --sdc $(HANDOFF)/$(DESIGN)_func_$*.sdc --references $(HANDOFF_CHECK)/reference_$*.tsv \
+	  --verilog-out $(HANDOFF_CHECK)/wrapper_$*.v --sdc-out $@
 
 # Sign-off run and the project's own checks
 include scripts/own_checks.mk
