@@ -4,6 +4,7 @@
 import argparse
 import cmath
 import filecmp
+import itertools
 import os
 import random
 import sys
@@ -133,13 +134,49 @@ def leakage_set():
     return words
 
 
+# Negative saturation
+
+SATURATION_FRAME = 3
+STOKES_PARTS = "IQUV"
+SEARCH_VALUES = (-128, -127, 0, 127)
+
+
+def pixel_zero_inputs(frame):
+    grid_x, grid_y = model.aperture_grid(frame_pool()[frame][1])
+    return model.image_transform(grid_x)[0][0], model.image_transform(grid_y)[0][0]
+
+
+# Matrices that clip are refused. The rest rank by the frames that the part needs to pass -2**31, then by how
+# much sooner another part saturates, then by their nonzero coefficients.
+def fastest_negative_matrix(part_name):
+    part = STOKES_PARTS.index(part_name)
+    x, y = pixel_zero_inputs(SATURATION_FRAME)
+    best = None
+    for values in itertools.product(SEARCH_VALUES, repeat=8):
+        matrix = tuple(zip(values[0::2], values[1::2]))
+        x_out, y_out, clipped = model.correct(x, y, matrix)
+        pixel = model.stokes(x_out, y_out)
+        if clipped or pixel[part] >= 0:
+            continue
+        frames = model.saturation_frames((pixel[part],))
+        rank = (frames, frames - model.saturation_frames(pixel), sum(1 for v in values if v), pixel[part])
+        if best is None or rank < best[0]:
+            best = (rank, matrix)
+    return best[1]
+
+
 COEFFICIENT_SETS = {
     "a": uniform_set(((64, 0), (0, 0), (0, 0), (64, 0))),
     "b": leakage_set(),
     "c": uniform_set(((-128, 0), (-127, 0), (-127, 0), (-128, 0))),
     "d": uniform_set(((-128, 0), (-128, 0), (-128, 0), (-128, 0))),
     "e": uniform_set(((-127, 0), (-127, 0), (127, 0), (127, 0))),
+    "f": uniform_set(fastest_negative_matrix("Q")),
+    "g": uniform_set(fastest_negative_matrix("V")),
 }
+
+# Set and Stokes part of each negative saturation case
+NEGATIVE_CASES = {"e": "U", "f": "Q", "g": "V"}
 
 
 # Writers
@@ -185,6 +222,23 @@ def generate(root):
                 clips.append("1" if clipped else "0")
             write_lines(os.path.join(root, "stokes", f"clip_{set_name}_{mask_name}.hex"), clips)
             print(f"  stokes: set {set_name}, mask {mask_name}, clipping frames {clips.count('1')}")
+
+    # Write each negative saturation case and its image
+    for set_name, part_name in NEGATIVE_CASES.items():
+        part = STOKES_PARTS.index(part_name)
+        values, clipped = results[(SATURATION_FRAME, set_name, "0")]
+        length = model.saturation_frames((values[0][part],))
+        first = min(count for count in map(model.saturation_frames, values) if count is not None)
+        if clipped or values[0][part] >= 0 or first != length:
+            sys.exit(f"set {set_name} does not saturate {part_name} of pixel 0 first")
+        image, saturated = model.integrate([(values, False)] * length)
+        if not saturated or image[0][part] != -(1 << 31):
+            sys.exit(f"set {set_name} leaves {part_name} of pixel 0 at {image[0][part]} after {length} frames")
+        write_lines(os.path.join(root, "saturation", f"case_{set_name}.hex"),
+                    [f"{value:08x}" for value in (length, 0, part)])
+        write_lines(os.path.join(root, "saturation", f"image_{set_name}.hex"),
+                    [f"{model.pack_stokes_pixel(pixel):032x}" for pixel in image])
+        print(f"  saturation: set {set_name} takes {part_name} of pixel 0 to -2**31 on frame {length}")
     return frames, results
 
 
@@ -202,6 +256,11 @@ def report(frames, results):
         counts = [model.saturation_frames(values) for values in image]
         counts = [c for c in counts if c is not None]
         print(f"Frame 03, set {set_name}, mask 0: pixel 0 {image[0]}, saturates after {min(counts)} frames")
+    print("Negative saturation sets (Jxx, Jxy, Jyx, Jyy of every pixel):")
+    for set_name, part_name in NEGATIVE_CASES.items():
+        matrix = model.unpack_pixel_coefficients(COEFFICIENT_SETS[set_name][0])
+        image, _ = results[(SATURATION_FRAME, set_name, "0")]
+        print(f"  set {set_name}, {part_name}: {matrix}, pixel 0 {image[0]}")
 
 
 def tree_files(root):

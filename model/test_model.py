@@ -159,6 +159,17 @@ def test_stokes_fits_24_bits():
                         assert -(1 << 23) <= value < (1 << 23)
 
 
+def test_stokes_i_bounds_negative_parts():
+    rng = random.Random(5)
+    corners = (-32768, -32767, -1, 0, 1, 32767)
+    points = [(a, b) for a in corners for b in corners]
+    points += [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(200)]
+    for x in points:
+        for y in points[::7]:
+            i, q, u, v = model.stokes(x, y)
+            assert i >= max(-q, -u, -v)
+
+
 # Formats
 
 def test_beat_unpacking():

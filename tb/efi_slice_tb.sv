@@ -43,13 +43,15 @@ module efi_slice_tb;
   localparam int PIXELS = 1024;
   localparam int PAIRS = 512;
   localparam int POOL = 8;
-  localparam int SETS = 5;
+  localparam int SETS = 7;
   localparam int MASKS = 2;
   localparam int SET_A = 0;
   localparam int SET_B = 1;
   localparam int SET_C = 2;
   localparam int SET_D = 3;
   localparam int SET_E = 4;
+  localparam int SET_F = 5;
+  localparam int SET_G = 6;
   localparam int UNKNOWN = -1;
   localparam int RING = 4;
   localparam int MAX_ERRORS = 20;
@@ -215,7 +217,9 @@ module efi_slice_tb;
       SET_B: return "b";
       SET_C: return "c";
       SET_D: return "d";
-      default: return "e";
+      SET_E: return "e";
+      SET_F: return "f";
+      default: return "g";
     endcase
   endfunction
 

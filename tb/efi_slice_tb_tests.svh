@@ -474,9 +474,83 @@
   // ---------------------------------------------------------------------------
   // Accumulator saturation (DR-15) and the correction clip
 
+  // Integrate the saturation frame with a set until the model's case takes
+  // one Stokes part of a pixel to -2^31. The model makes this the first frame
+  // on which any accumulator saturates, so SATURATION must stay clear until it.
+  task automatic negative_saturation(int set);
+    logic [31:0] case_values [3];
+    logic [127:0] model_image [PIXELS];
+    logic [31:0] error;
+    string letter = set_letter(set);
+    string part_name;
+    int length;
+    int pixel;
+    int part;
+    int mismatches = 0;
+    $readmemh($sformatf("tests/cases/saturation/case_%s.hex", letter), case_values);
+    $readmemh($sformatf("tests/cases/saturation/image_%s.hex", letter), model_image);
+    length = case_values[0];
+    pixel = case_values[1];
+    part = case_values[2];
+    part_name = part == 1 ? "Q" : part == 2 ? "U" : "V";
+    note($sformatf("set %s drives %s of pixel %0d to -2^31 on frame %0d", letter, part_name, pixel, length));
+    check(model_image[pixel][32 * part +: 32] == 32'h8000_0000,
+          $sformatf("model image of set %s holds %s = %h at pixel %0d", letter, part_name,
+                    model_image[pixel][32 * part +: 32], pixel));
+    watchdog_cycles = cycle + longint'(2 * length + 40) * frame_period + 200000;
+    need_set(set);
+    clear_errors();
+    write_int_len(length);
+    write_enable(1'b1);
+
+    // Stop one frame short, where nothing may have saturated
+    for (int position = 0; position < length - 1; position++) begin
+      push_frame(3, BEATS, position == 0);
+    end
+    wait_source_idle(2 * length * frame_period + 20000);
+    wait_cycles(4 * frame_period);
+    reg_read(ADDR_ERROR, error);
+    check(!expected_error[ERR_SATURATION], $sformatf("bench model saturates set %s before frame %0d", letter, length));
+    check(!error[ERR_SATURATION], $sformatf("SATURATION set after %0d frames of set %s", length - 1, letter));
+
+    // Saturate on the last frame and compare the clipped image with the model
+    push_frame(3);
+    wait_source_idle();
+    for (int index = 0; index < PIXELS; index++) begin
+      for (int field = 0; field < 4; field++) begin
+        if (accumulator[index][field] != int'(model_image[index][32 * field +: 32])) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            note($sformatf("pixel %0d part %0d: bench model %h, model %h", index, field,
+                           accumulator[index][field], model_image[index][32 * field +: 32]));
+          end
+        end
+      end
+    end
+    check(mismatches == 0, $sformatf("%0d values of the set %s image differ from the model", mismatches, letter));
+    wait_images(8 * frame_period);
+    reg_read(ADDR_ERROR, error);
+    check(error[ERR_SATURATION], $sformatf("SATURATION clear after %0d frames of set %s", length, letter));
+    check(error[ERR_CLIP] == 1'b0, $sformatf("CLIP set with set %s", letter));
+
+    // SATURATION stays set through a clean integration until its own bit is written
+    write_int_len(3);
+    push_integrations(1, 3, 3);
+    settle();
+    reg_read(ADDR_ERROR, error);
+    check(error[ERR_SATURATION], $sformatf("SATURATION lost behind a clean integration of set %s", letter));
+    reg_write(ADDR_ERROR, 32'd1 << ERR_CLIP);
+    reg_read(ADDR_ERROR, error);
+    check(error[ERR_SATURATION], "SATURATION cleared by a write to CLIP");
+    reg_write(ADDR_ERROR, 32'd1 << ERR_SATURATION);
+    expected_error[ERR_SATURATION] = 1'b0;
+    reg_read(ADDR_ERROR, error);
+    check(!error[ERR_SATURATION], "SATURATION still set after writing 1 to it");
+    finish_test();
+  endtask
+
   task automatic test_saturation();
     int frames = 517;
-    int negative_frames = 521;
     logic [31:0] error;
     void'($value$plusargs("saturation_frames=%d", frames));
     need_set(SET_C);
@@ -521,21 +595,10 @@
     note("core resets behind frame 3 done");
     check_registers();
 
-    // Negative saturation with set e, where Y' = -X' drives U toward -I
-    need_set(SET_E);
-    clear_errors();
-    write_int_len(negative_frames);
-    write_enable(1'b1);
-    for (int position = 0; position < negative_frames; position++) begin
-      push_frame(3, BEATS, position == 0);
-    end
-    wait_source_idle(2 * negative_frames * frame_period + 20000);
-    check(accumulator[0][2] == 32'sh8000_0000, $sformatf("bench model U of pixel 0 is %h", accumulator[0][2]));
-    wait_images(8 * frame_period);
-    reg_read(ADDR_ERROR, error);
-    check(error[ERR_SATURATION], $sformatf("SATURATION clear after %0d frames of set e", negative_frames));
-    check(error[ERR_CLIP] == 1'b0, "CLIP set with set e");
-    finish_test();
+    // Negative saturation of U, Q and V
+    negative_saturation(SET_E);
+    negative_saturation(SET_F);
+    negative_saturation(SET_G);
   endtask
 
   // ---------------------------------------------------------------------------
