@@ -24,3 +24,4 @@ layout,trial-macros-two,final,-0.0263,-0.673,0.0109,0,0,,,trial: at most two mac
 layout,trial-macros-three,final,0.0022,0,0.0105,0,0,,,trial: at most three macro buffers a branch; own slew 44.8 ps and latency passed; kept (the final layout)
 layout,trial-branch-upsize,final,-0.0060,-0.0131,0.0121,0,0,,,trial: nearest branch with its driver resized to BUFx24 when it takes three or more macro buffers; setup -6.0 ps; not kept
 layout,trial-m7-spacing,final,0.0003,0,0.0107,0,0,,,trial: trunk rule with 20x M7 spacing; M7 trunk wire 340 to 183 um but still 16 nets off M5/M6; setup +0.3 ps; not kept
+bench,bench-negative-saturation,bench,,,,,,,,saturation run drives Q (set f: 1033 frames) and V (set g: 517 frames) to -2^31 as well as U; clipped images and SATURATION checked against the model; 12 of 12 at L=1 and L=2; saturation run 10.1 s at L=1 (4.1 s before) and 6.4 s at L=2; sign-off bench 15 of 15 items with 13.2 s of simulation
