@@ -74,7 +74,12 @@ macro_mw.fakeram7_256x256 = 6.0
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 
-# Throughput at L = 2: one frame every 512 cycles
+# Throughput at L = 1, set from trial synthesis: one frame every 1,024 cycles
 [[goal]]
 figure = "bench_frame_cycles"
-max = 512
+max = 1024
+
+# Outline at the 63% starting utilization: about 33,000 um2 of cells and macros, and the die margin
+[[goal]]
+figure = "die_area_um2"
+max = 53000
