@@ -53,6 +53,15 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 
+# Legalize, then repair again from legal positions
+# Repair puts new and rebuilt cells where their wires meet, which can lie over a macro, and legalization then
+# moves them to the macro's edge. A full adder went 17 um west, over a Stokes plane macro and away from its
+# load, and left its path 80 ps short at 240 ps of slew.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place_setup_margin
+
 # Repair the scan_en tree
 puts "place: scan_en tree of [repair_buffer_tree $place_scan_enable_port -placement $place_scan_enable_margin] buffers kept"
 
