@@ -219,3 +219,209 @@ proc buffer_bare_ports {master} {
   }
   return $added
 }
+
+# Find the trunk
+# The clock tree stage gives every trunk net its own routing rule, so the rule names them.
+proc trunk_nets {rule} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set ndr [$net getNonDefaultRule]
+    if {$ndr ne "NULL" && [$ndr getName] eq $rule} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Hide nets from the detailed router
+# The router leaves special nets alone. Returns the nets that it hid, so that they can be shown again.
+proc hide_nets {keep} {
+  set hidden {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $keep} {
+      continue
+    }
+    $net setSpecial
+    lappend hidden $net
+  }
+  return $hidden
+}
+
+proc show_nets {nets} {
+  foreach net $nets {
+    $net clearSpecial
+  }
+}
+
+# Hold routed nets while the others route
+# The router rips up and moves any wire of a net that it routes, a clock trunk included, so each held net becomes
+# special, with a copy of its wires as special wires, which the router keeps as they are. Its own wire is taken
+# off meanwhile, since the router counts each via of both copies as a cut short. Returns the wires taken off.
+proc hold_wires {nets} {
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set wires {}
+  foreach net $nets {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set wire [$net getWire]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {[set via [$shape getTechVia]] eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $wire detach
+    lappend wires $net $wire
+    $net setSpecial
+  }
+  return $wires
+}
+
+# Give held nets their own wires back
+proc release_wires {wires} {
+  foreach {net wire} $wires {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Find the wires of nets that leave their layers
+# Returns each net with the boxes of its wires on other layers that are longer than the reach of a via stack.
+proc stray_wires {nets layers reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set strays [dict create]
+  foreach net $nets {
+    if {[set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] in $layers} {
+        continue
+      }
+      set box [$shape getBox]
+      if {max([$box dx], [$box dy]) > $reach * $dbu} {
+        dict lappend strays $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $strays
+}
+
+# Block layers in a region, apart from windows
+# The region is cut into horizontal strips at the windows' edges, and each strip is blocked outside the windows
+# that cross it. Returns the obstructions.
+proc obstruct_region {layers region windows} {
+  set block [ord::get_db_block]
+  lassign $region rx0 ry0 rx1 ry1
+  set edges [list $ry0 $ry1]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {$y1 > $ry0 && $y0 < $ry1} {
+      lappend edges [expr {max($y0, $ry0)}] [expr {min($y1, $ry1)}]
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set boxes {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set covered {}
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$wy0 < $y1 && $wy1 > $y0} {
+        lappend covered [list $wx0 $wx1]
+      }
+    }
+    set x $rx0
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span a b
+      if {$a > $x} {
+        lappend boxes [list $x $y0 [expr {min($a, $rx1)}] $y1]
+      }
+      set x [expr {max($x, $b)}]
+    }
+    if {$x < $rx1} {
+      lappend boxes [list $x $y0 $rx1 $y1]
+    }
+  }
+  set obstructions {}
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        lappend obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $obstructions
+}
+
+# Route the trunk alone, then the rest around it
+# Routed among the signals, some trunk nets left M5 and M6 for M7 in the macro channels, where signal wires held
+# the tracks. Alone, between M5 and M6, the trunk keeps to its global routes, but for short wires on M2 to M4
+# that join pins of neighbouring buffers in the crowded channels. Each net with such a wire is routed again, up
+# to a few rounds, with the lower layers around that wire blocked outside windows over its pins.
+proc route_trunk_first {rule drc_file settings args} {
+  dict with settings {}
+  set trunk [trunk_nets $rule]
+  set hidden [hide_nets $trunk]
+  puts "route: [llength $trunk] trunk nets routed alone, [llength $hidden] nets hidden"
+  suppress_message DRT 9828
+  set trunk_args [dict replace $args -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers end]]
+  detailed_route -output_drc $drc_file.trunk {*}$trunk_args
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set strays [stray_wires $trunk $layers $reach]
+    puts "route: [dict size $strays] trunk nets with wires off [join $layers /] after round $round"
+    if {![dict size $strays]} {
+      break
+    }
+    set others {}
+    foreach net $trunk {
+      if {![dict exists $strays $net]} {
+        lappend others $net
+      }
+    }
+    set held [hold_wires $others]
+    set obstructions {}
+    dict for {net boxes} $strays {
+      set windows {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set grow [expr {round($window * $dbu)}]
+        lappend windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+          [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+      }
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set grow [expr {round($margin * $dbu)}]
+        set region [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+        lappend obstructions {*}[obstruct_region $lower $region $windows]
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route: [dict size $strays] trunk nets routed again beside [llength $obstructions] blocks"
+    detailed_route -output_drc $drc_file.trunk {*}$trunk_args
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    release_wires $held
+  }
+  unsuppress_message DRT 9828
+  show_nets $hidden
+  set wires [hold_wires $trunk]
+  detailed_route -output_drc $drc_file {*}$args
+  release_wires $wires
+}

@@ -55,9 +55,11 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# Route the touched nets
+# Route the touched nets around the held trunk
+set wires [hold_wires [trunk_nets $cts_trunk_rule]]
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -droute_end_iter $route_end_iteration -verbose 1
+release_wires $wires
 set violations 0
 if {[file exists $stage_dir/drc.rpt]} {
   set in [open $stage_dir/drc.rpt]

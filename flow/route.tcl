@@ -46,15 +46,17 @@ if {$antennas > 0} {
   repair_antennas -jumper_only -ratio_margin $route_antenna_margin
 }
 
-# Route in detail
-detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $route_bottom_layer \
+# Route in detail, the trunk first
+route_trunk_first $cts_trunk_rule $stage_dir/drc.rpt $route_trunk -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -droute_end_iter $route_end_iteration -verbose 1
 set antennas [check_antennas -report_file $stage_dir/antenna.txt]
 set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-  set in [open $stage_dir/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $in]]
-  close $in
+foreach report [list $stage_dir/drc.rpt.trunk $stage_dir/drc.rpt] {
+  if {[file exists $report]} {
+    set in [open $report]
+    incr violations [regexp -all -line {^\s*violation type:} [read $in]]
+    close $in
+  }
 }
 puts "route: $violations router violations, $antennas antenna violations"
 set out [open $stage_dir/report.txt w]
