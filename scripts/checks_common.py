@@ -4,6 +4,7 @@ import hashlib
 import os
 import re
 import subprocess
+import sys
 import time
 from pathlib import Path
 
@@ -60,6 +61,28 @@ def run(name, command, log, env=None, cwd=ROOT):
 def openroad(name, script, log, env):
     command = [os.environ.get("OPENROAD_EXE", "openroad"), "-no_init", "-no_splash", "-exit", str(script)]
     return run(name, command, log, env={"PLATFORM_DIR": str(kit_dir()), **env})
+
+
+def provenance(layout):
+    """Return comment lines naming the layout, the commit and the command behind a report."""
+    layout = Path(layout)
+    shown = layout.relative_to(ROOT) if layout.is_absolute() and layout.is_relative_to(ROOT) else layout
+    written = time.strftime("%Y-%m-%d %H:%M", time.gmtime(layout.stat().st_mtime))
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], cwd=ROOT, capture_output=True,
+                                text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "diff", "--name-only", "HEAD", "--", "scripts", "constraints"], cwd=ROOT,
+                                 capture_output=True, text=True, check=True).stdout.split()
+        if changed:
+            commit += " with local changes to " + ", ".join(changed)
+    except (OSError, subprocess.CalledProcessError):
+        commit = "unknown"
+    script = Path(sys.argv[0]).resolve()
+    script = script.relative_to(ROOT) if script.is_relative_to(ROOT) else script
+    command = " ".join(["python3", str(script)] + sys.argv[1:])
+    return [f"# layout {shown}, content key {content_key(layout)}, written {written} UTC",
+            f"# checks at commit {commit}",
+            f"# made by {command}"]
 
 
 def verdict(name, faults, passed_text):

@@ -2,9 +2,10 @@
 
 OWN_CHECK_DEF = $(BUILD)/final/$(DESIGN).def
 OWN_CHECK_JOBS ?= 2
+REPORT_DIR ?= $(BUILD)/reports
 
-OWN_CHECKS := scan_shift reset_unknowns clock_latency clock_slew clock_trunk unaged_hold slvt_share outline \
-  bump_sources
+OWN_CHECKS := scan_shift reset_unknowns clock_latency clock_slew clock_trunk unaged_hold aged_timing slvt_share \
+  outline bump_sources
 
 scan_shift_ARGS = --def $(OWN_CHECK_DEF) --chains $(BUILD)/scan/chains.txt --jobs $(OWN_CHECK_JOBS)
 reset_unknowns_ARGS = --simulator '$(FOUR_STATE_SIM)'
@@ -12,6 +13,7 @@ clock_latency_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 clock_slew_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 clock_trunk_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 unaged_hold_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
+aged_timing_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(REPORT_DIR)/aged_timing.txt
 slvt_share_ARGS = --def $(OWN_CHECK_DEF)
 outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).def
 bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check signoff/$(DESIGN).toml

@@ -9,6 +9,12 @@ from checks_common import ROOT, SCRIPTS, WORK, content_key, openroad, say
 # Stages before the clock tree, where clocks stay ideal and port budgets count from the clock port
 UNTREED = ("floorplan", "power", "scan", "place")
 
+# Session kinds: script, GRADE_AGED and the file that marks a finished run
+KINDS = {
+    "clock": ("clock_timing.tcl", "0", "clock_nets.tsv"),
+    "aged": ("aged_timing.tcl", "1", "slack.txt"),
+}
+
 
 def is_routed(layout):
     with open(layout) as stream:
@@ -38,37 +44,39 @@ def parasitics(name, layout):
     return spef
 
 
-def session(name, layout, spef, corner, mode):
+def session(name, layout, spef, corner, mode, kind="clock"):
     """Run one corner and mode unless the same inputs were run before, and return its folder or None."""
+    script, aged, product = KINDS[kind]
     sdc = ROOT / "constraints" / f"{mode}.sdc"
     inputs = sorted((ROOT / "constraints").glob("*.sdc")) + [ROOT / "constraints" / "grade.tcl",
-                                                            SCRIPTS / "clock_timing.tcl", SCRIPTS / "read_layout.tcl"]
+                                                            SCRIPTS / script, SCRIPTS / "read_layout.tcl"]
     key = content_key(layout, *inputs, extra=f"{corner} {mode}")
     folder = WORK / "timing" / key
     done = folder / "done"
+    label = f"{mode} at {corner}" if kind == "clock" else f"{kind} {mode} at {corner}"
     if done.exists():
-        say(name, f"{mode} at {corner}: reusing {folder.relative_to(ROOT)}")
+        say(name, f"{label}: reusing {folder.relative_to(ROOT)}")
         return folder
     folder.mkdir(parents=True, exist_ok=True)
-    say(name, f"{mode} at {corner}: timing {layout.name}")
+    say(name, f"{label}: timing {layout.name}")
     env = {"CHECK_DEF": str(layout), "CHECK_CORNER": corner, "CHECK_SDC": str(sdc), "CHECK_OUT": str(folder),
-           "CHECK_TREE": "0" if layout.parent.name in UNTREED else "1", "GRADE_AGED": "0"}
+           "CHECK_TREE": "0" if layout.parent.name in UNTREED else "1", "GRADE_AGED": aged}
     if spef:
         env["CHECK_SPEF"] = str(spef)
-    code = openroad(name, SCRIPTS / "clock_timing.tcl", folder / "session.log", env)
-    if code != 0 or not (folder / "clock_nets.tsv").exists():
+    code = openroad(name, SCRIPTS / script, folder / "session.log", env)
+    if code != 0 or not (folder / product).exists():
         return None
     done.write_text(f"{layout}\n{corner} {mode}\n")
     return folder
 
 
-def sessions(name, layout, runs, jobs=2):
+def sessions(name, layout, runs, jobs=2, kind="clock"):
     """Run several corners and modes side by side and return {(corner, mode): folder or None}."""
     spef = parasitics(name, layout)
     if spef is False:
         return {run: None for run in runs}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {run: pool.submit(session, name, layout, spef, *run) for run in runs}
+        futures = {run: pool.submit(session, name, layout, spef, *run, kind) for run in runs}
     return {run: future.result() for run, future in futures.items()}
 
 
