@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-from checks_common import latest_def, read_def, say, verdict
+from checks_common import CORNERS, latest_def, provenance, read_def, say, verdict
+from clock_latency import INSERTION_LIMIT_PS, measure
 from timing_runs import is_routed, read_table, sessions
 
 NAME = "clock_trunk"
@@ -52,6 +53,47 @@ def wire_pieces(record, dbu):
     return pieces
 
 
+def layer_order(layer):
+    return int(layer.lstrip("M")) if layer.lstrip("M").isdigit() else 99
+
+
+def net_order(net):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", net)]
+
+
+def trunk_table(lengths_by_net, verdicts, stray_by_net):
+    """Return the lines of the per-net table, with a column for each layer that any trunk net uses."""
+    layers = sorted(TRUNK_LAYERS.union(*lengths_by_net.values()), key=layer_order)
+    width = max([len("net")] + [len(net) for net in verdicts])
+    lines = [f"{'net':{width}}" + "".join(f"{layer:>9}" for layer in layers) + f"{'stray':>7}  {'longest stray':14}"
+             "  verdict"]
+    totals = dict.fromkeys(layers, 0.0)
+    for net in sorted(verdicts, key=net_order):
+        lengths = lengths_by_net.get(net, {})
+        stray = stray_by_net.get(net, [])
+        longest = ""
+        if stray:
+            layer, length = max(stray, key=lambda piece: piece[1])
+            longest = f"{length:.2f} on {layer}"
+        for layer in layers:
+            totals[layer] += lengths.get(layer, 0.0)
+        lines.append(f"{net:{width}}" + "".join(f"{lengths.get(layer, 0.0):9.2f}" for layer in layers)
+                     + f"{len(stray):7}  {longest or '-':14}  {verdicts[net]}")
+    lines.append(f"{'total':{width}}" + "".join(f"{totals[layer]:9.1f}" for layer in layers))
+    return lines
+
+
+def latency_table(table):
+    lines = [f"{'corner':6}  {'clock':8}  {'sinks':>6}  {'earliest':>8}  {'insertion':>9}  {'limit':>5}  "
+             f"{'skew':>6}  {'limit':>5}  verdict"]
+    for row in table:
+        met = row["latest"] <= row["insertion_limit"] and row["skew"] <= row["skew_limit"]
+        lines.append(f"{row['corner']:6}  {row['clock']:8}  {row['sinks']:6}  {row['earliest']:8.1f}  "
+                     f"{row['latest']:9.1f}  {row['insertion_limit']:5.0f}  {row['skew']:6.1f}  "
+                     f"{row['skew_limit']:5.0f}  {'pass' if met else 'FAIL'}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", type=Path, help="routed layout, by default the latest stage")
@@ -60,7 +102,13 @@ def main():
     parser.add_argument("--stack-reach", type=float, default=1.0,
                         help="longest wire or patch, in um, that counts as part of a via stack")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--report", type=Path,
+                        help="write the per-net table and the insertion and skew at each corner to this file")
     args = parser.parse_args()
+
+    # Drop an old report so that a failed run leaves none behind
+    if args.report and args.report.exists():
+        args.report.unlink()
 
     layout = args.layout or latest_def()
     if layout is None:
@@ -89,24 +137,61 @@ def main():
     wiring = {name.replace("\\", ""): record for name, record in design["wiring"].items()}
     faults = []
     lengths = {}
+    lengths_by_net = {}
+    stray_by_net = {}
+    verdicts = {}
     for net in sorted(trunk):
         record = wiring.get(net)
         if record is None:
             faults.append(f"{net} is missing from the layout")
+            verdicts[net] = "FAIL (missing)"
             continue
         pieces = wire_pieces(record, design["dbu"])
         if not pieces:
             faults.append(f"{net} has no wires")
+            verdicts[net] = "FAIL (no wires)"
             continue
+        net_lengths = lengths_by_net.setdefault(net, {})
         for layer, length in pieces:
             lengths[layer] = lengths.get(layer, 0.0) + length
+            net_lengths[layer] = net_lengths.get(layer, 0.0) + length
         stray = [(layer, length) for layer, length in pieces
                  if layer not in TRUNK_LAYERS and length > args.stack_reach]
+        stray_by_net[net] = stray
+        verdicts[net] = "FAIL" if stray else "pass"
         if stray:
             layer, length = max(stray, key=lambda piece: piece[1])
             faults.append(f"{net} has {len(stray)} wires off M5 and M6, the longest {length:.2f} um on {layer}")
     for layer in sorted(lengths, key=lambda name: int(name.lstrip("M"))):
         say(NAME, f"{layer}: {lengths[layer]:9.1f} um of trunk wire")
+
+    # Write the report with the insertion and skew at each corner
+    # The latency figures come from the clock_latency sessions, which the trunk check does not judge. A corner
+    # that could not be timed still fails here, because the report would be incomplete without it.
+    if args.report:
+        table, latency_faults = measure(NAME, layout, args.jobs)
+        measured = {(row["corner"], row["clock"]) for row in table}
+        faults += [f"the report lacks the insertion and skew of {clock} at {corner}"
+                   for corner in CORNERS for clock in INSERTION_LIMIT_PS if (corner, clock) not in measured]
+        failed = sum(1 for text in verdicts.values() if text != "pass")
+        latency_met = not latency_faults
+        lines = ["# Clock trunk under the long-life grade",
+                 "# Trunk nets drive only buffers and inverters in func and shift at SS. Lengths are in um by layer,",
+                 f"# vias left out. A wire or patch off M5 and M6 of up to {args.stack_reach:g} um counts as part of "
+                 "a via stack, longer ones are stray.",
+                 *provenance(layout),
+                 *trunk_table(lengths_by_net, verdicts, stray_by_net),
+                 f"# trunk {'FAIL' if failed else 'PASS'}: {len(verdicts) - failed} of {len(verdicts)} nets on M5 "
+                 "and M6 apart from via stacks",
+                 "",
+                 "# Clock insertion (latest sink) and skew at the register and macro clock pins in func, nominal "
+                 "arrivals without derates, in ps",
+                 *latency_table(table),
+                 f"# insertion and skew {'PASS' if latency_met else 'FAIL'}",
+                 *[f"# {fault}" for fault in latency_faults]]
+        args.report.parent.mkdir(parents=True, exist_ok=True)
+        args.report.write_text("\n".join(lines) + "\n")
+        say(NAME, f"wrote {args.report}")
     return verdict(NAME, faults, f"{len(trunk)} trunk nets on M5 and M6 apart from via stacks")
 
 
