@@ -37,6 +37,15 @@ synth-units:
 # replaces {files} with a file list and {top} with the testbench module.
 FOUR_STATE_SIM := $(SIM_TOOL) sim --seed 1 -f {files} --top {top}
 
+# Four-state bench
+# The same command pinned to one simulation thread and two build threads, for the testbench's plusargs sets.
+FOUR_STATE_BENCH_SIM := $(SIM_TOOL) sim --seed 1 --threads 1 --build-threads 2 -f {files} --top {top}
+
+.PHONY: bench-four-state
+bench-four-state:
+	$(PYTHON) tests/four_state_bench.py --simulator '$(FOUR_STATE_BENCH_SIM)' --lanes $(LANES) --probe \
+		--folder $(or $(FOUR_STATE_FOLDER),build/four_state_bench)
+
 # Equivalence
 # $(call equiv_run,NETLIST,STAGES_DIR,WORK_DIR) proves the netlist equal to the RTL at LANES, with scan held off
 # and the scan outputs taken off both sides. The synthesis stages guide the search.
