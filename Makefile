@@ -13,6 +13,9 @@ PYTHON ?= python3
 # Results repeat only at a fixed thread count
 THREADS ?= 8
 
+# Trial outline (a or b in flow/settings/floorplan.tcl), empty for the bands of the specification
+FLOORPLAN ?=
+
 include tools/tools.mk
 
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
@@ -20,7 +23,7 @@ SDC ?= constraints/func.sdc
 SDC_INPUTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FIGURE := doc/figures/$(DESIGN)_placed.png
 
-export DESIGN THREADS PLATFORM_DIR NETLIST
+export DESIGN THREADS PLATFORM_DIR NETLIST FLOORPLAN
 export BUILD_DIR := $(BUILD)
 export SDC_FILES := $(SDC)
 
@@ -33,7 +36,8 @@ flow: finish check-floorplan check-flow
 # input and never on a touched one. Each key takes in the key of the stage before.
 define update_key
 @mkdir -p $(@D)
-@{ echo "$(LAYOUT_TOOL) $(THREADS) $(LANES)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+@{ echo "$(LAYOUT_TOOL) $(THREADS) $(LANES)$(if $(FLOORPLAN), $(FLOORPLAN))"; cat $(filter-out FORCE,$^); } \
+  | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -55,8 +59,8 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/key
 # Floorplan
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
-$(BUILD)/floorplan/key: $(NETLIST) $(SDC_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl \
-    flow/settings/floorplan.tcl FORCE
+$(BUILD)/floorplan/key: $(NETLIST) $(SDC_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_bands.tcl \
+    flow/floorplan_columns.tcl flow/settings/floorplan.tcl FORCE
 	$(update_key)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/key
@@ -110,6 +114,18 @@ $(BUILD)/route/key: $(BUILD)/cts/key $(FLOW_LATE) flow/route.tcl flow/settings/c
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/key | $(BUILD)/cts/$(DESIGN).odb
 	$(call run_stage,route)
+
+# Global routing alone, with the bus wire and the accumulate loop measured, for floorplan trials
+.PHONY: global-route
+
+global-route: $(BUILD)/global_route/$(DESIGN).odb
+
+$(BUILD)/global_route/key: $(BUILD)/cts/key $(FLOW_LATE) flow/global_route.tcl flow/settings/cts.tcl \
+    flow/settings/route.tcl FORCE
+	$(update_key)
+
+$(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/key | $(BUILD)/cts/$(DESIGN).odb
+	$(call run_stage,global_route)
 
 # Routed repair
 eco: $(BUILD)/eco/$(DESIGN).odb

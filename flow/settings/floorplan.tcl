@@ -81,3 +81,73 @@ set fp_pin_ver_layer M5
 set fp_clock_pin_size {0.024 0.42}
 
 set fp_tap_distance 25
+
+# Trial outlines
+# FLOORPLAN=a or b replaces the bands by columns of macros at 2:1, where no two 84 um macros share a column.
+# Each column entry is {macros FACE NORTH SOUTH}, with the macro flush with each edge given as {unit index}
+# (the unit's macros in the order of their names), {channel WIDTH}, or {logic UNITS}, whose columns share the
+# rest of the width by their units' area. The planes and, in a, the coefficients stand as a pinwheel: two macros
+# face each other across a channel from opposite edges, and the outer two face the open rows beside them.
+set fp_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : ""}]
+switch $fp_variant {
+  "" {}
+  a {
+    # Corner-turn rows of their own at the west edge, X flush north and Y flush south
+    set fp_min_core_height 0.0
+    set fp_columns {
+      {macros east {u_corner_turn_x 0} {u_corner_turn_y 0}}
+      {channel 5.0}
+      {macros west {u_corner_turn_x 1} {u_corner_turn_y 1}}
+      {macros east {u_corner_turn_x 2} {u_corner_turn_y 2}}
+      {channel 5.0}
+      {macros west {u_corner_turn_x 3} {u_corner_turn_y 3}}
+      {macros east {} {u_correction 2}}
+      {channel 1.0}
+      {macros east {u_correction 0} {}}
+      {channel 5.0}
+      {macros west {} {u_correction 1}}
+      {channel 1.0}
+      {macros west {u_correction 3} {}}
+      {macros east {u_stokes 2} {}}
+      {channel 1.0}
+      {macros east {} {u_stokes 0}}
+      {logic {u_stokes}}
+      {macros west {u_stokes 1} {}}
+      {channel 1.0}
+      {macros west {} {u_stokes 3}}
+    }
+  }
+  b {
+    # Corner-turn rows opposite the coefficient macros, and one pair of corner-turn columns of their own
+    set fp_min_core_height 0.0
+    set fp_columns {
+      {logic {u_ingest u_row_fft_x u_row_fft_y}}
+      {macros east {u_corner_turn_x 2} {u_corner_turn_y 2}}
+      {channel 8.0}
+      {macros west {u_corner_turn_x 3} {u_corner_turn_y 3}}
+      {macros east {u_correction 0} {u_corner_turn_y 0}}
+      {channel 8.0}
+      {macros west {u_corner_turn_x 0} {u_correction 1}}
+      {macros east {u_correction 2} {u_corner_turn_y 1}}
+      {channel 8.0}
+      {macros west {u_corner_turn_x 1} {u_correction 3}}
+      {macros east {u_stokes 2} {}}
+      {channel 1.0}
+      {macros east {} {u_stokes 0}}
+      {channel 10.0}
+      {macros west {u_stokes 1} {}}
+      {channel 1.0}
+      {macros west {} {u_stokes 3}}
+      {logic {u_image_out u_axil_regs u_frame_control}}
+    }
+  }
+  default {
+    error "floorplan: no trial outline $fp_variant"
+  }
+}
+
+# Free south edge that a trial outline keeps either side of the clock pin, for its buffers and the clock entry
+# fence east of it, and the least free stretch of the north edge that takes the north pins
+set fp_clock_room_west 2.0
+set fp_clock_room_east 12.0
+set fp_north_min_span 20.0
