@@ -24,3 +24,6 @@ layout,trial-macros-two,final,-0.0263,-0.673,0.0109,0,0,,,trial: at most two mac
 layout,trial-macros-three,final,0.0022,0,0.0105,0,0,,,trial: at most three macro buffers a branch; own slew 44.8 ps and latency passed; kept (the final layout)
 layout,trial-branch-upsize,final,-0.0060,-0.0131,0.0121,0,0,,,trial: nearest branch with its driver resized to BUFx24 when it takes three or more macro buffers; setup -6.0 ps; not kept
 layout,trial-m7-spacing,final,0.0003,0,0.0107,0,0,,,trial: trunk rule with 20x M7 spacing; M7 trunk wire 340 to 183 um but still 16 nets off M5/M6; setup +0.3 ps; not kept
+layout,trial-outline-current,global route,-0.0005,-0.0005,0.0105,48,,52541,88682,current 1.79:1 bands on the branch netlist at THREADS=4 for the outline trials; placement -79.7 ps; global routes before repair -45.5 ps and 66 tracks over; loop adder leg +10.1 ps; macro bus wire 8909 (corner turn) 15552 (coefficients) 82195 (planes) um; area is the die
+layout,trial-outline-a,global route,0.0014,0,0.0130,48,,52549,89998,trial a: 2:1 core 321.68 x 160.92 with corner-turn rows of their own and the 84 um macros staggered as pinwheels; placement -35.9 ps; global routes before repair -14.0 ps and 51 tracks over; loop adder leg +24.0 ps; macro bus wire 8304 / 18573 / 101957 um; area is the die; kept
+layout,trial-outline-b,global route,-0.0873,-70.644,0.0046,390,,52549,91480,trial b: 2:1 with four corner-turn macros opposite the coefficient macros; placement -214.4 ps at the ingest bank words; global routes before repair -102.0 ps and 447 tracks over; loop adder leg -30.6 ps; macro bus wire 7381 / 15907 / 104614 um; area is the die; not kept
