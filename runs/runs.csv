@@ -27,3 +27,4 @@ layout,trial-m7-spacing,final,0.0003,0,0.0107,0,0,,,trial: trunk rule with 20x M
 layout,trial-outline-current,global route,-0.0005,-0.0005,0.0105,48,,52541,88682,current 1.79:1 bands on the branch netlist at THREADS=4 for the outline trials; placement -79.7 ps; global routes before repair -45.5 ps and 66 tracks over; loop adder leg +10.1 ps; macro bus wire 8909 (corner turn) 15552 (coefficients) 82195 (planes) um; area is the die
 layout,trial-outline-a,global route,0.0014,0,0.0130,48,,52549,89998,trial a: 2:1 core 321.68 x 160.92 with corner-turn rows of their own and the 84 um macros staggered as pinwheels; placement -35.9 ps; global routes before repair -14.0 ps and 51 tracks over; loop adder leg +24.0 ps; macro bus wire 8304 / 18573 / 101957 um; area is the die; kept
 layout,trial-outline-b,global route,-0.0873,-70.644,0.0046,390,,52549,91480,trial b: 2:1 with four corner-turn macros opposite the coefficient macros; placement -214.4 ps at the ingest bank words; global routes before repair -102.0 ps and 447 tracks over; loop adder leg -30.6 ps; macro bus wire 7381 / 15907 / 104614 um; area is the die; not kept
+bench,bench-negative-saturation,bench,,,,,,,,saturation run drives Q (set f: 1033 frames) and V (set g: 517 frames) to -2^31 as well as U; clipped images and SATURATION checked against the model; 12 of 12 at L=1 and L=2; saturation run 10.1 s at L=1 (4.1 s before) and 6.4 s at L=2; sign-off bench 15 of 15 items with 13.2 s of simulation
