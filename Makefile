@@ -13,7 +13,7 @@ PYTHON ?= python3
 # Results repeat only at a fixed thread count
 THREADS ?= 8
 
-# Trial outline (a or b in flow/settings/floorplan.tcl), empty for the bands of the specification
+# Outline in flow/settings/floorplan.tcl: empty for floorplan a, b or bands for the trials
 FLOORPLAN ?=
 
 include tools/tools.mk

@@ -130,7 +130,7 @@ proc place_on_tracks {name orient x y} {
 }
 
 # Place the macros
-# The bands hold each macro kind in a block of two columns. A trial outline lists its columns instead.
+# The outline lists its columns of macros. The bands of the earlier layouts hold each macro kind in a block of two columns.
 if {[info exists fp_columns]} {
   source $flow_dir/floorplan_columns.tcl
 } else {

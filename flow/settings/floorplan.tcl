@@ -82,15 +82,19 @@ set fp_clock_pin_size {0.024 0.42}
 
 set fp_tap_distance 25
 
-# Trial outlines
-# FLOORPLAN=a or b replaces the bands by columns of macros at 2:1, where no two 84 um macros share a column.
+# Outline
+# The slice is built on floorplan a, columns of macros at 2:1, where no two 84 um macros share a column.
+# FLOORPLAN=b gives the other 2:1 trial, and FLOORPLAN=bands the 1.79:1 bands of the earlier layouts.
 # Each column entry is {macros FACE NORTH SOUTH}, with the macro flush with each edge given as {unit index}
 # (the unit's macros in the order of their names), {channel WIDTH}, or {logic UNITS}, whose columns share the
 # rest of the width by their units' area. The planes and, in a, the coefficients stand as a pinwheel: two macros
 # face each other across a channel from opposite edges, and the outer two face the open rows beside them.
-set fp_variant [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : ""}]
+set fp_variant a
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne ""} {
+  set fp_variant $::env(FLOORPLAN)
+}
 switch $fp_variant {
-  "" {}
+  bands {}
   a {
     # Corner-turn rows of their own at the west edge, X flush north and Y flush south
     set fp_min_core_height 0.0
@@ -142,11 +146,11 @@ switch $fp_variant {
     }
   }
   default {
-    error "floorplan: no trial outline $fp_variant"
+    error "floorplan: no outline $fp_variant"
   }
 }
 
-# Free south edge that a trial outline keeps either side of the clock pin, for its buffers and the clock entry
+# Free south edge that a column outline keeps either side of the clock pin, for its buffers and the clock entry
 # fence east of it, and the least free stretch of the north edge that takes the north pins
 set fp_clock_room_west 2.0
 set fp_clock_room_east 12.0
