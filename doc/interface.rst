@@ -182,10 +182,13 @@ ERROR
   0     LOSS_OF_SYNC   a sync on a frame whose count is not 0, or a count of 0 with no sync
   1     OVERRUN        an integration ended while the previous image was still being sent
   2     SATURATION     an accumulator saturated
-  3     CLIP           a corrected component was clipped to 16 bits
+  3     CLIP           a corrected component was clipped to 16 bits, in a dropped frame too
   4     SHORT_FRAME    a frame ended with ``tlast`` before beat 63
   5     LONG_FRAME     a frame had no ``tlast`` on beat 63
   ===== ============== ==================================================
+
+  The coefficient macros are not cleared by reset, so clear CLIP after the first
+  coefficient set has been made active.
 
 FRAME_COUNT, IMAGE_COUNT, DROP_COUNT, BAD_FRAME_COUNT
   32-bit counters that wrap: frames started, complete images sent, integrations

@@ -226,6 +226,12 @@ frame remains between ingest and the plane write. A frame accepted before the
 slice was disabled is therefore still corrected with the coefficients of its own
 integration.
 
+A frame that is dropped at the Stokes unit has still been corrected, and a clip
+in it sets CLIP like any other. The coefficient macros are not cleared by reset,
+so until the first set has been loaded and made active, frames accepted while
+the slice is disabled are corrected with the macros' power-up contents and can
+set CLIP. Clear ERROR after the first swap.
+
 Stokes accumulation
 ~~~~~~~~~~~~~~~~~~~
 
