@@ -18,7 +18,7 @@ slvt_share_ARGS = --def $(OWN_CHECK_DEF)
 outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).def
 bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check signoff/$(DESIGN).toml
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks grade-reports grade-excerpts
 
 # Run the sign-off command, then the own checks
 # Both run to the end whatever fails first, so that one run shows everything that is open.
@@ -37,3 +37,13 @@ own-checks:
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/$(check).py $($(check)_ARGS) || failed="$$failed $(check)"; ) \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS"
+
+# Write the grade's aged timing and clock trunk reports alone
+# clock_latency runs too, because the trunk report carries its insertion and skew but leaves their verdict to it.
+grade-reports:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="clock_latency clock_trunk aged_timing"
+
+# Copy the grade reports into runs/
+# The copy is refused when a report is missing or was made from another layout than OWN_CHECK_DEF.
+grade-excerpts:
+	$(PYTHON) scripts/grade_excerpts.py --def $(OWN_CHECK_DEF) --reports $(REPORT_DIR) --out runs
