@@ -74,8 +74,8 @@ reason = "scan flops and chains are inserted in the layout; the RTL ties the cha
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M9", 19.225, 29.725], ["M9", 19.225, 35.725], ["M9", 19.225, 41.725], ["M9", 19.225, 69.725], ["M9", 19.225, 75.725], ["M9", 19.225, 81.725], ["M9", 19.225, 109.725], ["M9", 19.225, 115.725], ["M9", 19.225, 121.725], ["M9", 19.225, 149.725], ["M9", 19.225, 155.725], ["M9", 19.225, 161.725], ["M9", 27.225, 29.725], ["M9", 27.225, 35.725], ["M9", 27.225, 41.725], ["M9", 27.225, 69.725], ["M9", 27.225, 75.725], ["M9", 27.225, 81.725], ["M9", 27.225, 109.725], ["M9", 27.225, 115.725], ["M9", 27.225, 121.725], ["M9", 27.225, 149.725], ["M9", 27.225, 155.725], ["M9", 27.225, 161.725], ["M9", 59.225, 29.725], ["M9", 59.225, 35.725], ["M9", 59.225, 41.725], ["M9", 59.225, 69.725], ["M9", 59.225, 75.725], ["M9", 59.225, 81.725], ["M9", 59.225, 109.725], ["M9", 59.225, 115.725], ["M9", 59.225, 121.725], ["M9", 59.225, 149.725], ["M9", 59.225, 155.725], ["M9", 59.225, 161.725], ["M9", 67.225, 29.725], ["M9", 67.225, 35.725], ["M9", 67.225, 41.725], ["M9", 67.225, 69.725], ["M9", 67.225, 75.725], ["M9", 67.225, 81.725], ["M9", 67.225, 109.725], ["M9", 67.225, 115.725], ["M9", 67.225, 121.725], ["M9", 67.225, 149.725], ["M9", 67.225, 155.725], ["M9", 67.225, 161.725], ["M9", 99.225, 29.725], ["M9", 99.225, 35.725], ["M9", 99.225, 41.725], ["M9", 99.225, 69.725], ["M9", 99.225, 75.725], ["M9", 99.225, 81.725], ["M9", 99.225, 109.725], ["M9", 99.225, 115.725], ["M9", 99.225, 121.725], ["M9", 99.225, 149.725], ["M9", 99.225, 155.725], ["M9", 99.225, 161.725], ["M9", 107.225, 29.725], ["M9", 107.225, 35.725], ["M9", 107.225, 41.725], ["M9", 107.225, 69.725], ["M9", 107.225, 75.725], ["M9", 107.225, 81.725], ["M9", 107.225, 109.725], ["M9", 107.225, 115.725], ["M9", 107.225, 121.725], ["M9", 107.225, 149.725], ["M9", 107.225, 155.725], ["M9", 107.225, 161.725], ["M9", 139.225, 29.725], ["M9", 139.225, 35.725], ["M9", 139.225, 41.725], ["M9", 139.225, 69.725], ["M9", 139.225, 75.725], ["M9", 139.225, 81.725], ["M9", 139.225, 109.725], ["M9", 139.225, 115.725], ["M9", 139.225, 121.725], ["M9", 139.225, 149.725], ["M9", 139.225, 155.725], ["M9", 139.225, 161.725], ["M9", 147.225, 29.725], ["M9", 147.225, 35.725], ["M9", 147.225, 41.725], ["M9", 147.225, 69.725], ["M9", 147.225, 75.725], ["M9", 147.225, 81.725], ["M9", 147.225, 109.725], ["M9", 147.225, 115.725], ["M9", 147.225, 121.725], ["M9", 147.225, 149.725], ["M9", 147.225, 155.725], ["M9", 147.225, 161.725], ["M9", 179.225, 29.725], ["M9", 179.225, 35.725], ["M9", 179.225, 41.725], ["M9", 179.225, 69.725], ["M9", 179.225, 75.725], ["M9", 179.225, 81.725], ["M9", 179.225, 109.725], ["M9", 179.225, 115.725], ["M9", 179.225, 121.725], ["M9", 179.225, 149.725], ["M9", 179.225, 155.725], ["M9", 179.225, 161.725], ["M9", 187.225, 29.725], ["M9", 187.225, 35.725], ["M9", 187.225, 41.725], ["M9", 187.225, 69.725], ["M9", 187.225, 75.725], ["M9", 187.225, 81.725], ["M9", 187.225, 109.725], ["M9", 187.225, 115.725], ["M9", 187.225, 121.725], ["M9", 187.225, 149.725], ["M9", 187.225, 155.725], ["M9", 187.225, 161.725], ["M9", 219.225, 29.725], ["M9", 219.225, 35.725], ["M9", 219.225, 41.725], ["M9", 219.225, 69.725], ["M9", 219.225, 75.725], ["M9", 219.225, 81.725], ["M9", 219.225, 109.725], ["M9", 219.225, 115.725], ["M9", 219.225, 121.725], ["M9", 219.225, 149.725], ["M9", 219.225, 155.725], ["M9", 219.225, 161.725], ["M9", 227.225, 29.725], ["M9", 227.225, 35.725], ["M9", 227.225, 41.725], ["M9", 227.225, 69.725], ["M9", 227.225, 75.725], ["M9", 227.225, 81.725], ["M9", 227.225, 109.725], ["M9", 227.225, 115.725], ["M9", 227.225, 121.725], ["M9", 227.225, 149.725], ["M9", 227.225, 155.725], ["M9", 227.225, 161.725], ["M9", 259.225, 29.725], ["M9", 259.225, 35.725], ["M9", 259.225, 41.725], ["M9", 259.225, 69.725], ["M9", 259.225, 75.725], ["M9", 259.225, 81.725], ["M9", 259.225, 109.725], ["M9", 259.225, 115.725], ["M9", 259.225, 121.725], ["M9", 259.225, 149.725], ["M9", 259.225, 155.725], ["M9", 259.225, 161.725], ["M9", 267.225, 29.725], ["M9", 267.225, 35.725], ["M9", 267.225, 41.725], ["M9", 267.225, 69.725], ["M9", 267.225, 75.725], ["M9", 267.225, 81.725], ["M9", 267.225, 109.725], ["M9", 267.225, 115.725], ["M9", 267.225, 121.725], ["M9", 267.225, 149.725], ["M9", 267.225, 155.725], ["M9", 267.225, 161.725], ["M9", 299.225, 29.725], ["M9", 299.225, 35.725], ["M9", 299.225, 41.725], ["M9", 299.225, 69.725], ["M9", 299.225, 75.725], ["M9", 299.225, 81.725], ["M9", 299.225, 109.725], ["M9", 299.225, 115.725], ["M9", 299.225, 121.725], ["M9", 299.225, 149.725], ["M9", 299.225, 155.725], ["M9", 299.225, 161.725]]
-sources.VSS = [["M9", 7.225, 9.725], ["M9", 7.225, 15.725], ["M9", 7.225, 21.725], ["M9", 7.225, 49.725], ["M9", 7.225, 55.725], ["M9", 7.225, 61.725], ["M9", 7.225, 89.725], ["M9", 7.225, 95.725], ["M9", 7.225, 101.725], ["M9", 7.225, 129.725], ["M9", 7.225, 135.725], ["M9", 7.225, 141.725], ["M9", 39.225, 9.725], ["M9", 39.225, 15.725], ["M9", 39.225, 21.725], ["M9", 39.225, 49.725], ["M9", 39.225, 55.725], ["M9", 39.225, 61.725], ["M9", 39.225, 89.725], ["M9", 39.225, 95.725], ["M9", 39.225, 101.725], ["M9", 39.225, 129.725], ["M9", 39.225, 135.725], ["M9", 39.225, 141.725], ["M9", 47.225, 9.725], ["M9", 47.225, 15.725], ["M9", 47.225, 21.725], ["M9", 47.225, 49.725], ["M9", 47.225, 55.725], ["M9", 47.225, 61.725], ["M9", 47.225, 89.725], ["M9", 47.225, 95.725], ["M9", 47.225, 101.725], ["M9", 47.225, 129.725], ["M9", 47.225, 135.725], ["M9", 47.225, 141.725], ["M9", 79.225, 9.725], ["M9", 79.225, 15.725], ["M9", 79.225, 21.725], ["M9", 79.225, 49.725], ["M9", 79.225, 55.725], ["M9", 79.225, 61.725], ["M9", 79.225, 89.725], ["M9", 79.225, 95.725], ["M9", 79.225, 101.725], ["M9", 79.225, 129.725], ["M9", 79.225, 135.725], ["M9", 79.225, 141.725], ["M9", 87.225, 9.725], ["M9", 87.225, 15.725], ["M9", 87.225, 21.725], ["M9", 87.225, 49.725], ["M9", 87.225, 55.725], ["M9", 87.225, 61.725], ["M9", 87.225, 89.725], ["M9", 87.225, 95.725], ["M9", 87.225, 101.725], ["M9", 87.225, 129.725], ["M9", 87.225, 135.725], ["M9", 87.225, 141.725], ["M9", 119.225, 9.725], ["M9", 119.225, 15.725], ["M9", 119.225, 21.725], ["M9", 119.225, 49.725], ["M9", 119.225, 55.725], ["M9", 119.225, 61.725], ["M9", 119.225, 89.725], ["M9", 119.225, 95.725], ["M9", 119.225, 101.725], ["M9", 119.225, 129.725], ["M9", 119.225, 135.725], ["M9", 119.225, 141.725], ["M9", 127.225, 9.725], ["M9", 127.225, 15.725], ["M9", 127.225, 21.725], ["M9", 127.225, 49.725], ["M9", 127.225, 55.725], ["M9", 127.225, 61.725], ["M9", 127.225, 89.725], ["M9", 127.225, 95.725], ["M9", 127.225, 101.725], ["M9", 127.225, 129.725], ["M9", 127.225, 135.725], ["M9", 127.225, 141.725], ["M9", 159.225, 9.725], ["M9", 159.225, 15.725], ["M9", 159.225, 21.725], ["M9", 159.225, 49.725], ["M9", 159.225, 55.725], ["M9", 159.225, 61.725], ["M9", 159.225, 89.725], ["M9", 159.225, 95.725], ["M9", 159.225, 101.725], ["M9", 159.225, 129.725], ["M9", 159.225, 135.725], ["M9", 159.225, 141.725], ["M9", 167.225, 9.725], ["M9", 167.225, 15.725], ["M9", 167.225, 21.725], ["M9", 167.225, 49.725], ["M9", 167.225, 55.725], ["M9", 167.225, 61.725], ["M9", 167.225, 89.725], ["M9", 167.225, 95.725], ["M9", 167.225, 101.725], ["M9", 167.225, 129.725], ["M9", 167.225, 135.725], ["M9", 167.225, 141.725], ["M9", 199.225, 9.725], ["M9", 199.225, 15.725], ["M9", 199.225, 21.725], ["M9", 199.225, 49.725], ["M9", 199.225, 55.725], ["M9", 199.225, 61.725], ["M9", 199.225, 89.725], ["M9", 199.225, 95.725], ["M9", 199.225, 101.725], ["M9", 199.225, 129.725], ["M9", 199.225, 135.725], ["M9", 199.225, 141.725], ["M9", 207.225, 9.725], ["M9", 207.225, 15.725], ["M9", 207.225, 21.725], ["M9", 207.225, 49.725], ["M9", 207.225, 55.725], ["M9", 207.225, 61.725], ["M9", 207.225, 89.725], ["M9", 207.225, 95.725], ["M9", 207.225, 101.725], ["M9", 207.225, 129.725], ["M9", 207.225, 135.725], ["M9", 207.225, 141.725], ["M9", 239.225, 9.725], ["M9", 239.225, 15.725], ["M9", 239.225, 21.725], ["M9", 239.225, 49.725], ["M9", 239.225, 55.725], ["M9", 239.225, 61.725], ["M9", 239.225, 89.725], ["M9", 239.225, 95.725], ["M9", 239.225, 101.725], ["M9", 239.225, 129.725], ["M9", 239.225, 135.725], ["M9", 239.225, 141.725], ["M9", 247.225, 9.725], ["M9", 247.225, 15.725], ["M9", 247.225, 21.725], ["M9", 247.225, 49.725], ["M9", 247.225, 55.725], ["M9", 247.225, 61.725], ["M9", 247.225, 89.725], ["M9", 247.225, 95.725], ["M9", 247.225, 101.725], ["M9", 247.225, 129.725], ["M9", 247.225, 135.725], ["M9", 247.225, 141.725], ["M9", 279.225, 9.725], ["M9", 279.225, 15.725], ["M9", 279.225, 21.725], ["M9", 279.225, 49.725], ["M9", 279.225, 55.725], ["M9", 279.225, 61.725], ["M9", 279.225, 89.725], ["M9", 279.225, 95.725], ["M9", 279.225, 101.725], ["M9", 279.225, 129.725], ["M9", 279.225, 135.725], ["M9", 279.225, 141.725], ["M9", 287.225, 9.725], ["M9", 287.225, 15.725], ["M9", 287.225, 21.725], ["M9", 287.225, 49.725], ["M9", 287.225, 55.725], ["M9", 287.225, 61.725], ["M9", 287.225, 89.725], ["M9", 287.225, 95.725], ["M9", 287.225, 101.725], ["M9", 287.225, 129.725], ["M9", 287.225, 135.725], ["M9", 287.225, 141.725]]
+sources.VDD = [["M9", 27.919, 25.135], ["M9", 27.919, 31.135], ["M9", 27.919, 37.135], ["M9", 27.919, 65.135], ["M9", 27.919, 71.135], ["M9", 27.919, 77.135], ["M9", 27.919, 105.135], ["M9", 27.919, 111.135], ["M9", 27.919, 117.135], ["M9", 27.919, 145.135], ["M9", 27.919, 151.135], ["M9", 27.919, 157.135], ["M9", 35.919, 25.135], ["M9", 35.919, 31.135], ["M9", 35.919, 37.135], ["M9", 35.919, 65.135], ["M9", 35.919, 71.135], ["M9", 35.919, 77.135], ["M9", 35.919, 105.135], ["M9", 35.919, 111.135], ["M9", 35.919, 117.135], ["M9", 35.919, 145.135], ["M9", 35.919, 151.135], ["M9", 35.919, 157.135], ["M9", 67.919, 25.135], ["M9", 67.919, 31.135], ["M9", 67.919, 37.135], ["M9", 67.919, 65.135], ["M9", 67.919, 71.135], ["M9", 67.919, 77.135], ["M9", 67.919, 105.135], ["M9", 67.919, 111.135], ["M9", 67.919, 117.135], ["M9", 67.919, 145.135], ["M9", 67.919, 151.135], ["M9", 67.919, 157.135], ["M9", 75.919, 25.135], ["M9", 75.919, 31.135], ["M9", 75.919, 37.135], ["M9", 75.919, 65.135], ["M9", 75.919, 71.135], ["M9", 75.919, 77.135], ["M9", 75.919, 105.135], ["M9", 75.919, 111.135], ["M9", 75.919, 117.135], ["M9", 75.919, 145.135], ["M9", 75.919, 151.135], ["M9", 75.919, 157.135], ["M9", 107.919, 25.135], ["M9", 107.919, 31.135], ["M9", 107.919, 37.135], ["M9", 107.919, 65.135], ["M9", 107.919, 71.135], ["M9", 107.919, 77.135], ["M9", 107.919, 105.135], ["M9", 107.919, 111.135], ["M9", 107.919, 117.135], ["M9", 107.919, 145.135], ["M9", 107.919, 151.135], ["M9", 107.919, 157.135], ["M9", 115.919, 25.135], ["M9", 115.919, 31.135], ["M9", 115.919, 37.135], ["M9", 115.919, 65.135], ["M9", 115.919, 71.135], ["M9", 115.919, 77.135], ["M9", 115.919, 105.135], ["M9", 115.919, 111.135], ["M9", 115.919, 117.135], ["M9", 115.919, 145.135], ["M9", 115.919, 151.135], ["M9", 115.919, 157.135], ["M9", 147.919, 25.135], ["M9", 147.919, 31.135], ["M9", 147.919, 37.135], ["M9", 147.919, 65.135], ["M9", 147.919, 71.135], ["M9", 147.919, 77.135], ["M9", 147.919, 105.135], ["M9", 147.919, 111.135], ["M9", 147.919, 117.135], ["M9", 147.919, 145.135], ["M9", 147.919, 151.135], ["M9", 147.919, 157.135], ["M9", 155.919, 25.135], ["M9", 155.919, 31.135], ["M9", 155.919, 37.135], ["M9", 155.919, 65.135], ["M9", 155.919, 71.135], ["M9", 155.919, 77.135], ["M9", 155.919, 105.135], ["M9", 155.919, 111.135], ["M9", 155.919, 117.135], ["M9", 155.919, 145.135], ["M9", 155.919, 151.135], ["M9", 155.919, 157.135], ["M9", 187.919, 25.135], ["M9", 187.919, 31.135], ["M9", 187.919, 37.135], ["M9", 187.919, 65.135], ["M9", 187.919, 71.135], ["M9", 187.919, 77.135], ["M9", 187.919, 105.135], ["M9", 187.919, 111.135], ["M9", 187.919, 117.135], ["M9", 187.919, 145.135], ["M9", 187.919, 151.135], ["M9", 187.919, 157.135], ["M9", 195.919, 25.135], ["M9", 195.919, 31.135], ["M9", 195.919, 37.135], ["M9", 195.919, 65.135], ["M9", 195.919, 71.135], ["M9", 195.919, 77.135], ["M9", 195.919, 105.135], ["M9", 195.919, 111.135], ["M9", 195.919, 117.135], ["M9", 195.919, 145.135], ["M9", 195.919, 151.135], ["M9", 195.919, 157.135], ["M9", 227.919, 25.135], ["M9", 227.919, 31.135], ["M9", 227.919, 37.135], ["M9", 227.919, 65.135], ["M9", 227.919, 71.135], ["M9", 227.919, 77.135], ["M9", 227.919, 105.135], ["M9", 227.919, 111.135], ["M9", 227.919, 117.135], ["M9", 227.919, 145.135], ["M9", 227.919, 151.135], ["M9", 227.919, 157.135], ["M9", 235.919, 25.135], ["M9", 235.919, 31.135], ["M9", 235.919, 37.135], ["M9", 235.919, 65.135], ["M9", 235.919, 71.135], ["M9", 235.919, 77.135], ["M9", 235.919, 105.135], ["M9", 235.919, 111.135], ["M9", 235.919, 117.135], ["M9", 235.919, 145.135], ["M9", 235.919, 151.135], ["M9", 235.919, 157.135], ["M9", 267.919, 25.135], ["M9", 267.919, 31.135], ["M9", 267.919, 37.135], ["M9", 267.919, 65.135], ["M9", 267.919, 71.135], ["M9", 267.919, 77.135], ["M9", 267.919, 105.135], ["M9", 267.919, 111.135], ["M9", 267.919, 117.135], ["M9", 267.919, 145.135], ["M9", 267.919, 151.135], ["M9", 267.919, 157.135], ["M9", 275.919, 25.135], ["M9", 275.919, 31.135], ["M9", 275.919, 37.135], ["M9", 275.919, 65.135], ["M9", 275.919, 71.135], ["M9", 275.919, 77.135], ["M9", 275.919, 105.135], ["M9", 275.919, 111.135], ["M9", 275.919, 117.135], ["M9", 275.919, 145.135], ["M9", 275.919, 151.135], ["M9", 275.919, 157.135], ["M9", 307.919, 25.135], ["M9", 307.919, 31.135], ["M9", 307.919, 37.135], ["M9", 307.919, 65.135], ["M9", 307.919, 71.135], ["M9", 307.919, 77.135], ["M9", 307.919, 105.135], ["M9", 307.919, 111.135], ["M9", 307.919, 117.135], ["M9", 307.919, 145.135], ["M9", 307.919, 151.135], ["M9", 307.919, 157.135], ["M9", 315.919, 25.135], ["M9", 315.919, 31.135], ["M9", 315.919, 37.135], ["M9", 315.919, 65.135], ["M9", 315.919, 71.135], ["M9", 315.919, 77.135], ["M9", 315.919, 105.135], ["M9", 315.919, 111.135], ["M9", 315.919, 117.135], ["M9", 315.919, 145.135], ["M9", 315.919, 151.135], ["M9", 315.919, 157.135]]
+sources.VSS = [["M9", 7.919, 5.135], ["M9", 7.919, 11.135], ["M9", 7.919, 17.135], ["M9", 7.919, 45.135], ["M9", 7.919, 51.135], ["M9", 7.919, 57.135], ["M9", 7.919, 85.135], ["M9", 7.919, 91.135], ["M9", 7.919, 97.135], ["M9", 7.919, 125.135], ["M9", 7.919, 131.135], ["M9", 7.919, 137.135], ["M9", 15.919, 5.135], ["M9", 15.919, 11.135], ["M9", 15.919, 17.135], ["M9", 15.919, 45.135], ["M9", 15.919, 51.135], ["M9", 15.919, 57.135], ["M9", 15.919, 85.135], ["M9", 15.919, 91.135], ["M9", 15.919, 97.135], ["M9", 15.919, 125.135], ["M9", 15.919, 131.135], ["M9", 15.919, 137.135], ["M9", 47.919, 5.135], ["M9", 47.919, 11.135], ["M9", 47.919, 17.135], ["M9", 47.919, 45.135], ["M9", 47.919, 51.135], ["M9", 47.919, 57.135], ["M9", 47.919, 85.135], ["M9", 47.919, 91.135], ["M9", 47.919, 97.135], ["M9", 47.919, 125.135], ["M9", 47.919, 131.135], ["M9", 47.919, 137.135], ["M9", 55.919, 5.135], ["M9", 55.919, 11.135], ["M9", 55.919, 17.135], ["M9", 55.919, 45.135], ["M9", 55.919, 51.135], ["M9", 55.919, 57.135], ["M9", 55.919, 85.135], ["M9", 55.919, 91.135], ["M9", 55.919, 97.135], ["M9", 55.919, 125.135], ["M9", 55.919, 131.135], ["M9", 55.919, 137.135], ["M9", 87.919, 5.135], ["M9", 87.919, 11.135], ["M9", 87.919, 17.135], ["M9", 87.919, 45.135], ["M9", 87.919, 51.135], ["M9", 87.919, 57.135], ["M9", 87.919, 85.135], ["M9", 87.919, 91.135], ["M9", 87.919, 97.135], ["M9", 87.919, 125.135], ["M9", 87.919, 131.135], ["M9", 87.919, 137.135], ["M9", 95.919, 5.135], ["M9", 95.919, 11.135], ["M9", 95.919, 17.135], ["M9", 95.919, 45.135], ["M9", 95.919, 51.135], ["M9", 95.919, 57.135], ["M9", 95.919, 85.135], ["M9", 95.919, 91.135], ["M9", 95.919, 97.135], ["M9", 95.919, 125.135], ["M9", 95.919, 131.135], ["M9", 95.919, 137.135], ["M9", 127.919, 5.135], ["M9", 127.919, 11.135], ["M9", 127.919, 17.135], ["M9", 127.919, 45.135], ["M9", 127.919, 51.135], ["M9", 127.919, 57.135], ["M9", 127.919, 85.135], ["M9", 127.919, 91.135], ["M9", 127.919, 97.135], ["M9", 127.919, 125.135], ["M9", 127.919, 131.135], ["M9", 127.919, 137.135], ["M9", 135.919, 5.135], ["M9", 135.919, 11.135], ["M9", 135.919, 17.135], ["M9", 135.919, 45.135], ["M9", 135.919, 51.135], ["M9", 135.919, 57.135], ["M9", 135.919, 85.135], ["M9", 135.919, 91.135], ["M9", 135.919, 97.135], ["M9", 135.919, 125.135], ["M9", 135.919, 131.135], ["M9", 135.919, 137.135], ["M9", 167.919, 5.135], ["M9", 167.919, 11.135], ["M9", 167.919, 17.135], ["M9", 167.919, 45.135], ["M9", 167.919, 51.135], ["M9", 167.919, 57.135], ["M9", 167.919, 85.135], ["M9", 167.919, 91.135], ["M9", 167.919, 97.135], ["M9", 167.919, 125.135], ["M9", 167.919, 131.135], ["M9", 167.919, 137.135], ["M9", 175.919, 5.135], ["M9", 175.919, 11.135], ["M9", 175.919, 17.135], ["M9", 175.919, 45.135], ["M9", 175.919, 51.135], ["M9", 175.919, 57.135], ["M9", 175.919, 85.135], ["M9", 175.919, 91.135], ["M9", 175.919, 97.135], ["M9", 175.919, 125.135], ["M9", 175.919, 131.135], ["M9", 175.919, 137.135], ["M9", 207.919, 5.135], ["M9", 207.919, 11.135], ["M9", 207.919, 17.135], ["M9", 207.919, 45.135], ["M9", 207.919, 51.135], ["M9", 207.919, 57.135], ["M9", 207.919, 85.135], ["M9", 207.919, 91.135], ["M9", 207.919, 97.135], ["M9", 207.919, 125.135], ["M9", 207.919, 131.135], ["M9", 207.919, 137.135], ["M9", 215.919, 5.135], ["M9", 215.919, 11.135], ["M9", 215.919, 17.135], ["M9", 215.919, 45.135], ["M9", 215.919, 51.135], ["M9", 215.919, 57.135], ["M9", 215.919, 85.135], ["M9", 215.919, 91.135], ["M9", 215.919, 97.135], ["M9", 215.919, 125.135], ["M9", 215.919, 131.135], ["M9", 215.919, 137.135], ["M9", 247.919, 5.135], ["M9", 247.919, 11.135], ["M9", 247.919, 17.135], ["M9", 247.919, 45.135], ["M9", 247.919, 51.135], ["M9", 247.919, 57.135], ["M9", 247.919, 85.135], ["M9", 247.919, 91.135], ["M9", 247.919, 97.135], ["M9", 247.919, 125.135], ["M9", 247.919, 131.135], ["M9", 247.919, 137.135], ["M9", 255.919, 5.135], ["M9", 255.919, 11.135], ["M9", 255.919, 17.135], ["M9", 255.919, 45.135], ["M9", 255.919, 51.135], ["M9", 255.919, 57.135], ["M9", 255.919, 85.135], ["M9", 255.919, 91.135], ["M9", 255.919, 97.135], ["M9", 255.919, 125.135], ["M9", 255.919, 131.135], ["M9", 255.919, 137.135], ["M9", 287.919, 5.135], ["M9", 287.919, 11.135], ["M9", 287.919, 17.135], ["M9", 287.919, 45.135], ["M9", 287.919, 51.135], ["M9", 287.919, 57.135], ["M9", 287.919, 85.135], ["M9", 287.919, 91.135], ["M9", 287.919, 97.135], ["M9", 287.919, 125.135], ["M9", 287.919, 131.135], ["M9", 287.919, 137.135], ["M9", 295.919, 5.135], ["M9", 295.919, 11.135], ["M9", 295.919, 17.135], ["M9", 295.919, 45.135], ["M9", 295.919, 51.135], ["M9", 295.919, 57.135], ["M9", 295.919, 85.135], ["M9", 295.919, 91.135], ["M9", 295.919, 97.135], ["M9", 295.919, 125.135], ["M9", 295.919, 131.135], ["M9", 295.919, 137.135]]
 
 [[crossing]]
 scheme = "reset"
