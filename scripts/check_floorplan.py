@@ -3,7 +3,8 @@
 
 import argparse
 import fnmatch
-import math
+import itertools
+import os
 import re
 import sys
 from pathlib import Path
@@ -12,36 +13,58 @@ from pathlib import Path
 FACING_EAST = {"FN", "S"}
 FACING_WEST = {"N", "FS"}
 
-# Largest move onto the M4 tracks, in um
-TRACK_MOVE = 0.048
+# Orientation of a column's macro by the side its pins face and the edge it is flush with, control pins inward
+ORIENTS = {("east", "north"): "S", ("east", "south"): "FN", ("west", "north"): "FS", ("west", "south"): "N"}
+
+# Largest difference from a stated position, in um
+TOLERANCE = 0.002
 
 
-def read_settings(folder):
-    """Read the flat 'set name value' lines of the stage settings."""
+def read_settings(folder, variant=None):
+    """Read the 'set name value' lines of the stage settings, and the branch of each switch that the values pick.
+
+    A variant given here stands for a FLOORPLAN in the environment, which overrides fp_variant as the flow does.
+    """
     settings = {}
     for path in sorted(Path(folder).glob("*.tcl")):
-        text = re.sub(r"\\\n", " ", path.read_text())
-        position = 0
-        pattern = re.compile(r"^set\s+(\w+)\s+", re.M)
-        while True:
-            match = pattern.search(text, position)
-            if not match:
-                break
-            start = match.end()
-            if text[start] == "{":
-                depth = 0
-                for end in range(start, len(text)):
-                    depth += {"{": 1, "}": -1}.get(text[end], 0)
-                    if depth == 0:
-                        break
-                value = text[start + 1:end]
-                position = end + 1
-            else:
-                end = text.index("\n", start)
-                value = text[start:end].strip()
-                position = end
-            settings[match.group(1)] = value
+        read_statements(re.sub(r"\\\n", " ", path.read_text()), settings, variant, nested=False)
     return settings
+
+
+def read_statements(text, settings, variant, nested):
+    indent = r"[ \t]*" if nested else ""
+    pattern = re.compile(rf"^{indent}(set|switch)\s+\$?(\w+)\s+", re.M)
+    position = 0
+    while True:
+        match = pattern.search(text, position)
+        if not match:
+            break
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for end in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            value = text[start + 1:end]
+            position = end + 1
+        else:
+            end = text.find("\n", start)
+            end = len(text) if end < 0 else end
+            value = text[start:end].strip()
+            position = end
+        name = match.group(2)
+        if match.group(1) == "set":
+            settings[name] = variant if name == "fp_variant" and variant else value
+            continue
+
+        # Take the branch of the switch
+        branches = tcl_list(value)
+        chosen = dict(zip(branches[0::2], branches[1::2]))
+        body = chosen.get(settings.get(name, ""), chosen.get("default", ""))
+        if "error" in body.split():
+            raise SystemExit(f"check_floorplan: the settings know no {name} {settings.get(name)}")
+        read_statements(body, settings, variant, nested=True)
 
 
 def tcl_list(text):
@@ -73,11 +96,14 @@ def tcl_list(text):
 
 
 def read_lef_sizes(paths):
+    """Return the size, the pin directions and the M4 signal pin heights (middles, in um) of each macro."""
     sizes = {}
     pins = {}
+    tracks = {}
     for path in paths:
         macro = None
         pin = None
+        layer = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
@@ -85,15 +111,22 @@ def read_lef_sizes(paths):
             if words[0] == "MACRO" or (words[0] == "SITE" and macro is None and len(words) == 2):
                 macro = words[1]
                 pins[macro] = {}
+                tracks[macro] = []
             elif words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and macro:
                 pin = words[1]
             elif words[0] == "DIRECTION" and macro and pin:
                 pins[macro][pin] = words[1]
+            elif words[0] == "LAYER" and macro:
+                layer = words[1]
+            elif words[0] == "RECT" and macro and pin and layer == "M4" and pin not in ("VDD", "VSS"):
+                tracks[macro].append((float(words[2]) + float(words[4])) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, pins
+    return sizes, pins, tracks
 
 
 def read_def(path):
@@ -159,6 +192,143 @@ def store(design, section, record):
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", record.split(";")[0].split("+")[0])
 
 
+def read_tracks(path, layer):
+    """Return the offset and pitch of a layer's horizontal tracks, in um."""
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:2] == ["make_tracks", layer]:
+            return float(words[words.index("-y_offset") + 1]), float(words[words.index("-y_pitch") + 1])
+    raise SystemExit(f"check_floorplan: no {layer} tracks in {path}")
+
+
+def check_bands(settings, placed, macros, check, flush):
+    """Check each macro against its row of a band block."""
+    blocks = tcl_list(settings["fp_macro_blocks"])
+    rows_of = {}
+    for block_name, spec in zip(blocks[0::2], blocks[1::2]):
+        fields = tcl_list(spec)
+        rows = tcl_list(dict(zip(fields[0::2], fields[1::2]))["rows"])
+        for index, row in enumerate(rows):
+            west, east = tcl_list(row)
+            rows_of[west] = ("west", index, len(rows))
+            rows_of[east] = ("east", index, len(rows))
+    stray = sorted(set(macros) - set(rows_of))
+    check(not stray, f"{len(macros)} macros, {len(rows_of)} in the band rows{f', not {stray[:2]}' if stray else ''}")
+    for name, (side, index, count) in rows_of.items():
+        item = placed["components"].get(name)
+        if item is None:
+            check(False, f"{name} is missing")
+            continue
+        facing = FACING_EAST if side == "west" else FACING_WEST
+        check(item["orient"] in facing, f"{name} {item['orient']} turns its pins to the channel ({side} column)")
+        if index == 0:
+            flush(name, "north")
+        if index == count - 1:
+            flush(name, "south")
+
+
+def check_columns(settings, placed, sizes, macros, core, check, flush):
+    """Check each macro against its column, and the channels and logic between the columns."""
+    dbu = placed["dbu"]
+    halo = float(settings["fp_macro_halo"])
+    unit_macros = {}
+    for name in macros:
+        unit_macros.setdefault(name.split(".")[0], []).append(name)
+
+    def column_macro(entry):
+        unit, index = tcl_list(entry)
+        names = unit_macros.get(unit, [])
+        return names[int(index)] if int(index) < len(names) else None
+
+    # Size the columns
+    columns = [tcl_list(column) for column in tcl_list(settings["fp_columns"])]
+    widths = []
+    for column in columns:
+        if column[0] == "macros":
+            names = [column_macro(entry) for entry in column[2:4] if entry]
+            if not names or None in names:
+                check(False, f"column {column} names no macro or one that the layout lacks")
+                return
+            widths.append(max(sizes[placed["components"][name]["master"]][0] for name in names) + 2 * halo)
+        elif column[0] == "channel":
+            widths.append(float(column[1]))
+        else:
+            widths.append(None)
+    logic = [index for index, width in enumerate(widths) if width is None]
+    core_width = (core[2] - core[0]) / dbu
+    if len(logic) != 1:
+        check(False, f"{len(logic)} logic columns, where this check places the columns around exactly one")
+        return
+    widths[logic[0]] = core_width - sum(width for width in widths if width is not None)
+
+    # Place the macros as the columns state
+    expected = {}
+    spans = []
+    x = core[0] / dbu
+    for index, (column, width) in enumerate(zip(columns, widths)):
+        spans.append((x, x + width))
+        if column[0] == "macros":
+            face = column[1]
+            for entry, edge in zip(column[2:4], ("north", "south")):
+                if entry:
+                    name = column_macro(entry)
+                    if name in expected:
+                        check(False, f"{name} stands in columns {expected[name][3]} and {index}")
+                        return
+                    macro_width = sizes[placed["components"][name]["master"]][0]
+                    expected[name] = (x + width - halo - macro_width if face == "east" else x + halo, face, edge, index)
+        x += width
+    stray = sorted(set(macros) - set(expected))
+    check(not stray, f"{len(macros)} macros, {len(expected)} in the columns{f', not {stray[:2]}' if stray else ''}")
+
+    # Macros in their columns
+    for name, (x0, face, edge, index) in expected.items():
+        item = placed["components"][name]
+        orient = ORIENTS[(face, edge)]
+        check(item["orient"] == orient, f"{name} {item['orient']} turns its pins {face} and its control pins to the "
+              f"middle ({orient} when flush {edge})")
+        check(abs(item["x"] / dbu - x0) < TOLERANCE, f"{name} at x {item['x'] / dbu:.3f} um, column {index} "
+              f"places it at {x0:.3f} um")
+        flush(name, edge)
+
+    # Macros too tall to stack
+    tall = [name for name in macros if 2 * (sizes[placed["components"][name]["master"]][1] + halo) >
+            (core[3] - core[1]) / dbu]
+    shared = []
+    for first, second in itertools.combinations(tall, 2):
+        spans_x = []
+        for name in (first, second):
+            item = placed["components"][name]
+            spans_x.append((item["x"] / dbu - halo, item["x"] / dbu + sizes[item["master"]][0] + halo))
+        if spans_x[0][0] < spans_x[1][1] - TOLERANCE and spans_x[1][0] < spans_x[0][1] - TOLERANCE:
+            shared.append(f"{first} and {second}")
+    tallest = max((sizes[placed["components"][name]["master"]][1] for name in tall), default=0.0)
+    check(not shared, f"{len(tall)} macros of {tallest:g} um, too tall for two in a column, share no column "
+          f"{shared[:2]}")
+
+    # Channels and logic between the columns
+    def gap(index, positions):
+        west = spans[index][0]
+        east = spans[index][1]
+        if index > 0 and columns[index - 1][0] == "macros":
+            west = max(positions[name] + sizes[placed["components"][name]["master"]][0] + halo
+                       for name, place in expected.items() if place[3] == index - 1)
+        if index + 1 < len(columns) and columns[index + 1][0] == "macros":
+            east = min(positions[name] - halo for name, place in expected.items() if place[3] == index + 1)
+        return east - west
+
+    placed_x = {name: placed["components"][name]["x"] / dbu for name in expected}
+    planned_x = {name: place[0] for name, place in expected.items()}
+    for index, column in enumerate(columns):
+        if column[0] == "macros":
+            continue
+        measured = gap(index, placed_x)
+        planned = gap(index, planned_x)
+        label = f"channel of {column[1]} um" if column[0] == "channel" else f"logic column {column[1]}"
+        check(abs(measured - planned) < TOLERANCE, f"{label} at {spans[index][0]:.2f} um, {measured:.3f} um between "
+              f"the macro halos against {planned:.3f} um")
+
+
 def read_pending(path):
     """Return the project's own rows of the pending list, keyed without a colon."""
     rows = {}
@@ -179,11 +349,12 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    variant = os.environ.get("FLOORPLAN", "")
+    settings = read_settings(args.settings, variant)
     kit = Path(args.kit)
     lefs = [kit / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef", kit / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef"]
     lefs += [kit / "lef" / f"{macro}.lef" for macro in tcl_list(settings["kit_macros"])]
-    sizes, pin_directions = read_lef_sizes(lefs)
+    sizes, pin_directions, pin_heights = read_lef_sizes(lefs)
     faults = []
     pending = read_pending(Path(args.pending))
 
@@ -195,6 +366,9 @@ def main():
         if not condition:
             faults.append(text)
 
+    layout_kind = "columns" if "fp_columns" in settings else "bands"
+    print(f"check_floorplan: floorplan {settings.get('fp_variant', '')}"
+          f"{' from FLOORPLAN' if variant else ''}, macros in {layout_kind}")
     print(f"check_floorplan: reading {args.floorplan}")
     start = read_def(args.floorplan)
     print(f"check_floorplan: reading {args.placed}")
@@ -227,16 +401,27 @@ def main():
         return area(scan if scan in sizes else master)
 
     # Outline and utilization
+    site_width, row_height = sizes[start["rows"][0].split()[2]]
     target = float(settings["fp_utilization"])
     taps = settings["kit_tap_cell"]
     used = sum(start_area(item["master"]) for item in start["components"].values() if item["master"] != taps)
-    check(abs(used / core_area - target) <= 0.01,
-          f"start utilization {100 * used / core_area:.1f}% against {100 * target:.0f}%")
-    check(core_height >= float(settings["fp_min_core_height"]),
-          f"core height {core_height:.2f} um against at least {settings['fp_min_core_height']} um")
+    utilization = used / core_area
+    # The core is rounded up to whole rows and sites, which can take it one row and one site over the target area.
+    grid_loss = target * (row_height * core_width + site_width * core_height) / core_area
+    check(target - grid_loss - 1e-4 <= utilization <= target + 1e-4,
+          f"start utilization {100 * utilization:.2f}% against {100 * target:.0f}%, at most "
+          f"{100 * grid_loss:.2f}% under")
+    min_height = float(settings["fp_min_core_height"])
+    if min_height > 0:
+        check(core_height >= min_height, f"core height {core_height:.2f} um against at least {min_height:g} um")
     aspect = core_width / core_height
-    check(1.8 <= aspect <= float(settings["fp_aspect"]) * 1.05, f"outline {aspect:.2f}:1 against about 2:1",
-          "check_floorplan_outline")
+    wanted_aspect = float(settings["fp_aspect"])
+    # One row more height than the ideal takes about two rows off the width at the same area, and the width rounds
+    # up to a site.
+    aspect_slack = (2 * wanted_aspect * row_height + site_width) / core_height
+    check(abs(aspect - wanted_aspect) <= aspect_slack,
+          f"outline {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1 against {wanted_aspect:g}:1 within "
+          f"{aspect_slack:.3f}", "check_floorplan_outline")
     used = sum(area(item["master"]) for item in placed["components"].values())
     limit = float(settings["place_max_utilization"])
     check(used / core_area <= limit, f"placed utilization {100 * used / core_area:.1f}% against at most "
@@ -245,36 +430,36 @@ def main():
     check(not unplaced, f"{len(unplaced)} cells unplaced")
 
     # Macros
-    blocks = tcl_list(settings["fp_macro_blocks"])
-    macros = {}
-    for block_name, spec in zip(blocks[0::2], blocks[1::2]):
-        fields = tcl_list(spec)
-        rows = tcl_list(dict(zip(fields[0::2], fields[1::2]))["rows"])
-        for index, row in enumerate(rows):
-            west, east = tcl_list(row)
-            macros[west] = ("west", index, len(rows))
-            macros[east] = ("east", index, len(rows))
+    kit_macros = set(tcl_list(settings["kit_macros"]))
+    macros = sorted(name for name, item in placed["components"].items() if item["master"] in kit_macros)
     halo = float(settings["fp_macro_halo"])
+    track_offset, track_pitch = read_tracks(kit / "openRoad" / "make_tracks.tcl", "M4")
     keepouts = []
-    for name, (side, index, count) in macros.items():
-        item = placed["components"].get(name.replace("[", r"\[").replace("]", r"\]")) or \
-            placed["components"].get(name)
-        if item is None:
-            check(False, f"{name} is missing")
-            continue
+    for name in macros:
+        item = placed["components"][name]
         width, height = sizes[item["master"]]
-        facing = FACING_EAST if side == "west" else FACING_WEST
-        check(item["orient"] in facing, f"{name} {item['orient']} turns its pins to the channel ({side} column)")
         check(item["status"] in ("FIXED", "FIRM"), f"{name} is fixed")
         x0, y0 = item["x"] / dbu, item["y"] / dbu
-        x1, y1 = x0 + width, y0 + height
+        flipped = item["orient"] in ("S", "FS")
+        heights = [y0 + (height - middle if flipped else middle) for middle in pin_heights[item["master"]]]
+        off = [value for value in heights if abs((value - track_offset) / track_pitch
+                                                 - round((value - track_offset) / track_pitch)) > 1e-3]
+        check(bool(heights) and not off, f"{name} has {len(heights) - len(off)} of {len(heights)} M4 pins on the tracks")
+        keepouts.append((name, x0 - halo, y0 - halo, x0 + width + halo, y0 + height + halo))
+
+    def flush(name, edge):
         # The floorplan moves each macro by less than one M4 pitch toward the middle, to put its pins on the tracks
-        if index == 0:
-            check(-0.002 < core[3] / dbu - y1 < TRACK_MOVE, f"{name} is flush with the north core edge")
-        if index == count - 1:
-            check(-0.002 < y0 - core[1] / dbu < TRACK_MOVE, f"{name} is flush with the south core edge")
-        check(item["x"] % 1 == 0 and item["y"] % 1 == 0, f"{name} is on the manufacturing grid")
-        keepouts.append((name, x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+        item = placed["components"][name]
+        if edge == "north":
+            gap = core[3] / dbu - item["y"] / dbu - sizes[item["master"]][1]
+        else:
+            gap = item["y"] / dbu - core[1] / dbu
+        check(-TOLERANCE < gap < track_pitch, f"{name} is flush with the {edge} core edge")
+
+    if "fp_columns" in settings:
+        check_columns(settings, placed, sizes, macros, core, check, flush)
+    else:
+        check_bands(settings, placed, macros, check, flush)
 
     # Keep-outs
     intruders = []
