@@ -9,7 +9,9 @@ from pathlib import Path
 from checks_common import BUILD, DESIGN, core_box, kit_masters, latest_def, read_def, say, verdict
 
 NAME = "outline"
-ASPECT_RANGE = (1.8, 2.2)
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.05
+DIE_AREA_GOAL = 53000.0
 START_UTILIZATION_PCT = 63.0
 START_TOLERANCE_PCT = 1.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -50,9 +52,12 @@ def main():
     design = read_def(layout)
     x0, y0, x1, y1 = (value / design["dbu"] for value in design["die"])
     aspect = (x1 - x0) / (y1 - y0)
-    say(NAME, f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.2f}:1")
-    if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
-        faults.append(f"die aspect {aspect:.2f}:1 outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    die_area = (x1 - x0) * (y1 - y0)
+    say(NAME, f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}:1, {die_area:.0f} um2")
+    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+        faults.append(f"die aspect {aspect:.3f}:1 against {ASPECT:g}:1 within {100 * ASPECT_TOLERANCE:.0f}%")
+    if die_area > DIE_AREA_GOAL:
+        faults.append(f"die area {die_area:.0f} um2 over the goal of {DIE_AREA_GOAL:.0f} um2")
     core = core_box(design, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     final = cell_area(design, masters, scan_size=False)
@@ -70,7 +75,7 @@ def main():
         faults.append(f"starting utilization {utilization:.1f}% against {START_UTILIZATION_PCT:.0f}%")
     if abs(start_area - core_area) > 1.0:
         faults.append(f"the core changed from {start_area:.0f} um2 at the floorplan to {core_area:.0f} um2")
-    return verdict(NAME, faults, f"{aspect:.2f}:1 die, {utilization:.1f}% at the start")
+    return verdict(NAME, faults, f"{aspect:.3f}:1 die of {die_area:.0f} um2, {utilization:.1f}% at the start")
 
 
 if __name__ == "__main__":
