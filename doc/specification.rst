@@ -435,44 +435,80 @@ about 400 ps for the wire from the macro to its capture register.
 Floorplan
 ---------
 
-The outline follows the data flow from west to east. The 84 um macros are
-stacked two high, so the core is at least 170 um tall. X is processed in the
-north half and Y in the south half until the correction joins them.
-
-======= ==========================================================================
-Band    Contents, west to east
-======= ==========================================================================
-1       ``ingest`` at the west pins, row transforms X (north) and Y (south)
-2       corner-turn macros, a 2 x 2 block for each polarization, pins facing a shared channel
-3       column transforms X (north) and Y (south)
-4       coefficient macros, two columns of two, pins facing a channel
-5       ``correction`` and the Stokes products
-6       Stokes plane macros, two columns of two, pins facing the accumulate loops, then a logic strip for ``image_out`` at the east edge
-======= ==========================================================================
+The die is 2:1 within 5% and at most 53,000 um\ :sup:`2`, at a starting
+utilization of 63%. No two 84 um macros share a column, because two of them
+stacked need 168 um and the core is 161 um tall. Data flows from west to east. X
+is processed in the north half and Y in the south half until the correction
+joins them.
 
 The macros occupy 22,400 um\ :sup:`2` (8 x 16.72 x 42, 4 x 16.72 x 84 and
-4 x 33.25 x 84 um). With about 11,000 um\ :sup:`2` of standard cells at a
-starting utilization of 63%, the core is about 53,000 um\ :sup:`2`, which at
-about 2:1 gives a core of roughly 170 x 320 um. The layout scripts derive the
-exact outline from the synthesized cell area, and at RTL freeze it is:
+4 x 33.25 x 84 um). With about 10,200 um\ :sup:`2` of standard cells, each
+flip-flop counted at the size of its scan version, the core is about
+51,800 um\ :sup:`2` at 63%, which at 2:1 gives a core of 161 x 322 um. With a
+halo of 1 um, the eight 84 um macros take 215.9 um of the width, and the
+corner-turn macros, one high in four columns, take 74.9 um. That leaves about
+31 um for every channel, so the logic fills the band between the corner-turn
+rows, the channels and the 77 um of height opposite each 84 um macro.
 
-============================ ==================================
+In the table, X0 to X3, Y0 to Y3, C0 to C3 and P0 to P3 are the macros of
+``u_corner_turn_x``, ``u_corner_turn_y``, ``u_correction`` and ``u_stokes`` in
+the order of their instance names.
+
+======================  =======================================================================================
+Columns, west to east   Contents
+======================  =======================================================================================
+Corner-turn block       X0 to X3 flush north and Y0 to Y3 flush south in four columns. X0/Y0 face X1/Y1 across
+                        a 5 um channel, and X2/Y2 face X3/Y3 across another. ``ingest`` and the row transforms
+                        fill the band between the rows.
+Coefficient pinwheel    C2 south and C0 north facing east, C1 south and C3 north facing west, C0 and C1 across
+                        a 5 um channel. The X column transform runs along the north edge over C2 and C1, the
+                        Y column transform along the south edge under C0 and C3, and ``correction`` lies
+                        under C3 and P2.
+Plane pinwheel          P2 north and P0 south facing east, P1 north and P3 south facing west, P0 and P1
+                        across a logic column that takes the rest of the width (11.9 um). The accumulate loops
+                        fill that column and the rows over P0 and under P1, and ``image_out`` lies over P3.
+======================  =======================================================================================
+
+Where a north and a south macro stand side by side they overlap in height by
+7.1 um, so a gap of 1 um beyond the halos is kept where the pins of one face the
+other. The pins of each edge lie on a stretch of that edge that no macro
+touches, given here in um from the south-west corner of the die:
+
+======= =============================================== ======================================================
+Edge    Pins                                            Stretch
+======= =============================================== ======================================================
+West    ``s_axis_*``                                    44.3 to 117.2, between the corner-turn rows
+East    ``m_axis_*``                                    86.3 to 160.2, over P3
+North   ``s_axil_*``, ``sync_in``                       125.4 to 148.1, over C1 and the coefficient channel
+South   ``core_clk``                                    161.92, the middle of the die, under C3
+South   ``rst_n``, ``test_mode``, ``scan_en``,          149.1 to 190.9, except 2 um either side of the clock
+        ``scan_in*``, ``scan_out*``
+======= =============================================== ======================================================
+
+The layout scripts derive the exact outline from the synthesized cell area. The
+figures below are those of the final layout made by the flow of commit 800ddff:
+
+============================ ===========================================
 Outline                      Value
-============================ ==================================
-Die                          306.88 x 171.45 um
-Core                         304.72 x 170.10 um
+============================ ===========================================
+Die                          323.84 x 162.27 um, 52,549 um\ :sup:`2`
+Core                         321.68 x 160.92 um
 Core offset in the die       1.08 um west, east and north, 0.27 um south
-Aspect (core)                1.79:1
+Aspect                       2.00:1 (core and die)
 Starting utilization         63.0%
-============================ ==================================
+============================ ===========================================
 
-The core height is set by the macro stack, and the 63% starting utilization
-then sets the width, so the outline is 1.79:1 rather than 2:1. A 2:1 outline
-would need a starting utilization of about 56%. The south edge keeps only one
-row of margin so that the clock pin's buffer stands 0.4 um from the die edge.
+The south edge keeps only one row of margin so that the clock pin's buffer
+stands 0.4 um from the die edge. In the outline trials (run record "Outline
+trials at 2:1") this floorplan read +1.4 ps of setup after the repair on the
+global routes, against -0.5 ps for the earlier 1.79:1 floorplan of two-high
+macro stacks, with the same overflow, although its plane buses were 24% longer
+because the plane pin edges are spread over 141 um instead of one 24 um channel.
+You can still build the earlier floorplan with ``FLOORPLAN=bands``, but it does
+not meet the outline.
 
 The clock tree runs a trunk on M5 and M6 from the south pin to the middle of the
-core and branches to the six bands. Insertion delay is at most 380 ps on
+core and branches over the columns. Insertion delay is at most 380 ps on
 core_clk and 450 ps on ctrl_clk, and skew at most 60 ps, measured as sink
 arrivals at each corner without derates or uncertainty. Macro clock pins are
 taken from an earlier tap, at the early end of the skew window. Clock slew is at
