@@ -243,6 +243,20 @@ foreach iterm $macro_pins {
     [expr {double($best) / $dbu}]]
 }
 
+# Drive the branches that took macro buffers harder
+# A macro buffer adds 1.2 fF and its wire to a branch that the builder sized without it, and one such branch
+# reached 46 ps of slew once routed. Its driver becomes the largest tree buffer, whose input loads the net above
+# no more than the other large ones.
+set driver_master [[ord::get_db] findMaster $cts_macro_branch_driver]
+foreach name [dict keys $hung] {
+  set driver [[[$block findNet $name] getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {[is_tree_buffer $driver] && [$master getName] ne $cts_macro_branch_driver} {
+    $driver swapMaster $driver_master
+    puts "cts: [$driver getName] from [$master getName] to $cts_macro_branch_driver for its macro buffers"
+  }
+}
+
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -36,6 +36,7 @@ set cts_trunk_spacing {M5:M6 *2}
 set cts_macro_clock_pin clk
 set cts_macro_buffer BUFx12_ASAP7_75t_L
 set cts_macros_per_branch 3
+set cts_macro_branch_driver BUFx24_ASAP7_75t_L
 
 # Clock pin and divider
 # The port's driver gives 45 ps of slew at 5.6 fF, and the specification's load takes 5 fF of that, so the pin
