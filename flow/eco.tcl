@@ -18,8 +18,8 @@ keep_buffer_tree $cts_scan_enable_port
 # Time the routed layout
 time_extracted $stage_dir
 report_slacks eco $stage_dir/slacks_routed.txt
-set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
-set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+set setup_miss [expr {[sta::worst_slack_cmd max] < 1e-12 * $eco_setup_margin}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 1e-12 * $eco_hold_margin}]
 if {!$setup_miss && !$hold_miss} {
   puts "eco: nothing to repair"
   file copy -force $build_dir/route/report.txt $stage_dir/report.txt
