@@ -1050,14 +1050,14 @@ module efi_slice_tb;
         end
       end
       tready_previous = s_axis_tready;
-      if (s_axis_tvalid && s_axis_tready) begin
+      if (reset_seen && s_axis_tvalid && s_axis_tready) begin
         sample_taken = 1'b1;
         if (slice_beat == 0) begin
           frame_start();
         end
         slice_beat = s_axis_tlast ? 0 : slice_beat + 1;
       end
-      if (m_axis_tvalid && m_axis_tready) begin
+      if (reset_seen && m_axis_tvalid && m_axis_tready) begin
         image_beat();
       end
     end
