@@ -1,101 +1,348 @@
 E-field imaging slice integration notes
 =======================================
 
-``efi_slice`` is delivered as a hardened block. You place it, connect its pins
-by abutment or short routes, feed its supply straps from the bump pads over
-it, and time it with the views below. The interface document gives the ports
-and registers, and the specification gives the clocks, resets and modes.
+``efi_slice`` is delivered as a hardened block on ASAP7. You place it, connect
+its signal pins at the four edges, feed its supply straps from the bump pads
+over it, and time it at the top with its views. The interface specification
+gives the ports and registers, and the specification gives the clocks, resets
+and modes behind them.
+
+The views and every figure below come from the release run of commit 125ee95,
+made in a clean clone of that commit. ``make signoff SIGNOFF_FLAGS=--record``
+built the layout from synthesis to GDS and ran the sign-off, ``make handoff``
+then wrote the views, and ``make handoff-check`` read them back and passed.
+The views' ``source.txt`` reads ``commit 125ee95-dirty``, because the
+sign-off's record had rewritten ``runs/signoff.csv`` in the clone before the
+views were written. No other tracked file differed from the commit.
+
+The sign-off of that run did not pass. Its gate-level simulation of the final
+netlist failed in all 12 tests when the flip-flops start from one of the
+random power-up states (seed 3): in the first cycle after the release of
+``rst_n`` the image stream sent an abort beat that the bench did not expect.
+The same tests passed on the synthesized netlist, and on the final netlist
+from the other three power-up states that were run (all ones, seeds 1 and 2).
+Every other check passed or had nothing to judge. The cause has not been
+found, and the block is not signed off until it is.
 
 Views
 -----
 
-``make handoff`` builds every view from the final routed database into
+``make handoff`` writes the views from the final layout into
 ``build/efi_slice/handoff``. Each timing view and each SPEF is written in a
-session of its own at one corner, because a session with several corners
-loaded gives the fast view the slow clock-to-output and hides hold misses at
-the top.
+session of its own at one corner, so that the fast view carries the fast
+clock-to-output.
 
-============================== ==============================================================
-File                           Contents
-============================== ==============================================================
-``efi_slice.gds``              layout, merged with the kit's cells (macros as empty cells)
-``efi_slice.def``              routed database in DEF, with fill
-``efi_slice.odb``              routed database of the layout tool
-``efi_slice.lef``              abstract with pins and obstructions
-``efi_slice.v``                final netlist, scan chains stitched
-``efi_slice_SS.lib``, ``_TT``, timing views at each corner, written from constraints without
-``_FF``                        port drivers
-``efi_slice_SS.spef``, ...     extracted parasitics at each corner
-``constraints/``               the constraints by mode, and the grade script
-``pin_order.csv``              pin order, edge and coordinates
-``clock_latency.txt``          measured clock insertion delay and skew at each corner
-============================== ==============================================================
+================================= ==============================================================
+File                              Contents
+================================= ==============================================================
+``efi_slice.gds``                 layout, with the kit's standard cells merged (the sixteen
+                                  macros stay empty cells, because the kit has no layout for them)
+``efi_slice.v``                   final netlist with the scan chains, without fill and taps
+``efi_slice.odb``, ``.def``       routed database and its DEF
+``efi_slice_{SS,TT,FF}.spef``     extracted parasitics at each corner (the kit has one set of
+                                  extraction rules, so the three hold the same wires)
+``efi_slice_{SS,TT,FF}.lib``      timing view at each corner, from the mission constraints
+                                  without port drivers
+``efi_slice.lef``                 abstract with pins and obstructions
+``efi_slice_<mode>_<corner>.sdc`` resolved constraints of ``func``, ``shift`` and ``capture`` at
+                                  SS, TT and FF
+``grade.tcl``                     the long-life grade, to source at the top
+``pin_order.csv``                 signal pins edge by edge, with position and layer
+``clock_latency.txt``             clock insertion and skew at each corner
+``source.txt``                    commit and layout key that the views were written from
+================================= ==============================================================
+
+The kit gives the macros (``fakeram_256x64``, ``fakeram_256x128`` and
+``fakeram7_256x256``) a single typical Liberty view, which every corner reads.
+Every timing figure of a path that starts or ends at a macro is therefore an
+estimate at each corner, and the grade gives the macros 10% of variation in
+place of the cells' 5% to cover it.
 
 Outline and pins
 ----------------
 
-The die is 306.88 x 171.45 um, with the core inset 1.08 um on the west, east
-and north edges and 0.27 um on the south edge. Pins are on M4 (west and east
-edges) and M5 (north and south edges), and their order is in
-``pin_order.csv``, generated from the final DEF.
+The die is 323.838 x 162.270 um (52,549 um\ :sup:`2`). The core is inset
+1.08 um from the west, east and north edges and 0.27 um from the south edge,
+where one row is kept so that the clock pin's buffer stands close to the pin.
+The block routes its signals on M2 to M7 and uses M8 and M9 for power only.
+The abstract obstructs every layer from M1 to M9 over the whole die, so route
+nothing over the block. Its pins are the signal pins below and the M8 and M9
+straps of ``VDD`` and ``VSS``.
 
-=========== ===========================================================
-Edge        Pins
-=========== ===========================================================
-West        ``s_axis_*``
-East        ``m_axis_*``
-North       ``s_axil_*``, ``sync_in``, within 60 um of the middle
-South       ``core_clk`` at the middle, ``rst_n``, ``test_mode``, ``scan_*``
-=========== ===========================================================
+The 351 signal pins sit on four edges, each within a stretch of its edge that
+no macro touches. Each edge interleaves the buses of its ports, so take the
+order and position of every pin from ``pin_order.csv``, which lists them
+clockwise from the south-west corner, with coordinates in um from that corner.
 
-The supply pins are the M9 straps. Each rail has a strap every 8 um, placed
-4 um either side of the centres of its bump pads, which stand on a 40 um grid
-with the VDD and VSS grids offset by half a pitch. Static IR drop inside the
-block is at most 2% per rail with pads at those positions. The drop in the
-chip's own grid adds to it.
+======= ======= ======= ================================================ ========================
+Edge    Layer   Pins    Ports                                            Span (um)
+======= ======= ======= ================================================ ========================
+West    M4      67      ``s_axis_*``                                     y = 101.82 to 114.59
+North   M5      115     ``s_axil_*``, ``sync_in``                        x = 125.44 to 148.00
+East    M4      133     ``m_axis_*``                                     y = 86.36 to 117.28
+South   M5      36      ``core_clk``, ``rst_n``, ``test_mode``,          x = 149.15 to 190.91
+                        ``scan_en``, ``scan_in``, ``scan_out``
+======= ======= ======= ================================================ ========================
+
+``core_clk`` stands apart from the other south pins, at x = 161.92 um, the
+middle of the die.
+
+Supply
+------
+
+M1 and M2 carry the cell rails. Straps on M5, M6 and M7 tie them to a mesh of
+horizontal M8 and vertical M9 straps, which carry power only and form the
+supply pins ``VDD`` and ``VSS``. The M8 and M9 straps are 1.6 um wide, and each
+rail has one every 8 um, so the VDD and VSS straps alternate 4 um apart.
+
+The block is fed from the chip's bump pads over it: 16 um pads on a 40 um grid
+for each rail, the VSS grid offset from the VDD grid by half a pitch both ways.
+A pad is counted where its centre lies over the core. In um from the die's
+south-west corner, the centres are:
+
+======= ====== ===================================== ===============================
+Rail    Pads   Columns (x)                           Rows (y)
+======= ====== ===================================== ===============================
+VDD     32     31.92 + 40 i, i = 0 to 7              31.14, 71.14, 111.14, 151.14
+VSS     32     11.92 + 40 i, i = 0 to 7              11.14, 51.14, 91.14, 131.14
+======= ====== ===================================== ===============================
+
+Each pad covers the two M9 straps of its own rail 4 um either side of its
+centre, and a strap of the other rail runs under its centre. Connect a pad to
+its own two straps only.
+
+The static drop may reach 2% of the supply on each rail, from the bump to the
+farthest cell, and the block takes most of it. The sign-off's drop analysis
+fed each rail at its pads only, at three points 6 um apart on each strap under
+a pad (192 points a rail), with the power of the mission workload at TT
+(191.8 mW at 0.70 V, of which 123.7 mW is in the macros):
+
+======= =================== ==========================================
+Rail    Inside the block    Left for the chip's grid and bumps
+======= =================== ==========================================
+VDD     12.3 mV (1.76%)     1.7 mV (0.24%)
+VSS     11.7 mV (1.68%)     2.3 mV (0.32%)
+======= =================== ==========================================
+
+Keep the drop from the supply to every pad within the right-hand column. The
+block's figures hold only with every pad in place. A pad that is moved or left
+out raises the drop inside the block. The macros' power is taken from their
+typical Liberty view with 6, 4 and 2.5 mW added for each 256x256, 256x128 and
+256x64 macro, so the drop is an estimate.
 
 Clock
 -----
 
-``core_clk`` enters at the middle of the south edge. A small buffer stands
-0.4 um from the pin, and the port's slew stays within 45 ps only if the
+``core_clk`` enters on M5 at the middle of the south edge. The pin is
+0.024 x 0.42 um, and a small buffer (``HB1xp67``, 0.31 fF) stands behind it in
+the first row of the core. The port's slew stays within 45 ps at SS only if the
 driver outside is no weaker than ``BUFx2_ASAP7_75t_R`` and the wire to the pin
-adds no more than 5 fF. ``ctrl_clk`` is generated inside the block and never
-leaves it.
+adds no more than 5 fF. ``ctrl_clk`` is core_clk divided by two inside the
+block and never leaves it.
 
-Balance the chip's tree to the insertion delay in ``clock_latency.txt``, taken
-as the mean arrival at the block's register and macro clock pins at each
-corner, without derates. The AXI4-Lite ports are timed against ctrl_clk as it
-arrives at the block's registers, so their budgets already include the
-divider. After the release of ``rst_n``, ctrl_clk rises first on core edge E3
-and on every second core edge after it, where E0 is the first core edge that
-samples ``rst_n`` high. Your AXI4-Lite fabric must be clocked in that phase.
+Balance the chip's tree to the insertion delay below, so that your registers
+that talk to the block are clocked with the block's registers. The figures are
+the arrivals at the block's register and macro clock pins, from the clock pin,
+without derates or uncertainty (``clock_latency.txt``).
+
+======== ========== ======= ============== =========== ============= ==========
+Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
+======== ========== ======= ============== =========== ============= ==========
+SS       core_clk   13,975  325.4          339.6       373.1         47.7
+SS       ctrl_clk   532     404.9          414.7       424.3         19.4
+TT       core_clk   13,975  236.4          249.8       278.3         41.9
+TT       ctrl_clk   532     291.9          298.2       305.4         13.5
+FF       core_clk   13,975  183.9          199.3       224.5         40.6
+FF       ctrl_clk   532     227.2          232.3       238.2         11.1
+======== ========== ======= ============== =========== ============= ==========
+
+The core_clk sinks include the clock pins of the 16 macros, which the tree
+taps early. The port budgets count from the mean arrival, so balance to the
+mean of the corner that you time.
+
+After the release of ``rst_n``, ctrl_clk rises first on core edge E3 and then
+on every second core edge (E5, E7 and so on), with E0 as defined under Reset.
+The AXI4-Lite ports are timed against ctrl_clk as it arrives at the block's
+registers, so their budgets already include the divider. Clock your AXI4-Lite
+fabric with a divided clock that rises on the same core edges. Inside the block
+a path between core_clk and ctrl_clk is timed as one core cycle.
 
 Reset
 -----
 
-Release ``rst_n`` synchronously to the core clock root, within 357 ps of the
-clock edge at the pin, and keep it low for at least two core cycles. Its
-assertion may be asynchronous. Every slice then leaves reset on the same core
-edge, with the same ctrl_clk phase. The first AXI4-Lite handshake is possible
-on E9 and the first sample beat on E10.
+Assert ``rst_n`` at any time, asynchronously. Release it synchronously to
+core_clk at the chip's clock root, so that it reaches the pin between 0 and
+357 ps after the core edge at the block's registers, and keep it low for at
+least two core cycles. The release window leaves the rest of the cycle for the
+short path from the pin to the two reset synchronizers beside it and for their
+recovery time. The handshake outputs of every port fall as soon as ``rst_n``
+falls.
+
+With E0 the first core edge at which the block samples ``rst_n`` high, the
+block leaves reset in this order:
+
+======== ================================================================
+Edge     Event
+======== ================================================================
+E2       divider loaded with 0 (ctrl_clk phase set)
+E3       first ctrl_clk rising edge
+E7       ctrl domain leaves reset
+E9       core domain leaves reset, earliest AXI4-Lite handshake
+E10      earliest sample beat accepted on ``s_axis``
+======== ================================================================
+
+Slices whose ``rst_n`` is released on the same core edge therefore leave reset
+together, with the same ctrl_clk phase. A core reset (CMD.CORE_RESET) lasts
+16 core cycles after the open image has been closed. Wait until
+CORE_RESET_BUSY reads 0 before you access the slice again.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that the chip takes outside the block,
+counted from the clock edge as it arrives at the block's registers. For an
+input it is the latest (max) and earliest (min) arrival at the pin, and for an
+output the time that your logic needs after the pin (max) and its hold
+requirement (min). Clock uncertainty is 20 ps for setup and 8 ps for hold.
+
+===================================== ====== ============ ========== ==========
+Ports                                 Dir    Clock        Max (ps)   Min (ps)
+===================================== ====== ============ ========== ==========
+``s_axis_*`` but ``s_axis_tready``    in     core_clk     320        0
+``s_axis_tready``                     out    core_clk     320        0
+``m_axis_*`` but ``m_axis_tready``    out    core_clk     285        0
+``m_axis_tready``                     in     core_clk     285        0
+``s_axil_*``                          both   ctrl_clk     715        0
+``sync_in``                           in     core_clk     390        0
+``rst_n``                             in     core_clk     357        0
+``scan_in``, ``scan_out`` (func)      both   core_clk     357        0
+every port, in shift and capture      both   core_clk     3,000      0
+===================================== ====== ============ ========== ==========
+
+``test_mode`` and ``scan_en`` are held constant in each mode and have no
+budget. Every stream port and ``sync_in`` goes straight to a register in the
+block.
+
+The budgets assume that ``BUFx2_ASAP7_75t_R`` drives every input and that
+every port carries 5 fF. Drive each input at least that strongly and keep the
+wire and load on each port within 5 fF. Data transitions are limited to 75 ps
+at every pin, and clock transitions to 45 ps.
 
 Timing at the top
 -----------------
 
-Source ``constraints/grade.tcl`` after the block's views are read. It applies
-the long-life grade: 5% on-chip variation on cells and nets, the end-of-life
-share on late cell delays, and 10% on macros that have only a typical view.
-The port budgets in the constraints assume that every input is driven by
-``BUFx2_ASAP7_75t_R`` and every port carries 5 fF. Hold inside the block is
-met with 10.5 ps to spare at the fast corner and setup with 6.5 ps at the slow
-corner. Keep a few picoseconds of the hold margin for the difference between
-the block's own timing and flat timing at the top.
+To time the block as a cell, read the abstract and the timing view of the
+corner that you time (``efi_slice_SS.lib`` and so on). The view holds the
+block's clock tree in its arcs. Then set up the session as follows:
+
+#. Load the kit's RVT buffer view (``asap7sc7p5t_INVBUF_RVT_<corner>_nldm_220122``)
+   beside your own cells. The block's constraints name ``BUFx2_ASAP7_75t_R`` as
+   the port driver without a library, and the budgets hold only with it.
+#. Source ``grade.tcl`` after the views are read. It derates cells and nets by
+   5% each way, adds the end-of-life share of 5% to late cell delays (1.1025 in
+   all), and gives every macro that has only a typical view 1.155 late and 0.90
+   early. It looks for the kit's Liberty views under ``$PLATFORM_DIR``, or else
+   ``$FLOW_HOME/platforms/asap7``, and stops if it finds none. Leave
+   ``GRADE_AGED`` unset, because 0 drops the end-of-life share.
+#. Give every path into an AXI4-Lite input pin of the block and out of an
+   AXI4-Lite output pin two core cycles (``set_multicycle_path -setup 2`` and
+   ``-hold 1``). The view times these pins against core_clk, which runs at twice
+   the rate of ctrl_clk, and without the multicycle path they read 714 ps
+   short.
+
+To time the block flat, read ``efi_slice.v`` with the kit's cells and macros,
+the SPEF and the SDC of the same corner and mode:
+
+======== ========================= ===================================================
+Corner   Parasitics                Constraints
+======== ========================= ===================================================
+SS       ``efi_slice_SS.spef``     ``efi_slice_func_SS.sdc``, ``_shift_SS``, ``_capture_SS``
+TT       ``efi_slice_TT.spef``     ``efi_slice_func_TT.sdc``, ``_shift_TT``, ``_capture_TT``
+FF       ``efi_slice_FF.spef``     ``efi_slice_func_FF.sdc``, ``_shift_FF``, ``_capture_FF``
+======== ========================= ===================================================
+
+Each budget in these files counts from a reference pin, the register nearest
+the mean clock arrival at that corner, and the pin differs between corners, so
+a file read at another corner times the ports against the wrong register. The
+files source nothing, and the grade's derates stand in them as numbers.
+
+The release run's sign-off timed all three modes at SS, TT and FF with the
+budgets above. The block met setup with 14.0 ps to spare (func at SS,
+``s_axis_tvalid`` into ``u_ingest``) and hold with 8.9 ps (FF, a scan path in
+``u_axil_regs``, the same in every mode).
+Recovery and removal of ``rst_n`` had at least 72.1 and 28.2 ps. Slacks of
+paths through a macro are estimates, as said under Views.
+
+What the timing view leaves out
+-------------------------------
+
+The timing view holds, at its corner, a setup and a hold check of each
+input against core_clk at the clock pin and a clock-to-output arc of each
+output, with the block's clock tree inside them. The checks already carry the
+grade. The output arcs carry no derate, and the grade sourced at the top
+derates the whole arc, wires included, by the cell factor 1.1025. The abstract
+gives the outline, the pins and the obstructions, and no antenna figures.
+
+``make handoff-check`` timed the view in a wrapper, with the block's budgets
+moved to the clock port, the two-cycle path and the grade, as a top would, and
+compared it with flat timing of the netlist at SS and FF. The inputs into
+core_clk registers, ``sync_in`` and the output holds agree within 0.9 ps. The
+larger differences, from ``check/compare.tsv``, are these:
+
+====================== ======= ====== ========== ============== ==========
+Port                   Corner  Check  Flat (ps)  Abstract (ps)  Difference
+====================== ======= ====== ========== ============== ==========
+``s_axil_arvalid``     SS      setup  254.59     216.93         -37.66
+``s_axil_wvalid``      FF      setup  426.12     407.35         -18.77
+``s_axil_wdata[17]``   FF      hold   46.60      27.72          -18.88
+``s_axis_tready``      FF      setup  187.22     183.24         -3.98
+``m_axis_tvalid``      SS      setup  77.13      74.00          -3.13
+====================== ======= ====== ========== ============== ==========
+
+The outputs read 2 to 4 ps worse for setup because the grade at the top
+derates their wires by 1.1025, where flat timing uses 1.05. The AXI4-Lite
+differences are explained below.
+
+The view leaves out:
+
+- ctrl_clk. The AXI4-Lite pins are timed against core_clk and need the
+  two-cycle path given above.
+- The credit for clock reconvergence on the AXI4-Lite paths. In flat timing the
+  reference register and the capturing register share the ctrl_clk path from
+  the divider, and the timer takes back the pessimism on that shared path. The
+  view cannot, so these pins read about 38 ps worse at SS and 19 ps worse at
+  FF. The error is pessimistic.
+- The port drivers. The view is written without them, so your own driver
+  counts once, in your own timing.
+- The test modes. ``shift`` and ``capture`` have no timing view, so time them
+  flat with their SDCs.
+- The macros' corners, as said under Views.
 
 Test
 ----
 
-``test_mode`` = 1 puts the ctrl domain on core_clk. With ``scan_en`` = 1 the
-16 chains shift from ``scan_in[i]`` to ``scan_out[i]``. The chains are
-stitched by location, 14,488 flip-flops in all, and the layout's scan stage
-lists each chain in ``chains.txt``. In mission mode hold ``test_mode`` and ``scan_en`` at 0.
+``test_mode`` = 1 puts the ctrl domain on core_clk through the clock
+multiplexer. With ``scan_en`` = 1 (``shift``) the 16 chains shift from
+``scan_in[i]`` to ``scan_out[i]``, and with ``scan_en`` = 0 (``capture``) every
+flip-flop takes its functional input. Both test modes are timed with core_clk
+at 10 ns and the tester budgets above. In mission mode hold ``test_mode`` and
+``scan_en`` at 0.
+
+Every flip-flop outside the two reset synchronizers is scanned, and the chains
+are stitched by location:
+
+=========== ======== ==========================================
+Chains      Length   Data at ``scan_out[i]``
+=========== ======== ==========================================
+0 to 7      906      as shifted in at ``scan_in[i]``
+8 to 15     905      inverted
+=========== ======== ==========================================
+
+The kit's scan flip-flops have only an inverted output, so every stage
+inverts, and a chain of odd length returns its data inverted. The clock gates
+are the kit's ICG cells, with their test enable on ``scan_en``. The reset
+synchronizers have an asynchronous reset and stay off the chains, so their
+state follows ``rst_n`` alone. Hold ``rst_n`` high through a test, as the scan
+bench does, so that they hold a known state. The order of the flip-flops on
+each chain follows from the netlist, where chain i starts at the buffer on
+``scan_in[i]``. It is not written out as a view of its own.
