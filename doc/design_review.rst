@@ -139,3 +139,33 @@ These cases were found later by reading the plan and the requirements.
      - serious
      - The request is latched, the held beat and the abort beat complete, then a core reset of fixed length follows, with a busy status bit that defines its minimum length.
      - bench ``core_reset``
+
+Layout review
+-------------
+
+These cases were found on the routed layout and in the four-state bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - Trunk nets routed among the signals: in the crowded macro channels the detailed router moves 16 of 148 trunk nets off their M5/M6 global routes, 340 um onto M7 and 126 um onto M4, so the grade's trunk report fails.
+     - serious
+     - The trunk is routed first and alone between M5 and M6, nets with a wire beyond the 1 um stack reach are routed again with M2 to M4 blocked around that wire, and the trunk is held as fixed wiring while the signals route and in the routed repair.
+     - own ``clock_trunk`` and the grade's trunk report in the release run (``runs/release_1_0.rst``)
+   * - DR-23
+     - The 84 um macros stacked two high fix the core at 170 um, so at 63% starting utilization the outline is 1.79:1 against about 2:1.
+     - moderate
+     - Floorplan a: no two 84 um macros share a column, the corner-turn macros stand in rows of their own, and the coefficient and plane macros stand as pinwheels (``runs/outline_trials.rst``, trials a and b).
+     - floorplan check and own ``outline`` in the release run
+   * - DR-24
+     - After reset, frames taken while the slice is disabled are corrected with the unwritten coefficient set, and a clip from the macros' power-up contents sets the sticky CLIP bit.
+     - minor
+     - No change to the logic. The specification and the register map tell you to clear ERROR after the first swap.
+     - four-state bench run (``runs/four_state_bench.rst``)

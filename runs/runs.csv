@@ -28,3 +28,12 @@ layout,trial-outline-current,global route,-0.0005,-0.0005,0.0105,48,,52541,88682
 layout,trial-outline-a,global route,0.0014,0,0.0130,48,,52549,89998,trial a: 2:1 core 321.68 x 160.92 with corner-turn rows of their own and the 84 um macros staggered as pinwheels; placement -35.9 ps; global routes before repair -14.0 ps and 51 tracks over; loop adder leg +24.0 ps; macro bus wire 8304 / 18573 / 101957 um; area is the die; kept
 layout,trial-outline-b,global route,-0.0873,-70.644,0.0046,390,,52549,91480,trial b: 2:1 with four corner-turn macros opposite the coefficient macros; placement -214.4 ps at the ingest bank words; global routes before repair -102.0 ps and 447 tracks over; loop adder leg -30.6 ps; macro bus wire 7381 / 15907 / 104614 um; area is the die; not kept
 bench,bench-negative-saturation,bench,,,,,,,,saturation run drives Q (set f: 1033 frames) and V (set g: 517 frames) to -2^31 as well as U; clipped images and SATURATION checked against the model; 12 of 12 at L=1 and L=2; saturation run 10.1 s at L=1 (4.1 s before) and 6.4 s at L=2; sign-off bench 15 of 15 items with 13.2 s of simulation
+layout,trunk-first-m2,route,-0.0050,-0.0171,0.0105,0,0,,,trial from the clock tree database of f285f62: trunk routed alone on M2 to M6 then held while the signals route; M7 trunk wire 340 to 0 um but 15 nets keep M4 wires of up to 5.6 um between neighbouring leaf buffers; not kept
+layout,trunk-first-m5,route,-0.0072,-0.0283,0.0104,0,0,,,trial from the same database: trunk alone between M5 and M6 and nets with a wire beyond the 1 um stack reach routed again with M2 to M4 blocked around it; trunk report passes (148 nets; 49.7 um on M4 in via stacks); kept
+layout,place-second-repair,place,-0.0258,-0.0263,,,,,88684,trial on the bands from the scan database of f285f62: repair again after legalization; placed setup -79.7 to -25.8 ps (a full adder had been legalized 17 um off a plane macro); kept
+layout,bands-trunk-first,final,-0.0434,-1.2560,0.0114,,0,,,bands with the second placement repair and the trunk routing (flow of 26db940): the tree came out a level deeper and core_clk insertion 425.0 ps at SS; s_axis_tvalid port paths -43.4 ps; not kept
+layout,floorplan-a-first,final,0.0005,0,0.0117,,0,52549,89657,flow of 800ddff on floorplan a: own aged setup -1.3 ps at SS (u_ingest.port_pos[4]); clock slew 46.0 ps at a plane macro buffer on clknet_6_31__f_core_clk; insertion 375.3 ps skew 48.6 ps at SS; not kept
+layout,floorplan-a-closure,final,0.0107,0,0.0099,,0,52549,89657,flow of 125ee95: branches with macro buffers driven by BUFx24 and routed repair below an 8 ps margin; own aged setup +12.5 ps; clock slew within 45 ps; core_clk insertion 373.1 ps skew 47.7 ps at SS; placed setup +16.3 ps; kept
+signoff,release-candidate-125ee95,signoff,0.0140,0,0.0089,,0,52549,108709,clean clone of 125ee95 into an empty build at 8 threads: SIGNOFF FAIL on gatesim alone (12 of 24: the bench counted a random start state's image beat before the first reset as an abort); own checks PASS; final DEF identical to the working tree's
+signoff,release-1.0,signoff,0.0140,0,0.0089,,0,52549,108709,Release 1.0: clean clone of 84e244f into an empty build at 8 threads: SIGNOFF PASS (28 groups); own checks PASS; IR 1.76% VDD 1.68% VSS; power 191.8 mW; make signoff 2923 s; cells are placed instances with fill and taps
+ci,ci-clean-75a042a,ci,,,,,,,,clean clone of 75a042a: .ci/run with an empty HOME passed in 1331 s beside the release run's own checks and hand-off

@@ -2,15 +2,15 @@ name,figure,value
 efi_slice,bench_frame_cycles,1024
 efi_slice,bench_workload_end_ns,30840
 efi_slice,bench_workload_start_ns,10786
-efi_slice,cell_area_um2,13924.7
-efi_slice,core_area_um2,51759.7
-efi_slice,die_area_um2,52540.9
+efi_slice,cell_area_um2,14115.5
+efi_slice,core_area_um2,51764.4
+efi_slice,die_area_um2,52549.2
 efi_slice,excepted_endpoints,0
 efi_slice,exceptions,7
-efi_slice,hold_slack_ns,0.010522
+efi_slice,hold_slack_ns,0.008879
 efi_slice,period_ns,0.714
-efi_slice,power_mw,189.883
-efi_slice,setup_slack_ns,0.00648
+efi_slice,power_mw,191.826
+efi_slice,setup_slack_ns,0.014019
 efi_slice,synth_cells,62204
 efi_slice,timed_endpoints,94206
-efi_slice,wire_length_um,530629
+efi_slice,wire_length_um,577413
