@@ -7,22 +7,15 @@ over it, and time it at the top with its views. The interface specification
 gives the ports and registers, and the specification gives the clocks, resets
 and modes behind them.
 
-The views and every figure below come from the release run of commit 125ee95,
-made in a clean clone of that commit. ``make signoff SIGNOFF_FLAGS=--record``
-built the layout from synthesis to GDS and ran the sign-off, ``make handoff``
-then wrote the views, and ``make handoff-check`` read them back and passed.
-The views' ``source.txt`` reads ``commit 125ee95-dirty``, because the
-sign-off's record had rewritten ``runs/signoff.csv`` in the clone before the
-views were written. No other tracked file differed from the commit.
-
-The sign-off of that run did not pass. Its gate-level simulation of the final
-netlist failed in all 12 tests when the flip-flops start from one of the
-random power-up states (seed 3): in the first cycle after the release of
-``rst_n`` the image stream sent an abort beat that the bench did not expect.
-The same tests passed on the synthesized netlist, and on the final netlist
-from the other three power-up states that were run (all ones, seeds 1 and 2).
-Every other check passed or had nothing to judge. The cause has not been
-found, and the block is not signed off until it is.
+The views and every figure below come from the release run of Release 1.0,
+commit 84e244f, made in a clean clone of that commit into an empty build
+folder. ``make signoff SIGNOFF_FLAGS=--record`` built the layout from synthesis
+to GDS and ran the sign-off, which gave SIGNOFF PASS, and the project's own
+checks, which all passed. ``make handoff`` then wrote the views, and
+``make handoff-check`` read them back and passed. The views' ``source.txt``
+reads ``commit 84e244f-dirty``, because the sign-off's record had rewritten
+``runs/signoff.csv`` in the clone before the views were written. No other
+tracked file differed from the commit.
 
 Views
 -----

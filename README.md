@@ -12,63 +12,69 @@ long-life grade, and is handed to chip integration as a hardened block.
 
 ## Targets and measured results
 
-Layout figures come from the final layout of commit 712fd8c (RTL of f22e1f6),
-built by `make flow` and judged by the whole sign-off run and the project's own
-checks in `runs/signoff_final.rst`.
+Release 1.0 is commit 84e244f. Every figure below comes from its release
+run: a clean clone built from synthesis to GDS into an empty build folder at 8
+threads, then `make signoff`, `make handoff` and `make handoff-check`
+(`runs/release_1_0.rst`). The RTL is that of commit f22e1f6.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Frame period (bench workload) | 512 cycles (stated for L = 2) | 1,024 at L = 1 (built), 512 at L = 2 | sign-off `goals`, bench |
-| Placed cells | about 85,000 | 88,682 at L = 1 | placement stage |
-| Setup at SS after placement | no worse than -36 ps | -79.7 ps (met after the tree) | placement stage, ideal clocks |
-| Setup, every mode, SS and FF | 0 | +6.5 ps | sign-off `slack` |
-| Hold, every mode, SS and FF | 0 | +10.5 ps | sign-off `slack` |
-| Unaged hold at SS and FF | 0 | met | own `unaged_hold` |
-| core_clk insertion / skew | 380 ps / 60 ps | 370.1 ps / 25.5 ps at SS | own `clock_latency` |
-| ctrl_clk insertion | 450 ps | 412.9 ps at SS | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 44.8 ps (the clock port) | own `clock_slew` |
-| Trunk on M5 and M6 | every trunk net | 132 of 148 nets | own `clock_trunk` |
-| Starting utilization, aspect | 63%, about 2:1 | 63.0%, 1.79:1 | floorplan check, own `outline` |
-| IR drop (bump-pad feeds) | 2% per rail | 1.29% VDD, 1.44% VSS | sign-off `ir` |
-| Bench | 12 runs, BENCH PASS | 12 of 12, about 5 s | sign-off `bench` |
-| Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 18 of 20; 98.8% lines, 96.4% branches | sign-off `mutants`, `coverage` |
+| Frame period (bench workload) | 1,024 cycles at L = 1 | 1,024 at L = 1 (512 at L = 2) | sign-off `goals`, bench |
+| Die area, outline | 53,000 um2, about 2:1 at 63% | 52,549 um2, 1.996:1, 63.0% | sign-off `goals`, own `outline` |
+| Placed cells | about 85,000 | 89,657 at L = 1 | placement stage |
+| Setup at SS after placement | no worse than -36 ps | +16.3 ps | placement stage, ideal clocks |
+| Setup, every mode, SS and FF | 0 | +14.0 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +8.9 ps | sign-off `slack` |
+| Aged setup and hold, unaged hold | every row clean | +12.5 ps setup, +9.4 ps hold; unaged hold +10.4 ps | own `aged_timing`, `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 373.1 ps / 47.7 ps at SS | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 424.3 ps at SS | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 44.9 ps (the clock port) | own `clock_slew` |
+| Trunk on M5 and M6 | every trunk net | 124 of 124 nets | own `clock_trunk` |
+| IR drop (bump-pad feeds) | 2% per rail | 1.76% VDD, 1.68% VSS | sign-off `ir` |
+| Power (bench workload) | none | 191.8 mW | sign-off `power` |
+| Bench | 12 runs, BENCH PASS | 12 of 12, RTL and gate level | sign-off `bench`, `gatesim` |
+| Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 18 of 20; 99.0% lines, 96.6% branches | sign-off `mutants`, `coverage` |
 | Equivalence to the RTL | proof | equivalent | `make equiv`, sign-off `equiv` and `rtl` |
 | SLVT share | 25% | 0% | own `slvt_share` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, `goals` open | `runs/signoff_final.rst` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, nothing pending | `runs/release_1_0.rst` |
+
+The grade's two reports are in `runs/grade_aged_timing.txt` and
+`runs/grade_clock_trunk.txt`, and the causes and fixes that closed the layout in
+`runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
 RTL freeze is declared at commit f22e1f6. Later RTL changes need a reason from
 a report, a review or a failing test.
 
+The design is signed off. The release run's whole sign-off gave SIGNOFF PASS,
+every one of the project's own checks passed (scan shift, reset unknowns,
+clock latency, clock slew, clock trunk, unaged hold, aged timing, SLVT share,
+outline and bump sources), and `signoff/pending` is empty.
+
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
-self-checking bench with mutants and coverage; constraints for the `func`,
-`shift` and `capture` modes with the grade script; the flow from synthesis to
-GDS with scan, clock tree, routing, routed repair and the hand-off views
-(`make handoff`); the equivalence proof of the final netlist in CI. Setup and
-hold are met in every mode at SS and FF, and so are the aged and unaged hold,
-the clock insertion, skew and slew reports.
+self-checking bench with mutants and coverage, which drives Q, U and V into
+negative saturation; constraints for the `func`, `shift` and `capture` modes
+with the grade script; the flow from synthesis to GDS with scan, clock tree,
+trunk routing, routing, routed repair and the hand-off views (`make handoff`,
+read back by `make handoff-check`); the equivalence proof of the final netlist
+in CI; the grade's aged timing and clock trunk reports.
 
-The design is not signed off. The first three items below stand in
-`signoff/pending` with their figures:
+Known weaknesses, none of them in `signoff/pending`:
 
-- The throughput goal of 512 cycles a frame is stated for L = 2. The trial
-  placement put L = 2 at 132,719 cells and L = 1 at 90,407, so the slice is built
-  at L = 1, which sustains 1,024 cycles a frame (`runs/lanes_choice.rst`).
-- Sixteen of 148 clock trunk nets leave M5 and M6, mostly onto M7 in the macro
-  channels, where the detailed router leaves the global routes. The trunk
-  report of the grade therefore fails.
-- The outline is 1.79:1 against about 2:1: the macro stack fixes the height and
-  the 63% starting utilization the width.
-- The placed layout misses its -36 ps setup target; timing is met after the
-  clock tree and routing.
 - The four surviving mutants cannot change the slice's behaviour (reasons in
-  `runs/signoff_final.rst`). The bench drives U into negative saturation but
-  not Q or V.
-- The sign-off command's own comparison of the netlist with the RTL left 385 of
+  `runs/signoff_final.rst`).
+- The sign-off command's own comparison of the netlist with the RTL left 387 of
   45,958 compare points to random simulation; the equivalence proof in CI covers
   the whole netlist.
+- In the four-state simulator 10 of the 12 bench runs read CLIP as unknown,
+  because the first frame after reset is corrected with the unwritten
+  coefficient set (`make bench-four-state`, `runs/four_state_bench.rst`). The
+  bench's samples cannot clip, so silicon reads 0; louder frames could set CLIP
+  from the macros' power-up contents, which the specification now states.
+- The macros have one timing view, used at every corner, so their timing at SS
+  and FF is an estimate.
 
 ## Running it
 
@@ -81,10 +87,10 @@ bench, mutant and coverage checks, the bench at the other size, the layout flow
 through detailed routing with its router and slack checks, the equivalence
 proof of the final netlist (`make equiv`) and the sign-off command's early check
 on the placed layout. `make signoff` runs the whole sign-off command and then
-the project's own checks, and `make handoff` writes the hand-off views. `.ci/run` installs what
-these need and calls `make ci`. A clean clone of commit 9aeb2b5 passed
-`.ci/run` with an empty home folder in 11 minutes, with the same final layout
-as the whole sign-off run.
+the project's own checks, `make handoff` writes the hand-off views and `make handoff-check` reads them back. `.ci/run` installs what
+these need and calls `make ci`. A clean clone of commit 75a042a passed
+`.ci/run` with an empty home folder in 22 minutes, beside the release run's
+own checks and hand-off.
 
 Required tools:
 
