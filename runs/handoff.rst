@@ -198,3 +198,20 @@ Not checked
 - The views were not given to the sign-off command, and the SPEF was not compared with the sign-off's extraction.
 - ``clock_latency.txt`` was written by the working tree's ``scripts/clock_latency.py``, which another edit had
   open. Its figures equal those of the earlier hand-off.
+
+Release 1.0
+-----------
+
+The Release 1.0 run wrote and read back the views again, from a clean clone of commit 84e244f and its own layout
+(floorplan a), with ``make handoff`` (6.2 minutes) and ``make handoff-check`` (5.5 minutes) at 8 threads.
+``make handoff-check`` ended with ``handoff-check: PASS (every view read back, every message explained)``. The
+comparison of the abstract with flat timing in the wrapper gave the same pattern as above, for example at SS::
+
+    corner  interface  check  port            flat_ps  abstract_ps  difference_ps
+    SS      s_axis     setup  s_axis_tvalid   15.54    15.53        -0.01
+    SS      m_axis     setup  m_axis_tvalid   77.13    74.0         -3.13
+    SS      s_axil     setup  s_axil_arvalid  254.59   216.93       -37.66
+    SS      sync_in    setup  sync_in         17.22    17.26        0.04
+
+The causes are those given above: the grade's cell derate on the whole output arc, and the clock-path
+pessimism that flat timing takes back on the AXI4-Lite ports. The same items as above were left unchecked.
