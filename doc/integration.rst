@@ -266,6 +266,13 @@ budgets above. The block met setup with 14.0 ps to spare (func at SS,
 Recovery and removal of ``rst_n`` had at least 72.1 and 28.2 ps. Slacks of
 paths through a macro are estimates, as said under Views.
 
+The grade's two reports of the same layout are in the repository:
+``runs/grade_aged_timing.txt`` gives the aged setup and hold and the unaged
+hold of every mode at SS and FF, and ``runs/grade_clock_trunk.txt`` gives the
+wire of every trunk net by layer and the insertion and skew at each corner.
+Keep a few picoseconds of the block's hold margin for the difference between
+its own timing and flat timing at the top.
+
 What the timing view leaves out
 -------------------------------
 
