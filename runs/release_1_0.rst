@@ -37,7 +37,15 @@ run. A candidate run of commit 125ee95 an hour earlier had failed only gate-leve
 fault that counted a random start state's image beat before the first reset (``runs/signoff_closure.rst``);
 84e244f fixes the bench and changes no design file.
 
-The run was not made with ``--release``. A clean clone of 75a042a, which differs from 84e244f only in the pin order
+``make signoff`` does not pass ``--release``, so the release bars were run after it on the same build, with
+``signoff run signoff/efi_slice.toml --release --out build/signoff/release``. The first such run failed only its
+record check, because the clone still held the older ``runs/signoff.csv`` (wire length 530,630 um recorded
+against 577,413 um measured). With the record of this run committed (commit 8556bb5, which changes no design,
+flow or bench file), the release bars gave::
+
+    SIGNOFF PASS efi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A clean clone of 75a042a, which differs from 84e244f only in the pin order
 file under ``doc/``, passed ``.ci/run`` with an empty home folder in 22 minutes.
 
 Figures
