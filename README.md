@@ -50,7 +50,8 @@ a report, a review or a failing test.
 The design is signed off. The release run's whole sign-off gave SIGNOFF PASS,
 every one of the project's own checks passed (scan shift, reset unknowns,
 clock latency, clock slew, clock trunk, unaged hold, aged timing, SLVT share,
-outline and bump sources), and `signoff/pending` is empty.
+outline and bump sources), and `signoff/pending` is empty. The release bars
+(`signoff run --release`) passed on the same build as well, with 29 groups.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
