@@ -38,3 +38,4 @@ signoff,release-candidate-125ee95,signoff,0.0140,0,0.0089,,0,52549,108709,clean 
 signoff,release-1.0,signoff,0.0140,0,0.0089,,0,52549,108709,Release 1.0: clean clone of 84e244f into an empty build at 8 threads: SIGNOFF PASS (28 groups); own checks PASS; IR 1.76% VDD 1.68% VSS; power 191.8 mW; make signoff 2923 s; cells are placed instances with fill and taps
 ci,ci-clean-75a042a,ci,,,,,,,,clean clone of 75a042a: .ci/run with an empty HOME passed in 1331 s beside the release run's own checks and hand-off
 signoff,release-1.0-bars,signoff,0.0140,0,0.0089,,0,52549,108709,signoff --release on the Release 1.0 build with the record of 8556bb5: SIGNOFF PASS (29 groups, record included); an earlier --release run against the older record failed only the record check (wire length)
+ci,ci-clean-92f9686,ci,,,,,,,,clean clone of 92f9686: .ci/run with an empty HOME passed in 1207 s

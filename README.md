@@ -89,9 +89,8 @@ through detailed routing with its router and slack checks, the equivalence
 proof of the final netlist (`make equiv`) and the sign-off command's early check
 on the placed layout. `make signoff` runs the whole sign-off command and then
 the project's own checks, `make handoff` writes the hand-off views and `make handoff-check` reads them back. `.ci/run` installs what
-these need and calls `make ci`. A clean clone of commit 75a042a passed
-`.ci/run` with an empty home folder in 22 minutes, beside the release run's
-own checks and hand-off.
+these need and calls `make ci`. A clean clone of commit 92f9686 passed
+`.ci/run` with an empty home folder in 20 minutes.
 
 Required tools:
 
