@@ -1,7 +1,7 @@
 #!/bin/bash
 # Equivalence of a layout's netlist to the RTL
 #
-#   tools/equiv.sh NETLIST STAGES_DIR WORK_DIR LANES THREADS
+#   tools/equiv.sh NETLIST STAGES_DIR WORK_DIR LANES THREADS [RTL_DIR]
 #
 # Writes the RTL as a reference with gatesyn ref, copies the netlist beside it without the scan outputs, and
 # proves the two equal with eqcheck: scan_en and test_mode held at 0, from a reset on rst_n, the macros compared
@@ -9,6 +9,7 @@
 set -euo pipefail
 netlist=$1 stages=$2 work=$3 lanes=$4 threads=$5
 root=$(pwd)
+rtl_dir=$(realpath "${6:-$root/rtl}")
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 lib=$platform/lib/NLDM
 
@@ -40,7 +41,7 @@ done
 
 # Reference from the RTL, without the scan outputs that the layout drives
 gatesyn ref --top efi_slice -G LANES=$lanes $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(ls "$root"/rtl/*.sv) > "$work/ref.log" 2>&1 \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(ls "$rtl_dir"/*.sv) > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 4; }
 
 # The netlist without its scan outputs, and the synthesis stages as hints
@@ -79,4 +80,4 @@ if [ $status -ne 0 ]; then
   echo "equiv: FAIL (eqcheck exit $status, log in $work/run.log)"
   exit 1
 fi
-echo "equiv: PASS ($netlist equal to the RTL at LANES = $lanes)"
+echo "equiv: PASS ($netlist equal to the RTL in ${6:-rtl} at LANES = $lanes)"

@@ -21,6 +21,15 @@ rm -rf $(2)/constraints
 cp -r constraints $(2)/constraints
 endef
 
+# $(call synth_run_in,LANES,OUT_DIR,SOURCE_DIR) synthesizes the rtl/ and constraints/ folders of SOURCE_DIR, such
+# as a patched copy, with the same script.
+define synth_run_in
+mkdir -p $(2)
+cd $(3) && $(SYNTH_TOOL) $(abspath $(SYNTH_SCRIPT)) $(1) $(abspath $(2)) $(SYNTH_THREADS) 0 \
+  > $(abspath $(2))/synth.log 2>&1 || { tail -40 $(abspath $(2))/synth.log; exit 1; }
+echo "$$(grep -c '^Warning' $(2)/synth.log) warnings in $(2)/synth.log"
+endef
+
 # Trial synthesis at both sizes
 .PHONY: synth-trial synth-units
 synth-trial:
@@ -49,6 +58,7 @@ bench-four-state:
 # Equivalence
 # $(call equiv_run,NETLIST,STAGES_DIR,WORK_DIR) proves the netlist equal to the RTL at LANES, with scan held off
 # and the scan outputs taken off both sides. The synthesis stages guide the search.
+# A fourth argument names another RTL folder, such as a patched copy.
 define equiv_run
-tools/equiv.sh $(1) $(2) $(3) $(LANES) $(THREADS)
+tools/equiv.sh $(1) $(2) $(3) $(LANES) $(THREADS) $(4)
 endef
