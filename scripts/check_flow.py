@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--build", type=Path, required=True, help="the flow's build folder")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--design", default="efi_slice")
+    parser.add_argument("--stage", default="eco", help="the last routed stage, whose reports are judged")
     args = parser.parse_args()
 
     pending = read_pending(args.pending, args.design)
@@ -99,7 +100,7 @@ def main():
 
     # Routing of the last routed database
     # The routed repair writes its own count, or the routing stage's where it had nothing to repair.
-    eco = args.build / "eco"
+    eco = args.build / args.stage
     report = eco / "report.txt"
     if not report.exists():
         say(f"FAIL  {report} is missing, so the router's result is unknown")

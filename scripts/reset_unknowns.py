@@ -14,9 +14,9 @@ TOP = "reset_unknowns_tb"
 BENCH = ROOT / "scripts" / "reset_unknowns_tb.sv"
 
 
-def plant_fault(folder):
+def plant_fault(folder, sources):
     """Copy the register block with bvalid no longer held low by the ctrl domain's reset."""
-    source = ROOT / "rtl" / "axil_regs.sv"
+    source = next(path for path in sources if path.name == "axil_regs.sv")
     text, count = re.subn(r"(assign\s+s_axil_bvalid\s*=\s*bvalid_q)\s*&\s*ctrl_port_en", r"\1",
                           source.read_text())
     if count != 1:
@@ -32,15 +32,16 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="four-state simulator command, with {files} for a file list and {top} for the top")
     parser.add_argument("--selftest", action="store_true", help="run on a copy of the RTL with a handshake ungated")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the root")
     args = parser.parse_args()
 
     folder = WORK / "reset"
     folder.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     sources = [ROOT / name for name in design["files"]]
     sources += sorted((ROOT / "tb" / "models").glob("*.sv")) + [BENCH]
     if args.selftest:
-        swaps = plant_fault(folder)
+        swaps = plant_fault(folder, sources)
         sources = [swaps.get(path, path) for path in sources]
     file_list = folder / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in sources))

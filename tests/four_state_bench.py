@@ -43,9 +43,10 @@ def main():
     parser.add_argument("--only", help="run only the sets whose plusargs contain this text")
     parser.add_argument("--probe", action="store_true", help="include the unknown clip probe")
     parser.add_argument("--folder", default="build/four_state_bench", help="work folder below the repository")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the root")
     arguments = parser.parse_args()
 
-    files, design_files, includes, runs = bench_setup()
+    files, design_files, includes, runs = bench_setup(arguments.design)
     size = f"lanes{arguments.lanes}" if arguments.lanes else "default"
     folder = ROOT / arguments.folder / size
     folder.mkdir(parents=True, exist_ok=True)

@@ -12,9 +12,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 
-def bench_setup():
+def bench_setup(description="design.json"):
     """Return the bench's files, the design's files, include folders and plusargs sets."""
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / description).read_text())
     bench = design["bench"]
     models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.sv"))
     return bench["files"], design["files"] + models, bench.get("inc", []), bench["plusargs"]
@@ -35,8 +35,8 @@ def lanes_copy(bench_file, lanes, folder):
     return copy
 
 
-def build(folder, lanes, jobs):
-    files, design_files, includes, runs = bench_setup()
+def build(folder, lanes, jobs, description):
+    files, design_files, includes, runs = bench_setup(description)
     folder.mkdir(parents=True, exist_ok=True)
     sources = [str(ROOT / name) for name in files]
     if lanes:
@@ -74,14 +74,16 @@ def main():
     parser.add_argument("--only", help="run only the sets whose plusargs contain this text")
     parser.add_argument("--period-ns", default="0.714")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--design", default="design.json", help="design description, relative to the root")
+    parser.add_argument("--folder", default="build/bench", help="work folder below the repository")
     arguments = parser.parse_args()
 
-    folder = ROOT / "build" / "bench" / (f"lanes{arguments.lanes}" if arguments.lanes else "default")
+    folder = ROOT / arguments.folder / (f"lanes{arguments.lanes}" if arguments.lanes else "default")
     if arguments.no_build:
         binary = folder / "obj" / "bench"
-        runs = bench_setup()[3]
+        runs = bench_setup(arguments.design)[3]
     else:
-        binary, runs = build(folder, arguments.lanes, arguments.jobs)
+        binary, runs = build(folder, arguments.lanes, arguments.jobs, arguments.design)
     if arguments.only:
         runs = [run for run in runs if arguments.only in run]
 
