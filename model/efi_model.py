@@ -401,6 +401,19 @@ def image_beats(image):
 
 # Frame and integration
 
+# Frame tag bits
+TAG_ACCUM = 1 << 0
+TAG_FIRST = 1 << 1
+TAG_LAST = 1 << 2
+TAG_VOID = 1 << 3
+TAG_SWAP = 1 << 4
+
+
+def clip_reported(tag, clipped):
+    """Whether a frame's clip sets CLIP: only a frame that the Stokes unit adds to an image reports one."""
+    return bool(clipped) and bool(tag & TAG_ACCUM) and not tag & TAG_VOID
+
+
 def frame_stokes(beats, coefficient_words, mask_words, lanes=2):
     """Stokes values of one frame in raster order, and whether correction clipped."""
     samples = apply_mask(unpack_frame(beats), mask_words)

@@ -260,6 +260,16 @@ def test_correction_clips():
     assert x == (-32768, 0) and not clipped
 
 
+def test_clip_reported_only_from_accumulated_frames():
+    clipping = (model.TAG_ACCUM, model.TAG_ACCUM | model.TAG_FIRST, model.TAG_ACCUM | model.TAG_LAST,
+                model.TAG_ACCUM | model.TAG_FIRST | model.TAG_SWAP)
+    dropped = (0, model.TAG_VOID, model.TAG_ACCUM | model.TAG_VOID, model.TAG_ACCUM | model.TAG_FIRST | model.TAG_VOID)
+    for tag in clipping:
+        assert model.clip_reported(tag, True) and not model.clip_reported(tag, False)
+    for tag in dropped:
+        assert not model.clip_reported(tag, True)
+
+
 def test_single_antenna_stokes():
     # An antenna at the lattice origin gives 4 X and 4 Y at every pixel
     samples = [(0, 0, 0, 0)] * 256
