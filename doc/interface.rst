@@ -40,6 +40,11 @@ samples the release of ``rst_n`` (see the specification, section Release
 sequence). The AXI4-Lite ports are timed against ctrl_clk as it arrives at the
 slice's registers.
 
+Sample beats are accepted from E10 on, and the frames taken before ENABLE is set
+are dropped without setting CLIP. Before you set ENABLE, load a
+coefficient set and make it active (CMD.SWAP), so that no accumulated frame is
+corrected with the coefficient macros' power-up contents.
+
 Every stream port and ``sync_in`` goes straight to a register. The handshake
 outputs fall in the same instant as the reset of the logic behind them is
 asserted, and no port accepts a transfer while that logic is in reset:
@@ -182,13 +187,17 @@ ERROR
   0     LOSS_OF_SYNC   a sync on a frame whose count is not 0, or a count of 0 with no sync
   1     OVERRUN        an integration ended while the previous image was still being sent
   2     SATURATION     an accumulator saturated
-  3     CLIP           a corrected component was clipped to 16 bits, in a dropped frame too
+  3     CLIP           a corrected component of an accumulated frame was clipped to 16 bits
   4     SHORT_FRAME    a frame ended with ``tlast`` before beat 63
   5     LONG_FRAME     a frame had no ``tlast`` on beat 63
   ===== ============== ==================================================
 
-  The coefficient macros are not cleared by reset, so clear CLIP after the first
-  coefficient set has been made active.
+  A frame that is dropped (taken while the slice is disabled or waiting for a
+  sync) or malformed sets no CLIP, so the coefficient macros' power-up contents
+  never set it. Load a coefficient set and make it active before you set ENABLE:
+  frames accumulated with a set that was never loaded are corrected with whatever
+  the macros hold and can set CLIP. Release 1.0 sets CLIP for dropped and
+  malformed frames too, so there clear ERROR after the first swap.
 
 FRAME_COUNT, IMAGE_COUNT, DROP_COUNT, BAD_FRAME_COUNT
   32-bit counters that wrap: frames started, complete images sent, integrations

@@ -203,7 +203,7 @@ The correction forms ``X' = Jxx X + Jxy Y`` and ``Y' = Jyx X + Jyy Y`` for each
 pixel. Each coefficient is 8 + 8 bits, two's complement, with 6 fraction bits
 (64 is 1.0). A complex product is ``re = Jr Xr - Ji Xi``, ``im = Jr Xi + Ji Xr``.
 Each component of the sum is rounded, ``(x + 32) >>> 6``, and clipped to 16 bits.
-A clip sets the CLIP error bit.
+A clip in an accumulated frame sets the CLIP error bit.
 
 A coefficient word (256x128) holds one pair:
 
@@ -226,11 +226,24 @@ frame remains between ingest and the plane write. A frame accepted before the
 slice was disabled is therefore still corrected with the coefficients of its own
 integration.
 
-A frame that is dropped at the Stokes unit has still been corrected, and a clip
-in it sets CLIP like any other. The coefficient macros are not cleared by reset,
-so until the first set has been loaded and made active, frames accepted while
-the slice is disabled are corrected with the macros' power-up contents and can
-set CLIP. Clear ERROR after the first swap.
+Only a frame that the Stokes unit adds to an image reports a clip, that is a
+frame whose tag has accum set and void clear. The clip of a pair is gated with
+its frame's tag before it is registered, so CLIP is set one core cycle after the
+correction passes the clipped pair on, as before. Every frame is corrected, but a
+frame that is dropped (taken while the slice is disabled or waiting for a sync)
+or void sets no CLIP (a void frame still sets SHORT_FRAME or LONG_FRAME). A frame
+of an integration that is later discarded, by
+a realigning sync or by clearing ENABLE, has been accumulated by the time the
+discard is decided, and a clip in it sets CLIP.
+
+The coefficient macros are not cleared by reset. Frames taken while ENABLE is
+clear are dropped, so the macros' power-up contents never set CLIP. If the slice is enabled with a set that was
+never loaded, the accumulated frames are corrected with whatever the macros
+hold, the image is meaningless, and a clip in any of those frames sets CLIP.
+Load a set and swap it in before you set ENABLE.
+
+Release 1.0 sets CLIP for a clip in a dropped or void frame too, so that after
+reset its ERROR register must be cleared once the first set has been swapped in.
 
 Stokes accumulation
 ~~~~~~~~~~~~~~~~~~~
@@ -355,6 +368,10 @@ second stage of its domain's reset synchronizer, which ``rst_n`` sets
 asynchronously. ``rst_n`` reaches no other register or gate.
 
 ``rst_n`` must stay low for at least 2 core cycles.
+
+Sample beats are accepted from E10 on. Until ENABLE is set, their frames are
+dropped at the Stokes unit and set no CLIP, although the coefficient macros
+still hold their power-up contents (see Correction).
 
 Core reset
 ~~~~~~~~~~
