@@ -202,7 +202,7 @@ OTHER_LANES := $(if $(filter 1,$(LANES)),2,1)
 
 .PHONY: ci model-check unit-tests function bench-other-lanes early
 
-ci: model-check unit-tests function bench-other-lanes flow equiv early
+ci: model-check unit-tests function bench-other-lanes flow equiv early eco1-ci
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -339,6 +339,9 @@ $(HANDOFF_CHECK)/wrapper_%.sdc: $(HANDOFF_CHECK)/flat_func_%.timer.log scripts/h
 	$(PYTHON) scripts/handoff_wrapper.py --design $(DESIGN) --netlist $(HANDOFF)/$(DESIGN).v \
 	  --sdc $(HANDOFF)/$(DESIGN)_func_$*.sdc --references $(HANDOFF_CHECK)/reference_$*.tsv \
 	  --verilog-out $(HANDOFF_CHECK)/wrapper_$*.v --sdc-out $@
+
+# First functional ECO
+include eco/eco1.mk
 
 # Sign-off run and the project's own checks
 include scripts/own_checks.mk

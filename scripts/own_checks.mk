@@ -4,11 +4,19 @@ OWN_CHECK_DEF = $(BUILD)/final/$(DESIGN).def
 OWN_CHECK_JOBS ?= 2
 REPORT_DIR ?= $(BUILD)/reports
 
+# The layout's sign-off configuration and design description, for the checks that compare with them
+OWN_CHECK_CONFIG ?= signoff/$(DESIGN).toml
+OWN_CHECK_DESIGN ?= design.json
+
+# Work folder of the checks, one for each layout
+OWN_CHECKS_WORK ?= build/own_checks
+export OWN_CHECKS_WORK
+
 OWN_CHECKS := scan_shift reset_unknowns clock_latency clock_slew clock_trunk unaged_hold aged_timing slvt_share \
   outline bump_sources
 
 scan_shift_ARGS = --def $(OWN_CHECK_DEF) --chains $(BUILD)/scan/chains.txt --jobs $(OWN_CHECK_JOBS)
-reset_unknowns_ARGS = --simulator '$(FOUR_STATE_SIM)'
+reset_unknowns_ARGS = --simulator '$(FOUR_STATE_SIM)' --design $(OWN_CHECK_DESIGN)
 clock_latency_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 clock_slew_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 clock_trunk_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(REPORT_DIR)/clock_trunk.txt
@@ -16,19 +24,21 @@ unaged_hold_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 aged_timing_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(REPORT_DIR)/aged_timing.txt
 slvt_share_ARGS = --def $(OWN_CHECK_DEF)
 outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).def
-bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check signoff/$(DESIGN).toml
+bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check $(OWN_CHECK_CONFIG)
 
 .PHONY: signoff own-checks grade-reports grade-excerpts
 
-# Run the sign-off command, then the own checks
+# Run the sign-off command and the own checks on the released layout, then on the layout of ECO 1
 # Both run to the end whatever fails first, so that one run shows everything that is open.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final/$(DESIGN).gds
+signoff: $(BUILD)/final/$(DESIGN).gds $(ECO1_SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_CHECKS) || status=1; \
 	exit $$status
 
 own-checks:
