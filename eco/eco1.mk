@@ -88,8 +88,10 @@ eco1-check-flow: $(ECO1)/final/$(DESIGN).gds
 	$(PYTHON) scripts/check_flow.py --build $(ECO1) --stage route --pending signoff/pending --design $(DESIGN)
 
 # Equivalence of the patched layout's netlist to the patched RTL, with scan held off
-eco1-equiv: $(ECO1)/final/$(DESIGN).gds $(ECO1_SRC)/done
-	$(call equiv_run,$(ECO1)/final/$(DESIGN).v,$(BUILD)/synth/stages,$(ECO1)/equiv,$(ECO1_SRC)/rtl)
+# The stages of the patched synthesis guide the search. With those of the released one, the proof had not ended
+# after 20 minutes.
+eco1-equiv: $(ECO1)/final/$(DESIGN).gds $(ECO1)/synth/$(DESIGN).v
+	$(call equiv_run,$(ECO1)/final/$(DESIGN).v,$(ECO1)/synth/stages,$(ECO1)/equiv,$(ECO1_SRC)/rtl)
 
 # Sign-off of the patched layout
 # make signoff runs this configuration and the own checks on the patched layout after the released one's.
@@ -119,13 +121,15 @@ eco1-four-state: $(ECO1_SRC)/done
 
 # Checks of the ECO in continuous integration
 # The patch is applied to the layout that CI has just built, and its router markers, slack and equivalence to
-# the patched RTL are checked, with the patched bench in both simulators.
+# the patched RTL are checked, with the patched bench at both sizes in both simulators. Mutants and coverage of
+# the patched RTL run in its sign-off.
 .PHONY: eco1-ci eco1-function eco1-bench
 
-eco1-ci: eco1 eco1-equiv eco1-function eco1-bench eco1-four-state
+eco1-ci: eco1 eco1-equiv eco1-bench eco1-four-state
 
 eco1-function: $(ECO1_SRC)/done
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco1_function
 
 eco1-bench: $(ECO1_SRC)/done
-	$(PYTHON) tests/run_bench.py --design $(ECO1_DESIGN) --folder $(ECO1)/bench --lanes $(OTHER_LANES)
+	$(PYTHON) tests/run_bench.py --design $(ECO1_DESIGN) --folder $(ECO1)/bench --lanes 1 --jobs 4
+	$(PYTHON) tests/run_bench.py --design $(ECO1_DESIGN) --folder $(ECO1)/bench --lanes 2 --jobs 4
