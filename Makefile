@@ -228,10 +228,16 @@ bench-other-lanes:
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
 
+# First functional ECO
+include eco/eco1.mk
+
 # Hand-off views: GDS, abstract, netlist, timing views and parasitics at each corner, constraints
 # Each corner's views come from a layout session of their own, and the timer resolves each mode's constraints
 # at each corner. HANDOFF_THREADS sets their threads and leaves the stage keys, which hold THREADS, alone.
-HANDOFF := $(BUILD)/handoff
+# The views are those of Release 1.1, the layout of ECO 1. HANDOFF_LAYOUT=$(BUILD) hands over Release 1.0.
+HANDOFF_LAYOUT ?= $(ECO1)
+HANDOFF_FINAL := $(HANDOFF_LAYOUT)/final
+HANDOFF := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
 HANDOFF_THREADS ?= $(THREADS)
@@ -251,9 +257,9 @@ handoff: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDC
 	@ls -l $(HANDOFF)
 
 # A copy is rewritten only when it differs, so a netlist left by an older hand-off is replaced too.
-$(HANDOFF_COPIES): $(FINAL)/$(DESIGN).gds FORCE
+$(HANDOFF_COPIES): $(HANDOFF_FINAL)/$(DESIGN).gds FORCE
 	@mkdir -p $(@D)
-	cmp -s $(FINAL)/$(@F) $@ || cp $(FINAL)/$(@F) $@
+	cmp -s $(HANDOFF_FINAL)/$(@F) $@ || cp $(HANDOFF_FINAL)/$(@F) $@
 
 # The grade script is handed over for the top. The written constraints already hold its derates.
 $(HANDOFF)/grade.tcl: constraints/grade.tcl
@@ -262,9 +268,9 @@ $(HANDOFF)/grade.tcl: constraints/grade.tcl
 
 # Timing view, parasitics and, at SS, the abstract of one corner
 # GRADE_AGED is dropped so that the views always carry the end-of-life grade.
-$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).gds flow/handoff.tcl $(FLOW_COMMON) $(SDC_INPUTS)
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_FINAL)/$(DESIGN).gds flow/handoff.tcl $(FLOW_COMMON) $(SDC_INPUTS)
 	@mkdir -p $(HANDOFF)/logs
-	env -u GRADE_AGED HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS) \
+	env -u GRADE_AGED HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS) BUILD_DIR=$(HANDOFF_LAYOUT) \
 	  $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/views_$*.log; exit 1; }
 
@@ -286,18 +292,18 @@ $(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF)/$(
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-$(HANDOFF)/pin_order.csv: $(FINAL)/$(DESIGN).gds scripts/pin_order.py
+$(HANDOFF)/pin_order.csv: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/pin_order.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $(FINAL)/$(DESIGN).def --out $@
+	$(PYTHON) scripts/pin_order.py $(HANDOFF_FINAL)/$(DESIGN).def --out $@
 
-$(HANDOFF)/clock_latency.txt: $(FINAL)/$(DESIGN).gds scripts/clock_latency.py
+$(HANDOFF)/clock_latency.txt: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/clock_latency.py
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/clock_latency.py --def $(FINAL)/$(DESIGN).def --table $@
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/clock_latency.py --def $(HANDOFF_FINAL)/$(DESIGN).def --table $@
 
 # The checkout that the layout's stage keys were last brought up to date with
-$(HANDOFF)/source.txt: $(FINAL)/$(DESIGN).gds
+$(HANDOFF)/source.txt: $(HANDOFF_FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D)
-	{ echo "commit $$(git describe --always --dirty)"; echo "final key $$(cut -c1-16 $(FINAL)/key)"; } > $@
+	{ echo "commit $$(git describe --always --dirty)"; echo "final key $$(cut -c1-16 $(HANDOFF_FINAL)/key)"; } > $@
 
 # Read-back of the views
 # Each mode and corner is read in a fresh session of the layout tool and of the timer, and so is the timing view
@@ -339,9 +345,6 @@ $(HANDOFF_CHECK)/wrapper_%.sdc: $(HANDOFF_CHECK)/flat_func_%.timer.log scripts/h
 	$(PYTHON) scripts/handoff_wrapper.py --design $(DESIGN) --netlist $(HANDOFF)/$(DESIGN).v \
 	  --sdc $(HANDOFF)/$(DESIGN)_func_$*.sdc --references $(HANDOFF_CHECK)/reference_$*.tsv \
 	  --verilog-out $(HANDOFF_CHECK)/wrapper_$*.v --sdc-out $@
-
-# First functional ECO
-include eco/eco1.mk
 
 # Sign-off run and the project's own checks
 include scripts/own_checks.mk
