@@ -14,3 +14,18 @@ efi_slice,setup_slack_ns,0.014019
 efi_slice,synth_cells,62204
 efi_slice,timed_endpoints,94206
 efi_slice,wire_length_um,577413
+efi_slice_eco1,bench_frame_cycles,1024
+efi_slice_eco1,bench_workload_end_ns,30840
+efi_slice_eco1,bench_workload_start_ns,10786
+efi_slice_eco1,cell_area_um2,14115.7
+efi_slice_eco1,core_area_um2,51764.4
+efi_slice_eco1,die_area_um2,52549.2
+efi_slice_eco1,excepted_endpoints,0
+efi_slice_eco1,exceptions,7
+efi_slice_eco1,hold_slack_ns,0.008879
+efi_slice_eco1,period_ns,0.714
+efi_slice_eco1,power_mw,191.826
+efi_slice_eco1,setup_slack_ns,0.014019
+efi_slice_eco1,synth_cells,62744
+efi_slice_eco1,timed_endpoints,94206
+efi_slice_eco1,wire_length_um,577494
