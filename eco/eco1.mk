@@ -133,3 +133,15 @@ eco1-function: $(ECO1_SRC)/done
 eco1-bench: $(ECO1_SRC)/done
 	$(PYTHON) tests/run_bench.py --design $(ECO1_DESIGN) --folder $(ECO1)/bench --lanes 1 --jobs 4
 	$(PYTHON) tests/run_bench.py --design $(ECO1_DESIGN) --folder $(ECO1)/bench --lanes 2 --jobs 4
+
+# Picture of the patched region, with the new gates and the rerouted nets highlighted
+ECO1_FIGURE := doc/figures/$(DESIGN)_eco1.png
+
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_FIGURE)
+
+$(ECO1_FIGURE): $(ECO1)/final/key scripts/eco1_picture.tcl | $(ECO1)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FIGURE=$@ ROUTED_DEF=$(ECO1)/final/$(DESIGN).def \
+	  ECO_NETS="$$(tr '\n' ' ' < $(ECO1)/edit/touched.txt)" openroad -no_init -no_splash -gui scripts/eco1_picture.tcl
