@@ -68,7 +68,7 @@ First review
      - Two sinks that share only the first 70 ps of the tree: derates alone spread their arrivals by 41 ps, and uncertainty adds 20.
      - serious
      - Insertion delay and skew are measured as sink arrivals at each corner without derates or uncertainty.
-     - clock report at every corner on the routed layout (not run yet)
+     - own check ``clock_latency`` at SS, TT and FF on the routed layout, run by ``make signoff`` on both layouts (``runs/release_1_1.rst``)
    * - DR-11
      - The corner-turn band carries about 2.9 W/mm2 of macro power; single feed points every 40 um give about 3.1% of drop.
      - serious
@@ -167,5 +167,5 @@ These cases were found on the routed layout and in the four-state bench.
    * - DR-24
      - After reset, frames taken while the slice is disabled are corrected with the unwritten coefficient set, and a clip from the macros' power-up contents sets the sticky CLIP bit.
      - minor
-     - No change to the logic. The specification and the register map tell you to clear ERROR after the first swap.
-     - four-state bench run (``runs/four_state_bench.rst``)
+     - ECO 1 (Release 1.1) gates the clip of each pair with its frame's accum and void bits, so only accumulated frames report a clip. The specification and the register map tell you to load and swap a set before you set ENABLE. Release 1.0 is unchanged and still needs ERROR cleared after the first swap.
+     - bench ``saturation`` on the patched design (a clipping frame taken while disabled, while waiting for a sync, accumulated and void); four-state bench, 12 of 12 at L = 1 and 2 (``runs/four_state_bench.rst``, section ECO 1); ``runs/eco1.rst``

@@ -130,3 +130,39 @@ What is left open
   unknown CLIP until then. Neither was done, because the bench's expectation is correct.
 - Only seed 1 of the random start was run. The filled set was run on ``paced`` alone, and no gate-level netlist
   was simulated.
+
+ECO 1
+-----
+
+ECO 1 gates the clip of each pair with its frame's tag, so that only frames with accum set and void clear
+report a clip (the specification, section Correction). The same script ran on the patched design,
+``python3 tests/four_state_bench.py --probe --design eco/design.json`` at L = 1 and L = 2, with the command of
+``tools/tools.mk`` (``make eco1-four-state``). All 12 sets pass at both sizes.
+
+======================  ================  ================
+Set                     L = 1             L = 2
+======================  ================  ================
+workload                pass, 0.7 s       pass, 0.5 s
+paced                   pass, 0.7 s       pass, 0.4 s
+gaps                    pass, 0.7 s       pass, 0.8 s
+sync                    pass, 0.4 s       pass, 1.1 s
+tlast                   pass, 0.6 s       pass, 0.5 s
+stall                   pass, 0.5 s       pass, 0.4 s
+registers               pass, 0.2 s       pass, 0.1 s
+coef                    pass, 0.4 s       pass, 0.4 s
+mask                    pass, 0.5 s       pass, 0.4 s
+saturation              pass, 5.5 s       pass, 4.9 s
+core_reset              pass, 0.4 s       pass, 0.7 s
+reset                   pass, 0.5 s       pass, 0.4 s
+======================  ================  ================
+
+The probe still finds the clip unknown in the first frame after reset (1,024 cycles at L = 1, 512 at L = 2),
+because that frame is corrected with the unwritten set 0. The frame is taken while ENABLE is 0, so its tag
+masks the flag and CLIP stays known. No set but ``reset`` prints an ``XFLAG`` line.
+
+In the ``reset`` set CLIP is still unknown for two spells at each size (cycles 2,189 to 5,487 and 8,761 to
+12,011 at L = 1, 1,165 to 2,927 and 4,665 to 6,379 at L = 2). Those frames are accumulated with ENABLE set on
+the never-written set 0, which the specification now names as the case in which CLIP can be set by the
+macros' contents. The probe finds 5 pairs at L = 1 and 4 at L = 2 that could clip, up to 61,440. The set
+passes because a block reset clears ERROR before the bench reads it, and the bench's model takes a set that
+was never written not to clip. Only seed 1 was run.
