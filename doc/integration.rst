@@ -7,21 +7,28 @@ over it, and time it at the top with its views. The interface specification
 gives the ports and registers, and the specification gives the clocks, resets
 and modes behind them.
 
-The views and every figure below come from the release run of Release 1.0,
-commit 84e244f, made in a clean clone of that commit into an empty build
-folder. ``make signoff SIGNOFF_FLAGS=--record`` built the layout from synthesis
-to GDS and ran the sign-off, which gave SIGNOFF PASS, and the project's own
-checks, which all passed. ``make handoff`` then wrote the views, and
-``make handoff-check`` read them back and passed. The views' ``source.txt``
-reads ``commit 84e244f-dirty``, because the sign-off's record had rewritten
-``runs/signoff.csv`` in the clone before the views were written. No other
-tracked file differed from the commit.
+The views and every figure below come from the release run of Release 1.1,
+commit 80e6976, made in a clean clone of that commit into an empty build
+folder. Release 1.1 is the layout of Release 1.0 with ECO 1, which adds two
+gates so that the CLIP error bit reports only clips in accumulated frames (see
+Software below). ``make signoff SIGNOFF_FLAGS=--record`` built Release 1.0 from
+synthesis to GDS, applied the ECO and signed off both layouts, which gave
+SIGNOFF PASS, and ran the project's own checks on both, which all passed.
+``make handoff`` then wrote the views of Release 1.1, and ``make handoff-check``
+read them back and passed. The views' ``source.txt`` reads
+``commit 80e6976-dirty``, because the sign-off's record had rewritten
+``runs/signoff.csv`` and the grade reports in the clone before the views were
+written. No other tracked file differed from the commit.
+
+The ECO moved no pin, cell or clock wire, so the outline, pins, supply, clock
+tree, port budgets and every timing figure below are those of Release 1.0.
+The views of Release 1.0 are written with ``make handoff HANDOFF_LAYOUT=build/efi_slice``.
 
 Views
 -----
 
-``make handoff`` writes the views from the final layout into
-``build/efi_slice/handoff``. Each timing view and each SPEF is written in a
+``make handoff`` writes the views from the final layout of Release 1.1 into
+``build/efi_slice_eco1/handoff``. Each timing view and each SPEF is written in a
 session of its own at one corner, so that the fast view carries the fast
 clock-to-output.
 
@@ -189,6 +196,20 @@ together, with the same ctrl_clk phase. A core reset (CMD.CORE_RESET) lasts
 16 core cycles after the open image has been closed. Wait until
 CORE_RESET_BUSY reads 0 before you access the slice again.
 
+Software
+--------
+
+After reset, load a coefficient set into the shadow set and make it active
+with CMD.SWAP, which is taken at once while the slice is disabled, before you
+set CTRL.ENABLE. In Release 1.1 the frames taken while ENABLE is clear are
+dropped without setting CLIP, so ERROR reads 0 after reset whatever the
+coefficient macros hold. A clip in an accumulated frame sets CLIP one core cycle
+after the clipped pair leaves the correction, as in Release 1.0. If you enable
+the slice with a set that was never loaded, the accumulated frames are
+corrected with the macros' power-up contents and can set CLIP. Release 1.0 also
+sets CLIP for dropped and malformed frames, so with it clear ERROR after the
+first swap.
+
 Port budgets
 ------------
 
@@ -295,8 +316,8 @@ Port                   Corner  Check  Flat (ps)  Abstract (ps)  Difference
 ``s_axil_arvalid``     SS      setup  254.59     216.93         -37.66
 ``s_axil_wvalid``      FF      setup  426.12     407.35         -18.77
 ``s_axil_wdata[17]``   FF      hold   46.60      27.72          -18.88
-``s_axis_tready``      FF      setup  187.22     183.24         -3.98
-``m_axis_tvalid``      SS      setup  77.13      74.00          -3.13
+``s_axis_tready``      FF      setup  187.23     183.24         -3.99
+``m_axis_tvalid``      SS      setup  77.12      74.00          -3.12
 ====================== ======= ====== ========== ============== ==========
 
 The outputs read 2 to 4 ps worse for setup because the grade at the top

@@ -215,3 +215,18 @@ comparison of the abstract with flat timing in the wrapper gave the same pattern
 
 The causes are those given above: the grade's cell derate on the whole output arc, and the clock-path
 pessimism that flat timing takes back on the AXI4-Lite ports. The same items as above were left unchecked.
+
+Release 1.1
+-----------
+
+The Release 1.1 run wrote the views of the patched layout (``build/efi_slice_eco1/handoff``) from a clean clone
+of commit 80e6976, with ``make handoff`` (8.9 minutes) and ``make handoff-check`` (5.1 minutes) at 8 threads.
+``make handoff-check`` ended with ``handoff-check: PASS (every view read back, every message explained)``. The
+pin order equals ``doc/handoff/pin_order.csv``, and the comparison in the wrapper gave the Release 1.0 figures
+within 0.01 ps, for example at SS::
+
+    corner  interface  check  port            flat_ps  abstract_ps  difference_ps
+    SS      s_axis     setup  s_axis_tvalid   15.54    15.53        -0.01
+    SS      m_axis     setup  m_axis_tvalid   77.12    74.0         -3.12
+    SS      s_axil     setup  s_axil_arvalid  254.59   216.93       -37.66
+    SS      sync_in    setup  sync_in         17.22    17.26        0.04

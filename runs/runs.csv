@@ -39,3 +39,8 @@ signoff,release-1.0,signoff,0.0140,0,0.0089,,0,52549,108709,Release 1.0: clean c
 ci,ci-clean-75a042a,ci,,,,,,,,clean clone of 75a042a: .ci/run with an empty HOME passed in 1331 s beside the release run's own checks and hand-off
 signoff,release-1.0-bars,signoff,0.0140,0,0.0089,,0,52549,108709,signoff --release on the Release 1.0 build with the record of 8556bb5: SIGNOFF PASS (29 groups, record included); an earlier --release run against the older record failed only the record check (wire length)
 ci,ci-clean-92f9686,ci,,,,,,,,clean clone of 92f9686: .ci/run with an empty HOME passed in 1207 s
+eco1,eco1-and3-register,eco,-0.0197,-0.0197,0.0099,,0,,108710,ECO 1 first version: one AND3 in front of the clip register on the released final database; flow setup at SS fell from +31.1 to -19.7 ps on the clip path and repair changed nothing but took the wires off 400 nets
+eco1,eco1-and3-oa21,signoff,0.0140,0,0.0089,,0,52549,108710,ECO 1 second version: one AND3 on the B pin of the OA21 that forms the clip register's input; whole sign-off failed electrical (229 ps slew at SS on the gate's input; the tag nets ran 118 um from an inverter and a flop) and frozen (no exceptions yet)
+eco1,eco1-two-gates,eco,0.0107,0,0.0099,,0,,108711,ECO 1 as released: AND2x4 by the tag flops and AND2x2 at the head of the valid chain; flow timing unchanged from Release 1.0; touched nets at most 48.3 ps of slew; 0 router violations; no repair
+ci,ci-clean-f1e1538,ci,,,,,,,,clean clone of f1e1538: .ci/run with an empty HOME passed in 1657 s (ECO 1 included) beside a hand-off run and two equivalence runs
+signoff,release-1.1,signoff,0.0140,0,0.0089,,0,52549,108711,clean clone of 80e6976: make signoff SIGNOFF_FLAGS=--record gave SIGNOFF PASS for efi_slice (28 groups) and efi_slice_eco1 (29) with own checks PASS on both layouts in 81.7 min; the handoff of Release 1.1 took 8.9 min

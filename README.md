@@ -10,72 +10,114 @@ long-life grade, and is handed to chip integration as a hardened block.
 
 ![Routed layout](doc/figures/efi_slice_routed.png)
 
-## Targets and measured results
+## Releases
 
-Release 1.0 is commit 84e244f. Every figure below comes from its release
-run: a clean clone built from synthesis to GDS into an empty build folder at 8
-threads, then `make signoff`, `make handoff` and `make handoff-check`
-(`runs/release_1_0.rst`). The RTL is that of commit f22e1f6.
-
-| Target | Limit | Measured | Source |
+| Release | Commit | Layout | Signed off |
 |---|---|---|---|
-| Frame period (bench workload) | 1,024 cycles at L = 1 | 1,024 at L = 1 (512 at L = 2) | sign-off `goals`, bench |
-| Die area, outline | 53,000 um2, about 2:1 at 63% | 52,549 um2, 1.996:1, 63.0% | sign-off `goals`, own `outline` |
-| Placed cells | about 85,000 | 89,657 at L = 1 | placement stage |
-| Setup at SS after placement | no worse than -36 ps | +16.3 ps | placement stage, ideal clocks |
-| Setup, every mode, SS and FF | 0 | +14.0 ps | sign-off `slack` |
-| Hold, every mode, SS and FF | 0 | +8.9 ps | sign-off `slack` |
-| Aged setup and hold, unaged hold | every row clean | +12.5 ps setup, +9.4 ps hold; unaged hold +10.4 ps | own `aged_timing`, `unaged_hold` |
-| core_clk insertion / skew | 380 ps / 60 ps | 373.1 ps / 47.7 ps at SS | own `clock_latency` |
-| ctrl_clk insertion | 450 ps | 424.3 ps at SS | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 44.9 ps (the clock port) | own `clock_slew` |
-| Trunk on M5 and M6 | every trunk net | 124 of 124 nets | own `clock_trunk` |
-| IR drop (bump-pad feeds) | 2% per rail | 1.76% VDD, 1.68% VSS | sign-off `ir` |
-| Power (bench workload) | none | 191.8 mW | sign-off `power` |
-| Bench | 12 runs, BENCH PASS | 12 of 12, RTL and gate level | sign-off `bench`, `gatesim` |
-| Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 18 of 20; 99.0% lines, 96.6% branches | sign-off `mutants`, `coverage` |
-| Equivalence to the RTL | proof | equivalent | `make equiv`, sign-off `equiv` and `rtl` |
-| SLVT share | 25% | 0% | own `slvt_share` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, nothing pending | `runs/release_1_0.rst` |
+| 1.1 | 80e6976 | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
+| 1.0 | 84e244f | in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
+
+Release 1.1 is the one to integrate. ECO 1 makes the CLIP error bit report a
+clip only in a frame that the Stokes unit accumulates into an image, where
+Release 1.0 also reported clips in dropped and void frames, and so could be set
+by the coefficient macros' power-up contents after reset. It is a functional
+ECO on the signed-off layout of Release 1.0: two gates added on the fillers
+nearest them, five nets rerouted, and no other cell, net or clock wire changed
+(`runs/eco1.rst`, and the picture of the patched region in
+`doc/figures/efi_slice_eco1.png`). The RTL in `rtl/` stays that of Release 1.0,
+frozen at commit f22e1f6, and the change is the patch in `eco/`.
+
+Every figure below comes from the release run of Release 1.1: a clean clone of
+commit 80e6976 built from synthesis to GDS into an empty build folder at 8
+threads, then `make signoff` (both configurations and the own checks on both
+layouts), `make handoff` and `make handoff-check` (`runs/release_1_1.rst`),
+except the four-state bench, which CI ran on a clean clone of f1e1538. The
+Release 1.0 layout of that run is byte for byte the one of its own release run
+(`runs/release_1_0.rst`).
+
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Frame period (bench workload) | 1,024 cycles at L = 1 | 1,024 at L = 1 (512 at L = 2) | the same | sign-off `goals`, bench |
+| Die area, outline | 53,000 um2, about 2:1 at 63% | 52,549 um2, 1.996:1, 63.0% | the same | sign-off `goals`, own `outline` |
+| Placed cells | about 85,000 | 89,657 at L = 1 after placement, and the 2 gates of ECO 1 | 89,657 | placement stage, sign-off `frozen` |
+| Setup at SS after placement | no worse than -36 ps | +16.3 ps | the same | placement stage, ideal clocks |
+| Setup, every mode, SS and FF | 0 | +14.0 ps | +14.0 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +8.9 ps | +8.9 ps | sign-off `slack` |
+| Aged setup and hold, unaged hold | every row clean | +12.5 ps setup, +9.4 ps hold; unaged hold +10.4 ps | the same | own `aged_timing`, `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 373.1 ps / 47.7 ps at SS | the same | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 424.3 ps at SS | the same | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 44.9 ps (the clock port) | the same | own `clock_slew` |
+| Trunk on M5 and M6 | every trunk net | 124 of 124 nets | the same | own `clock_trunk` |
+| IR drop (bump-pad feeds) | 2% per rail | 1.76% VDD, 1.68% VSS | the same | sign-off `ir` |
+| Power (bench workload) | none | 191.8 mW | 191.8 mW | sign-off `power` |
+| Bench | 12 runs, BENCH PASS | 12 of 12, RTL and gate level, patched bench | 12 of 12 | sign-off `bench`, `gatesim` |
+| Four-state bench | 12 runs at L = 1 and 2 | 12 of 12 at each size (CI) | 2 of 12 at each size | `make eco1-four-state`, `make bench-four-state` |
+| Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 18 of 20; 99.0% lines, 96.7% branches | 28 of 30 / 18 of 20; 99.0%, 96.6% | sign-off `mutants`, `coverage` |
+| Equivalence to the RTL | proof | equivalent to the patched RTL | equivalent | `make eco1-equiv`, `make equiv`, sign-off `equiv` and `rtl` |
+| ECO: cells added, removed, resized, moved; nets rerouted | 2, 0, 0, 0; 5 | 2, 0, 0, 0; 5 | - | sign-off `frozen`, `goals` |
+| SLVT share | 25% | 0% | 0% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, nothing pending | SIGNOFF PASS, 28 groups | `runs/release_1_1.rst` |
 
 The grade's two reports are in `runs/grade_aged_timing.txt` and
-`runs/grade_clock_trunk.txt`, and the causes and fixes that closed the layout in
-`runs/signoff_closure.rst`.
+`runs/grade_clock_trunk.txt`, written from the Release 1.1 layout, and the
+causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit f22e1f6. Later RTL changes need a reason from
-a report, a review or a failing test.
-
-The design is signed off. The release run's whole sign-off gave SIGNOFF PASS,
-every one of the project's own checks passed (scan shift, reset unknowns,
-clock latency, clock slew, clock trunk, unaged hold, aged timing, SLVT share,
-outline and bump sources), and `signoff/pending` is empty. The release bars
-(`signoff run --release`) passed on the same build as well, with 29 groups.
+Both releases are signed off. In the release run both configurations gave
+SIGNOFF PASS, every own check passed on both layouts (scan shift, reset
+unknowns, clock latency, clock slew, clock trunk, unaged hold, aged timing,
+SLVT share, outline and bump sources), and `signoff/pending` is empty.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
-self-checking bench with mutants and coverage, which drives Q, U and V into
-negative saturation; constraints for the `func`, `shift` and `capture` modes
-with the grade script; the flow from synthesis to GDS with scan, clock tree,
-trunk routing, routing, routed repair and the hand-off views (`make handoff`,
-read back by `make handoff-check`); the equivalence proof of the final netlist
-in CI; the grade's aged timing and clock trunk reports.
+self-checking bench with mutants and coverage; constraints for the `func`,
+`shift` and `capture` modes with the grade script; the flow from synthesis to
+GDS with scan, clock tree, trunk routing, routing, routed repair and the
+hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
+and frozen targets; the equivalence proofs of both final netlists in CI; the
+four-state bench of Release 1.1 (12 of 12 runs at L = 1 and 2, in CI).
 
 Known weaknesses, none of them in `signoff/pending`:
 
 - The four surviving mutants cannot change the slice's behaviour (reasons in
-  `runs/signoff_final.rst`).
-- The sign-off command's own comparison of the netlist with the RTL left 387 of
-  45,958 compare points to random simulation; the equivalence proof in CI covers
-  the whole netlist.
-- In the four-state simulator 10 of the 12 bench runs read CLIP as unknown,
-  because the first frame after reset is corrected with the unwritten
-  coefficient set (`make bench-four-state`, `runs/four_state_bench.rst`). The
-  bench's samples cannot clip, so silicon reads 0; louder frames could set CLIP
-  from the macros' power-up contents, which the specification now states.
+  `runs/signoff_final.rst`). The patched RTL keeps 28 of 30 and 18 of 20.
+- The sign-off command's own comparison of a netlist with the RTL leaves some of
+  its 45,958 compare points to random simulation, and their number changes from
+  run to run (1,334 for Release 1.0 and 401 for Release 1.1 in the release run,
+  387 in the Release 1.0 run); the equivalence proofs in CI cover the whole
+  netlists.
+- A frame of an integration that is discarded later (by a realigning sync or
+  by clearing ENABLE) has already been accumulated when the discard is decided,
+  so a clip in it still sets CLIP. Only the frames taken after the discard are
+  dropped and report nothing. Reporting the earlier ones too would move CLIP
+  from its frame to the end of the integration.
+- If the slice is enabled with a coefficient set that was never loaded, the
+  accumulated frames can set CLIP from the macros' power-up contents (this is
+  stated in the specification). In the four-state bench the `reset` run reads
+  CLIP as unknown in two spells for this reason, and passes because a block
+  reset clears ERROR before the bench reads it.
+- Release 1.0 still reports clips from dropped frames: clear ERROR after its
+  first swap. Its four-state bench fails 10 of 12 runs on CLIP
+  (`make bench-four-state`, `runs/four_state_bench.rst`), so that target stays
+  out of CI. The ID register reads version 1 in both releases.
+- The equivalence proof of a wrong ECO netlist ended INCONCLUSIVE after about
+  24 minutes on both bad inputs tried, so CI fails it late and names no cause
+  (`tools/README.rst`).
 - The macros have one timing view, used at every corner, so their timing at SS
   and FF is an estimate.
+- The sign-off DRC reads 113 of the die's 561 windows, the hand-off GDS was not
+  read back beyond the stream's own check, and the abstract has no antenna
+  values.
+
+## Building each release
+
+`make signoff` builds both layouts from the committed files and runs both sign-offs:
+Release 1.0 from synthesis to GDS in `build/efi_slice`, then ECO 1 on its final
+database in `build/efi_slice_eco1` (`make eco1` alone runs the ECO stages).
+`make handoff` and `make handoff-check` write and read back the views of
+Release 1.1; add `HANDOFF_LAYOUT=build/efi_slice` for those of Release 1.0.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both configurations.
 
 ## Running it
 
@@ -86,18 +128,20 @@ Every check runs from a clean checkout with the installed tools:
 runs the model checks, the unit tests, the sign-off command's lock, design,
 bench, mutant and coverage checks, the bench at the other size, the layout flow
 through detailed routing with its router and slack checks, the equivalence
-proof of the final netlist (`make equiv`) and the sign-off command's early check
-on the placed layout. `make signoff` runs the whole sign-off command and then
-the project's own checks, `make handoff` writes the hand-off views and `make handoff-check` reads them back. `.ci/run` installs what
-these need and calls `make ci`. A clean clone of commit 92f9686 passed
-`.ci/run` with an empty home folder in 20 minutes.
+proof of the final netlist and the sign-off command's early check on the placed
+layout, and then ECO 1 on the layout that it has just built: the ECO stages
+with their router and slack checks, the proof of the patched netlist against
+the patched RTL, and the patched bench at both sizes in the two-state and the
+four-state simulator. `.ci/run` installs what these need and calls `make ci`.
+A clean clone of commit f1e1538, whose `make ci` equals that of Release 1.1,
+passed `.ci/run` with an empty home folder in 28 minutes, beside other runs.
 
 Required tools:
 
 - `signoff`, the sign-off command. Only its SIGNOFF PASS signs the design off.
-  Its configuration is `signoff/efi_slice.toml`, which includes the locked
-  limits `signoff/efi_slice.limits.toml`, and open items stand in
-  `signoff/pending`.
+  Its configurations are `signoff/efi_slice.toml` and
+  `signoff/efi_slice_eco1.toml`, which include the locked limits of the same
+  names, and open items stand in `signoff/pending`.
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also holds everything that is
   specific to them.
@@ -108,13 +152,14 @@ Required tools:
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (Release 1.0) |
 | `tb/` | the top-level bench and the macro models |
+| `eco/` | ECO 1: RTL and bench patches, design description, layout stages, make include |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/` | vectors (`tests/cases/`), unit tests, bench runner |
+| `tests/` | vectors (`tests/cases/`), unit tests, bench runners |
 | `constraints/` | SDC by mode, clock and interface, and the grade script |
 | `flow/` | layout scripts and their settings by stage |
 | `scripts/` | the project's own checks and picture scripts |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | tool-specific scripts, make include and notes |
