@@ -39,6 +39,13 @@ clock_latency, clock_slew, clock_trunk, unaged_hold, aged_timing, slvt_share, ou
 patched design's bench, mutants and coverage ran in its own sign-off at the same bars, and its ``frozen`` check
 compared the patched layout with the released final DEF.
 
+``make signoff`` does not pass ``--release``, so the release bars of Release 1.1 were run after it on the same
+build, with ``signoff run signoff/efi_slice_eco1.toml --release --out build/signoff/release_eco1``, against the
+record that the run had just written and that is committed in ``runs/signoff.csv``. They took 17.8 minutes and
+gave::
+
+    SIGNOFF PASS efi_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Figures
 -------
 

@@ -67,7 +67,9 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 Both releases are signed off. In the release run both configurations gave
 SIGNOFF PASS, every own check passed on both layouts (scan shift, reset
 unknowns, clock latency, clock slew, clock trunk, unaged hold, aged timing,
-SLVT share, outline and bump sources), and `signoff/pending` is empty.
+SLVT share, outline and bump sources), and `signoff/pending` is empty. The
+release bars (`signoff run --release`) passed on the Release 1.1 layout of the
+same build as well, with 30 groups.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
