@@ -42,12 +42,12 @@ Layout
 ------
 
 The released netlist forms the clip register's input as ``(A1 | A2) & B`` in an OA21 (``remap58897``), where B is
-the pair's valid bit after reset. B reaches the OA21 through a chain of four inverters from the step_valid
-register, and the tag flops of the same step lie about 70 um from that chain. A single AND3 in front of the clip register took 51 ps of setup from the clip path (31.1 ps became -19.7 ps in the flow's
-timing), and the repair that followed changed nothing but took the wires off 400 nets. One AND3 on B, by the
-OA21, left an inverter and a flop output each driving about 118 um, and the sign-off command's ``electrical``
-check read 229 ps of slew at SS on the gate's input, against the limit of 75 ps. The patch was therefore made
-with two gates:
+the pair's valid bit, cleared by reset. B reaches the OA21 through a chain of four inverters from the step_valid
+register, and the tag flops of the same step lie about 70 um from that chain. A single AND3 in front of the clip
+register took 51 ps of setup from the clip path (31.1 ps became -19.7 ps in the flow's timing), and the repair that
+followed changed nothing but took the wires off 400 nets. One AND3 on B, by the OA21, left an inverter and a flop
+output each driving about 118 um, and the sign-off command's ``electrical`` check read 229 ps of slew at SS on the
+gate's input, against the limit of 75 ps. The patch was therefore made with two gates:
 
 =================  =====================  ==================  ==================================================
 Cell               Master                 Place (um)          Connections
