@@ -45,3 +45,4 @@ eco1,eco1-two-gates,eco,0.0107,0,0.0099,,0,,108711,ECO 1 as released: AND2x4 by 
 ci,ci-clean-f1e1538,ci,,,,,,,,clean clone of f1e1538: .ci/run with an empty HOME passed in 1657 s (ECO 1 included) beside a hand-off run and two equivalence runs
 signoff,release-1.1,signoff,0.0140,0,0.0089,,0,52549,108711,clean clone of 80e6976: make signoff SIGNOFF_FLAGS=--record gave SIGNOFF PASS for efi_slice (28 groups) and efi_slice_eco1 (29) with own checks PASS on both layouts in 81.7 min; the handoff of Release 1.1 took 8.9 min
 signoff,release-1.1-bars,signoff,0.0140,0,0.0089,,0,52549,108711,signoff --release of efi_slice_eco1 on the Release 1.1 build with the record of that run: SIGNOFF PASS (30 groups, record included) in 17.8 min
+ci,ci-clean-eb2614e,ci,,,,,,,,clean clone of eb2614e: .ci/run with an empty HOME passed in 1366 s; ECO 1 layout and proof, patched bench at both sizes, four-state bench 12 of 12 at L = 1 and 2

@@ -31,7 +31,7 @@ Every figure below comes from the release run of Release 1.1: a clean clone of
 commit 80e6976 built from synthesis to GDS into an empty build folder at 8
 threads, then `make signoff` (both configurations and the own checks on both
 layouts), `make handoff` and `make handoff-check` (`runs/release_1_1.rst`),
-except the four-state bench, which CI ran on a clean clone of f1e1538. The
+except the four-state bench, which CI ran on a clean clone of eb2614e. The
 Release 1.0 layout of that run is byte for byte the one of its own release run
 (`runs/release_1_0.rst`).
 
@@ -51,7 +51,7 @@ Release 1.0 layout of that run is byte for byte the one of its own release run
 | IR drop (bump-pad feeds) | 2% per rail | 1.76% VDD, 1.68% VSS | the same | sign-off `ir` |
 | Power (bench workload) | none | 191.8 mW | 191.8 mW | sign-off `power` |
 | Bench | 12 runs, BENCH PASS | 12 of 12, RTL and gate level, patched bench | 12 of 12 | sign-off `bench`, `gatesim` |
-| Four-state bench | 12 runs at L = 1 and 2 | 12 of 12 at each size (CI) | 2 of 12 at each size | `make eco1-four-state`, `make bench-four-state` |
+| Four-state bench | 12 runs at L = 1 and 2 | 12 of 12 at each size (CI of eb2614e) | 2 of 12 at each size | `make eco1-four-state`, `make bench-four-state` |
 | Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 18 of 20; 99.0% lines, 96.7% branches | 28 of 30 / 18 of 20; 99.0%, 96.6% | sign-off `mutants`, `coverage` |
 | Equivalence to the RTL | proof | equivalent to the patched RTL | equivalent | `make eco1-equiv`, `make equiv`, sign-off `equiv` and `rtl` |
 | ECO: cells added, removed, resized, moved; nets rerouted | 2, 0, 0, 0; 5 | 2, 0, 0, 0; 5 | - | sign-off `frozen`, `goals` |
@@ -135,8 +135,9 @@ layout, and then ECO 1 on the layout that it has just built: the ECO stages
 with their router and slack checks, the proof of the patched netlist against
 the patched RTL, and the patched bench at both sizes in the two-state and the
 four-state simulator. `.ci/run` installs what these need and calls `make ci`.
-A clean clone of commit f1e1538, whose `make ci` equals that of Release 1.1,
-passed `.ci/run` with an empty home folder in 28 minutes, beside other runs.
+A clean clone of commit eb2614e (Release 1.1 and its records) passed `.ci/run`
+with an empty home folder in 23 minutes, the last run of the four-state bench
+there giving 12 of 12 at each size.
 
 Required tools:
 
