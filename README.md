@@ -103,7 +103,7 @@ Known weaknesses, none of them in `signoff/pending`:
   first swap. Its four-state bench fails 10 of 12 runs on CLIP
   (`make bench-four-state`, `runs/four_state_bench.rst`), so that target stays
   out of CI. The ID register reads version 1 in both releases.
-- The equivalence proof of a wrong ECO netlist ended INCONCLUSIVE after about
+- The equivalence proof of a wrong ECO netlist ended without an answer after about
   24 minutes on both bad inputs tried, so CI fails it late and names no cause
   (`tools/README.rst`).
 - The macros have one timing view, used at every corner, so their timing at SS
