@@ -1,7 +1,20 @@
 # Common flow steps
 
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/settings/kit.tcl
+
+# Read a stage's settings
+# A derivative keeps its own values in a folder named by FLOW_SETTINGS, read after the common ones.
+proc source_settings {name} {
+  global flow_dir
+  uplevel #0 [list source $flow_dir/settings/$name.tcl]
+  if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    set own [file normalize $::env(FLOW_SETTINGS)]/$name.tcl
+    if {[file exists $own]} {
+      uplevel #0 [list source $own]
+    }
+  }
+}
+source_settings kit
 
 set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)

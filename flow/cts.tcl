@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/timing.tcl
-source $flow_dir/settings/cts.tcl
+source_settings cts
 set stage_dir $build_dir/cts
 
 read_stage_corners place

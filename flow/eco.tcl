@@ -2,9 +2,9 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/timing.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
-source $flow_dir/settings/eco.tcl
+source_settings cts
+source_settings route
+source_settings eco
 set stage_dir $build_dir/eco
 
 read_stage_corners route

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/timing.tcl
-source $flow_dir/settings/finish.tcl
+source_settings finish
 set stage_dir $build_dir/final
 
 read_stage_corners eco

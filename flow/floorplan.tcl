@@ -1,7 +1,7 @@
 # Floorplan
 
 source [file dirname [info script]]/common.tcl
-source $flow_dir/settings/floorplan.tcl
+source_settings floorplan
 set stage_dir $build_dir/floorplan
 
 read_kit

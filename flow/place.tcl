@@ -1,9 +1,9 @@
 # Placement
 
 source [file dirname [info script]]/common.tcl
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/power.tcl
+source_settings floorplan
+source_settings place
+source_settings power
 set stage_dir $build_dir/place
 
 read_stage scan

@@ -1,7 +1,7 @@
 # Power grid
 
 source [file dirname [info script]]/common.tcl
-source $flow_dir/settings/power.tcl
+source_settings power
 set stage_dir $build_dir/power
 
 read_stage floorplan

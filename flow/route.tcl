@@ -2,8 +2,8 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/timing.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
+source_settings cts
+source_settings route
 set stage_dir $build_dir/route
 
 read_stage_corners cts

@@ -1,7 +1,7 @@
 # Scan insertion
 
 source [file dirname [info script]]/common.tcl
-source $flow_dir/settings/scan.tcl
+source_settings scan
 set stage_dir $build_dir/scan
 
 read_stage power

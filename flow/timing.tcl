@@ -1,6 +1,6 @@
 # Corners and clock measures after placement
 
-source $flow_dir/settings/corners.tcl
+source_settings corners
 
 # Read the kit at both corners
 proc read_kit_corners {} {

@@ -20,14 +20,16 @@ ORIENTS = {("east", "north"): "S", ("east", "south"): "FN", ("west", "north"): "
 TOLERANCE = 0.002
 
 
-def read_settings(folder, variant=None):
+def read_settings(folders, variant=None):
     """Read the 'set name value' lines of the stage settings, and the branch of each switch that the values pick.
 
     A variant given here stands for a FLOORPLAN in the environment, which overrides fp_variant as the flow does.
+    Each folder after the first holds a derivative's own values, read over those before it.
     """
     settings = {}
-    for path in sorted(Path(folder).glob("*.tcl")):
-        read_statements(re.sub(r"\\\n", " ", path.read_text()), settings, variant, nested=False)
+    for folder in folders:
+        for path in sorted(Path(folder).glob("*.tcl")):
+            read_statements(re.sub(r"\\\n", " ", path.read_text()), settings, variant, nested=False)
     return settings
 
 
@@ -256,10 +258,43 @@ def check_columns(settings, placed, sizes, macros, core, check, flush):
             widths.append(None)
     logic = [index for index, width in enumerate(widths) if width is None]
     core_width = (core[2] - core[0]) / dbu
-    if len(logic) != 1:
-        check(False, f"{len(logic)} logic columns, where this check places the columns around exactly one")
+    free_width = core_width - sum(width for width in widths if width is not None)
+    if not logic:
+        check(False, "no logic column takes the rest of the core's width")
         return
-    widths[logic[0]] = core_width - sum(width for width in widths if width is not None)
+    if len(logic) == 1:
+        widths[logic[0]] = free_width
+    else:
+        # Take each logic column's width from the first macro after it
+        # The flow shares the free width by unit areas, which this check does not measure, so it holds the fixed
+        # columns between logic columns to their widths and the logic columns to the free width.
+        x = core[0] / dbu
+        for index, column in enumerate(columns):
+            if widths[index] is not None:
+                x += widths[index]
+                continue
+            offset = 0.0
+            start = None
+            for following in range(index + 1, len(columns)):
+                if widths[following] is None:
+                    break
+                if columns[following][0] == "macros":
+                    face = columns[following][1]
+                    entry = next(entry for entry in columns[following][2:4] if entry)
+                    name = column_macro(entry)
+                    item = placed["components"][name]
+                    macro_width = sizes[item["master"]][0]
+                    inside = widths[following] - halo - macro_width if face == "east" else halo
+                    start = item["x"] / dbu - inside - offset
+                    break
+                offset += widths[following]
+            widths[index] = (start if start is not None else core[2] / dbu) - x
+            x += widths[index]
+        narrow = [f"{columns[index][1]} {widths[index]:.2f} um" for index in logic if widths[index] <= 0]
+        check(not narrow, f"{len(logic)} logic columns, each wider than zero{f', not {narrow}' if narrow else ''}")
+        total = sum(widths[index] for index in logic)
+        check(abs(total - free_width) < TOLERANCE, f"{len(logic)} logic columns share {total:.3f} um, the free "
+              f"width of {free_width:.3f} um")
 
     # Place the macros as the columns state
     expected = {}
@@ -344,7 +379,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--kit", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
