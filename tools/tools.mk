@@ -62,3 +62,9 @@ bench-four-state:
 define equiv_run
 tools/equiv.sh $(1) $(2) $(3) $(LANES) $(THREADS) $(4)
 endef
+
+# Workload activity
+# The workload run writes the switching activity of the design's nets in SAIF, from the workload's start on, given
+# in ticks of 1 ps.
+ACTIVITY_SIM := $(SIM_TOOL) sim --seed 1 --threads 4 -f {files} --top {top}
+ACTIVITY_OPTIONS := --activity {saif} --activity-scope {scope} --activity-from {from_ps}
