@@ -23,7 +23,11 @@ SDC ?= constraints/func.sdc
 SDC_INPUTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FIGURE := doc/figures/$(DESIGN)_placed.png
 
-export DESIGN THREADS PLATFORM_DIR NETLIST FLOORPLAN
+# A derivative's own stage settings, read after those in flow/settings
+FLOW_SETTINGS ?=
+own_settings = $(if $(FLOW_SETTINGS),$(wildcard $(patsubst %,$(FLOW_SETTINGS)/%.tcl,$(1))))
+
+export DESIGN THREADS PLATFORM_DIR NETLIST FLOORPLAN FLOW_SETTINGS
 export BUILD_DIR := $(BUILD)
 export SDC_FILES := $(SDC)
 
@@ -45,22 +49,25 @@ define run_stage
 $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings/kit.tcl
+FLOW_COMMON := flow/common.tcl flow/settings/kit.tcl $(call own_settings,kit)
 
 # Synthesis
 synth: $(NETLIST)
 
-$(BUILD)/synth/key: $(SYNTH_INPUTS) FORCE
+# SYNTH_SOURCE names a folder with its own rtl/ and constraints/, such as a derivative's patched copy.
+SYNTH_SOURCE ?=
+
+$(BUILD)/synth/key: $(if $(SYNTH_SOURCE),$(SYNTH_SOURCE)/key $(SYNTH_SCRIPT),$(SYNTH_INPUTS)) FORCE
 	$(update_key)
 
-$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/key
-	$(call synth_run,$(LANES),$(BUILD)/synth)
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/key $(if $(SYNTH_SOURCE),$(SYNTH_SOURCE)/done)
+	$(if $(SYNTH_SOURCE),$(call synth_run_in,$(LANES),$(BUILD)/synth,$(SYNTH_SOURCE)),$(call synth_run,$(LANES),$(BUILD)/synth))
 
 # Floorplan
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 $(BUILD)/floorplan/key: $(NETLIST) $(SDC_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_bands.tcl \
-    flow/floorplan_columns.tcl flow/settings/floorplan.tcl FORCE
+    flow/floorplan_columns.tcl flow/settings/floorplan.tcl $(call own_settings,floorplan) FORCE
 	$(update_key)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/key
@@ -69,7 +76,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/key
 # Power grid
 power: $(BUILD)/power/$(DESIGN).odb
 
-$(BUILD)/power/key: $(BUILD)/floorplan/key $(FLOW_COMMON) flow/power.tcl flow/settings/power.tcl FORCE
+$(BUILD)/power/key: $(BUILD)/floorplan/key $(FLOW_COMMON) flow/power.tcl flow/settings/power.tcl \
+    $(call own_settings,power) FORCE
 	$(update_key)
 
 $(BUILD)/power/$(DESIGN).odb: $(BUILD)/power/key | $(BUILD)/floorplan/$(DESIGN).odb
@@ -78,7 +86,8 @@ $(BUILD)/power/$(DESIGN).odb: $(BUILD)/power/key | $(BUILD)/floorplan/$(DESIGN).
 # Scan
 scan: $(BUILD)/scan/$(DESIGN).odb
 
-$(BUILD)/scan/key: $(BUILD)/power/key $(FLOW_COMMON) flow/scan.tcl flow/settings/scan.tcl FORCE
+$(BUILD)/scan/key: $(BUILD)/power/key $(FLOW_COMMON) flow/scan.tcl flow/settings/scan.tcl \
+    $(call own_settings,scan) FORCE
 	$(update_key)
 
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/key | $(BUILD)/power/$(DESIGN).odb
@@ -87,7 +96,8 @@ $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/key | $(BUILD)/power/$(DESIGN).odb
 # Placement
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/key: $(BUILD)/scan/key $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl FORCE
+$(BUILD)/place/key: $(BUILD)/scan/key $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl \
+    $(call own_settings,place) FORCE
 	$(update_key)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/key | $(BUILD)/scan/$(DESIGN).odb
@@ -96,11 +106,12 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/key | $(BUILD)/scan/$(DESIGN).odb
 # Clock tree
 .PHONY: cts route eco finish routed-picture
 
-FLOW_LATE := $(FLOW_COMMON) flow/timing.tcl flow/settings/corners.tcl
+FLOW_LATE := $(FLOW_COMMON) flow/timing.tcl flow/settings/corners.tcl $(call own_settings,corners)
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 
-$(BUILD)/cts/key: $(BUILD)/place/key $(FLOW_LATE) flow/cts.tcl flow/settings/cts.tcl FORCE
+$(BUILD)/cts/key: $(BUILD)/place/key $(FLOW_LATE) flow/cts.tcl flow/settings/cts.tcl \
+    $(call own_settings,cts) FORCE
 	$(update_key)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/key | $(BUILD)/place/$(DESIGN).odb
@@ -109,7 +120,8 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/key | $(BUILD)/place/$(DESIGN).odb
 # Routing
 route: $(BUILD)/route/$(DESIGN).odb
 
-$(BUILD)/route/key: $(BUILD)/cts/key $(FLOW_LATE) flow/route.tcl flow/settings/cts.tcl flow/settings/route.tcl FORCE
+$(BUILD)/route/key: $(BUILD)/cts/key $(FLOW_LATE) flow/route.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+    $(call own_settings,cts route) FORCE
 	$(update_key)
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/key | $(BUILD)/cts/$(DESIGN).odb
@@ -121,7 +133,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/key | $(BUILD)/cts/$(DESIGN).odb
 global-route: $(BUILD)/global_route/$(DESIGN).odb
 
 $(BUILD)/global_route/key: $(BUILD)/cts/key $(FLOW_LATE) flow/global_route.tcl flow/settings/cts.tcl \
-    flow/settings/route.tcl FORCE
+    flow/settings/route.tcl $(call own_settings,cts route) FORCE
 	$(update_key)
 
 $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/key | $(BUILD)/cts/$(DESIGN).odb
@@ -131,7 +143,7 @@ $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/key | $(BUILD)/cts/$(
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/key: $(BUILD)/route/key $(FLOW_LATE) flow/eco.tcl flow/settings/cts.tcl flow/settings/route.tcl \
-    flow/settings/eco.tcl FORCE
+    flow/settings/eco.tcl $(call own_settings,cts route eco) FORCE
 	$(update_key)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/key | $(BUILD)/route/$(DESIGN).odb
@@ -143,12 +155,14 @@ KLAYOUT ?= klayout
 FINAL := $(BUILD)/final
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x256.lef)
-KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x256.lef) $(KIT_EXTRA_LEFS)
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(KIT_EXTRA_GDS)
 
 finish: $(FINAL)/$(DESIGN).gds
 
-$(FINAL)/key: $(BUILD)/eco/key $(FLOW_LATE) flow/finish.tcl flow/settings/finish.tcl scripts/stream_gds.py FORCE
+$(FINAL)/key: $(BUILD)/eco/key $(FLOW_LATE) flow/finish.tcl flow/settings/finish.tcl scripts/stream_gds.py \
+    $(call own_settings,finish) FORCE
 	$(update_key)
 
 $(FINAL)/$(DESIGN).odb: $(FINAL)/key | $(BUILD)/eco/$(DESIGN).odb
@@ -161,10 +175,12 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb
 	  -rd top=$(DESIGN) -rd empty="fakeram*" 2>&1 | tee $(FINAL)/stream.log
 
 # Equivalence of the final netlist to the RTL, with scan held off
+# EQUIV_RTL names the RTL of a patched copy.
 .PHONY: equiv
+EQUIV_RTL ?=
 
 equiv: $(FINAL)/$(DESIGN).gds
-	$(call equiv_run,$(FINAL)/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv)
+	$(call equiv_run,$(FINAL)/$(DESIGN).v,$(BUILD)/synth/stages,$(BUILD)/equiv,$(EQUIV_RTL))
 
 # Picture of the routed layout
 ROUTED_FIGURE := doc/figures/$(DESIGN)_routed.png
@@ -176,10 +192,22 @@ $(ROUTED_FIGURE): $(FINAL)/key scripts/routed_picture.tcl | $(FINAL)/$(DESIGN).g
 	QT_QPA_PLATFORM=offscreen FIGURE=$@ ROUTED_DEF=$(FINAL)/$(DESIGN).def \
 	  openroad -no_init -no_splash -gui scripts/routed_picture.tcl
 
+# Drop at placement with the workload's activity
+# The workload runs on the placed netlist, and the drop is solved from the bump pads at the typical corner.
+.PHONY: place-ir
+IR_DESIGN ?= design.json
+
+place-ir: $(BUILD)/place/$(DESIGN).odb
+	$(PYTHON) scripts/workload_activity.py --def $(BUILD)/place/$(DESIGN).def --design $(IR_DESIGN) \
+	  --simulator '$(ACTIVITY_SIM)' --activity-options '$(ACTIVITY_OPTIONS)' --folder $(BUILD)/place_ir
+	IR_CORNER=TT IR_SCOPE=efi_slice_tb/dut IR_ACTIVITY=$(BUILD)/place_ir/workload.saif \
+	  $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/place_ir.tcl 2>&1 | tee $(BUILD)/place_ir/place_ir.log
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/place/$(DESIGN).def \
-	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --settings flow/settings --kit $(PLATFORM_DIR)
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --settings flow/settings $(FLOW_SETTINGS) \
+	  --kit $(PLATFORM_DIR)
 
 # Router markers, final slack and unconstrained endpoints, against signoff/pending
 check-flow: $(FINAL)/$(DESIGN).gds
@@ -200,9 +228,13 @@ clean:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 OTHER_LANES := $(if $(filter 1,$(LANES)),2,1)
 
-.PHONY: ci model-check unit-tests function bench-other-lanes early
+.PHONY: ci model-check unit-tests function bench-other-lanes layouts early
 
-ci: model-check unit-tests function bench-other-lanes flow equiv early eco1-ci
+ci: model-check unit-tests function bench-other-lanes layouts equiv early l2-equiv l2-early eco1-ci
+
+# The layouts at L = 1 and L = 2 side by side, each at its own thread count
+layouts:
+	$(MAKE) --no-print-directory -j2 --output-sync=target flow l2-flow
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -225,11 +257,16 @@ bench-other-lanes:
 	$(PYTHON) tests/run_bench.py --lanes $(OTHER_LANES)
 
 # Constraints and taps of the placed layout
+EARLY_OUT ?= build/signoff/early
+
 early: $(BUILD)/place/$(DESIGN).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(EARLY_OUT)
 
 # First functional ECO
 include eco/eco1.mk
+
+# Full-rate derivative
+include l2/l2.mk
 
 # Hand-off views: GDS, abstract, netlist, timing views and parasitics at each corner, constraints
 # Each corner's views come from a layout session of their own, and the timer resolves each mode's constraints

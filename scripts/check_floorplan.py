@@ -387,7 +387,7 @@ def main():
     variant = os.environ.get("FLOORPLAN", "")
     settings = read_settings(args.settings, variant)
     kit = Path(args.kit)
-    lefs = [kit / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef", kit / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef"]
+    lefs = [kit / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
     lefs += [kit / "lef" / f"{macro}.lef" for macro in tcl_list(settings["kit_macros"])]
     sizes, pin_directions, pin_heights = read_lef_sizes(lefs)
     faults = []

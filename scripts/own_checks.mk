@@ -28,17 +28,20 @@ bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check $(OWN_CHECK_CONFIG)
 
 .PHONY: signoff own-checks grade-reports grade-excerpts
 
-# Run the sign-off command and the own checks on the released layout, then on the layout of ECO 1
-# Both run to the end whatever fails first, so that one run shows everything that is open.
+# Run the sign-off command and the own checks on the released layout, on the layout of ECO 1 and on the
+# derivative at L = 2
+# All run to the end whatever fails first, so that one run shows everything that is open.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(ECO1_SIGNOFF_INPUTS)
+signoff: $(BUILD)/final/$(DESIGN).gds $(ECO1_SIGNOFF_INPUTS) l2-layout
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_CHECKS) || status=1; \
+	signoff run signoff/$(DESIGN)_l2.toml $(L2_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(L2_OWN_CHECKS) || status=1; \
 	exit $$status
 
 own-checks:

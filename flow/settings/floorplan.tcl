@@ -84,7 +84,8 @@ set fp_tap_distance 25
 
 # Outline
 # The slice is built on floorplan a, columns of macros at 2:1, where no two 84 um macros share a column.
-# FLOORPLAN=b gives the other 2:1 trial, and FLOORPLAN=bands the 1.79:1 bands of the earlier layouts.
+# FLOORPLAN=b gives the other 2:1 trial, and FLOORPLAN=bands the 1.79:1 bands of the earlier layouts. The
+# derivative at L = 2 was tried on pinwheels and stacks.
 # Each column entry is {macros FACE NORTH SOUTH}, with the macro flush with each edge given as {unit index}
 # (the unit's macros in the order of their names), {channel WIDTH}, or {logic UNITS}, whose columns share the
 # rest of the width by their units' area. The planes and, in a, the coefficients stand as a pinwheel: two macros
@@ -143,6 +144,53 @@ switch $fp_variant {
       {channel 1.0}
       {macros west {} {u_stokes 3}}
       {logic {u_image_out u_axil_regs u_frame_control}}
+    }
+  }
+  pinwheels {
+    # Floorplan a on the derivative's outline, with the width it gains shared by logic columns in both pinwheels
+    set fp_min_core_height 0.0
+    set fp_columns {
+      {macros east {u_corner_turn_x 0} {u_corner_turn_y 0}}
+      {channel 5.0}
+      {macros west {u_corner_turn_x 1} {u_corner_turn_y 1}}
+      {macros east {u_corner_turn_x 2} {u_corner_turn_y 2}}
+      {channel 5.0}
+      {macros west {u_corner_turn_x 3} {u_corner_turn_y 3}}
+      {macros east {} {u_correction 2}}
+      {channel 1.0}
+      {macros east {u_correction 0} {}}
+      {logic {u_correction}}
+      {macros west {} {u_correction 1}}
+      {channel 1.0}
+      {macros west {u_correction 3} {}}
+      {macros east {u_stokes 2} {}}
+      {channel 1.0}
+      {macros east {} {u_stokes 0}}
+      {logic {u_stokes}}
+      {macros west {u_stokes 1} {}}
+      {channel 1.0}
+      {macros west {} {u_stokes 3}}
+    }
+  }
+  stacks {
+    # Two-high columns of the 84 um macros on the derivative's outline, which leave full-height logic columns
+    # between the macro kinds. Each unit's two columns face each other across its own logic.
+    set fp_min_core_height 170.0
+    set fp_columns {
+      {macros east {u_corner_turn_x 0} {u_corner_turn_y 0}}
+      {channel 5.0}
+      {macros west {u_corner_turn_x 1} {u_corner_turn_y 1}}
+      {macros east {u_corner_turn_x 2} {u_corner_turn_y 2}}
+      {channel 5.0}
+      {macros west {u_corner_turn_x 3} {u_corner_turn_y 3}}
+      {logic {u_col_fft_x u_col_fft_y u_axil_regs u_frame_control u_clock_reset}}
+      {macros east {u_correction 0} {u_correction 2}}
+      {logic {u_correction}}
+      {macros west {u_correction 1} {u_correction 3}}
+      {macros east {u_stokes 0} {u_stokes 2}}
+      {logic {u_stokes}}
+      {macros west {u_stokes 1} {u_stokes 3}}
+      {logic {u_image_out}}
     }
   }
   default {
