@@ -63,6 +63,50 @@ define equiv_run
 tools/equiv.sh $(1) $(2) $(3) $(LANES) $(THREADS) $(4)
 endef
 
+# Wrong inputs of the equivalence proof
+# Each is a netlist that exists now, or a copy of one with a gate swapped, and its proof must end in a difference
+# (eqcheck exit 1). No layout is built here, so a missing netlist stops the target. The L = 2 input is taken from
+# the routed netlist once it exists, and from the synthesized one until then.
+EQUIV_BAD_THREADS ?= 4
+EQUIV_BAD_ECO1 := build/efi_slice_eco1
+EQUIV_BAD_L2 := build/efi_slice_l2
+EQUIV_BAD_L2_NETLIST = $(firstword $(wildcard $(EQUIV_BAD_L2)/final/efi_slice.v) $(EQUIV_BAD_L2)/synth/efi_slice.v)
+EQUIV_BAD_NEEDS = build/efi_slice/final/efi_slice.v $(EQUIV_BAD_ECO1)/final/efi_slice.v \
+  $(EQUIV_BAD_ECO1)/synth/efi_slice.v $(EQUIV_BAD_ECO1)/synth/stages $(EQUIV_BAD_ECO1)/src/rtl \
+  $(EQUIV_BAD_L2_NETLIST) $(EQUIV_BAD_L2)/synth/efi_slice.v $(EQUIV_BAD_L2)/synth/stages $(EQUIV_BAD_L2)/src/rtl
+
+# $(call equiv_bad_run,NAME,NETLIST,STAGES_DIR,WORK_DIR,LANES,RTL_DIR)
+define equiv_bad_run
+@mkdir -p $(4)
+@echo "equiv-bad-inputs: proving $(1)"
+@start=$$(date +%s); status=0; \
+  tools/equiv.sh $(2) $(3) $(4) $(5) $(EQUIV_BAD_THREADS) $(6) > $(4)/equiv.out 2>&1 || status=$$?; \
+  cat $(4)/equiv.out; seconds=$$(( $$(date +%s) - start )); \
+  if [ $$status -eq 1 ] && grep -q '^equiv: FAIL (eqcheck exit 1' $(4)/equiv.out; then \
+    echo "equiv-bad-inputs: $(1) ended NOT-EQUIVALENT after $$seconds s"; \
+  else \
+    echo "equiv-bad-inputs: $(1) did not end NOT-EQUIVALENT (equiv.sh exit $$status after $$seconds s)"; exit 1; \
+  fi
+endef
+
+.PHONY: equiv-bad-inputs
+equiv-bad-inputs:
+	@missing=0; for file in $(EQUIV_BAD_NEEDS); do \
+	  [ -e $$file ] || { echo "equiv-bad-inputs: missing $$file"; missing=1; }; \
+	done; [ $$missing -eq 0 ] || { echo "equiv-bad-inputs: build these first, this target builds no layout"; exit 1; }
+
+	@# Swap the clip gate of ECO 1, and a gate of the clip logic at L = 2 that the layout keeps by name
+	@mkdir -p $(EQUIV_BAD_ECO1)/equiv_bad_inputs $(EQUIV_BAD_L2)/equiv_bad_inputs
+	python3 scripts/mutate_netlist.py $(EQUIV_BAD_ECO1)/final/efi_slice.v \
+	  $(EQUIV_BAD_ECO1)/equiv_bad_inputs/clip_gate_or.v --cell eco1_clip_gate --master OR2x2_ASAP7_75t_L --was AND2
+	python3 scripts/mutate_netlist.py $(EQUIV_BAD_L2_NETLIST) \
+	  $(EQUIV_BAD_L2)/equiv_bad_inputs/clip_or.v --cell _173818_ --master OR2x2_ASAP7_75t_L --was AND2
+
+	@# Prove each against its RTL
+	$(call equiv_bad_run,the released netlist against the patched RTL,build/efi_slice/final/efi_slice.v,$(EQUIV_BAD_ECO1)/synth/stages,$(EQUIV_BAD_ECO1)/equiv_bad_release,1,$(EQUIV_BAD_ECO1)/src/rtl)
+	$(call equiv_bad_run,the ECO 1 netlist with eco1_clip_gate an OR2,$(EQUIV_BAD_ECO1)/equiv_bad_inputs/clip_gate_or.v,$(EQUIV_BAD_ECO1)/synth/stages,$(EQUIV_BAD_ECO1)/equiv_bad_clip_gate,1,$(EQUIV_BAD_ECO1)/src/rtl)
+	$(call equiv_bad_run,the L = 2 netlist with _173818_ an OR2,$(EQUIV_BAD_L2)/equiv_bad_inputs/clip_or.v,$(EQUIV_BAD_L2)/synth/stages,$(EQUIV_BAD_L2)/equiv_bad_clip,2,$(EQUIV_BAD_L2)/src/rtl)
+
 # Workload activity
 # The workload run writes the switching activity of the design's nets in SAIF, from the workload's start on, given
 # in ticks of 1 ps.
