@@ -4,14 +4,14 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
-from checks_common import BUILD, DESIGN, core_box, kit_masters, latest_def, read_def, say, verdict
+from checks_common import BUILD, DESIGN, ROOT, core_box, kit_masters, latest_def, read_def, say, verdict
 
 NAME = "outline"
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.05
-DIE_AREA_GOAL = 53000.0
 START_UTILIZATION_PCT = 63.0
 START_TOLERANCE_PCT = 1.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -35,10 +35,26 @@ def cell_area(design, masters, scan_size):
     return total
 
 
+def die_area_goal(config):
+    """Return the die_area_um2 goal of a sign-off configuration and the files it includes, or None."""
+    files = [config]
+    goal = None
+    while files:
+        path = files.pop()
+        data = tomllib.loads(path.read_text())
+        included = data.get("include", [])
+        files += [ROOT / name for name in ([included] if isinstance(included, str) else included)]
+        for entry in data.get("goal", []):
+            if entry.get("figure") == "die_area_um2" and "max" in entry:
+                goal = float(entry["max"])
+    return goal
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", type=Path, help="final layout, by default the latest stage")
     parser.add_argument("--floorplan", type=Path, default=BUILD / "floorplan" / f"{DESIGN}.def")
+    parser.add_argument("--config", type=Path, required=True, help="sign-off configuration with the area goal")
     args = parser.parse_args()
 
     layout = args.layout or latest_def()
@@ -56,8 +72,11 @@ def main():
     say(NAME, f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}:1, {die_area:.0f} um2")
     if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
         faults.append(f"die aspect {aspect:.3f}:1 against {ASPECT:g}:1 within {100 * ASPECT_TOLERANCE:.0f}%")
-    if die_area > DIE_AREA_GOAL:
-        faults.append(f"die area {die_area:.0f} um2 over the goal of {DIE_AREA_GOAL:.0f} um2")
+    goal = die_area_goal(args.config)
+    if goal is None:
+        say(NAME, f"die area not judged: {args.config} and its limits set no die_area_um2 goal")
+    elif die_area > goal:
+        faults.append(f"die area {die_area:.0f} um2 over the goal of {goal:.0f} um2")
     core = core_box(design, masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     final = cell_area(design, masters, scan_size=False)

@@ -23,7 +23,7 @@ clock_trunk_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(RE
 unaged_hold_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 aged_timing_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(REPORT_DIR)/aged_timing.txt
 slvt_share_ARGS = --def $(OWN_CHECK_DEF)
-outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).def
+outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).def --config $(OWN_CHECK_CONFIG)
 bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check $(OWN_CHECK_CONFIG)
 
 .PHONY: signoff own-checks grade-reports grade-excerpts
