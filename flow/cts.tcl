@@ -53,8 +53,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
 # Build the trees
+# A derivative's settings may bound the wire between two tree cells.
+set cts_options {}
+if {[info exists cts_buffer_distance]} {
+  lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-  -max_slew $cts_max_slew -sink_clustering_size $cts_leaf_fanout -apply_ndr none
+  -max_slew $cts_max_slew -sink_clustering_size $cts_leaf_fanout -apply_ndr none {*}$cts_options
 report_cts -out_file $stage_dir/cts.txt
 
 # Take out the tree buffers in front of the clock mux
@@ -254,6 +259,39 @@ foreach name [dict keys $hung] {
   if {[is_tree_buffer $driver] && [$master getName] ne $cts_macro_branch_driver} {
     $driver swapMaster $driver_master
     puts "cts: [$driver getName] from [$master getName] to $cts_macro_branch_driver for its macro buffers"
+  }
+}
+
+# Drive long branches harder
+# A derivative's settings may name a length of branch, from its driver to its farthest load, beyond which the
+# driver becomes a given large buffer.
+if {[info exists cts_long_branch]} {
+  lassign $cts_long_branch longest strong
+  set strong_master [[ord::get_db] findMaster $strong]
+  foreach clock_net [sta::find_all_clk_nets] {
+    set net [$block findNet [get_full_name $clock_net]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]] || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$driver getAvgXY] -> x y
+    set reach 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] -> load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+    }
+    set master [$inst getMaster]
+    if {$reach > $longest * $dbu && [$master getName] ne $strong} {
+      $inst swapMaster $strong_master
+      puts [format "cts: %s from %s to %s for a %.1f um branch" [$inst getName] [$master getName] $strong \
+        [expr {double($reach) / $dbu}]]
+    }
   }
 }
 
