@@ -169,3 +169,44 @@ These cases were found on the routed layout and in the four-state bench.
      - minor
      - ECO 1 (Release 1.1) gates the clip of each pair with its frame's accum and void bits, so only accumulated frames report a clip. The specification and the register map tell you to load and swap a set before you set ENABLE. Release 1.0 is unchanged and still needs ERROR cleared after the first swap.
      - bench ``saturation`` on the patched design (a clipping frame taken while disabled, while waiting for a sync, accumulated and void); four-state bench, 12 of 12 at L = 1 and 2 (``runs/four_state_bench.rst``, section ECO 1); ``runs/eco1.rst``
+
+Review of the full-rate derivative
+----------------------------------
+
+These cases were found while the plan for the derivative at L = 2 was fixed.
+Its runs are in ``runs/derivative_l2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - The clock cap has no budget on the longer trunk: Release 1.x reaches 373.1 ps at SS over about 324 um from the pin to the farthest sink, and the derivative's 344 um, scaled pro rata, gives about 396 ps against the 380 ps cap.
+     - serious
+     - A budget by stage from the measured stages of Release 1.1 (specification, section Clock budget), and a tree on the derivative's outline that meets 380 ps at SS before the outline is frozen. The LVT tree of Release 1.x reached 393.5 ps there; built of SLVT buffers it reached 356.7 ps at the tree stage. Routed, five tree pins then read up to 53 ps of slew, so the builder aims at 30 ps and every tree buffer on a branch of over 50 um is a BUFx24: routed, core_clk reads 364.2 ps and every clock pin is within 45 ps.
+     - the tree trials in ``runs/derivative_l2.rst``, ``scripts/clock_stages.py`` on the routed layout, and own ``clock_latency`` at every corner on the routed layout
+   * - DR-26
+     - The plan said the macros stay one high "as in floorplan a" while its floorplan section still described two-high bands, so the derivative's macro rows and logic columns could not be worked out from it.
+     - serious
+     - The plan names floorplan a as built, and a placement trial of each option (its pinwheels scaled, and two-high columns) chooses between them.
+     - the trials ``pinwheels`` and ``stacks`` (``make l2-trial-pinwheels``, ``make l2-trial-stacks``) and the choice recorded in ``runs/derivative_l2.rst``
+   * - DR-27
+     - A 6-thread L = 2 layout beside the 8-thread L = 1 layout would double the CI time, since 1.5 times the cells on 6 threads is about twice the work per thread.
+     - moderate
+     - The L = 1 layout keeps 8 threads, and the L = 2 layout gets the other 7 of the 15 cores.
+     - the CI time recorded for the derivative in ``runs/derivative_l2.rst``
+   * - DR-28
+     - The derivative's table named the mode ``capture``, while the plan named only ``func`` and ``shift``.
+     - moderate
+     - The plan lists the three modes of Release 1.1 and the capture clock at the shift clock's rate.
+     - ``signoff run`` of ``efi_slice_l2`` in every mode
+   * - DR-29
+     - Twice the datapath work a cycle at the same 63% utilization raises the logic's current density, while the macro figures for IR stay fixed, and Release 1.x already reads 1.76% of drop on VDD against 2%.
+     - moderate
+     - An IR run at placement with the workload's activity at L = 2 and the bump-pad feeds (``make l2-place-ir``) sets the strap pitch.
+     - that run and the sign-off ``ir`` check of ``efi_slice_l2``

@@ -542,3 +542,98 @@ and M9, which carry power only and form the supply pins. Each rail is fed where
 the chip's bump pads sit over the slice: 16 um pads on the rail's M9 straps on a
 40 um grid. Static IR drop is at most 2% per rail, with 6, 4 and 2.5 mW for each
 256x256, 256x128 and 256x64 macro.
+
+Full-rate derivative
+--------------------
+
+The derivative ``efi_slice_l2`` is the same slice at L = 2, one frame every
+512 cycles (2.73 M frames a second). Function, ports, registers, clocks, modes,
+reset behaviour and every target other than the frame period and the outline
+are those of Release 1.1, the CLIP fix of ECO 1 included. ``make l2-src`` builds
+its source in ``build/efi_slice_l2/src`` from ``rtl/`` and ``tb/`` with the
+ECO 1 patches, with the top's ``LANES`` default set to 2, and every
+``make l2-STAGE`` target runs that stage of the flow on it with the settings in
+``flow/settings/l2``. The figures below come from the first full pass of the
+derivative (run record "Full-rate derivative, first pass").
+
+============================ ===============================================
+Size                         Value
+============================ ===============================================
+Synthesized cells            94,622, with 13,150 um\ :sup:`2` of cells
+Cells with scan flip-flops   14,947 um\ :sup:`2`
+Placed cells                 138,499
+Macros                       the 16 of Release 1.x, 22,408 um\ :sup:`2`
+Die                          346.41 x 173.61 um, 60,140 um\ :sup:`2`
+Core                         344.25 x 172.26 um, 2.00:1, 63.0% at the start
+============================ ===============================================
+
+The outline follows from the cell area as in Release 1.x. At 172 um the core
+takes two 84 um macros in one column with 4 um between them, so the derivative
+stands on two-high columns (floorplan ``stacks``). The corner-turn block is that
+of floorplan a. The coefficient macros C0 over C2 face east and C1 over C3 face
+west across a logic column that holds ``correction``, and the plane macros P0
+over P2 and P1 over P3 face each other across the accumulate loops in the same
+way. Three full-height logic columns share the rest of the width by their units'
+area:
+
+======================== ======================= ==============================================
+Column, west to east     Span (um from the die)  Contents
+======================== ======================= ==============================================
+Corner-turn block        1.1 to 86.0             X0 to X3 north, Y0 to Y3 south, ``ingest`` and the row transforms between
+Logic                    86.0 to 140.7           column transforms, registers, frame control, clock entry
+Coefficient macros       140.7 to 159.4          C0 over C2, pins east
+Logic                    159.4 to 193.9          ``correction``
+Coefficient macros       193.9 to 212.7          C1 over C3, pins west
+Plane macros             212.7 to 247.9          P0 over P2, pins east
+Logic                    247.9 to 301.4          ``stokes``
+Plane macros             301.4 to 336.7          P1 over P3, pins west
+Logic                    336.7 to 345.3          ``image_out``
+======================== ======================= ==============================================
+
+The pin edges are those of Release 1.x. The clock pin stands at the middle of
+the south edge, 173.2 um from the west edge, under the ``correction`` column.
+The floorplan of Release 1.x scaled to this outline (``FLOORPLAN=pinwheels``)
+was placed beside it as a trial and gave twice the coefficient bus wire.
+
+Clock budget
+~~~~~~~~~~~~
+
+The farthest sinks lie about 344 um from the clock pin, against 324 um in
+Release 1.x, so the tree of Release 1.x would reach about 396 ps. The budget
+below is taken from the stages of the clock path to the latest sink of
+Release 1.1 at SS, without derates, and sets what each stage of the
+derivative's tree may spend. The port, pin buffer and pin driver are set by the
+port's driver and load, and the stages from the root to the leaf share the
+rest. The derivative's tree is built of SLVT buffers, which are faster by about
+a fifth at each stage. The pin buffer stays LVT, because its input load sets the
+port's slew, which stands 0.3 ps under its limit.
+
+=================================== ============ ============ ============
+Stage                               Release 1.1  Budget       Derivative
+=================================== ============ ============ ============
+Port wire (driver and load)         19.1         19           19.1
+Pin buffer (``HB1xp67``, LVT)       28.1         28           28.1
+Pin driver (``BUFx4``)              31.5         26           25.7
+Root (``BUFx24``) and its wire      29.1         28           27.6
+Trunk repeaters and their wire      35.2         70           69.4
+Branches                            184.5        170          164.5
+Leaf (buffer or macro buffer)       45.5         32           29.8
+Latest sink, total                  373.1        373          364.2
+=================================== ============ ============ ============
+
+The figures are in ps, taken along the clock path to the latest sink of each
+routed layout at SS without derates, as ``scripts/clock_stages.py`` reports
+them. The stages differ between the two paths (one trunk repeater and five
+branches against three and five). The budget leaves 7 ps under the 380 ps
+limit for the spread between layouts. Every tree buffer that drives a branch of
+over 50 um is a ``BUFx24``, and the builder aims at 30 ps of slew, because the
+extracted M5 branches read up to 15 ps over its estimate. ctrl_clk keeps its 450 ps limit,
+and skew (60 ps) and slew (45 ps) stand unchanged, because the top balances
+every slice to one latency.
+
+The power grid is that of Release 1.x, with the straps of M5 and M6 every
+5.4 um and those of M7 to M9 every 8 um under the bump grid. At L = 2 the
+datapath does twice the work a cycle, so the pitch was checked by a drop run at
+placement with the workload's activity on the placed netlist and the bump-pad
+feeds (``make l2-place-ir``), and by the sign-off drop check of the routed
+layout, which read 1.59% on VDD and 1.64% on VSS against the 2% limit.

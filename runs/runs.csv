@@ -46,3 +46,12 @@ ci,ci-clean-f1e1538,ci,,,,,,,,clean clone of f1e1538: .ci/run with an empty HOME
 signoff,release-1.1,signoff,0.0140,0,0.0089,,0,52549,108711,clean clone of 80e6976: make signoff SIGNOFF_FLAGS=--record gave SIGNOFF PASS for efi_slice (28 groups) and efi_slice_eco1 (29) with own checks PASS on both layouts in 81.7 min; the handoff of Release 1.1 took 8.9 min
 signoff,release-1.1-bars,signoff,0.0140,0,0.0089,,0,52549,108711,signoff --release of efi_slice_eco1 on the Release 1.1 build with the record of that run: SIGNOFF PASS (30 groups, record included) in 17.8 min
 ci,ci-clean-eb2614e,ci,,,,,,,,clean clone of eb2614e: .ci/run with an empty HOME passed in 1366 s; ECO 1 layout and proof, patched bench at both sizes, four-state bench 12 of 12 at L = 1 and 2
+synthesis,synth-l2,synthesis,-0.152,-279.2,,,,35558,94622,derivative at L = 2 with the ECO 1 patches; the synthesis script's own estimate with ideal clocks and wire loads by fan-out; area includes 22408 um2 of macros
+layout,l2-trial-pinwheels,global route,0.0019,0,0.0213,90,,,132878,derivative trial of floorplan a scaled with the LVT tree of Release 1.x; setup after repair on the global routes; overflow edges after repair (95 before); coefficient bus 50549 um and plane bus 128927 um
+layout,l2-trial-stacks,global route,-0.0312,-0.2387,0.0337,30,,,133329,derivative trial of two-high macro columns with the LVT tree; 5 failing paths in one correction lane from 70 ps of skew; overflow edges after repair (62 before); coefficient bus 22916 um and plane bus 94305 um; chosen
+layout,l2-tree-slvt,clock tree,0.0012,0,0.0308,,,,138499,stacks with SLVT tree buffers; core_clk 356.7 ps and ctrl_clk 409.8 ps at SS against 393.5 and 449.5 with LVT
+layout,l2-first-pass,final,0.0063,0,0.0294,,0,,138499,first full pass of commit 6eb72ef to GDS; 0 router violations; five tree pins at 46 to 53 ps of slew at SS after routing
+layout,l2-tree-aim30,final,0.0058,0,0.0321,,0,,,tree slew aim 30 ps; one ctrl_clk pin at 49.6 ps of slew
+layout,l2-tree-distance45,clock tree,,,,,,,,tree slew aim 30 ps with 45 um between tree cells; core_clk 398.3 ps and ctrl_clk 462.3 ps at the tree stage; stopped before routing
+layout,l2-tree-branch50,final,0.0058,0,0.0321,,0,,138499,commit 1555b61: aim 30 ps and BUFx24 on 15 branches over 50 um; every clock pin within 45 ps; core_clk 364.2 ps skew 34.2 ps and ctrl_clk 417.5 ps at SS
+signoff,l2-first-whole,signoff,0.0124,0,0.0100,,0,60140,,whole signoff run of the first-pass layout (6eb72ef): 28 passed and record failed for want of a recorded row; 2183 s; 31.1 GB machine peak at default parallelism; IR 1.59/1.64%; 224.1 mW
