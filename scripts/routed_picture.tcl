@@ -4,6 +4,7 @@ set kit $::env(PLATFORM_DIR)
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_256x256} {
   read_lef $kit/lef/$macro.lef
 }
