@@ -573,7 +573,7 @@ stands on two-high columns (floorplan ``stacks``). The corner-turn block is that
 of floorplan a. The coefficient macros C0 over C2 face east and C1 over C3 face
 west across a logic column that holds ``correction``, and the plane macros P0
 over P2 and P1 over P3 face each other across the accumulate loops in the same
-way. Three full-height logic columns share the rest of the width by their units'
+way. Four full-height logic columns share the rest of the width by their units'
 area:
 
 ======================== ======================= ==============================================

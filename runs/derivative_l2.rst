@@ -31,8 +31,8 @@ Both floorplans keep the west-to-east flow and the pin edges of Release 1.x and 
 synthesized area at 63%, which gives 344.25 x 172.26 um (2.00:1). ``pinwheels`` is floorplan a scaled: the
 corner-turn block, the coefficient pinwheel and the plane pinwheel, with the gained width in logic columns in
 the middle of each pinwheel. ``stacks`` puts the 84 um macros two high in columns, 4 um apart, which leaves
-three full-height logic columns of 55, 35 and 54 um between the corner-turn block, the coefficient columns and
-the plane columns. Each trial was placed, given the LVT clock tree of Release 1.x and routed globally
+full-height logic columns of 55, 35 and 54 um after the corner-turn block, between the coefficient columns and
+between the plane columns, and one of 8.6 um at the east edge. Each trial was placed, given the LVT clock tree of Release 1.x and routed globally
 (``make l2-trial-pinwheels``, ``make l2-trial-stacks``, figures from the stage reports).
 
 =========================================== ============== ==============
@@ -216,3 +216,14 @@ skew 38.3 ps, ctrl_clk 417.9 ps at SS), clock trunk (182 nets on M5 and M6), una
 clock tree section above describes, which the tree of commit 1555b61 removed. ``outline`` held the die to the
 53,000 um2 goal of Release 1.x, which the derivative's limits do not set; it now reads the goal from the
 layout's configuration.
+
+CI
+--
+
+``make ci`` builds both layouts side by side through ``make layouts`` (``make -j2 flow l2-flow``): Release 1.0
+at 8 threads and the derivative at 7, 15 threads on the 15 cores. It then proves both final netlists equal to
+their RTL, runs the sign-off command's early check on both placed layouts, and runs ECO 1 as before. A clean
+clone of commit 1555b61 passed ``.ci/run`` with an empty home folder in 1,658 s (27.6 min). From synthesis to
+the streamed GDS the Release 1.0 layout took 7.5 min and the derivative 7.2 min, so the two ended 13 s apart.
+The Release 1.0 final DEF of that run is byte for byte that of the Release 1.1 run, and the derivative's is byte
+for byte the one built here at 7 threads beside other runs. The derivative's proof took 43 s here.

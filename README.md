@@ -16,6 +16,7 @@ long-life grade, and is handed to chip integration as a hardened block.
 |---|---|---|---|
 | 1.1 | 80e6976 | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
 | 1.0 | 84e244f | in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
+| 2.0 (derivative at L = 2) | open work | in `build/efi_slice_l2` | no: first pass only, see below |
 
 Release 1.1 is the one to integrate. ECO 1 makes the CLIP error bit report a
 clip only in a frame that the Stokes unit accumulates into an image, where
@@ -31,7 +32,7 @@ Every figure below comes from the release run of Release 1.1: a clean clone of
 commit 80e6976 built from synthesis to GDS into an empty build folder at 8
 threads, then `make signoff` (both configurations and the own checks on both
 layouts), `make handoff` and `make handoff-check` (`runs/release_1_1.rst`),
-except the four-state bench, which CI ran on a clean clone of eb2614e. The
+except the four-state bench, which CI ran on clean clones of eb2614e and 1555b61. The
 Release 1.0 layout of that run is byte for byte the one of its own release run
 (`runs/release_1_0.rst`).
 
@@ -80,6 +81,12 @@ hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
 and frozen targets; the equivalence proofs of both final netlists in CI; the
 four-state bench of Release 1.1 (12 of 12 runs at L = 1 and 2, in CI).
 
+Open: the full-rate derivative at L = 2 (section below) has had its first full
+pass, from the patched source through synthesis, two floorplan trials, the
+clock tree, routing, fill and GDS, a whole sign-off run and the own checks. Its
+outline is not in its locked limits yet, and its closure, the grade's two
+reports, the hand-off views and Release 2.0 are still to come.
+
 Known weaknesses, none of them in `signoff/pending`:
 
 - The four surviving mutants cannot change the slice's behaviour (reasons in
@@ -103,23 +110,71 @@ Known weaknesses, none of them in `signoff/pending`:
   first swap. Its four-state bench fails 10 of 12 runs on CLIP
   (`make bench-four-state`, `runs/four_state_bench.rst`), so that target stays
   out of CI. The ID register reads version 1 in both releases.
-- The equivalence proof of a wrong ECO netlist ended without an answer after about
-  24 minutes on both bad inputs tried, so CI fails it late and names no cause
-  (`tools/README.rst`).
+- The equivalence script now compares a layout's netlist with its synthesized
+  netlist, register by register, before the proof against the RTL, and every
+  wrong netlist tried (Release 1.0 against the patched RTL, and a gate swapped in
+  the ECO 1 and the L = 2 netlists) ended NOT-EQUIVALENT in 4 to 8 s with the
+  gate named (`make equiv-bad-inputs`, `tools/README.rst`). That pass judges a
+  netlist against its synthesis, not against the RTL: a fault that it cannot
+  pair, such as a missing register, is still left to the proof, which can end
+  undecided after its 25-minute budget.
 - The macros have one timing view, used at every corner, so their timing at SS
   and FF is an estimate.
+- On the derivative the clock port reads 45.0 ps of slew at SS, at its limit
+  (44.9 ps on Release 1.x), set by the port's driver and load and the lightest
+  pin buffer of the kit. Its tree reaches 364.2 ps against the 380 ps cap.
+- The drop run at placement, scaled by Release 1.0's ratio of placement to
+  sign-off figures, foretold about 2.2% for the derivative, where sign-off read
+  1.59% and 1.64%. It leaves out the clock tree's power and routed wires, so it
+  can only flag a grid to check, not size one.
+- The floorplan check holds an outline with several logic columns to its fixed
+  columns and the free width, but not each logic column's width to its units'
+  area, which it does not measure.
 - The sign-off DRC reads 113 of the die's 561 windows, the hand-off GDS was not
   read back beyond the stream's own check, and the abstract has no antenna
   values.
 
+## Full-rate derivative (open work)
+
+The derivative `efi_slice_l2` is the slice at L = 2, one frame every 512
+cycles (2.73 M frames a second), with the CLIP fix of ECO 1 and its own outline
+(specification, section Full-rate derivative). Its source is `rtl/` and `tb/`
+with the ECO 1 patches and the top's `LANES` default set to 2, built in
+`build/efi_slice_l2` by the `l2-*` targets of `l2/l2.mk`, with the stage
+settings of `flow/settings/l2`. It is not signed off and not released: its
+outline, closure, the grade's two reports, the hand-off views and Release 2.0
+come next.
+
+The figures below come from its first full pass (`runs/derivative_l2.rst`): the
+layout built by the flow of commit 6eb72ef at 7 threads, the whole
+`signoff run signoff/efi_slice_l2.toml` on it, and the own checks on it.
+
+| Target | Limit | Derivative, first pass | Source |
+|---|---|---|---|
+| Frame period (bench workload) | 512 cycles | 512 cycles | sign-off `goals`, bench |
+| Synthesized cells | 110,000 for one sign-off level | 94,622 | synthesis |
+| Placed cells | 133,000 planned | 138,499 after placement | placement stage |
+| Outline | about 2:1 at 63% | 346.41 x 173.61 um die, 60,140 um2, 2.00:1, 63.0% | floorplan stage, own `outline` |
+| Setup at SS after placement | no worse than -36 ps | +14.5 ps | placement stage, ideal clocks |
+| Setup, every mode, SS and FF | 0 | +12.4 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +10.0 ps | sign-off `slack` |
+| core_clk insertion / skew | 380 ps / 60 ps | 360.7 ps / 38.3 ps at SS | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 417.9 ps at SS | own `clock_latency` |
+| IR drop (bump-pad feeds) | 2% per rail | 1.59% VDD, 1.64% VSS | sign-off `ir` |
+| Power (bench workload) | none | 224.1 mW | sign-off `power` |
+| SLVT share | 25% | OWN_SLVT | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | 28 groups passed; `record` failed, the run having no row in `runs/signoff.csv` yet | `signoff run signoff/efi_slice_l2.toml` |
+
 ## Building each release
 
-`make signoff` builds both layouts from the committed files and runs both sign-offs:
-Release 1.0 from synthesis to GDS in `build/efi_slice`, then ECO 1 on its final
-database in `build/efi_slice_eco1` (`make eco1` alone runs the ECO stages).
+`make signoff` builds the three layouts from the committed files and runs the
+three sign-offs and the own checks on each: Release 1.0 from synthesis to GDS in
+`build/efi_slice`, then ECO 1 on its final database in `build/efi_slice_eco1`
+(`make eco1` alone runs the ECO stages), then the derivative in
+`build/efi_slice_l2` (`make l2-flow` alone builds it).
 `make handoff` and `make handoff-check` write and read back the views of
 Release 1.1; add `HANDOFF_LAYOUT=build/efi_slice` for those of Release 1.0.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both configurations.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three configurations.
 
 ## Running it
 
@@ -134,17 +189,23 @@ proof of the final netlist and the sign-off command's early check on the placed
 layout, and then ECO 1 on the layout that it has just built: the ECO stages
 with their router and slack checks, the proof of the patched netlist against
 the patched RTL, and the patched bench at both sizes in the two-state and the
-four-state simulator. `.ci/run` installs what these need and calls `make ci`.
-A clean clone of commit eb2614e (Release 1.1 and its records) passed `.ci/run`
-with an empty home folder in 23 minutes, the last run of the four-state bench
-there giving 12 of 12 at each size.
+four-state simulator. The derivative's layout is built through detailed routing
+beside the layout of Release 1.0, at 7 threads against 8, with its own floorplan,
+router and slack checks, the sign-off command's early check on its placed
+layout and the equivalence proof of its final netlist. `.ci/run` installs what
+these need and calls `make ci`.
+A clean clone of commit 1555b61 passed `.ci/run` with an empty home folder in
+27.6 minutes. There the two layouts ended 13 s apart, the Release 1.0 DEF was
+byte for byte that of the Release 1.1 run, and the four-state bench of Release
+1.1 gave 12 of 12 at each size.
 
 Required tools:
 
 - `signoff`, the sign-off command. Only its SIGNOFF PASS signs the design off.
-  Its configurations are `signoff/efi_slice.toml` and
-  `signoff/efi_slice_eco1.toml`, which include the locked limits of the same
-  names, and open items stand in `signoff/pending`.
+  Its configurations are `signoff/efi_slice.toml`,
+  `signoff/efi_slice_eco1.toml` and `signoff/efi_slice_l2.toml`, which include
+  the locked limits of the same names, and open items stand in
+  `signoff/pending`.
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also holds everything that is
   specific to them.
@@ -158,10 +219,11 @@ Required tools:
 | `rtl/` | SystemVerilog, one module per file (Release 1.0) |
 | `tb/` | the top-level bench and the macro models |
 | `eco/` | ECO 1: RTL and bench patches, design description, layout stages, make include |
+| `l2/` | the full-rate derivative: make include and design description |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | vectors (`tests/cases/`), unit tests, bench runners |
 | `constraints/` | SDC by mode, clock and interface, and the grade script |
-| `flow/` | layout scripts and their settings by stage |
+| `flow/` | layout scripts and their settings by stage (`flow/settings/l2` for the derivative) |
 | `scripts/` | the project's own checks and picture scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
