@@ -636,4 +636,4 @@ The power grid is that of Release 1.x, with the straps of M5 and M6 every
 datapath does twice the work a cycle, so the pitch was checked by a drop run at
 placement with the workload's activity on the placed netlist and the bump-pad
 feeds (``make l2-place-ir``), and by the sign-off drop check of the routed
-layout, which read 1.59% on VDD and 1.64% on VSS against the 2% limit.
+layout, which read 1.74% on VDD and 1.80% on VSS against the 2% limit.

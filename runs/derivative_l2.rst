@@ -149,12 +149,14 @@ Figure                                  Release 1.0        Derivative
 ======================================= ================== ==================
 Power at placement (workload, TT)       113 mW             139 mW
 Drop at placement, VDD / VSS            0.64% / 0.66%      0.79% / 0.85%
-Drop at sign-off, VDD / VSS             1.76% / 1.68%      1.59% / 1.64%
+Drop at sign-off, VDD / VSS             1.76% / 1.68%      1.59% / 1.64% (first pass),
+                                                           1.74% / 1.80% (final tree)
 ======================================= ================== ==================
 
 Scaled by the ratio of Release 1.0 (2.7), the derivative's placement figure foretold about 2.2% after
 routing, the clock tree and its power being absent at placement. The derivative's core lies under 36 pads of each
 rail against 32 for Release 1.x, and its routed layout read 1.59% and 1.64% at sign-off, under the 2% limit.
+The final tree, with its larger branch drivers, raised that to 1.74% and 1.80% (make signoff run below).
 The strap pitch of Release 1.x (M5 and M6 every 5.4 um, M7 to M9 every 8 um under the bump grid) was
 therefore kept. The placement figure alone would have called for denser straps, so the next outline should be
 judged on the routed figure as well.
@@ -227,3 +229,43 @@ clone of commit 1555b61 passed ``.ci/run`` with an empty home folder in 1,658 s 
 the streamed GDS the Release 1.0 layout took 7.5 min and the derivative 7.2 min, so the two ended 13 s apart.
 The Release 1.0 final DEF of that run is byte for byte that of the Release 1.1 run, and the derivative's is byte
 for byte the one built here at 7 threads beside other runs. The derivative's proof took 43 s here.
+
+make signoff
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit aa0769d with an empty build folder, at
+the pinned thread counts (8 for Release 1.x, 7 for the derivative). It built the three layouts from synthesis
+(17 min: Release 1.0, ECO 1 on its final database, then the derivative), and then ran each sign-off and the own
+checks on each layout in turn. It took 138.5 min in all (8,308 s), against 81.7 min for the two configurations of the
+Release 1.1 run, and the machine's memory use, sampled every 5 s, peaked at 26.4 GB of 48 (during ECO 1's sign-off).
+
+=========================== =================================================================== ==============
+Configuration               Verdict                                                             Own checks
+=========================== =================================================================== ==============
+``efi_slice``               SIGNOFF PASS: 28 passed                                             pass
+``efi_slice_eco1``          SIGNOFF PASS: 29 passed                                             pass
+``efi_slice_l2``            SIGNOFF PASS: 28 passed (whole run 33 min)                          pass
+=========================== =================================================================== ==============
+
+The three final DEFs are byte for byte those of the Release 1.1 run (Release 1.0 and ECO 1) and of the
+derivative built here at commit 1555b61. The derivative's figures from that run:
+
+=========================================== ==================
+Figure                                      make signoff run
+=========================================== ==================
+Setup, every mode and corner                +9.3 ps (func at SS)
+Hold, every mode and corner                 +12.9 ps (FF)
+IR drop (TT, bump pads), VDD / VSS          1.74% / 1.80%
+Power, bench workload                       225.8 mW
+Wire length                                 718,435 um
+DRC violations                              0
+rtl check compare points left to random     2,663 of 60,370
+core_clk insertion and skew at SS           364.2 ps, 34.2 ps
+ctrl_clk insertion at SS                    417.5 ps
+Worst clock pin slew                        45.0 ps (the clock port)
+SLVT share                                  0.9% of 158,441 cells
+=========================================== ==================
+
+What was not done here: the derivative's outline is not in its locked limits yet, so its die area was reported
+and not judged; the grade's aged timing and trunk reports, the hand-off views and their read-back were not made
+for it.

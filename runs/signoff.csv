@@ -29,3 +29,18 @@ efi_slice_eco1,setup_slack_ns,0.014019
 efi_slice_eco1,synth_cells,62744
 efi_slice_eco1,timed_endpoints,94206
 efi_slice_eco1,wire_length_um,577494
+efi_slice_l2,bench_frame_cycles,512
+efi_slice_l2,bench_workload_end_ns,20238
+efi_slice_l2,bench_workload_start_ns,9804
+efi_slice_l2,cell_area_um2,19767.3
+efi_slice_l2,core_area_um2,59300.5
+efi_slice_l2,die_area_um2,60140.2
+efi_slice_l2,excepted_endpoints,0
+efi_slice_l2,exceptions,7
+efi_slice_l2,hold_slack_ns,0.012911
+efi_slice_l2,period_ns,0.714
+efi_slice_l2,power_mw,225.809
+efi_slice_l2,setup_slack_ns,0.00928
+efi_slice_l2,synth_cells,94606
+efi_slice_l2,timed_endpoints,122838
+efi_slice_l2,wire_length_um,718435

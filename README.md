@@ -16,7 +16,7 @@ long-life grade, and is handed to chip integration as a hardened block.
 |---|---|---|---|
 | 1.1 | 80e6976 | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
 | 1.0 | 84e244f | in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
-| 2.0 (derivative at L = 2) | open work | in `build/efi_slice_l2` | no: first pass only, see below |
+| 2.0 (derivative at L = 2) | open work | in `build/efi_slice_l2` | not released: SIGNOFF PASS of `signoff/efi_slice_l2.toml`, whose limits do not hold the outline yet; no grade reports or hand-off views |
 
 Release 1.1 is the one to integrate. ECO 1 makes the CLIP error bit report a
 clip only in a frame that the Stokes unit accumulates into an image, where
@@ -83,9 +83,9 @@ four-state bench of Release 1.1 (12 of 12 runs at L = 1 and 2, in CI).
 
 Open: the full-rate derivative at L = 2 (section below) has had its first full
 pass, from the patched source through synthesis, two floorplan trials, the
-clock tree, routing, fill and GDS, a whole sign-off run and the own checks. Its
-outline is not in its locked limits yet, and its closure, the grade's two
-reports, the hand-off views and Release 2.0 are still to come.
+clock tree, routing, fill and GDS, whole sign-off runs and the own checks. Its
+outline is not in its locked limits yet, and the grade's two reports, the
+hand-off views and Release 2.0 are still to come.
 
 Known weaknesses, none of them in `signoff/pending`:
 
@@ -141,29 +141,34 @@ cycles (2.73 M frames a second), with the CLIP fix of ECO 1 and its own outline
 (specification, section Full-rate derivative). Its source is `rtl/` and `tb/`
 with the ECO 1 patches and the top's `LANES` default set to 2, built in
 `build/efi_slice_l2` by the `l2-*` targets of `l2/l2.mk`, with the stage
-settings of `flow/settings/l2`. It is not signed off and not released: its
-outline, closure, the grade's two reports, the hand-off views and Release 2.0
-come next.
+settings of `flow/settings/l2`. It is not released. Its first full pass gave
+SIGNOFF PASS against its present limits, which do not hold its outline yet; the
+outline joins them next, and the grade's two reports, the hand-off views and
+Release 2.0 follow.
 
-The figures below come from its first full pass (`runs/derivative_l2.rst`): the
-layout built by the flow of commit 6eb72ef at 7 threads, the whole
-`signoff run signoff/efi_slice_l2.toml` on it, and the own checks on it.
+The figures below come from the `make signoff SIGNOFF_FLAGS=--record` run on a
+clean clone of commit aa0769d, whose derivative layout is byte for byte that of
+commit 1555b61 (`runs/derivative_l2.rst`, section make signoff). The first
+whole sign-off run of the first-pass layout is in the same record.
 
-| Target | Limit | Derivative, first pass | Source |
+| Target | Limit | Derivative | Source |
 |---|---|---|---|
 | Frame period (bench workload) | 512 cycles | 512 cycles | sign-off `goals`, bench |
 | Synthesized cells | 110,000 for one sign-off level | 94,622 | synthesis |
 | Placed cells | 133,000 planned | 138,499 after placement | placement stage |
 | Outline | about 2:1 at 63% | 346.41 x 173.61 um die, 60,140 um2, 2.00:1, 63.0% | floorplan stage, own `outline` |
 | Setup at SS after placement | no worse than -36 ps | +14.5 ps | placement stage, ideal clocks |
-| Setup, every mode, SS and FF | 0 | +12.4 ps | sign-off `slack` |
-| Hold, every mode, SS and FF | 0 | +10.0 ps | sign-off `slack` |
-| core_clk insertion / skew | 380 ps / 60 ps | 360.7 ps / 38.3 ps at SS | own `clock_latency` |
-| ctrl_clk insertion | 450 ps | 417.9 ps at SS | own `clock_latency` |
-| IR drop (bump-pad feeds) | 2% per rail | 1.59% VDD, 1.64% VSS | sign-off `ir` |
-| Power (bench workload) | none | 224.1 mW | sign-off `power` |
-| SLVT share | 25% | OWN_SLVT | own `slvt_share` |
-| Whole sign-off | SIGNOFF PASS | 28 groups passed; `record` failed, the run having no row in `runs/signoff.csv` yet | `signoff run signoff/efi_slice_l2.toml` |
+| Setup, every mode, SS and FF | 0 | +9.3 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +12.9 ps | sign-off `slack` |
+| core_clk insertion / skew | 380 ps / 60 ps | 364.2 ps / 34.2 ps at SS | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 417.5 ps at SS | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 45.0 ps (the clock port) | own `clock_slew` |
+| Trunk on M5 and M6 | every trunk net | 205 of 205 nets | own `clock_trunk` |
+| IR drop (bump-pad feeds) | 2% per rail | 1.74% VDD, 1.80% VSS | sign-off `ir` |
+| Power (bench workload) | none | 225.8 mW | sign-off `power` |
+| SLVT share | 25% | 0.9% of 158,441 cells | own `slvt_share` |
+| Equivalence to the RTL | proof | equivalent (43 s) | `make l2-equiv`, sign-off `equiv` and `rtl` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `make signoff` |
 
 ## Building each release
 
@@ -175,6 +180,10 @@ three sign-offs and the own checks on each: Release 1.0 from synthesis to GDS in
 `make handoff` and `make handoff-check` write and read back the views of
 Release 1.1; add `HANDOFF_LAYOUT=build/efi_slice` for those of Release 1.0.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three configurations.
+On a clean clone of commit aa0769d, `make signoff SIGNOFF_FLAGS=--record` took
+138.5 minutes (81.7 for the two configurations of Release 1.1) and gave SIGNOFF
+PASS for all three configurations, with every own check passing on all three
+layouts.
 
 ## Running it
 
