@@ -247,8 +247,21 @@ Configuration               Verdict                                             
 ``efi_slice_l2``            SIGNOFF PASS: 28 passed (whole run 33 min)                          pass
 =========================== =================================================================== ==============
 
+Lines of that run's log for the derivative::
+
+    SIGNOFF PASS efi_slice_l2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    clock_latency: SS     core_clk  18751     16     330.1     364.2    34.2
+    clock_latency: SS     ctrl_clk    532      0     405.4     417.5    12.0
+    clock_slew: func at SS: 20973 pins, worst 45.0 ps at core_clk, 0 over
+    clock_slew: PASS (188721 pin slews in 9 corners and modes within 45 ps)
+    clock_trunk: PASS (205 trunk nets on M5 and M6 apart from via stacks)
+    aged_timing: PASS (aged setup and hold and unaged hold met in every mode at SS and FF)
+    outline: PASS (1.995:1 die of 60140 um2, 63.0% at the start)
+    own checks PASS
+
 The three final DEFs are byte for byte those of the Release 1.1 run (Release 1.0 and ECO 1) and of the
-derivative built here at commit 1555b61. The derivative's figures from that run:
+derivative built here at commit 1555b61. The derivative's routed picture is
+``doc/figures/efi_slice_l2_routed.png``. Its figures from that run:
 
 =========================================== ==================
 Figure                                      make signoff run
