@@ -78,3 +78,8 @@ macro_mw.fakeram_256x64 = 2.5
 [[goal]]
 figure = "bench_frame_cycles"
 max = 512
+
+# Outline at the 63% starting utilization: about 37,400 um2 of cells and macros, and the die margin
+[[goal]]
+figure = "die_area_um2"
+max = 60700
