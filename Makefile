@@ -246,6 +246,8 @@ unit-tests:
 	$(PYTHON) tests/unit/correction/run.py
 	$(PYTHON) tests/unit/ctrl/run.py
 	$(PYTHON) tests/unit/ingest/run.py
+	$(PYTHON) tests/unit/gds_readback/run.py
+	$(PYTHON) tests/unit/handoff_check/run.py
 	$(MAKE) -C tests/unit/stokes
 
 # Lock, design description, bench, mutants and coverage in sign-off
@@ -271,32 +273,82 @@ include l2/l2.mk
 # Hand-off views: GDS, abstract, netlist, timing views and parasitics at each corner, constraints
 # Each corner's views come from a layout session of their own, and the timer resolves each mode's constraints
 # at each corner. HANDOFF_THREADS sets their threads and leaves the stage keys, which hold THREADS, alone.
-# The views are those of Release 1.1, the layout of ECO 1. HANDOFF_LAYOUT=$(BUILD) hands over Release 1.0.
-HANDOFF_LAYOUT ?= $(ECO1)
+# HANDOFF_RELEASE picks the layout: 1.1 (ECO 1, the default), 1.0, or 2.0 (the derivative at L = 2).
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_LAYOUT := $(L2)
+HANDOFF_NAME := $(DESIGN)_l2
+HANDOFF_SETTINGS := $(L2_SETTINGS)
+HANDOFF_CHECKS_WORK := $(L2)/own_checks
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_LAYOUT := $(ECO1)
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_LAYOUT := $(BUILD)
+else
+$(error HANDOFF_RELEASE is 1.0, 1.1 or 2.0, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_NAME ?= $(DESIGN)
+HANDOFF_SETTINGS ?=
+HANDOFF_CHECKS_WORK ?= build/own_checks
 HANDOFF_FINAL := $(HANDOFF_LAYOUT)/final
 HANDOFF := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
 HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_ENV := HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(HANDOFF_NAME) FLOW_SETTINGS=$(HANDOFF_SETTINGS)
 STA ?= sta
 
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_NAME)_$(corner).lib)
 HANDOFF_SPEFS := $(HANDOFF_LIBS:.lib=.spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
-HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .def .odb .v)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/$(HANDOFF_NAME)_$(mode)_$(corner).sdc))
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(HANDOFF_NAME),.gds .def .odb .v)
 
 .PHONY: handoff handoff-check
 
 # The source constraints need the sign-off command's helper, so an older hand-off's copy of them is removed.
-handoff: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
+handoff: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
     $(HANDOFF)/grade.tcl $(HANDOFF)/pin_order.csv $(HANDOFF)/clock_latency.txt $(HANDOFF)/source.txt
 	rm -rf $(HANDOFF)/constraints
 	@ls -l $(HANDOFF)
 
-# A copy is rewritten only when it differs, so a netlist left by an older hand-off is replaced too.
-$(HANDOFF_COPIES): $(HANDOFF_FINAL)/$(DESIGN).gds FORCE
+# The derivative's layout is brought up to date by its own make, which leaves an unchanged GDS alone. That make
+# hands over nothing, so it gets the default release, or it would come back to this rule.
+ifeq ($(HANDOFF_RELEASE),2.0)
+$(HANDOFF_FINAL)/$(DESIGN).gds: FORCE
+	@$(MAKE) --no-print-directory l2-layout HANDOFF_RELEASE=1.1
+endif
+
+# Views under the release's cell name
+# A copy is rewritten only when it differs, so a netlist left by an older hand-off is replaced too. Under a
+# cell name of its own, the DEF and netlist differ from the signed-off files in the name line alone, the GDS in
+# the top cell's name, and the database is read from the renamed DEF.
+$(HANDOFF)/$(HANDOFF_NAME).def: $(HANDOFF_FINAL)/$(DESIGN).gds FORCE
+	@mkdir -p $(@D)
+	sed 's/^DESIGN $(DESIGN) ;$$/DESIGN $(HANDOFF_NAME) ;/' $(HANDOFF_FINAL)/$(DESIGN).def > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(HANDOFF)/$(HANDOFF_NAME).v: $(HANDOFF_FINAL)/$(DESIGN).gds FORCE
+	@mkdir -p $(@D)
+	sed '1s/^module $(DESIGN) (/module $(HANDOFF_NAME) (/' $(HANDOFF_FINAL)/$(DESIGN).v > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+ifeq ($(HANDOFF_NAME),$(DESIGN))
+$(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF)/$(HANDOFF_NAME).odb: $(HANDOFF_FINAL)/$(DESIGN).gds FORCE
 	@mkdir -p $(@D)
 	cmp -s $(HANDOFF_FINAL)/$(@F) $@ || cp $(HANDOFF_FINAL)/$(@F) $@
+else
+$(HANDOFF)/$(HANDOFF_NAME).gds: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/rename_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r scripts/rename_gds.py -rd in_path=$< -rd out_path=$@ -rd old=$(DESIGN) \
+	  -rd new=$(HANDOFF_NAME)
+
+$(HANDOFF)/$(HANDOFF_NAME).odb: $(HANDOFF)/$(HANDOFF_NAME).def flow/handoff_database.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF)/logs
+	$(HANDOFF_ENV) THREADS=$(HANDOFF_THREADS) BUILD_DIR=$(HANDOFF_LAYOUT) \
+	  $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_database.tcl \
+	  > $(HANDOFF)/logs/database.log 2>&1 || { tail -20 $(HANDOFF)/logs/database.log; exit 1; }
+endif
 
 # The grade script is handed over for the top. The written constraints already hold its derates.
 $(HANDOFF)/grade.tcl: constraints/grade.tcl
@@ -305,24 +357,24 @@ $(HANDOFF)/grade.tcl: constraints/grade.tcl
 
 # Timing view, parasitics and, at SS, the abstract of one corner
 # GRADE_AGED is dropped so that the views always carry the end-of-life grade.
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_FINAL)/$(DESIGN).gds flow/handoff.tcl $(FLOW_COMMON) $(SDC_INPUTS)
+$(HANDOFF)/$(HANDOFF_NAME)_%.lib: $(HANDOFF)/$(HANDOFF_NAME).odb flow/handoff.tcl $(FLOW_COMMON) $(SDC_INPUTS)
 	@mkdir -p $(HANDOFF)/logs
-	env -u GRADE_AGED HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) THREADS=$(HANDOFF_THREADS) BUILD_DIR=$(HANDOFF_LAYOUT) \
+	env -u GRADE_AGED HANDOFF_CORNER=$* $(HANDOFF_ENV) THREADS=$(HANDOFF_THREADS) BUILD_DIR=$(HANDOFF_LAYOUT) \
 	  $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/views_$*.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib
+$(HANDOFF)/$(HANDOFF_NAME)_%.spef: $(HANDOFF)/$(HANDOFF_NAME)_%.lib
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
+$(HANDOFF)/$(HANDOFF_NAME).lef: $(HANDOFF)/$(HANDOFF_NAME)_SS.lib
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # Constraints of one mode at one corner, resolved by the timer
 define handoff_sdc
-$(HANDOFF)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF)/$(DESIGN).v scripts/handoff_sdc.tcl \
-    flow/settings/kit.tcl $(SDC_INPUTS)
+$(HANDOFF)/$(HANDOFF_NAME)_$(1)_$(2).sdc: $(HANDOFF)/$(HANDOFF_NAME)_$(2).spef $(HANDOFF)/$(HANDOFF_NAME).v \
+    scripts/handoff_sdc.tcl flow/settings/kit.tcl $(SDC_INPUTS)
 	@mkdir -p $(HANDOFF)/logs
-	env -u GRADE_AGED HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF) \
+	env -u GRADE_AGED HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) $(HANDOFF_ENV) \
 	  $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \
 	  > $(HANDOFF)/logs/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2).log; exit 1; }
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
@@ -335,52 +387,74 @@ $(HANDOFF)/pin_order.csv: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/pin_order.py
 
 $(HANDOFF)/clock_latency.txt: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/clock_latency.py
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/clock_latency.py --def $(HANDOFF_FINAL)/$(DESIGN).def --table $@
+	PLATFORM_DIR=$(PLATFORM_DIR) OWN_CHECKS_WORK=$(HANDOFF_CHECKS_WORK) $(PYTHON) scripts/clock_latency.py \
+	  --def $(HANDOFF_FINAL)/$(DESIGN).def --table $@
 
-# The checkout that the layout's stage keys were last brought up to date with
+# The release, its cell name and the checkout that the layout's stage keys were last brought up to date with
 $(HANDOFF)/source.txt: $(HANDOFF_FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D)
-	{ echo "commit $$(git describe --always --dirty)"; echo "final key $$(cut -c1-16 $(HANDOFF_FINAL)/key)"; } > $@
+	{ echo "release $(HANDOFF_RELEASE)"; echo "cell $(HANDOFF_NAME)"; echo "commit $$(git describe --always --dirty)"; \
+	  echo "final key $$(cut -c1-16 $(HANDOFF_FINAL)/key)"; } > $@
 
 # Read-back of the views
 # Each mode and corner is read in a fresh session of the layout tool and of the timer, and so is the timing view
-# in a wrapper that carries the block's port budgets. A session's log ends with its exit code, and the judge
-# fails on an unexplained error or warning, on a session that did not finish and on a lost port.
+# in a wrapper that carries the block's port budgets, and the routed database. A session's log ends with its exit
+# code, and the judge fails on an unexplained error or warning, on a session that did not finish, on a lost port,
+# on a view under another cell name and on a copy that differs from the signed-off file. KLayout reads the GDS
+# back against the signed-off DEF.
 HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_COMPARE_CORNERS := SS FF
 HANDOFF_WAIVERS := scripts/handoff_waivers.txt
+GDS_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 HANDOFF_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),flat_$(mode)_$(corner)) \
   wrapper_$(corner))
 HANDOFF_CHECK_LOGS := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/$(session).layout.log \
-  $(HANDOFF_CHECK)/$(session).timer.log)
+  $(HANDOFF_CHECK)/$(session).timer.log) $(HANDOFF_CHECK)/database.layout.log $(HANDOFF_CHECK)/gds_readback.log
 
 handoff-check: $(HANDOFF_CHECK_LOGS) scripts/handoff_check.py $(HANDOFF_WAIVERS)
-	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --check-dir $(HANDOFF_CHECK) --design $(DESIGN) \
+	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --check-dir $(HANDOFF_CHECK) --design $(HANDOFF_NAME) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --compare-corners $(HANDOFF_COMPARE_CORNERS) \
+	  --signed-off $(HANDOFF_FINAL) --signed-off-name $(DESIGN) \
 	  --waivers $(HANDOFF_WAIVERS) 2>&1 | tee $(HANDOFF_CHECK)/summary.txt
 
 define handoff_check_session
 $(HANDOFF_CHECK)/$(1).layout.log: $(2) flow/handoff_check.tcl $(FLOW_COMMON) | handoff
 	@mkdir -p $(HANDOFF_CHECK)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) CHECK_KIND=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) \
+	$(HANDOFF_ENV) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) CHECK_KIND=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) \
 	  THREADS=$(HANDOFF_THREADS) $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl \
 	  > $$@.new 2>&1; echo "exit $$$$?" >> $$@.new; mv $$@.new $$@
 
 $(HANDOFF_CHECK)/$(1).timer.log: $(2) scripts/handoff_check_timer.tcl flow/settings/kit.tcl | handoff
 	@mkdir -p $(HANDOFF_CHECK)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) CHECK_KIND=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) \
+	$(HANDOFF_ENV) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) CHECK_KIND=$(3) CHECK_CORNER=$(4) CHECK_MODE=$(5) \
 	  $(STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_check_timer.tcl \
 	  > $$@.new 2>&1; echo "exit $$$$?" >> $$@.new; mv $$@.new $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_session,flat_$(mode)_$(corner),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc $(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN).v,flat,$(corner),$(mode)))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_session,wrapper_$(corner),$(HANDOFF_CHECK)/wrapper_$(corner).sdc $(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN).lef,wrapper,$(corner),func)))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_session,flat_$(mode)_$(corner),$(HANDOFF)/$(HANDOFF_NAME)_$(mode)_$(corner).sdc $(HANDOFF)/$(HANDOFF_NAME)_$(corner).spef $(HANDOFF)/$(HANDOFF_NAME).v,flat,$(corner),$(mode)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_session,wrapper_$(corner),$(HANDOFF_CHECK)/wrapper_$(corner).sdc $(HANDOFF)/$(HANDOFF_NAME)_$(corner).lib $(HANDOFF)/$(HANDOFF_NAME).lef,wrapper,$(corner),func)))
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/wrapper_$(corner).layout.log \
   $(HANDOFF_CHECK)/wrapper_$(corner).timer.log): $(HANDOFF)/grade.tcl
 
+# Routed database: cell name, die and instances against the handed-over DEF
+$(HANDOFF_CHECK)/database.layout.log: $(HANDOFF)/$(HANDOFF_NAME).odb $(HANDOFF)/$(HANDOFF_NAME).def \
+    flow/handoff_check.tcl $(FLOW_COMMON) | handoff
+	@mkdir -p $(HANDOFF_CHECK)
+	$(HANDOFF_ENV) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) CHECK_KIND=database CHECK_CORNER=SS CHECK_MODE=func \
+	  THREADS=$(HANDOFF_THREADS) $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff_check.tcl \
+	  > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
+
+# GDS read back in KLayout against the signed-off DEF
+$(HANDOFF_CHECK)/gds_readback.log: $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF_FINAL)/$(DESIGN).def \
+    scripts/gds_readback.py | handoff
+	@mkdir -p $(HANDOFF_CHECK)
+	$(PYTHON) scripts/gds_readback.py --gds $(HANDOFF)/$(HANDOFF_NAME).gds \
+	  --def $(HANDOFF_FINAL)/$(DESIGN).def --top $(HANDOFF_NAME) --layer-map $(GDS_LAYER_MAP) \
+	  > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
+
 # Wrapper around the timing view, with the budgets moved from their reference pins to the clock port
 $(HANDOFF_CHECK)/wrapper_%.sdc: $(HANDOFF_CHECK)/flat_func_%.timer.log scripts/handoff_wrapper.py
-	$(PYTHON) scripts/handoff_wrapper.py --design $(DESIGN) --netlist $(HANDOFF)/$(DESIGN).v \
-	  --sdc $(HANDOFF)/$(DESIGN)_func_$*.sdc --references $(HANDOFF_CHECK)/reference_$*.tsv \
+	$(PYTHON) scripts/handoff_wrapper.py --design $(HANDOFF_NAME) --netlist $(HANDOFF)/$(HANDOFF_NAME).v \
+	  --sdc $(HANDOFF)/$(HANDOFF_NAME)_func_$*.sdc --references $(HANDOFF_CHECK)/reference_$*.tsv \
 	  --verilog-out $(HANDOFF_CHECK)/wrapper_$*.v --sdc-out $@
 
 # Sign-off run and the project's own checks

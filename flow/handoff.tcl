@@ -3,6 +3,7 @@
 source [file dirname [file normalize [info script]]]/common.tcl
 set corner $::env(HANDOFF_CORNER)
 set stage_dir $::env(HANDOFF_DIR)
+set name $::env(HANDOFF_NAME)
 file mkdir $stage_dir
 
 # Read the kit at this corner only
@@ -20,13 +21,13 @@ foreach lib $kit_slow_libs {
 foreach macro $kit_macros {
   read_liberty $kit_dir/lib/NLDM/$macro.lib
 }
-read_db $build_dir/final/$design.odb
+read_db $stage_dir/$name.odb
 
 # Extract the routed wires
 # The kit has one set of extraction rules, so the three corners get the same wires.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $stage_dir/${design}_$corner.spef
-read_spef $stage_dir/${design}_$corner.spef
+write_spef $stage_dir/${name}_$corner.spef
+read_spef $stage_dir/${name}_$corner.spef
 
 # Read the mission constraints without port drivers
 set ::sdc_view_without_drivers 1
@@ -35,11 +36,11 @@ read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]
 
 # Write the timing view
-write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
-puts "handoff: wrote ${design}_$corner.lib and ${design}_$corner.spef"
+write_timing_model -library_name ${name}_$corner $stage_dir/${name}_$corner.lib
+puts "handoff: wrote ${name}_$corner.lib and ${name}_$corner.spef"
 
 # Write the abstract once
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
-  puts "handoff: wrote $design.lef"
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$name.lef
+  puts "handoff: wrote $name.lef"
 }

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from itertools import zip_longest
 from pathlib import Path
 
 MESSAGE = re.compile(r"^(Error|Warning)\b|^\[(ERROR|WARNING|CRITICAL)\b")
@@ -57,6 +58,82 @@ def check_sdc(path, faults):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if SIGNOFF_HELPER.search(line):
             faults.append(f"{path.name}:{number} still needs the sign-off helper: {line.strip()[:80]}")
+
+
+def first_match(path, pattern, lines=None):
+    """Return the first group of the first line that matches, reading at most 'lines' lines."""
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream):
+            if lines is not None and number >= lines:
+                break
+            found = pattern.search(line)
+            if found:
+                return found.group(1)
+    return None
+
+
+def check_names(handoff, design, corners, modes, faults):
+    """Every view must carry the release's cell name."""
+    views = [(f"{design}.v", re.compile(r"^module (\S+) \("), 10),
+             (f"{design}.def", re.compile(r"^DESIGN (\S+) ;"), 50),
+             (f"{design}.lef", re.compile(r"^MACRO (\S+)"), None)]
+    for corner in corners:
+        views += [(f"{design}_{corner}.lib", re.compile(r'^\s*cell \("?([^")]+)"?\)'), None),
+                  (f"{design}_{corner}.spef", re.compile(r'^\*DESIGN "([^"]*)"'), 20)]
+        views += [(f"{design}_{mode}_{corner}.sdc", re.compile(r"^current_design (\S+)"), 50) for mode in modes]
+    before = len(faults)
+    for view, pattern, lines in views:
+        path = handoff / view
+        if not path.exists():
+            faults.append(f"{view} is missing")
+            continue
+        name = first_match(path, pattern, lines)
+        if name is None:
+            faults.append(f"{view} names no cell")
+        elif name != design:
+            faults.append(f"{view} names the cell {name!r}, not {design}")
+    if len(faults) == before:
+        say(f"{len(views)} views name the cell {design}")
+
+
+def check_copies(handoff, design, signed_off, signed_off_name, faults):
+    """The handed-over DEF and netlist must be the signed-off files, apart from the cell name in one line."""
+    for suffix, name_line in ((".def", "DESIGN {} ;\n"), (".v", "module {} (")):
+        copy, original = handoff / f"{design}{suffix}", signed_off / f"{signed_off_name}{suffix}"
+        if not copy.exists() or not original.exists():
+            faults.append(f"{copy.name} or the signed-off {original} is missing")
+            continue
+        differing = []
+        with open(copy, "rb") as first, open(original, "rb") as second:
+            for number, (line, other) in enumerate(zip_longest(first, second), 1):
+                if line is None or other is None:
+                    differing.append((number, "the files differ in length", ""))
+                    break
+                if line != other:
+                    differing.append((number, line.decode(errors="replace"), other.decode(errors="replace")))
+
+        # Only the name line may differ, and only by the name
+        renamed = design != signed_off_name
+        before, after = name_line.format(signed_off_name), name_line.format(design)
+        expected = [entry for entry in differing if renamed and entry[2].startswith(before)
+                    and entry[1] == after + entry[2][len(before):]]
+        if len(differing) != len(expected) or (renamed and len(expected) != 1):
+            shown = ", ".join(f"line {entry[0]}" for entry in differing[:3]) or "no renamed line"
+            faults.append(f"{copy.name} differs from the signed-off {original} beyond the cell name ({shown})")
+        else:
+            say(f"{copy.name} is the signed-off {original}" + (" under the cell name " + design if renamed else ""))
+
+
+def judge_readback(path, faults):
+    """The GDS read-back must have closed with its pass line."""
+    if not path.exists():
+        faults.append(f"{path.name} is missing")
+        return
+    lines = path.read_text(errors="replace").splitlines()
+    if not lines or lines[-1] != "exit 0" or not any(line.startswith("gds_readback: PASS") for line in lines):
+        faults.append(f"{path.name} did not pass: {lines[-2] if len(lines) > 1 else 'empty log'}")
+        return
+    say(f"{path.name}: " + next(line for line in lines if line.startswith("gds_readback: PASS")))
 
 
 def clock_to_output(path):
@@ -150,6 +227,8 @@ def main():
     parser.add_argument("--compare-corners", nargs="+", default=[])
     parser.add_argument("--paths", type=int, default=3, help="worst ports per interface and check")
     parser.add_argument("--waivers", nargs="+", required=True)
+    parser.add_argument("--signed-off", type=Path, required=True, help="folder of the signed-off final layout")
+    parser.add_argument("--signed-off-name", required=True, help="cell name of the signed-off layout")
     args = parser.parse_args()
 
     faults = []
@@ -162,9 +241,15 @@ def main():
         for name in names:
             for tool in ("layout", "timer"):
                 judge_log(args.check_dir / f"{name}.{tool}.log", waivers, faults, explained)
+    judge_log(args.check_dir / "database.layout.log", waivers, faults, explained)
     for reason, (total, example) in explained.items():
         say(f"explained {total} times: {reason}")
         say(f"  such as: {example[:150]}")
+
+    # Check the cell name in every view, the copies against the signed-off files and the GDS read-back
+    check_names(args.handoff, args.design, args.corners, args.modes, faults)
+    check_copies(args.handoff, args.design, args.signed_off, args.signed_off_name, faults)
+    judge_readback(args.check_dir / "gds_readback.log", faults)
 
     # Check that the written constraints stand alone
     for mode in args.modes:

@@ -1,7 +1,15 @@
 # Read-back of the hand-off views in the timer
 
 source [file dirname [file normalize [info script]]]/../flow/settings/kit.tcl
-set design $::env(DESIGN)
+
+# Read a derivative's own kit settings after the common ones
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  set own_kit [file normalize $::env(FLOW_SETTINGS)]/kit.tcl
+  if {[file exists $own_kit]} {
+    source $own_kit
+  }
+}
+set design $::env(HANDOFF_NAME)
 set handoff_dir $::env(HANDOFF_DIR)
 set check_dir $::env(HANDOFF_CHECK_DIR)
 set corner $::env(CHECK_CORNER)

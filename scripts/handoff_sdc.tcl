@@ -1,10 +1,18 @@
 # Resolved constraints of one mode at one corner
 
 source [file dirname [file normalize [info script]]]/../flow/settings/kit.tcl
+
+# Read a derivative's own kit settings after the common ones
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  set own_kit [file normalize $::env(FLOW_SETTINGS)]/kit.tcl
+  if {[file exists $own_kit]} {
+    source $own_kit
+  }
+}
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set handoff_dir $::env(HANDOFF_DIR)
-set design $::env(DESIGN)
+set design $::env(HANDOFF_NAME)
 
 # Read the final netlist and its wires at this corner
 foreach lib $kit_slow_libs {
