@@ -72,7 +72,7 @@ l2-tree-trial: l2-synth
 
 # Sign-off of the derivative
 # make signoff runs its configuration and the own checks on its layout after those of Release 1.x.
-.PHONY: l2-layout l2-own-checks
+.PHONY: l2-layout l2-own-checks l2-grade-reports l2-grade-excerpts
 L2_SIGNOFF_JOBS ?=
 L2_OWN_CHECKS := BUILD=$(L2) OWN_CHECK_CONFIG=signoff/$(DESIGN)_l2.toml OWN_CHECK_DESIGN=$(L2_DESIGN) \
   OWN_CHECKS_WORK=$(L2)/own_checks
@@ -81,3 +81,13 @@ l2-layout: l2-finish
 
 l2-own-checks: l2-layout
 	@$(MAKE) --no-print-directory own-checks $(L2_OWN_CHECKS)
+
+# Grade reports of the derivative and their excerpts in runs/, named apart from those of Release 1.1
+# Neither depends on the layout's targets, so that a grade run never starts the flow.
+L2_GRADE := $(L2_OWN_CHECKS) REPORT_DIR=$(L2)/reports
+
+l2-grade-reports:
+	@$(MAKE) --no-print-directory grade-reports $(L2_GRADE)
+
+l2-grade-excerpts:
+	@$(MAKE) --no-print-directory grade-excerpts $(L2_GRADE) GRADE_PREFIX=grade_l2_

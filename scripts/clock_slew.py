@@ -35,13 +35,13 @@ def main():
         over = sorted((row for row in rows if float(row["slew_ps"]) > LIMIT_PS),
                       key=lambda row: -float(row["slew_ps"]))
         worst = max(rows, key=lambda row: float(row["slew_ps"]))
-        say(NAME, f"{mode} at {corner}: {len(rows)} pins, worst {float(worst['slew_ps']):.1f} ps at {worst['pin']}, "
+        say(NAME, f"{mode} at {corner}: {len(rows)} pins, worst {float(worst['slew_ps']):.6f} ps at {worst['pin']}, "
             f"{len(over)} over")
         for row in over[:5]:
-            say(NAME, f"  {float(row['slew_ps']):8.1f} ps  {row['pin']} ({row['cell']})")
+            say(NAME, f"  {float(row['slew_ps']):11.6f} ps  {row['pin']} ({row['cell']})")
         if over:
             faults.append(f"{len(over)} clock pins over {LIMIT_PS:.0f} ps in {mode} at {corner}, worst "
-                          f"{float(worst['slew_ps']):.1f} ps")
+                          f"{float(worst['slew_ps']):.6f} ps")
         pins += len(rows)
     return verdict(NAME, faults, f"{pins} pin slews in {len(runs)} corners and modes within {LIMIT_PS:.0f} ps")
 

@@ -121,10 +121,39 @@ dict for {name kind} $network {
   if {$arrival eq "" || abs($arrival) > 1e20} {
     set arrival nan
   }
-  puts $out [format "%s\t%s\t%d\t%s\t%.2f\t%s" $name $clocks [dict exists $sinks $name] $arrival $slew $cell]
+  puts $out [format "%s\t%s\t%d\t%s\t%.6f\t%s" $name $clocks [dict exists $sinks $name] $arrival $slew $cell]
 }
 close $out
 puts "clock_timing: [dict size $network] clock pins written"
+
+# Write the load behind each clock port's slew
+# Capacitances come from the timer in farads and are written in fF, one row for each load pin of the port's net.
+set scene [sta::cmd_scene]
+set out [open $out_dir/clock_ports.tsv w]
+puts $out "port\tport_load_ff\twire_ff\ttotal_ff\tslew_rise_ps\tslew_fall_ps\tload_pin\tload_cell\tload_pin_ff\tload_slew_ps"
+set ports 0
+dict for {name kind} $network {
+  if {[lindex $kind 0] ne "port"} {
+    continue
+  }
+  set port [get_ports $name]
+  set net [get_nets $name]
+  set port_load [expr {1e15 * [sta::port_ext_pin_cap $port max]}]
+  set wire [expr {1e15 * [$net wire_capacitance $scene max]}]
+  set total [expr {1e15 * [$net capacitance $scene max]}]
+  set rise [get_property $port slew_max_rise]
+  set fall [get_property $port slew_max_fall]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set lib_port [$load liberty_port]
+    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $load]]]
+    set load_slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    puts $out [format "%s\t%.6f\t%.6f\t%.6f\t%s\t%s\t%s\t%s\t%.6f\t%.6f" $name $port_load $wire $total $rise $fall \
+      [get_full_name $load] $cell [expr {1e15 * [$lib_port capacitance $scene max]}] $load_slew]
+  }
+  incr ports
+}
+close $out
+puts "clock_timing: $ports clock ports written"
 
 # Write the clock nets with the number of buffers and inverters that they drive
 set out [open $out_dir/clock_nets.tsv w]

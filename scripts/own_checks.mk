@@ -19,7 +19,8 @@ scan_shift_ARGS = --def $(OWN_CHECK_DEF) --chains $(BUILD)/scan/chains.txt --job
 reset_unknowns_ARGS = --simulator '$(FOUR_STATE_SIM)' --design $(OWN_CHECK_DESIGN)
 clock_latency_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 clock_slew_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
-clock_trunk_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(REPORT_DIR)/clock_trunk.txt
+clock_trunk_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(REPORT_DIR)/clock_trunk.txt \
+  --config $(OWN_CHECK_CONFIG)
 unaged_hold_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS)
 aged_timing_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(REPORT_DIR)/aged_timing.txt
 slvt_share_ARGS = --def $(OWN_CHECK_DEF)
@@ -58,5 +59,9 @@ grade-reports:
 
 # Copy the grade reports into runs/
 # The copy is refused when a report is missing or was made from another layout than OWN_CHECK_DEF.
+# GRADE_PREFIX names the excerpts of another layout.
+GRADE_PREFIX ?=
+
 grade-excerpts:
-	$(PYTHON) scripts/grade_excerpts.py --def $(OWN_CHECK_DEF) --reports $(REPORT_DIR) --out runs
+	$(PYTHON) scripts/grade_excerpts.py --def $(OWN_CHECK_DEF) --reports $(REPORT_DIR) --out runs \
+	  $(if $(GRADE_PREFIX),--prefix $(GRADE_PREFIX))
