@@ -277,13 +277,16 @@ include l2/l2.mk
 HANDOFF_RELEASE ?= 1.1
 ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_LAYOUT := $(L2)
+HANDOFF_SIGNOFF := $(DESIGN)_l2
 HANDOFF_NAME := $(DESIGN)_l2
 HANDOFF_SETTINGS := $(L2_SETTINGS)
 HANDOFF_CHECKS_WORK := $(L2)/own_checks
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_LAYOUT := $(ECO1)
+HANDOFF_SIGNOFF := $(DESIGN)_eco1
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_LAYOUT := $(BUILD)
+HANDOFF_SIGNOFF := $(DESIGN)
 else
 $(error HANDOFF_RELEASE is 1.0, 1.1 or 2.0, not $(HANDOFF_RELEASE))
 endif
@@ -450,6 +453,24 @@ $(HANDOFF_CHECK)/gds_readback.log: $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF_FINA
 	$(PYTHON) scripts/gds_readback.py --gds $(HANDOFF)/$(HANDOFF_NAME).gds \
 	  --def $(HANDOFF_FINAL)/$(DESIGN).def --top $(HANDOFF_NAME) --layer-map $(GDS_LAYER_MAP) \
 	  > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
+
+# Clock port slew at SS for the drivers that a top may give the clock port, with the 5 fF outside load of the limits
+# Each set of parasitics is read in turn: the hand-off SPEF and, where it was run, the sign-off's own.
+.PHONY: handoff-port-slew
+PORT_SLEW_SPEFS := $(HANDOFF)/$(HANDOFF_NAME)_SS.spef $(wildcard build/signoff/$(HANDOFF_SIGNOFF)/parasitics/SS.spef)
+PORT_SLEW_DRIVERS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L
+
+handoff-port-slew: $(HANDOFF)/$(HANDOFF_NAME)_func_SS.sdc scripts/port_slew.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	printf 'parasitics\tdriver\twire_ff\tslew_ps\n' > $(HANDOFF_CHECK)/port_slew.tsv
+	for spef in $(PORT_SLEW_SPEFS); do \
+	  PORT_CORNER=SS PORT_NAME=core_clk PORT_SPEF=$$spef PORT_DRIVERS="$(PORT_SLEW_DRIVERS)" \
+	    $(HANDOFF_ENV) $(STA) -no_init -no_splash -exit scripts/port_slew.tcl \
+	    > $(HANDOFF_CHECK)/port_slew.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/port_slew.log; exit 1; }; \
+	  grep -q '^port_slew: done' $(HANDOFF_CHECK)/port_slew.log; \
+	  grep -P '^\S+\tBUF\S+\t[0-9.]+\t' $(HANDOFF_CHECK)/port_slew.log >> $(HANDOFF_CHECK)/port_slew.tsv; \
+	done
+	cat $(HANDOFF_CHECK)/port_slew.tsv
 
 # Wrapper around the timing view, with the budgets moved from their reference pins to the clock port
 $(HANDOFF_CHECK)/wrapper_%.sdc: $(HANDOFF_CHECK)/flat_func_%.timer.log scripts/handoff_wrapper.py
