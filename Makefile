@@ -454,6 +454,20 @@ $(HANDOFF_CHECK)/gds_readback.log: $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF_FINA
 	  --def $(HANDOFF_FINAL)/$(DESIGN).def --top $(HANDOFF_NAME) --layer-map $(GDS_LAYER_MAP) \
 	  > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
 
+# The read-back on a bad input: the hand-off GDS with one macro placement removed must fail
+.PHONY: gds-readback-bad-input
+GDS_BAD := $(HANDOFF_CHECK)/bad_input
+
+gds-readback-bad-input: $(HANDOFF)/$(HANDOFF_NAME).gds scripts/gds_drop_macro.py scripts/gds_readback.py
+	@mkdir -p $(GDS_BAD)
+	$(PYTHON) scripts/gds_drop_macro.py --gds $< --out $(GDS_BAD)/$(HANDOFF_NAME).gds | tee $(GDS_BAD)/drop.log
+	if $(PYTHON) scripts/gds_readback.py --gds $(GDS_BAD)/$(HANDOFF_NAME).gds --def $(HANDOFF_FINAL)/$(DESIGN).def \
+	    --top $(HANDOFF_NAME) --layer-map $(GDS_LAYER_MAP) > $(GDS_BAD)/readback.log 2>&1; then \
+	  tail -3 $(GDS_BAD)/readback.log; echo "gds-readback-bad-input: the read-back passed a GDS without a macro"; exit 1; \
+	fi
+	grep -E 'fault|FAIL' $(GDS_BAD)/readback.log
+	rm $(GDS_BAD)/$(HANDOFF_NAME).gds
+
 # Clock port slew at SS for the drivers that a top may give the clock port, with the 5 fF outside load of the limits
 # Each set of parasitics is read in turn: the hand-off SPEF and, where it was run, the sign-off's own.
 .PHONY: handoff-port-slew
