@@ -210,3 +210,39 @@ Its runs are in ``runs/derivative_l2.rst``.
      - moderate
      - An IR run at placement with the workload's activity at L = 2 and the bump-pad feeds (``make l2-place-ir``) sets the strap pitch.
      - that run and the sign-off ``ir`` check of ``efi_slice_l2``
+
+Review of the derivative's first pass
+-------------------------------------
+
+These cases were found on the first full pass of the derivative, before it was
+released as Release 2.0. Its runs are in ``runs/release_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The clock port reads 45.0 ps of slew at SS against the 45 ps limit. Rounded to a tenth, the figure does not show on which side of the limit it lies, and it holds only for the port driver and load that the limits assume.
+     - moderate
+     - The grade's trunk report gives the worst clock pin slew of each mode and corner unrounded, and breaks the port's slew down into the driver and load of the limits, the port wire and the pin buffer. The integration notes state what the chip's clock driver must meet.
+     - own ``clock_slew`` and ``clock_trunk`` on the release layout, ``runs/grade_l2_clock_trunk.txt``
+   * - DR-31
+     - The derivative takes 1.74% of VDD and 1.80% of VSS of the 2% drop budget, so the chip's grid and bumps are left 0.26% and 0.20%, less on VSS than the 0.32% of Release 1.1. A chip grid sized by the notes of Release 1.1 would break the budget on VSS.
+     - serious
+     - The integration notes give the pad grid of Release 2.0, the share in per cent and millivolts, and what it asks of the chip's grid and bumps.
+     - sign-off ``ir`` and own ``bump_sources`` on the release layout
+   * - DR-32
+     - The hand-off GDS is checked only by the stream, which stops on a cell without layout. A GDS that lost a macro reference or carries another top cell would be handed over unseen.
+     - moderate
+     - ``make handoff-check`` reads the GDS back in KLayout against the signed-off DEF: one top cell under the release's name, the die box, every master and its number of placements, and no layer outside the kit's layer map.
+     - the read-back of Release 1.1 and 2.0 in the release run; the copy with one macro removed in ``runs/release_2_0.rst``; ``tests/unit/gds_readback``
+   * - DR-33
+     - Release 2.0 is a different layout, outline and pin order from Release 1.1. Under the one cell name ``efi_slice``, a chip library that holds both, or a stale view, binds the wrong layout without an error, because a GDS merge, a LEF and a Liberty library each take a cell by its name.
+     - serious
+     - Every view of Release 2.0 carries the cell name ``efi_slice_l2``, and so does every file name. ``make handoff-check`` fails on a view under another name and on a DEF or netlist that differs from the signed-off file beyond the name.
+     - ``make handoff-check`` on Release 2.0 in the release run; ``tests/unit/handoff_check``

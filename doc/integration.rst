@@ -7,6 +7,197 @@ over it, and time it at the top with its views. The interface specification
 gives the ports and registers, and the specification gives the clocks, resets
 and modes behind them.
 
+Two releases are handed over. Release 2.0 (cell ``efi_slice_l2``) is the slice
+at L = 2, one frame every 512 cycles, the rate that the station plans for, and
+is the one to integrate. Release 1.1 (cell ``efi_slice``) is the slice at
+L = 1, one frame every 1,024 cycles. Both carry the CLIP fix of ECO 1, and
+their ports, registers, clocks, modes, resets, port budgets and test modes are
+the same. The next section gives what is particular to Release 2.0, and every
+later section, written for Release 1.1, holds for Release 2.0 too, with the
+file names ``efi_slice_l2_*`` and the figures of the next section in place of
+those of Release 1.1.
+
+Release 2.0
+-----------
+
+The views and figures of this section come from the release run of Release
+2.0, commit 93fb9d0, made in a clean clone of that commit into an empty build
+folder (``runs/release_2_0.rst``). ``make signoff SIGNOFF_FLAGS=--record``
+built the three layouts from synthesis, signed off all three, which gave
+SIGNOFF PASS, and ran the project's own checks on each, which all passed.
+``make handoff HANDOFF_RELEASE=2.0`` then wrote the views of Release 2.0 into
+``build/efi_slice_l2/handoff``, and ``make handoff-check HANDOFF_RELEASE=2.0``
+read them back and passed.
+
+Cell name
+~~~~~~~~~
+
+Every view of Release 2.0 names the cell ``efi_slice_l2``: the GDS top cell,
+the LEF macro, the Liberty cell, the netlist's module, the SPEF and DEF design
+and each SDC's ``current_design``, and so does every file name. Its outline,
+pin positions and timing differ from those of Release 1.1, and a GDS merge, a
+LEF and a Liberty library each take a cell by its name, so under one name a
+library that holds both releases, or a stale view, would bind the wrong layout
+without an error. Under its own name a view of the wrong release fails to link.
+Replace the master ``efi_slice`` of your instance by ``efi_slice_l2``. In RTL
+simulation the release is the module ``efi_slice`` with ``LANES`` = 2, whose
+ports are those of the cell.
+
+The signed-off layout carries the name ``efi_slice``, which the RTL gives it.
+``make handoff`` writes the DEF and netlist with the name line changed and no
+other, renames the GDS top cell, and reads the routed database from the renamed
+DEF. ``make handoff-check`` checks the name in every view and compares the DEF
+and netlist with the signed-off files line by line.
+
+===================================== =====================================================
+File                                  Contents
+===================================== =====================================================
+``efi_slice_l2.gds``                  layout, with the kit's cells merged and the macros as empty cells
+``efi_slice_l2.v``                    final netlist with the scan chains
+``efi_slice_l2.odb``, ``.def``        routed database and its DEF
+``efi_slice_l2_{SS,TT,FF}.spef``      extracted parasitics at each corner
+``efi_slice_l2_{SS,TT,FF}.lib``       timing view at each corner, without port drivers
+``efi_slice_l2.lef``                  abstract with pins and obstructions
+``efi_slice_l2_<mode>_<corner>.sdc``  resolved constraints of each mode at each corner
+``grade.tcl``                         the long-life grade, the same as in Release 1.1
+``pin_order.csv``                     signal pins edge by edge, with position and layer
+``clock_latency.txt``                 clock insertion and skew at each corner
+``source.txt``                        release, cell name, commit and layout key
+===================================== =====================================================
+
+
+The derivative's buffers include SLVT cells (0.9% of its cells), so a flat
+timing of the netlist also needs the kit's SLVT buffer view
+(``asap7sc7p5t_INVBUF_SLVT_<corner>_nldm_220122``) and the SLVT cell LEF.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 346.410 x 173.610 um (60,140 um\ :sup:`2`, against 52,549 for
+Release 1.1), with the core inset as in Release 1.1: 1.08 um from the west,
+east and north edges and 0.27 um from the south edge. Routing layers,
+obstructions and supply pins are those of Release 1.1.
+
+Every port stays on the edge and layer that it has in Release 1.1, but each
+edge's stretch, and the order of the pins within it, moved with the new
+floorplan. Take every position from the ``pin_order.csv`` of Release 2.0, never
+from that of Release 1.1.
+
+======= ======= ======= ================================================ ========================
+Edge    Layer   Pins    Ports                                            Span (um)
+======= ======= ======= ================================================ ========================
+West    M4      67      ``s_axis_*``                                     y = 108.44 to 128.41
+North   M5      115     ``s_axil_*``, ``sync_in``                        x = 160.48 to 192.92
+East    M4      133     ``m_axis_*``                                     y = 65.15 to 106.62
+South   M5      36      ``core_clk``, ``rst_n``, ``test_mode``,          x = 160.48 to 192.92
+                        ``scan_en``, ``scan_in``, ``scan_out``
+======= ======= ======= ================================================ ========================
+
+``core_clk`` stands at x = 173.196 um, the middle of the south edge, with the
+same pin and pin buffer as in Release 1.1.
+
+Supply and drop share
+~~~~~~~~~~~~~~~~~~~~~
+
+The straps are those of Release 1.1, and the bump grid is the same 40 um grid
+of 16 um pads, centred on the die in the same way, so over the larger die each
+rail has 36 pads:
+
+======= ====== ===================================== ===============================
+Rail    Pads   Columns (x)                           Rows (y)
+======= ====== ===================================== ===============================
+VDD     36     3.21 + 40 i, i = 0 to 8               36.81, 76.81, 116.81, 156.81
+VSS     36     23.21 + 40 i, i = 0 to 8              16.81, 56.81, 96.81, 136.81
+======= ====== ===================================== ===============================
+
+The sign-off's drop analysis fed each rail at its pads only (204 points a rail)
+with the power of the mission workload at TT, 225.8 mW at 0.70 V, of which
+124.0 mW is in the macros. The block takes more of the 2% budget than Release
+1.1 did, and less is left for the chip:
+
+======= =================== ========================================== =========================
+Rail    Inside the block    Left for the chip's grid and bumps         Release 1.1 left
+======= =================== ========================================== =========================
+VDD     12.2 mV (1.74%)     1.8 mV (0.26%)                             1.7 mV (0.24%)
+VSS     12.6 mV (1.80%)     1.4 mV (0.20%)                             2.3 mV (0.32%)
+======= =================== ========================================== =========================
+
+Keep the drop from the supply to every pad within the middle column. On VSS
+this asks a third less of the chip's grid and bumps than Release 1.1 did, so
+recheck a chip grid that was sized for Release 1.1. The figures hold only with
+all 72 pads in place, and the macros' power is an estimate, as for Release 1.1.
+
+Clock
+~~~~~
+
+Balance the chip's tree to these arrivals at the block's register and macro
+clock pins, from the clock pin, without derates or uncertainty
+(``clock_latency.txt``):
+
+======== ========== ======= ============== =========== ============= ==========
+Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
+======== ========== ======= ============== =========== ============= ==========
+SS       core_clk   18,751  330.1          346.0       364.2         34.2
+SS       ctrl_clk   532     405.4          410.3       417.5         12.0
+TT       core_clk   18,751  253.6          265.6       282.7         29.2
+TT       ctrl_clk   532     299.5          303.5       309.2         9.7
+FF       core_clk   18,751  211.1          222.6       239.1         28.0
+FF       ctrl_clk   532     241.1          245.0       250.0         8.9
+======== ========== ======= ============== =========== ============= ==========
+
+The mean core_clk arrival is 6.4 ps later at SS and 23.3 ps later at FF than in
+Release 1.1, so a tree balanced to Release 1.1 clocks the block early.
+
+The clock port's slew at SS rests on the chip's driver. The limits assume
+``BUFx2_ASAP7_75t_R`` and 5 fF outside, and the block adds 0.39 fF: the port
+wire (0.66 um) and the pin buffer (``HB1xp67``, 0.31 fF). With that driver the
+port's slew lies within 0.05 ps of the 45 ps limit, on either side depending on
+the extraction (``make handoff-port-slew``, ``check/port_slew.tsv``):
+
+=================================== ============ ================= ================= =================
+Parasitics of the port wire         Wire (fF)    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+=================================== ============ ================= ================= =================
+Sign-off's extraction               0.083        44.95 ps          32.15 ps          29.54 ps
+Hand-off SPEF                       0.095        45.04 ps          32.19 ps          29.59 ps
+=================================== ============ ================= ================= =================
+
+The own checks extract as the sign-off does and read 44.953869 ps
+(``runs/grade_l2_clock_trunk.txt``). Drive ``core_clk`` with
+``BUFx3_ASAP7_75t_R`` or a stronger cell, and keep the wire and load outside
+the pin within 5 fF. The port then has more than 12 ps of margin, and a top
+that times the block with the hand-off SPEF reads no slew violation at the
+port. With ``BUFx2_ASAP7_75t_R``, as the limits allow, the hand-off SPEF reads
+0.04 ps over the limit at SS.
+
+Timing
+~~~~~~
+
+The release run's sign-off timed all three modes at SS, TT and FF. The block
+met setup with 9.3 ps to spare (func at SS) and hold with 12.9 ps (FF, the same
+in every mode). The grade's two reports of the release layout are
+``runs/grade_l2_aged_timing.txt`` and ``runs/grade_l2_clock_trunk.txt``.
+
+``make handoff-check`` compared the timing view in its wrapper with flat timing
+at SS and FF, as for Release 1.1. The AXI4-Lite pins read about 35 ps worse at
+SS and 18 ps worse at FF in the view, for the reason given under What the
+timing view leaves out, and the stream ports agree within 5.7 ps.
+
+Power and software
+~~~~~~~~~~~~~~~~~~
+
+The mission workload of the bench draws 225.8 mW at TT (sign-off ``power``),
+against 191.8 mW for Release 1.1, of which 124.0 mW is in the macros and
+16.3 mW in the clock tree.
+
+Software tells the releases apart by the ID register: its lane field [7:0]
+reads 2 in Release 2.0 (ID = 0x4546_0102) and 1 in Release 1.x
+(0x4546_0101). The version field reads 1 in both. With two lanes the slice
+accepts a frame every 512 core cycles, and every register, command and error
+bit behaves as in Release 1.1.
+
+Release 1.1
+-----------
+
 The views and every figure below come from the release run of Release 1.1,
 commit 80e6976, made in a clean clone of that commit into an empty build
 folder. Release 1.1 is the layout of Release 1.0 with ECO 1, which adds two
@@ -22,7 +213,7 @@ written. No other tracked file differed from the commit.
 
 The ECO moved no pin, cell or clock wire, so the outline, pins, supply, clock
 tree, port budgets and every timing figure below are those of Release 1.0.
-The views of Release 1.0 are written with ``make handoff HANDOFF_LAYOUT=build/efi_slice``.
+The views of Release 1.0 are written with ``make handoff HANDOFF_RELEASE=1.0``.
 
 Views
 -----

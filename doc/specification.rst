@@ -556,6 +556,12 @@ ECO 1 patches, with the top's ``LANES`` default set to 2, and every
 ``flow/settings/l2``. The figures below come from the first full pass of the
 derivative (run record "Full-rate derivative, first pass").
 
+The derivative is released as Release 2.0 under the cell name
+``efi_slice_l2``, which every hand-off view carries, so that its views can
+never be taken for those of Release 1.x. Its die must stay within
+60,700 um\ :sup:`2`, the cells and macros at the starting utilization of 63%
+with the die margin.
+
 ============================ ===============================================
 Size                         Value
 ============================ ===============================================

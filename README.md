@@ -8,17 +8,65 @@ the four Stokes parameters over 3 to 65,535 frames into 32 x 32 images. It is
 built on ASAP7 at 1.4 GHz (714 ps) with 16 SRAM macros, under a 15-year
 long-life grade, and is handed to chip integration as a hardened block.
 
-![Routed layout](doc/figures/efi_slice_routed.png)
+Release 2.0 is the one to integrate. It is the slice with two lanes (L = 2),
+the cell `efi_slice_l2`, which takes a frame every 512 cycles (2.73 M frames a
+second), the rate that the station plans for, with the CLIP fix of ECO 1.
+Releases 1.0 and 1.1 are the slice with one lane, at half that rate.
+
+<img src="doc/figures/efi_slice_l2_routed.png" width="560" alt="Routed layout of Release 2.0">
+
+Every figure in the table below comes from the release run of Release 2.0: a
+clean clone of commit 93fb9d0 built from synthesis to GDS into an empty build
+folder, then `make signoff` (the three configurations and the own checks on the
+three layouts), the release bars of `signoff/efi_slice_l2.toml`, `make handoff`
+and `make handoff-check` for Release 2.0 and 1.1 (`runs/release_2_0.rst`),
+except the four-state bench, which the CI run of the same commit ran.
+
+| Target | Limit | Release 2.0 (`efi_slice_l2`) | Source |
+|---|---|---|---|
+| Frame period (bench workload) | 512 cycles | 512 cycles | sign-off `goals`, bench |
+| Die area, outline | 60,700 um2, about 2:1 at 63% | 60,140 um2, 346.41 x 173.61 um, 2.00:1, 63.0% | sign-off `goals`, own `outline` |
+| Placed cells | 133,000 planned | 138,499 after placement | placement stage |
+| Setup at SS after placement | no worse than -36 ps | +14.5 ps | placement stage, ideal clocks |
+| Setup, every mode, SS and FF | 0 | +9.3 ps (func at SS) | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +12.9 ps (FF) | sign-off `slack` |
+| Aged setup and hold, unaged hold | every row clean | +13.3 ps setup, +13.5 ps hold; unaged hold +13.5 ps | own `aged_timing`, `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 364.2 ps / 34.2 ps at SS | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 417.5 ps at SS | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 44.953869 ps (the clock port, SS) | own `clock_slew`, `clock_trunk` |
+| Trunk on M5 and M6 | every trunk net | 205 of 205 nets | own `clock_trunk` |
+| IR drop (bump-pad feeds) | 2% per rail | 1.74% VDD, 1.80% VSS | sign-off `ir` |
+| Power (bench workload) | none | 225.8 mW | sign-off `power` |
+| Bench | 12 runs, BENCH PASS | 12 of 12, RTL and gate level | sign-off `bench`, `gatesim` |
+| Four-state bench | 12 runs at L = 2 | 12 of 12 (CI of 93fb9d0) | `make eco1-four-state` |
+| Mutants, coverage | 85% / 70%, 90% | 29 of 30 / 19 of 20; 98.8% lines, 96.2% branches | sign-off `mutants`, `coverage` |
+| Equivalence to the RTL | proof | equivalent | `make l2-equiv`, sign-off `equiv` and `rtl` |
+| SLVT share | 25% | 0.9% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, nothing pending; release bars 29 groups | `runs/release_2_0.rst` |
+
+The grade's two reports of Release 2.0 are `runs/grade_l2_aged_timing.txt` and
+`runs/grade_l2_clock_trunk.txt`, and its integration notes are the section
+Release 2.0 of `doc/integration.rst`.
 
 ## Releases
 
-| Release | Commit | Layout | Signed off |
-|---|---|---|---|
-| 1.1 | 80e6976 | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
-| 1.0 | 84e244f | in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
-| 2.0 (derivative at L = 2) | open work | in `build/efi_slice_l2` | not released: SIGNOFF PASS of `signoff/efi_slice_l2.toml`, whose limits do not hold the outline yet; no grade reports or hand-off views |
+| Release | Commit | Cell | Layout | Signed off |
+|---|---|---|---|---|
+| 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed |
+| 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
+| 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
 
-Release 1.1 is the one to integrate. ECO 1 makes the CLIP error bit report a
+Release 2.0 is built from `rtl/` and `tb/` with the ECO 1 patches and the top's
+`LANES` default set to 2 (`l2/l2.mk`, specification, section Full-rate
+derivative), on its own floorplan and with its own stage settings in
+`flow/settings/l2`. Its runs up to the release are in `runs/derivative_l2.rst`.
+Releases 1.0 and 1.1 stay signed off, and the release run of Release 2.0 built
+and signed them off again, with final DEFs byte for byte those of the Release
+1.1 run.
+
+### Releases 1.0 and 1.1
+
+Release 1.1 was the release to integrate before Release 2.0. ECO 1 makes the CLIP error bit report a
 clip only in a frame that the Stokes unit accumulates into an image, where
 Release 1.0 also reported clips in dropped and void frames, and so could be set
 by the coefficient macros' power-up contents after reset. It is a functional
@@ -65,12 +113,13 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
-Both releases are signed off. In the release run both configurations gave
-SIGNOFF PASS, every own check passed on both layouts (scan shift, reset
-unknowns, clock latency, clock slew, clock trunk, unaged hold, aged timing,
-SLVT share, outline and bump sources), and `signoff/pending` is empty. The
-release bars (`signoff run --release`) passed on the Release 1.1 layout of the
-same build as well, with 30 groups.
+All three releases are signed off. In the release run of Release 2.0 the three
+configurations gave SIGNOFF PASS, every own check passed on the three layouts
+(scan shift, reset unknowns, clock latency, clock slew, clock trunk, unaged
+hold, aged timing, SLVT share, outline and bump sources), the release bars of
+`signoff/efi_slice_l2.toml` passed, and `make handoff-check` passed for the
+views of Release 2.0 and 1.1, the GDS read-back included. `signoff/pending` is
+empty.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
@@ -78,29 +127,60 @@ self-checking bench with mutants and coverage; constraints for the `func`,
 `shift` and `capture` modes with the grade script; the flow from synthesis to
 GDS with scan, clock tree, trunk routing, routing, routed repair and the
 hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
-and frozen targets; the equivalence proofs of both final netlists in CI; the
-four-state bench of Release 1.1 (12 of 12 runs at L = 1 and 2, in CI).
+and frozen targets; the derivative at L = 2 with its floorplan, clock tree,
+outline goal, grade reports and hand-off views under its own cell name; the
+equivalence proofs of the three final netlists in CI; the four-state bench of
+the patched design at L = 1 and 2 (12 of 12 at each size, in CI); the read-back
+of every hand-off GDS.
 
-Open: the full-rate derivative at L = 2 (section below) has had its first full
-pass, from the patched source through synthesis, two floorplan trials, the
-clock tree, routing, fill and GDS, whole sign-off runs and the own checks. Its
-outline is not in its locked limits yet, and the grade's two reports, the
-hand-off views and Release 2.0 are still to come.
+Open: nothing that a release needs. The known weaknesses below are not
+sign-off items.
 
 Known weaknesses, none of them in `signoff/pending`:
 
-- The four surviving mutants cannot change the slice's behaviour (reasons in
-  `runs/signoff_final.rst`). The patched RTL keeps 28 of 30 and 18 of 20.
-- The sign-off command's own comparison of a netlist with the RTL leaves some of
-  its 45,958 compare points to random simulation, and their number changes from
-  run to run (1,334 for Release 1.0 and 401 for Release 1.1 in the release run,
-  387 in the Release 1.0 run); the equivalence proofs in CI cover the whole
-  netlists.
+- The clock port of Release 2.0 stands at its 45 ps slew limit at SS with the
+  driver and load that the limits assume (`BUFx2_ASAP7_75t_R`, 5 fF). The own
+  check reads 44.953869 ps, 0.046 ps under the limit, and the sign-off's
+  extraction gives the same port wire (0.083 fF); but the hand-off SPEF gives
+  it 0.095 fF, and with it the timer reads 45.04 ps, 0.04 ps over
+  (`make handoff-port-slew`). The integration notes ask for a
+  `BUFx3_ASAP7_75t_R` or stronger driver, which gives 32.2 ps. The block side
+  adds 0.39 fF (port wire and the kit's lightest buffer). Release 1.x reads
+  44.937992 ps with the same driver.
+- The hand-off SPEF, written by the layout tool, and the sign-off's extraction
+  give the same wire different capacitance (0.095 against 0.083 fF on the clock
+  port's 0.66 um), so a figure near a limit can read on either side of it.
+- The sign-off command's own comparison of a netlist with the RTL leaves some
+  compare points to random simulation, and their number changes from run to
+  run: 2,663 of the derivative's 60,370 in its release run, and some hundreds to
+  1,334 of the 45,958 of Release 1.x. The equivalence proofs in CI cover the
+  whole netlists.
+- The macros have one timing view, used at every corner, so their timing at SS
+  and FF is an estimate, in every release.
+- The sign-off DRC reads a sample of windows on each layout: 126 of the
+  derivative's 630 in its release run, and 113 of the 561 of Release 1.x, and
+  it does not judge the markers in 15 rules that stock blocks break too. The
+  macros are black boxes taken as their LEF pins, and the abstract has no
+  antenna values.
+- The drop run at placement, scaled by Release 1.0's ratio of placement to
+  sign-off figures, foretold about 2.2% for the derivative, where sign-off read
+  1.74% and 1.80%. It leaves out the clock tree's power and routed wires, so it
+  can only flag a grid to check, not size one.
+- Release 2.0 leaves 0.20% of the 2% drop budget on VSS to the chip's grid and
+  bumps, against 0.32% for Release 1.1 (integration notes, section Release 2.0).
+- The GDS read-back checks the top cell, die, masters, their counts and the
+  layers. The macros are empty cells in every GDS, because the kit has no
+  layout for them, and the read-back does not compare shapes or nets.
+- The floorplan check holds an outline with several logic columns to its fixed
+  columns and the free width, but not each logic column's width to its units'
+  area, which it does not measure.
+- The four surviving mutants of Release 1.x cannot change the slice's
+  behaviour (reasons in `runs/signoff_final.rst`); at L = 2 one of 30 and one
+  of 20 survive (`runs/release_2_0.rst`).
 - A frame of an integration that is discarded later (by a realigning sync or
   by clearing ENABLE) has already been accumulated when the discard is decided,
   so a clip in it still sets CLIP. Only the frames taken after the discard are
-  dropped and report nothing. Reporting the earlier ones too would move CLIP
-  from its frame to the end of the integration.
+  dropped and report nothing.
 - If the slice is enabled with a coefficient set that was never loaded, the
   accumulated frames can set CLIP from the macros' power-up contents (this is
   stated in the specification). In the four-state bench the `reset` run reads
@@ -109,81 +189,34 @@ Known weaknesses, none of them in `signoff/pending`:
 - Release 1.0 still reports clips from dropped frames: clear ERROR after its
   first swap. Its four-state bench fails 10 of 12 runs on CLIP
   (`make bench-four-state`, `runs/four_state_bench.rst`), so that target stays
-  out of CI. The ID register reads version 1 in both releases.
-- The equivalence script now compares a layout's netlist with its synthesized
+  out of CI. The ID register reads version 1 in every release; software tells
+  Release 2.0 by the lane field, which reads 2.
+- The equivalence script compares a layout's netlist with its synthesized
   netlist, register by register, before the proof against the RTL, and every
-  wrong netlist tried (Release 1.0 against the patched RTL, and a gate swapped in
-  the ECO 1 and the L = 2 netlists) ended NOT-EQUIVALENT in 4 to 8 s with the
-  gate named (`make equiv-bad-inputs`, `tools/README.rst`). That pass judges a
-  netlist against its synthesis, not against the RTL: a fault that it cannot
-  pair, such as a missing register, is still left to the proof, which can end
-  undecided after its 25-minute budget.
-- The macros have one timing view, used at every corner, so their timing at SS
-  and FF is an estimate.
-- On the derivative the clock port reads 45.0 ps of slew at SS, at its limit
-  (44.9 ps on Release 1.x), set by the port's driver and load and the lightest
-  pin buffer of the kit. Its tree reaches 364.2 ps against the 380 ps cap.
-- The drop run at placement, scaled by Release 1.0's ratio of placement to
-  sign-off figures, foretold about 2.2% for the derivative, where sign-off read
-  1.59% and 1.64%. It leaves out the clock tree's power and routed wires, so it
-  can only flag a grid to check, not size one.
-- The floorplan check holds an outline with several logic columns to its fixed
-  columns and the free width, but not each logic column's width to its units'
-  area, which it does not measure.
-- The sign-off DRC reads 113 of the die's 561 windows, the hand-off GDS was not
-  read back beyond the stream's own check, and the abstract has no antenna
-  values.
-
-## Full-rate derivative (open work)
-
-The derivative `efi_slice_l2` is the slice at L = 2, one frame every 512
-cycles (2.73 M frames a second), with the CLIP fix of ECO 1 and its own outline
-(specification, section Full-rate derivative). Its source is `rtl/` and `tb/`
-with the ECO 1 patches and the top's `LANES` default set to 2, built in
-`build/efi_slice_l2` by the `l2-*` targets of `l2/l2.mk`, with the stage
-settings of `flow/settings/l2`. It is not released. Its first full pass gave
-SIGNOFF PASS against its present limits, which do not hold its outline yet; the
-outline joins them next, and the grade's two reports, the hand-off views and
-Release 2.0 follow.
-
-The figures below come from the `make signoff SIGNOFF_FLAGS=--record` run on a
-clean clone of commit aa0769d, whose derivative layout is byte for byte that of
-commit 1555b61 (`runs/derivative_l2.rst`, section make signoff). The first
-whole sign-off run of the first-pass layout is in the same record.
-
-| Target | Limit | Derivative | Source |
-|---|---|---|---|
-| Frame period (bench workload) | 512 cycles | 512 cycles | sign-off `goals`, bench |
-| Synthesized cells | 110,000 for one sign-off level | 94,622 | synthesis |
-| Placed cells | 133,000 planned | 138,499 after placement | placement stage |
-| Outline | about 2:1 at 63% | 346.41 x 173.61 um die, 60,140 um2, 2.00:1, 63.0% | floorplan stage, own `outline` |
-| Setup at SS after placement | no worse than -36 ps | +14.5 ps | placement stage, ideal clocks |
-| Setup, every mode, SS and FF | 0 | +9.3 ps | sign-off `slack` |
-| Hold, every mode, SS and FF | 0 | +12.9 ps | sign-off `slack` |
-| core_clk insertion / skew | 380 ps / 60 ps | 364.2 ps / 34.2 ps at SS | own `clock_latency` |
-| ctrl_clk insertion | 450 ps | 417.5 ps at SS | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 45.0 ps (the clock port) | own `clock_slew` |
-| Trunk on M5 and M6 | every trunk net | 205 of 205 nets | own `clock_trunk` |
-| IR drop (bump-pad feeds) | 2% per rail | 1.74% VDD, 1.80% VSS | sign-off `ir` |
-| Power (bench workload) | none | 225.8 mW | sign-off `power` |
-| SLVT share | 25% | 0.9% of 158,441 cells | own `slvt_share` |
-| Equivalence to the RTL | proof | equivalent (43 s) | `make l2-equiv`, sign-off `equiv` and `rtl` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups | `make signoff` |
+  wrong netlist tried ended NOT-EQUIVALENT in 4 to 8 s with the gate named
+  (`make equiv-bad-inputs`, `tools/README.rst`). That pass judges a netlist
+  against its synthesis, not against the RTL: a fault that it cannot pair, such
+  as a missing register, is still left to the proof, which can end undecided
+  after its 25-minute budget.
+- The resolved SDCs of a hand-off can differ from run to run in the order of
+  the macro derate lines, which the timer writes in no fixed order. Their
+  content is the same.
 
 ## Building each release
 
 `make signoff` builds the three layouts from the committed files and runs the
 three sign-offs and the own checks on each: Release 1.0 from synthesis to GDS in
 `build/efi_slice`, then ECO 1 on its final database in `build/efi_slice_eco1`
-(`make eco1` alone runs the ECO stages), then the derivative in
+(`make eco1` alone runs the ECO stages), then Release 2.0 in
 `build/efi_slice_l2` (`make l2-flow` alone builds it).
-`make handoff` and `make handoff-check` write and read back the views of
-Release 1.1; add `HANDOFF_LAYOUT=build/efi_slice` for those of Release 1.0.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three configurations.
-On a clean clone of commit aa0769d, `make signoff SIGNOFF_FLAGS=--record` took
-138.5 minutes (81.7 for the two configurations of Release 1.1) and gave SIGNOFF
-PASS for all three configurations, with every own check passing on all three
-layouts.
+
+`make handoff` and `make handoff-check` write and read back the views of a
+release, chosen by `HANDOFF_RELEASE`: `2.0` (the views of `efi_slice_l2` in
+`build/efi_slice_l2/handoff`), `1.1` (the default, as before) or `1.0`.
+`make handoff-port-slew HANDOFF_RELEASE=2.0` tabulates the clock port's slew
+against the driver outside. `make l2-grade-reports` and `make l2-grade-excerpts`
+write the grade's two reports of Release 2.0 and copy them into `runs/`.
 
 ## Running it
 
@@ -191,22 +224,25 @@ Every check runs from a clean checkout with the installed tools:
 
     make ci
 
-runs the model checks, the unit tests, the sign-off command's lock, design,
+runs the model checks, the unit tests (the GDS read-back and the hand-off
+judge among them, each with bad inputs), the sign-off command's lock, design,
 bench, mutant and coverage checks, the bench at the other size, the layout flow
 through detailed routing with its router and slack checks, the equivalence
 proof of the final netlist and the sign-off command's early check on the placed
 layout, and then ECO 1 on the layout that it has just built: the ECO stages
 with their router and slack checks, the proof of the patched netlist against
 the patched RTL, and the patched bench at both sizes in the two-state and the
-four-state simulator. The derivative's layout is built through detailed routing
-beside the layout of Release 1.0, at 7 threads against 8, with its own floorplan,
-router and slack checks, the sign-off command's early check on its placed
-layout and the equivalence proof of its final netlist. `.ci/run` installs what
-these need and calls `make ci`.
-A clean clone of commit 1555b61 passed `.ci/run` with an empty home folder in
-27.6 minutes. There the two layouts ended 13 s apart, the Release 1.0 DEF was
-byte for byte that of the Release 1.1 run, and the four-state bench of Release
-1.1 gave 12 of 12 at each size.
+four-state simulator. The four-state bench at L = 2 is the one of Release 2.0,
+whose RTL is the patched RTL at two lanes. The layout of Release 2.0 is built
+through detailed routing beside the layout of Release 1.0, at 7 threads against
+8, with its own floorplan, router and slack checks, the sign-off command's
+early check on its placed layout and the equivalence proof of its final
+netlist. `.ci/run` installs what these need and calls `make ci`.
+A clean clone of commit 93fb9d0 passed `.ci/run` with an empty home folder in
+30.4 minutes (1,821 s), while the release run of Release 2.0 was building its
+layouts beside it. The final DEFs of Release 1.0, ECO 1 and Release 2.0 were
+byte for byte those of the release run, the two layouts ended 55 s apart, and
+the four-state bench gave 12 of 12 at each size.
 
 Required tools:
 
@@ -228,7 +264,7 @@ Required tools:
 | `rtl/` | SystemVerilog, one module per file (Release 1.0) |
 | `tb/` | the top-level bench and the macro models |
 | `eco/` | ECO 1: RTL and bench patches, design description, layout stages, make include |
-| `l2/` | the full-rate derivative: make include and design description |
+| `l2/` | Release 2.0, the derivative at L = 2: make include and design description |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | vectors (`tests/cases/`), unit tests, bench runners |
 | `constraints/` | SDC by mode, clock and interface, and the grade script |
