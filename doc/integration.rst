@@ -81,7 +81,9 @@ obstructions and supply pins are those of Release 1.1.
 Every port stays on the edge and layer that it has in Release 1.1, but each
 edge's stretch, and the order of the pins within it, moved with the new
 floorplan. Take every position from the ``pin_order.csv`` of Release 2.0, never
-from that of Release 1.1.
+from that of Release 1.1. Copies of its pin order, clock latency, clock port
+table and read-back summary from the release run are in ``doc/handoff``, named
+``efi_slice_l2_*``.
 
 ======= ======= ======= ================================================ ========================
 Edge    Layer   Pins    Ports                                            Span (um)

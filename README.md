@@ -260,7 +260,7 @@ Required tools:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, and in `doc/handoff` copies of hand-off tables from the release runs |
 | `rtl/` | SystemVerilog, one module per file (Release 1.0) |
 | `tb/` | the top-level bench and the macro models |
 | `eco/` | ECO 1: RTL and bench patches, design description, layout stages, make include |
