@@ -191,8 +191,10 @@ CI
 A clean clone of commit 93fb9d0 passed ``.ci/run`` with an empty home folder in 1,821 s (30.4 min), started
 beside the release run's layout builds. Its three final DEFs were byte for byte those of the release run, the
 two layouts ended 55 s apart, and the four-state bench gave 12 of 12 at L = 1 and at L = 2. The commits after
-93fb9d0 change documents, run records, ``tools/README.rst`` and the bad-input target, none of which ``make ci``
-reads.
+93fb9d0 change documents, run records, ``tools/README.rst`` and the bad-input target. A clean clone of commit
+ba300a4, the last of them that touches more than the README, passed ``.ci/run`` in 1,688 s (28.1 min) on an
+otherwise idle machine, with the same three final DEFs, the layouts ending 11 s apart and the four-state bench
+at 12 of 12 for both sizes.
 
 Items still in the pending list
 -------------------------------

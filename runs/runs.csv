@@ -59,3 +59,4 @@ ci,ci-clean-1555b61,ci,,,,,,,,clean clone of 1555b61: .ci/run with an empty HOME
 signoff,make-signoff-aa0769d,signoff,0.0093,0,0.0129,,0,60140,158441,clean clone of aa0769d: make signoff SIGNOFF_FLAGS=--record gave SIGNOFF PASS for efi_slice (28 groups) efi_slice_eco1 (29) and efi_slice_l2 (28) with own checks PASS on all three layouts in 138.5 min; 26.4 GB machine peak; figures are the derivative's; final DEFs byte for byte those of Release 1.1 and of 1555b61
 ci,ci-clean-93fb9d0,ci,,,,,,,,clean clone of 93fb9d0: .ci/run with an empty HOME passed in 1821 s beside the release run's layout builds; three final DEFs byte for byte those of the release run; layouts ended 55 s apart; four-state bench 12 of 12 at L = 1 and 2
 signoff,release-2-0,signoff,0.0093,0,0.0129,,0,60140,158441,release run of Release 2.0 on a clean clone of 93fb9d0: make signoff SIGNOFF_FLAGS=--record 8014 s with SIGNOFF PASS for all three and own checks PASS; release bars of efi_slice_l2 29 passed in 1698 s; make handoff and handoff-check for 1.1 and 2.0 passed; 32.9 GB machine peak with CI beside it; figures are Release 2.0's
+ci,ci-clean-ba300a4,ci,,,,,,,,clean clone of ba300a4: .ci/run with an empty HOME passed in 1688 s on an idle machine; three final DEFs byte for byte those of the release run of 2.0; layouts ended 11 s apart; four-state bench 12 of 12 at L = 1 and 2

@@ -15,6 +15,10 @@ Releases 1.0 and 1.1 are the slice with one lane, at half that rate.
 
 <img src="doc/figures/efi_slice_l2_routed.png" width="560" alt="Routed layout of Release 2.0">
 
+The routed layout of Release 2.0, drawn by `make l2-routed-picture` from the
+layout of commit 1555b61, whose final DEF is byte for byte that of the release
+run.
+
 Every figure in the table below comes from the release run of Release 2.0: a
 clean clone of commit 93fb9d0 built from synthesis to GDS into an empty build
 folder, then `make signoff` (the three configurations and the own checks on the
@@ -238,11 +242,12 @@ through detailed routing beside the layout of Release 1.0, at 7 threads against
 8, with its own floorplan, router and slack checks, the sign-off command's
 early check on its placed layout and the equivalence proof of its final
 netlist. `.ci/run` installs what these need and calls `make ci`.
-A clean clone of commit 93fb9d0 passed `.ci/run` with an empty home folder in
-30.4 minutes (1,821 s), while the release run of Release 2.0 was building its
-layouts beside it. The final DEFs of Release 1.0, ECO 1 and Release 2.0 were
-byte for byte those of the release run, the two layouts ended 55 s apart, and
-the four-state bench gave 12 of 12 at each size.
+A clean clone of commit ba300a4 passed `.ci/run` with an empty home folder in
+28.1 minutes (1,688 s) on an otherwise idle machine. Its final DEFs of Release
+1.0, ECO 1 and Release 2.0 were byte for byte those of the release run, the two
+layouts ended 11 s apart, and the four-state bench gave 12 of 12 at each size.
+The CI run of the release commit 93fb9d0 passed as well, in 30.4 minutes beside
+the release run.
 
 Required tools:
 
