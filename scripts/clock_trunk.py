@@ -97,6 +97,13 @@ def latency_table(table):
     return lines
 
 
+def expand(name, variables):
+    """Put the configuration's [vars] into an included file's name, as the sign-off command does."""
+    for key, value in variables.items():
+        name = name.replace(f"${key}", str(value))
+    return name
+
+
 def port_limits(config):
     """Return the ports' driver and load and the clock slew limit, each with the file that sets it.
 
@@ -104,12 +111,14 @@ def port_limits(config):
     gives it.
     """
     found = {}
+    variables = {}
     files = [Path(config)]
     while files:
         path = files.pop(0)
         data = tomllib.loads(path.read_text())
+        variables.update(data.get("vars", {}))
         included = data.get("include", [])
-        files += [ROOT / name for name in ([included] if isinstance(included, str) else included)]
+        files += [ROOT / expand(name, variables) for name in ([included] if isinstance(included, str) else included)]
         for entry in data.get("timing", {}).get("port", []):
             if entry.get("name") != "*":
                 continue

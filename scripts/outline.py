@@ -35,15 +35,24 @@ def cell_area(design, masters, scan_size):
     return total
 
 
+def expand(name, variables):
+    """Put the configuration's [vars] into an included file's name, as the sign-off command does."""
+    for key, value in variables.items():
+        name = name.replace(f"${key}", str(value))
+    return name
+
+
 def die_area_goal(config):
     """Return the die_area_um2 goal of a sign-off configuration and the files it includes, or None."""
     files = [config]
+    variables = {}
     goal = None
     while files:
         path = files.pop()
         data = tomllib.loads(path.read_text())
+        variables.update(data.get("vars", {}))
         included = data.get("include", [])
-        files += [ROOT / name for name in ([included] if isinstance(included, str) else included)]
+        files += [ROOT / expand(name, variables) for name in ([included] if isinstance(included, str) else included)]
         for entry in data.get("goal", []):
             if entry.get("figure") == "die_area_um2" and "max" in entry:
                 goal = float(entry["max"])
