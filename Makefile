@@ -24,8 +24,11 @@ SDC_INPUTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FIGURE := doc/figures/$(DESIGN)_placed.png
 
 # A derivative's own stage settings, read after those in flow/settings
+# SETTINGS_INHERITS names the folders whose files the own ones read first, so that their stage keys follow them.
 FLOW_SETTINGS ?=
-own_settings = $(if $(FLOW_SETTINGS),$(wildcard $(patsubst %,$(FLOW_SETTINGS)/%.tcl,$(1))))
+SETTINGS_INHERITS ?=
+own_settings = $(if $(FLOW_SETTINGS),$(wildcard $(foreach folder,$(SETTINGS_INHERITS) $(FLOW_SETTINGS),\
+  $(patsubst %,$(folder)/%.tcl,$(1)))))
 
 export DESIGN THREADS PLATFORM_DIR NETLIST FLOORPLAN FLOW_SETTINGS
 export BUILD_DIR := $(BUILD)
@@ -49,6 +52,11 @@ define run_stage
 $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
 endef
 
+# $(call run_stage_script,STAGE,SCRIPT) runs another script for a stage, or after it on its database
+define run_stage_script
+$(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log
+endef
+
 FLOW_COMMON := flow/common.tcl flow/settings/kit.tcl $(call own_settings,kit)
 
 # Synthesis
@@ -66,12 +74,17 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/key $(if $(SYNTH_SOURCE),$(SYNTH_SOUR
 # Floorplan
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
+# FLOORPLAN_REFERENCE names an earlier layout's floorplan DEF, whose outline, pins and macros a revision keeps.
+FLOORPLAN_REFERENCE ?=
+FLOORPLAN_REUSE := $(if $(FLOORPLAN_REFERENCE),flow/floorplan_reuse.tcl $(FLOORPLAN_REFERENCE))
+export FLOORPLAN_REFERENCE
+
 $(BUILD)/floorplan/key: $(NETLIST) $(SDC_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_bands.tcl \
-    flow/floorplan_columns.tcl flow/settings/floorplan.tcl $(call own_settings,floorplan) FORCE
+    flow/floorplan_columns.tcl flow/settings/floorplan.tcl $(call own_settings,floorplan) $(FLOORPLAN_REUSE) FORCE
 	$(update_key)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/key
-	$(call run_stage,floorplan)
+	$(if $(FLOORPLAN_REFERENCE),$(call run_stage_script,floorplan,floorplan_reuse),$(call run_stage,floorplan))
 
 # Power grid
 power: $(BUILD)/power/$(DESIGN).odb
@@ -110,12 +123,17 @@ FLOW_LATE := $(FLOW_COMMON) flow/timing.tcl flow/settings/corners.tcl $(call own
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 
+# CTS_GATES=1 moves the macros' clock gates to their taps after the tree is built.
+CTS_GATES ?=
+CTS_GATE_SCRIPT := $(if $(CTS_GATES),flow/cts_gates.tcl)
+
 $(BUILD)/cts/key: $(BUILD)/place/key $(FLOW_LATE) flow/cts.tcl flow/settings/cts.tcl \
-    $(call own_settings,cts) FORCE
+    $(call own_settings,cts) $(CTS_GATE_SCRIPT) FORCE
 	$(update_key)
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/key | $(BUILD)/place/$(DESIGN).odb
 	$(call run_stage,cts)
+	$(if $(CTS_GATES),$(call run_stage_script,cts,cts_gates))
 
 # Routing
 route: $(BUILD)/route/$(DESIGN).odb
@@ -203,11 +221,19 @@ place-ir: $(BUILD)/place/$(DESIGN).odb
 	IR_CORNER=TT IR_SCOPE=efi_slice_tb/dut IR_ACTIVITY=$(BUILD)/place_ir/workload.saif \
 	  $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/place_ir.tcl 2>&1 | tee $(BUILD)/place_ir/place_ir.log
 
+# The same estimate on the clock tree stage, with the tree buffers placed, from the placed netlist's activity
+.PHONY: cts-ir
+
+cts-ir: place-ir $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cts_ir
+	IR_STAGE=cts IR_CORNER=TT IR_SCOPE=efi_slice_tb/dut IR_ACTIVITY=$(BUILD)/place_ir/workload.saif \
+	  $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/place_ir.tcl 2>&1 | tee $(BUILD)/cts_ir/cts_ir.log
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/check_floorplan.py --placed $(BUILD)/place/$(DESIGN).def \
-	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --settings flow/settings $(FLOW_SETTINGS) \
-	  --kit $(PLATFORM_DIR)
+	  --floorplan $(BUILD)/floorplan/$(DESIGN).def --settings flow/settings $(SETTINGS_INHERITS) $(FLOW_SETTINGS) \
+	  --kit $(PLATFORM_DIR) $(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE))
 
 # Router markers, final slack and unconstrained endpoints, against signoff/pending
 check-flow: $(FINAL)/$(DESIGN).gds
@@ -230,11 +256,13 @@ OTHER_LANES := $(if $(filter 1,$(LANES)),2,1)
 
 .PHONY: ci model-check unit-tests function bench-other-lanes layouts early
 
-ci: model-check unit-tests function bench-other-lanes layouts equiv early l2-equiv l2-early eco1-ci
+# CI builds Release 2.1, the derivative to integrate, in place of Release 2.0, whose layout and equivalence
+# proof make signoff builds.
+ci: model-check unit-tests function bench-other-lanes layouts equiv early l2p-equiv l2p-early eco1-ci
 
-# The layouts at L = 1 and L = 2 side by side, each at its own thread count
+# The layouts at L = 1 and of Release 2.1 side by side, each at its own thread count
 layouts:
-	$(MAKE) --no-print-directory -j2 --output-sync=target flow l2-flow
+	$(MAKE) --no-print-directory -j2 --output-sync=target flow l2p-flow
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -248,6 +276,8 @@ unit-tests:
 	$(PYTHON) tests/unit/ingest/run.py
 	$(PYTHON) tests/unit/gds_readback/run.py
 	$(PYTHON) tests/unit/handoff_check/run.py
+	$(PYTHON) tests/unit/dropin/run.py
+	$(PYTHON) tests/unit/drop_map/run.py
 	$(MAKE) -C tests/unit/stokes
 
 # Lock, design description, bench, mutants and coverage in sign-off
@@ -270,12 +300,22 @@ include eco/eco1.mk
 # Full-rate derivative
 include l2/l2.mk
 
+# Drop and power recovery of the derivative
+include l2_power/l2_power.mk
+
 # Hand-off views: GDS, abstract, netlist, timing views and parasitics at each corner, constraints
 # Each corner's views come from a layout session of their own, and the timer resolves each mode's constraints
 # at each corner. HANDOFF_THREADS sets their threads and leaves the stage keys, which hold THREADS, alone.
-# HANDOFF_RELEASE picks the layout: 1.1 (ECO 1, the default), 1.0, or 2.0 (the derivative at L = 2).
+# HANDOFF_RELEASE picks the layout: 1.1 (ECO 1, the default), 1.0, 2.0 (the derivative at L = 2) or 2.1 (the
+# derivative after drop and power recovery).
 HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),2.0)
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF_LAYOUT := $(L2P)
+HANDOFF_SIGNOFF := $(DESIGN)_l2_power
+HANDOFF_NAME := $(DESIGN)_l2_r1
+HANDOFF_SETTINGS := $(L2P_SETTINGS)
+HANDOFF_CHECKS_WORK := $(L2P)/own_checks
+else ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_LAYOUT := $(L2)
 HANDOFF_SIGNOFF := $(DESIGN)_l2
 HANDOFF_NAME := $(DESIGN)_l2
@@ -288,7 +328,7 @@ else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_LAYOUT := $(BUILD)
 HANDOFF_SIGNOFF := $(DESIGN)
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1 or 2.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_NAME ?= $(DESIGN)
 HANDOFF_SETTINGS ?=
@@ -309,17 +349,23 @@ HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(HANDOFF_NAME),.gds .def .odb .v)
 
 .PHONY: handoff handoff-check
 
-# The source constraints need the sign-off command's helper, so an older hand-off's copy of them is removed.
+# Every file carries the cell name. The source constraints need the sign-off command's helper, so an older
+# hand-off's copy of them is removed, and so are the files that older hand-offs wrote without the cell name.
 handoff: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
-    $(HANDOFF)/grade.tcl $(HANDOFF)/pin_order.csv $(HANDOFF)/clock_latency.txt $(HANDOFF)/source.txt
-	rm -rf $(HANDOFF)/constraints
+    $(HANDOFF)/$(HANDOFF_NAME)_grade.tcl $(HANDOFF)/$(HANDOFF_NAME)_pin_order.csv \
+    $(HANDOFF)/$(HANDOFF_NAME)_clock_latency.txt $(HANDOFF)/$(HANDOFF_NAME)_source.txt
+	rm -rf $(HANDOFF)/constraints $(addprefix $(HANDOFF)/,grade.tcl pin_order.csv clock_latency.txt source.txt)
 	@ls -l $(HANDOFF)
 
-# The derivative's layout is brought up to date by its own make, which leaves an unchanged GDS alone. That make
-# hands over nothing, so it gets the default release, or it would come back to this rule.
+# The derivative's layouts are brought up to date by their own make, which leaves an unchanged GDS alone. That
+# make hands over nothing, so it gets the default release, or it would come back to this rule.
 ifeq ($(HANDOFF_RELEASE),2.0)
 $(HANDOFF_FINAL)/$(DESIGN).gds: FORCE
 	@$(MAKE) --no-print-directory l2-layout HANDOFF_RELEASE=1.1
+endif
+ifeq ($(HANDOFF_RELEASE),2.1)
+$(HANDOFF_FINAL)/$(DESIGN).gds: FORCE
+	@$(MAKE) --no-print-directory l2p-layout HANDOFF_RELEASE=1.1
 endif
 
 # Views under the release's cell name
@@ -354,7 +400,7 @@ $(HANDOFF)/$(HANDOFF_NAME).odb: $(HANDOFF)/$(HANDOFF_NAME).def flow/handoff_data
 endif
 
 # The grade script is handed over for the top. The written constraints already hold its derates.
-$(HANDOFF)/grade.tcl: constraints/grade.tcl
+$(HANDOFF)/$(HANDOFF_NAME)_grade.tcl: constraints/grade.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -384,17 +430,17 @@ $(HANDOFF)/$(HANDOFF_NAME)_$(1)_$(2).sdc: $(HANDOFF)/$(HANDOFF_NAME)_$(2).spef $
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-$(HANDOFF)/pin_order.csv: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/pin_order.py
+$(HANDOFF)/$(HANDOFF_NAME)_pin_order.csv: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(HANDOFF_FINAL)/$(DESIGN).def --out $@
 
-$(HANDOFF)/clock_latency.txt: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/clock_latency.py
+$(HANDOFF)/$(HANDOFF_NAME)_clock_latency.txt: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/clock_latency.py
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) OWN_CHECKS_WORK=$(HANDOFF_CHECKS_WORK) $(PYTHON) scripts/clock_latency.py \
 	  --def $(HANDOFF_FINAL)/$(DESIGN).def --table $@
 
 # The release, its cell name and the checkout that the layout's stage keys were last brought up to date with
-$(HANDOFF)/source.txt: $(HANDOFF_FINAL)/$(DESIGN).gds
+$(HANDOFF)/$(HANDOFF_NAME)_source.txt: $(HANDOFF_FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	{ echo "release $(HANDOFF_RELEASE)"; echo "cell $(HANDOFF_NAME)"; echo "commit $$(git describe --always --dirty)"; \
 	  echo "final key $$(cut -c1-16 $(HANDOFF_FINAL)/key)"; } > $@
@@ -436,7 +482,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_check_session,flat_$(mode)_$(corner),$(HANDOFF)/$(HANDOFF_NAME)_$(mode)_$(corner).sdc $(HANDOFF)/$(HANDOFF_NAME)_$(corner).spef $(HANDOFF)/$(HANDOFF_NAME).v,flat,$(corner),$(mode)))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check_session,wrapper_$(corner),$(HANDOFF_CHECK)/wrapper_$(corner).sdc $(HANDOFF)/$(HANDOFF_NAME)_$(corner).lib $(HANDOFF)/$(HANDOFF_NAME).lef,wrapper,$(corner),func)))
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/wrapper_$(corner).layout.log \
-  $(HANDOFF_CHECK)/wrapper_$(corner).timer.log): $(HANDOFF)/grade.tcl
+  $(HANDOFF_CHECK)/wrapper_$(corner).timer.log): $(HANDOFF)/$(HANDOFF_NAME)_grade.tcl
 
 # Routed database: cell name, die and instances against the handed-over DEF
 $(HANDOFF_CHECK)/database.layout.log: $(HANDOFF)/$(HANDOFF_NAME).odb $(HANDOFF)/$(HANDOFF_NAME).def \

@@ -246,3 +246,59 @@ released as Release 2.0. Its runs are in ``runs/release_2_0.rst``.
      - serious
      - Every view of Release 2.0 carries the cell name ``efi_slice_l2``, and so does every file name. ``make handoff-check`` fails on a view under another name and on a DEF or netlist that differs from the signed-off file beyond the name.
      - ``make handoff-check`` on Release 2.0 in the release run; ``tests/unit/handoff_check``
+
+Review of drop and power recovery
+---------------------------------
+
+These cases were found when Release 2.0's drop and power were read back for
+Release 2.1 (``runs/recovery_l2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - Release 2.0's worst drop, 12.2 mV on VDD and 12.6 mV on VSS, sits at tree buffers and flops on row ends beside macro halos, 3 to 5 um along the M1 and M2 rails from the nearest via stack, and the flow's drop estimate at placement read only 2.6 and 2.7 mV there, because the tree buffer does not exist at placement and the estimate carries no tree power.
+     - serious
+     - A pair of M5 straps with their via stacks stands 0.09 um inside each row end beside a macro (``flow/settings/l2_power/power.tcl``), tried first on Release 2.0's routed layout. The estimate can also be solved on the clock tree stage (``make l2p-cts-ir``).
+     - the drop check on Release 2.0's layout with the feeds, and sign-off ``ir`` of ``efi_slice_l2_power`` (``runs/recovery_l2.rst``)
+   * - DR-35
+     - Each macro takes 1.345 pJ on every clock edge, enabled or not: 60.3 mW of Release 2.0's 225.8 mW, while the corner-turn macros are enabled in under a quarter of the cycles and the shadow coefficient macros in none.
+     - serious
+     - Each macro wrapper gates the macro clock with ``ce`` through the clock gate wrapper, scan enable as its test enable. The gate stands one level up the tree from the macro buffer, so the macro keeps its clock arrival.
+     - sign-off ``power``, ``slack``, ``equiv`` and ``bench`` of ``efi_slice_l2_power``
+   * - DR-36
+     - The sign-off's power window ends with a drain in which most of the datapath is idle, so a saving that holds only there would pass. Over a window that ends before the last frame starts, Release 2.0 draws 228.2 mW, more than its 225.8 mW.
+     - moderate
+     - The power check also runs over the steady window (``signoff/windows/steady.toml``), for both releases, and the saving is judged there too.
+     - ``signoff run ... --only power -D window=steady`` on both layouts (``runs/release_2_1.rst``)
+   * - DR-37
+     - A weaker tree or a tree buffer moved out of the strip could take the drop down, but the derivative's first pass with weaker trees failed the 45 ps slew, and a moved leaf buffer lengthens its leaf nets.
+     - moderate
+     - The tree keeps the settings of Release 2.0. The grid alone supplies the gain.
+     - own ``clock_slew`` and ``clock_latency`` on Release 2.1
+   * - DR-38
+     - An area goal alone does not hold a drop-in's outline: the floorplan sizes the core from the netlist's area, and the macros' columns from their units' areas, so a netlist with the gates moves the die, the macros and the pins.
+     - serious
+     - The die's width and height are goals of the limits. The floorplan of Release 2.1 reads die, rows, pins and macros from that of Release 2.0, and the own check ``dropin`` compares pins, macros and mean clock arrivals with Release 2.0's.
+     - sign-off ``goals``, own ``dropin`` (seen to fail on a moved pin in ``tests/unit/dropin``), ``check_floorplan`` against the reference
+   * - DR-39
+     - Settings shared by both layouts would change the released layouts of 1.0, 1.1 and 2.0 with those of Release 2.1.
+     - serious
+     - Release 2.1's settings stand in ``flow/settings/l2_power``, read after those of 2.0. The new stage scripts run only where a build names them, and the stage keys of the other layouts are unchanged.
+     - the final DEFs of 1.0, 1.1 and 2.0 byte for byte those of the Release 2.0 run (``runs/release_2_1.rst``)
+   * - DR-40
+     - The 60,519 repair and hold buffers of Release 2.0 draw 20.9 mW.
+     - minor
+     - Not changed: the macro clock gates save several times the goal's 9.8 mW on both windows, and a buffer change would move timing that Release 2.0 closed. The figure of Release 2.1 is given by class in its record.
+     - ``scripts/power_classes.py`` on both releases
+   * - DR-41
+     - Release 2.0's hand-off writes ``pin_order.csv``, ``clock_latency.txt``, ``grade.tcl`` and ``source.txt`` without the cell name, so files of two releases can be mixed in one library folder.
+     - moderate
+     - Every file name of a release's views carries its cell name.
+     - ``make handoff`` and ``make handoff-check`` of Release 2.1

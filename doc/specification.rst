@@ -643,3 +643,101 @@ datapath does twice the work a cycle, so the pitch was checked by a drop run at
 placement with the workload's activity on the placed netlist and the bump-pad
 feeds (``make l2-place-ir``), and by the sign-off drop check of the routed
 layout, which read 1.74% on VDD and 1.80% on VSS against the 2% limit.
+
+Drop and power recovery
+-----------------------
+
+Release 2.1 is the derivative with its static drop and its power brought down,
+built so that chip integration can take it in place of Release 2.0 without a
+floorplan change. ``make l2p-STAGE`` runs each stage on its source in
+``build/efi_slice_l2_power/src``, which is that of Release 2.0 with one more
+patch (``l2_power/rtl.patch``), and with the settings in
+``flow/settings/l2_power``, read after those of ``flow/settings/l2``.
+
+A drop-in replacement keeps these exactly as Release 2.0 has them, and the own
+check ``dropin`` compares them with the references in ``doc/handoff``:
+
+* the die, 346.41 x 173.61 um, and its core and rows;
+* every pin's edge, layer and position, in the same order;
+* every macro's position and orientation;
+* the mean core_clk arrival at SS, TT and FF, within 10 ps of 346.0, 265.6 and
+  222.6 ps, so that a chip tree balanced to Release 2.0 stays within its skew
+  budget.
+
+The floorplan stage therefore reads the die, rows, tracks, pins and macros from
+the floorplan of Release 2.0 (``flow/floorplan_reuse.tcl``) rather than sizing
+them from the netlist. The start utilization is what the revision's netlist
+gives in that outline, 62.8%.
+
+Drop share
+~~~~~~~~~~
+
+The chip allows 2% of the supply, 14 mV at 0.7 V, from its bumps to any cell,
+and the drop in the chip's grid and bumps adds to the drop inside the slice.
+Release 2.0 took 1.74% of VDD and 1.80% of VSS inside the slice, which left the
+chip 1.8 mV and 1.4 mV. The slice now takes at most 1.4% a rail, 9.8 mV, which
+leaves 0.6%, 4.2 mV, to the chip, three times what Release 2.0 left on VSS.
+
+=========================== ================ ================
+Share of the 2% (14 mV)     Release 2.0      Release 2.1 limit
+=========================== ================ ================
+Inside the slice, VDD       12.2 mV (1.74%)  9.8 mV (1.4%)
+Inside the slice, VSS       12.6 mV (1.80%)  9.8 mV (1.4%)
+Left to the chip, VSS       1.4 mV (0.20%)   4.2 mV (0.6%)
+=========================== ================ ================
+
+The drop of Release 2.0 was local. Its mean was 2.6 mV on VDD and 3.0 mV on
+VSS, and its worst nodes sat where a row ends against a macro halo, 3 to 5 um
+along the M1 and M2 rails from the nearest via stack of an M5 strap, with
+nothing to feed the rails from the macro side. The clock tree keeps its
+strength and its buffers stay where the tree builder puts them, because a weaker
+tree fails the 45 ps slew and a moved buffer lengthens its leaf nets. The grid
+supplies the gain. A pair of M5 straps, VDD and VSS, stands 0.09 um inside each
+row end beside a macro, across the full core height, with a via stack to the
+rails of every row it crosses and to every M6 strap:
+
+================================ ====================================================
+Row ends (um from the west edge) Where
+================================ ====================================================
+19.8 and 24.8                    channel between X0/Y0 and X1/Y1
+62.3 and 67.2                    channel between X2/Y2 and X3/Y3
+86.0                             east of the corner-turn block
+140.6 and 159.4                  either side of the coefficient macros C0 and C2
+193.9                            west of C1 and C3
+247.9 and 301.4                  either side of the ``stokes`` logic column
+336.7                            the strip of ``image_out`` east of P1 and P3
+================================ ====================================================
+
+The M8 and M9 mesh and the bump grid stay as they are, because the chip owns
+the bumps.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+A macro takes the energy of an access (1.345 pJ an edge) on every clock edge,
+whether or not it is enabled, and does nothing on an edge with ``ce`` low. Each
+macro wrapper therefore gates the macro's clock with its ``ce`` through the
+clock gate wrapper, with scan enable as the gate's test enable, so that the
+macro is clocked on every edge in scan shift as before. With ``ce`` low the read
+data now holds the last word read, where the macro model returns unknown. No
+logic reads the macro's output after a cycle without an access.
+
+The tree builder takes the macros off the tree and hangs each on a branch
+through a buffer of its own beside its clock pin. The gate then goes one level
+up the tree, on the net that feeds that branch's driver, and drives the macro
+buffer. The gate (the wrapper's ``ICGx1``, about 20 ps into the buffer's
+input) costs about what the branch driver took, so the macro keeps the clock
+arrival on which its read paths depend (their setup slack is under 1 ps in
+Release 2.0).
+
+The tree keeps the settings of Release 2.0 with one addition. A branch of the
+ctrl_clk tree with one load beyond 70 um gets a repeater halfway, because the
+first routed layout of Release 2.1 read 60 ps of slew at SS on such a branch of
+74 um. ctrl_clk has about 25 ps of its 450 ps insertion to spare, and core_clk,
+to which the chip balances its tree, is left as it is.
+
+Power is judged on the bench workload over the sign-off window
+(``workload_start_ns`` to ``workload_end_ns``), as for Release 2.0, and must be
+at most 216 mW. That window ends with a drain in which most of the datapath is
+idle, so the saving is also measured over the steady stream, a window from the
+workload's start to just before its last frame starts (``signoff/windows``).

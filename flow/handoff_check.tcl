@@ -130,7 +130,7 @@ if {$::env(CHECK_KIND) eq "flat"} {
 
   # Read the wrapper's budgets and the grade, as a top would
   read_sdc $check_dir/wrapper_$corner.sdc
-  source $handoff_dir/grade.tcl
+  source $handoff_dir/${name}_grade.tcl
 }
 
 # Report the timing set-up and the worst slacks

@@ -2,7 +2,10 @@
 
 source [file dirname [info script]]/common.tcl
 source_settings power
-set stage_dir $build_dir/place_ir
+
+# IR_STAGE names a later stage to solve instead, such as cts, whose tree buffers placement does not have yet
+set ir_stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "place"}]
+set stage_dir $build_dir/${ir_stage}_ir
 file mkdir $stage_dir
 
 # Read the placed layout at the corner of the drop check
@@ -22,7 +25,7 @@ foreach lib $kit_slow_libs {
 foreach macro $kit_macros {
   read_liberty $kit_dir/lib/NLDM/$macro.lib
 }
-read_db $build_dir/place/$design.odb
+read_db $build_dir/$ir_stage/$design.odb
 read_constraints $::env(SDC_FILES)
 source $kit_rc
 estimate_parasitics -placement
@@ -49,7 +52,7 @@ foreach inst [$block getInsts] {
 set report [open $stage_dir/ir_drop.txt w]
 puts $report "corner $corner supply $supply activity $::env(IR_ACTIVITY)"
 foreach net $kit_supply_nets {
-  set pads $build_dir/place_ir/$net.vsrc
+  set pads $stage_dir/$net.vsrc
   set in [open $build_dir/power/$net.vsrc]
   set out [open $pads w]
   while {[gets $in line] >= 0} {
@@ -71,7 +74,7 @@ foreach net $kit_supply_nets {
   close $in
   set line [format "%s worst drop %.2f mV, %.2f%% of %.2f V, limit %.1f%%" $net [expr {1000 * $worst}] \
     [expr {100 * $worst / $supply}] $supply $pg_ir_limit_pct]
-  puts "place_ir: $line"
+  puts "${ir_stage}_ir: $line"
   puts $report $line
 }
 close $report

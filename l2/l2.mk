@@ -45,7 +45,7 @@ l2_make = $(MAKE) --no-print-directory BUILD=$(1) NETLIST=$(L2)/synth/$(DESIGN).
 L2_MAKE := $(call l2_make,$(L2),$(L2_FLOORPLAN),$(DESIGN)_l2)
 
 L2_STAGES := floorplan power scan place cts global-route route eco finish flow check-floorplan check-flow picture \
-  routed-picture equiv early place-ir
+  routed-picture equiv early place-ir cts-ir
 .PHONY: $(addprefix l2-,$(L2_STAGES))
 
 l2-synth: $(L2_SRC)/done

@@ -382,6 +382,7 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--kit", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--reference", help="floorplan DEF of an earlier layout whose outline this one keeps")
     args = parser.parse_args()
 
     variant = os.environ.get("FLOORPLAN", "")
@@ -441,11 +442,23 @@ def main():
     taps = settings["kit_tap_cell"]
     used = sum(start_area(item["master"]) for item in start["components"].values() if item["master"] != taps)
     utilization = used / core_area
-    # The core is rounded up to whole rows and sites, which can take it one row and one site over the target area.
-    grid_loss = target * (row_height * core_width + site_width * core_height) / core_area
-    check(target - grid_loss - 1e-4 <= utilization <= target + 1e-4,
-          f"start utilization {100 * utilization:.2f}% against {100 * target:.0f}%, at most "
-          f"{100 * grid_loss:.2f}% under")
+    if args.reference:
+        # A kept outline is the reference's die, core and rows, whatever the netlist's area now gives.
+        print(f"check_floorplan: reading the reference {args.reference}")
+        reference = read_def(args.reference)
+        check(start["die"] == reference["die"], f"die {start['die']} against the reference's {reference['die']}")
+        check(core_box(start) == core_box(reference), f"core {core_box(start)} against the reference's "
+              f"{core_box(reference)}")
+        check(sorted(start["rows"]) == sorted(reference["rows"]), f"{len(start['rows'])} rows as in the reference")
+        print(f"      start utilization {100 * utilization:.2f}% in the kept outline, sized for "
+              f"{100 * target:.0f}% by the reference's netlist")
+    else:
+        # The core is rounded up to whole rows and sites, which can take it one row and one site over the target
+        # area.
+        grid_loss = target * (row_height * core_width + site_width * core_height) / core_area
+        check(target - grid_loss - 1e-4 <= utilization <= target + 1e-4,
+              f"start utilization {100 * utilization:.2f}% against {100 * target:.0f}%, at most "
+              f"{100 * grid_loss:.2f}% under")
     min_height = float(settings["fp_min_core_height"])
     if min_height > 0:
         check(core_height >= min_height, f"core height {core_height:.2f} um against at least {min_height:g} um")

@@ -92,8 +92,11 @@ def check_names(handoff, design, corners, modes, faults):
             faults.append(f"{view} names no cell")
         elif name != design:
             faults.append(f"{view} names the cell {name!r}, not {design}")
+    for path in sorted(handoff.iterdir()):
+        if path.is_file() and not path.name.startswith(f"{design}.") and not path.name.startswith(f"{design}_"):
+            faults.append(f"{path.name} is not named after the cell {design}")
     if len(faults) == before:
-        say(f"{len(views)} views name the cell {design}")
+        say(f"{len(views)} views name the cell {design}, and every file name starts with it")
 
 
 def check_copies(handoff, design, signed_off, signed_off_name, faults):

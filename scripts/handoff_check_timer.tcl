@@ -90,7 +90,7 @@ if {$kind eq "flat"} {
   # Apply the grade as a top would
   # Its derates reach the view's clock-to-output arcs, which the view holds without them. The view's setup and
   # hold checks already hold them, and a cell delay derate leaves checks alone.
-  source $handoff_dir/grade.tcl
+  source $handoff_dir/${design}_grade.tcl
   check_setup -verbose
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2

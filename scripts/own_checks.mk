@@ -26,16 +26,20 @@ aged_timing_ARGS = --def $(OWN_CHECK_DEF) --jobs $(OWN_CHECK_JOBS) --report $(RE
 slvt_share_ARGS = --def $(OWN_CHECK_DEF)
 outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).def --config $(OWN_CHECK_CONFIG)
 bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check $(OWN_CHECK_CONFIG)
+dropin_ARGS = --def $(OWN_CHECK_DEF) --reference-pins doc/handoff/efi_slice_l2_pin_order.csv \
+  --reference-macros doc/handoff/efi_slice_l2_macros.csv --reference-latency doc/handoff/efi_slice_l2_clock_latency.txt \
+  --jobs $(OWN_CHECK_JOBS) --arrival-tolerance-ps 10
 
 .PHONY: signoff own-checks grade-reports grade-excerpts
 
-# Run the sign-off command and the own checks on the released layout, on the layout of ECO 1 and on the
-# derivative at L = 2
-# All run to the end whatever fails first, so that one run shows everything that is open.
+# Run the sign-off command and the own checks on the released layout, on the layout of ECO 1, on the derivative
+# at L = 2 and on its revision
+# All run to the end whatever fails first, so that one run shows everything that is open. The derivative's
+# equivalence proof runs here, since CI builds the revision in its place.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final/$(DESIGN).gds $(ECO1_SIGNOFF_INPUTS) l2-layout
+signoff: $(BUILD)/final/$(DESIGN).gds $(ECO1_SIGNOFF_INPUTS) l2-layout l2p-layout
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -43,6 +47,9 @@ signoff: $(BUILD)/final/$(DESIGN).gds $(ECO1_SIGNOFF_INPUTS) l2-layout
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_CHECKS) || status=1; \
 	signoff run signoff/$(DESIGN)_l2.toml $(L2_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(L2_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory l2-equiv || status=1; \
+	signoff run signoff/$(DESIGN)_l2_power.toml $(L2_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(L2P_OWN_CHECKS) || status=1; \
 	exit $$status
 
 own-checks:

@@ -83,6 +83,13 @@ def drop_line(view, index):
     return change
 
 
+def add(view, text):
+    """Return a change that adds a file to the views."""
+    def change(files):
+        files[view] = text
+    return change
+
+
 def remove(view):
     def change(files):
         del files[view]
@@ -112,6 +119,9 @@ VIEW_CASES = [
      ["blk_r2.def", "blk_r2.def"]),
     ("netlist name line with a changed port", RELEASE_NAME,
      replace("blk_r2.v", "module blk_r2 (clk,", "module blk_r2 (scan_clk,"), ["blk_r2.v"]),
+    ("pin order without the cell name", RELEASE_NAME, add("pin_order.csv", "index,edge,pin\n"), ["pin_order.csv"]),
+    ("grade under the signed-off name", RELEASE_NAME, add("blk_grade.tcl", "set_timing_derate 1.0\n"),
+     ["blk_grade.tcl"]),
 ]
 
 PASS_LINE = "gds_readback: PASS (top blk_r2, die 20 x 10 um, 2 placements of 2 masters, every layer in the layer map)"

@@ -1,0 +1,4 @@
+# Kit views and cell choices of drop recovery
+
+# Read those of the derivative first
+source [file join [file dirname [info script]] .. l2 kit.tcl]
