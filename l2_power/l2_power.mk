@@ -6,8 +6,9 @@ L2P_DESIGN := l2_power/design.json
 L2P_SETTINGS := flow/settings/l2_power
 
 # Patches on the copy
-# Those of the derivative, then the macro clock gates. The bench's patch lowers rst_n before the first clock edge,
-# which the gates' random start state in the simulator showed to be needed.
+# Those of the derivative, then the macro clock gates. The bench's patch holds the design's assertions until the
+# first reset: from a random start state one of them fired on the first clock edge, before core_rst, a synchronous
+# register, had taken its reset.
 L2P_RTL_PATCHES := $(L2_RTL_PATCHES) l2_power/rtl.patch
 L2P_TB_PATCHES := $(L2_TB_PATCHES) l2_power/tb.patch
 
