@@ -160,12 +160,17 @@ $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/key | $(BUILD)/cts/$(
 # Routed repair
 eco: $(BUILD)/eco/$(DESIGN).odb
 
+# ECO_SCAN=1 repairs the scan_en tree again on the routed wires.
+ECO_SCAN ?=
+ECO_SCAN_SCRIPT := $(if $(ECO_SCAN),flow/eco_scan.tcl)
+
 $(BUILD)/eco/key: $(BUILD)/route/key $(FLOW_LATE) flow/eco.tcl flow/settings/cts.tcl flow/settings/route.tcl \
-    flow/settings/eco.tcl $(call own_settings,cts route eco) FORCE
+    flow/settings/eco.tcl $(call own_settings,cts route eco) $(ECO_SCAN_SCRIPT) FORCE
 	$(update_key)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/key | $(BUILD)/route/$(DESIGN).odb
 	$(call run_stage,eco)
+	$(if $(ECO_SCAN),$(call run_stage_script,eco,eco_scan))
 
 # Finishing
 # The stage writes the filled layout and the netlist, and KLayout streams the GDS with the kit's cells.
