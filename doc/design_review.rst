@@ -302,3 +302,18 @@ Release 2.1 (``runs/recovery_l2.rst``).
      - moderate
      - Every file name of a release's views carries its cell name.
      - ``make handoff`` and ``make handoff-check`` of Release 2.1
+   * - DR-42
+     - The scan_en tree is repaired on the global routes and then kept from later repair. In Release 2.1's
+       layouts the detailed routes of a few of its nets read up to 94 ps at SS against the 75 ps limit, so a
+       margin on the global routes alone does not hold it.
+     - serious
+     - A routed-repair step repairs the tree again on its extracted routed wires and routes the edits
+       (``flow/eco_scan.tcl``).
+     - sign-off ``electrical`` of ``efi_slice_l2_power`` (``runs/recovery_l2.rst``)
+   * - DR-43
+     - The repeater on the long ctrl_clk branch of Release 2.1 leaves its insertion a few ps under the 450 ps
+       limit, and the figure moves by up to 5 ps with the routes.
+     - moderate
+     - Listed. A layout whose routes take it over the limit fails the own check ``clock_latency``.
+     - own ``clock_latency`` on every layout of Release 2.1
+

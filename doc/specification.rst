@@ -736,6 +736,11 @@ first routed layout of Release 2.1 read 60 ps of slew at SS on such a branch of
 74 um. ctrl_clk has about 25 ps of its 450 ps insertion to spare, and core_clk,
 to which the chip balances its tree, is left as it is.
 
+The scan_en tree, repaired on the global routes and then kept, is repaired a
+second time on its extracted routed wires, 20% under the 75 ps slew limit,
+because the detailed routes of a few of its nets in this layout broke the
+limit.
+
 Power is judged on the bench workload over the sign-off window
 (``workload_start_ns`` to ``workload_end_ns``), as for Release 2.0, and must be
 at most 216 mW. That window ends with a drain in which most of the datapath is
