@@ -60,3 +60,9 @@ signoff,make-signoff-aa0769d,signoff,0.0093,0,0.0129,,0,60140,158441,clean clone
 ci,ci-clean-93fb9d0,ci,,,,,,,,clean clone of 93fb9d0: .ci/run with an empty HOME passed in 1821 s beside the release run's layout builds; three final DEFs byte for byte those of the release run; layouts ended 55 s apart; four-state bench 12 of 12 at L = 1 and 2
 signoff,release-2-0,signoff,0.0093,0,0.0129,,0,60140,158441,release run of Release 2.0 on a clean clone of 93fb9d0: make signoff SIGNOFF_FLAGS=--record 8014 s with SIGNOFF PASS for all three and own checks PASS; release bars of efi_slice_l2 29 passed in 1698 s; make handoff and handoff-check for 1.1 and 2.0 passed; 32.9 GB machine peak with CI beside it; figures are Release 2.0's
 ci,ci-clean-ba300a4,ci,,,,,,,,clean clone of ba300a4: .ci/run with an empty HOME passed in 1688 s on an idle machine; three final DEFs byte for byte those of the release run of 2.0; layouts ended 11 s apart; four-state bench 12 of 12 at L = 1 and 2
+trial,drop-feeds-on-2-0,ir,,,,,,60140,,Release 2.0's routed layout with the grid of Release 2.1 (row-end M5 feeds): sign-off ir only: worst 7.75 mV VDD and 9.745 mV VSS against 12.21 and 12.60; runs/recovery_l2.rst
+layout,l2p-layout-1,signoff,0.0068,0,0.0125,,0,60140,,first layout of Release 2.1 (ICGx2 macro gates): sign-off 27 passed; failed coverage (bench assertion before reset) and record; 180.06 mW; drop 7.12 mV; own scan_shift failed (no model of ICGx2)
+layout,l2p-layout-3,signoff,0.0082,0,0.0109,,0,60140,156115,ICGx1 gates and a repeater on one 74 um ctrl_clk branch: sign-off 26 passed; failed coverage and electrical (5 scan enable pins up to 80.5 ps); 179.88 mW; drop 7.14 mV; own checks PASS with ctrl_clk insertion 448.3 ps
+layout,l2p-layout-4,signoff,0.0088,0,0.0118,,0,60140,,route-stage scan_en margin 25%: sign-off electrical failed (10 pins up to 94.3 ps); own clock_latency failed (ctrl_clk 452.8 ps at SS)
+layout,l2p-layout-6,signoff,0.0052,0,0.0116,,0,60140,,layout 3 with the scan_en tree repaired again on the routed wires: sign-off electrical slack and clocks passed; own checks PASS (ctrl_clk 448.2 ps); the release layout (final DEF c44ac98e)
+ci,ci-clean-afad7d9,ci,,,,,,,,clean clone of afad7d9: .ci/run with an empty HOME passed in 2043 s beside the release run of Release 2.1; builds Release 1.0 and 2.1; final DEFs byte for byte those of the release run

@@ -44,3 +44,18 @@ efi_slice_l2,setup_slack_ns,0.00928
 efi_slice_l2,synth_cells,94606
 efi_slice_l2,timed_endpoints,122838
 efi_slice_l2,wire_length_um,718435
+efi_slice_l2_power,bench_frame_cycles,512
+efi_slice_l2_power,bench_workload_end_ns,20238
+efi_slice_l2_power,bench_workload_start_ns,9804
+efi_slice_l2_power,cell_area_um2,19591
+efi_slice_l2_power,core_area_um2,59300.5
+efi_slice_l2_power,die_area_um2,60140.2
+efi_slice_l2_power,excepted_endpoints,0
+efi_slice_l2_power,exceptions,7
+efi_slice_l2_power,hold_slack_ns,0.011575
+efi_slice_l2_power,period_ns,0.714
+efi_slice_l2_power,power_mw,179.953
+efi_slice_l2_power,setup_slack_ns,0.005215
+efi_slice_l2_power,synth_cells,94278
+efi_slice_l2_power,timed_endpoints,122886
+efi_slice_l2_power,wire_length_um,700174

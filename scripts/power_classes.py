@@ -184,6 +184,8 @@ def analyse(folder):
         raise InputError(f"the classes add up to {total:.3f} mW, the run's power_mw is {figures['power_mw']:.3f}")
 
     # Estimate each macro's clock pin power and the saving of a clock gated by its ce
+    # A clock that is gated already toggles only on its enabled cycles, so only what it takes beyond them is saved.
+    core_hz = activity.get("core_clk", (0.0, 0.0))[0] / 2
     gating = []
     for instance, master, _ in sorted(macros):
         pins = [f"{instance}.{pin}" for pin in (CLOCK_PIN, ENABLE_PIN)]
@@ -193,11 +195,12 @@ def analyse(folder):
             raise InputError(f"{folder}: no Liberty for the macro {master}")
         clock_mw = activity[pins[0]][0] / 2 * energy[master] * 1e-9
         duty = activity[pins[1]][1]
-        gating.append((instance, master, duty, clock_mw, (1 - duty) * clock_mw))
+        enabled_mw = duty * core_hz * energy[master] * 1e-9
+        gating.append((instance, master, duty, clock_mw, max(0.0, clock_mw - enabled_mw)))
 
     return {"folder": folder, "count": count, "power": power, "masters": masters, "figures": figures,
             "window": window, "liberty_macro_mw": liberty_macro_mw, "gating": gating, "energy": energy,
-            "core_hz": activity.get("core_clk", (0.0, 0.0))[0] / 2}
+            "core_hz": core_hz}
 
 
 def print_run(run):
@@ -229,8 +232,10 @@ def print_run(run):
     gating = run["gating"]
     clock_mw = sum(row[3] for row in gating)
     energies = ", ".join(f"{master} {pj / 2:.3f} pJ" for master, pj in sorted(run["energy"].items()))
-    print(f"\nMacro clock pins: {len(gating)} macros x 2 edges x {run['core_hz'] / 1e9:.4f} GHz "
-          f"({energies} an edge) = {clock_mw:.2f} mW, {100 * clock_mw / total:.1f}% of the total")
+    full_mw = sum(run["energy"][row[1]] for row in gating) * run["core_hz"] * 1e-9
+    print(f"\nMacro clock pins: {clock_mw:.2f} mW at their pins' own rates, {100 * clock_mw / total:.1f}% of the "
+          f"total; clocked on every edge, {len(gating)} macros x 2 edges x {run['core_hz'] / 1e9:.4f} GHz "
+          f"({energies} an edge) would take {full_mw:.2f} mW")
 
     # Tabulate the saving of a macro clock gated by its ce
     print(f"\n{'macro':38} {'master':17} {'ce duty':>8} {'clock mW':>9} {'saving mW':>10}")
