@@ -7,20 +7,136 @@ over it, and time it at the top with its views. The interface specification
 gives the ports and registers, and the specification gives the clocks, resets
 and modes behind them.
 
-Two releases are handed over. Release 2.0 (cell ``efi_slice_l2``) is the slice
-at L = 2, one frame every 512 cycles, the rate that the station plans for, and
-is the one to integrate. Release 1.1 (cell ``efi_slice``) is the slice at
-L = 1, one frame every 1,024 cycles. Both carry the CLIP fix of ECO 1, and
-their ports, registers, clocks, modes, resets, port budgets and test modes are
-the same. The next section gives what is particular to Release 2.0, and every
-later section, written for Release 1.1, holds for Release 2.0 too, with the
-file names ``efi_slice_l2_*`` and the figures of the next section in place of
-those of Release 1.1.
+Three releases are handed over. Release 2.1 (cell ``efi_slice_l2_r1``) is the
+slice at L = 2, one frame every 512 cycles, the rate that the station plans
+for, with its static drop and power brought down, and is the one to integrate.
+It replaces Release 2.0 (cell ``efi_slice_l2``) in the same place on the chip.
+Release 1.1 (cell ``efi_slice``) is the slice at L = 1, one frame every 1,024
+cycles. All carry the CLIP fix of ECO 1, and their ports, registers, clocks,
+modes, resets, port budgets and test modes are the same. The next section gives
+what changed from Release 2.0 to 2.1, the section after it what is particular
+to the slice at L = 2, and every later section, written for Release 1.1, holds
+for Release 2.x too, with the file names of the release and the figures of its
+section in place of those of Release 1.1.
+
+Release 2.1
+-----------
+
+Release 2.1 is a drop-in replacement for Release 2.0. Its die, its pins (edge,
+layer, position and order), its macros' positions and orientations, and its
+supply straps on M8 and M9 with the bump grid are those of Release 2.0, so your
+floorplan, pad grid and top-level routing stay as they are. Its layout inside
+the die is new. The views and figures of this section come from the release run
+of Release 2.1, commit ba6dd8f, made in a clean clone of that commit into an
+empty build folder (``runs/release_2_1.rst``), where ``make signoff`` gave
+SIGNOFF PASS for all four configurations and every own check passed, and
+``make handoff HANDOFF_RELEASE=2.1`` and ``make handoff-check
+HANDOFF_RELEASE=2.1`` wrote the views and read them back.
+
+Cell name
+~~~~~~~~~
+
+Every view of Release 2.1 names the cell ``efi_slice_l2_r1``, and so does every
+file name, including the pin order, clock latency, grade and source files.
+Its pins and outline equal those of Release 2.0, but its GDS, timing views,
+netlist and parasitics do not, and a GDS merge, a LEF and a Liberty library
+each take a cell by its name: under the name of Release 2.0 a library that
+still holds a view of Release 2.0 would bind it without an error. Change the
+master of your instance from ``efi_slice_l2`` to ``efi_slice_l2_r1`` and keep
+its placement. The RTL module is ``efi_slice`` with ``LANES`` = 2, as for
+Release 2.0; the macro clock gates of Release 2.1 do not change its behaviour at
+the ports.
+
+============================================ ===============================================
+File                                         Changed from Release 2.0
+============================================ ===============================================
+``efi_slice_l2_r1.gds``, ``.odb``, ``.def``  new layout inside the same die and pins
+``efi_slice_l2_r1.v``                        new netlist, with a clock gate at each macro
+``efi_slice_l2_r1_{SS,TT,FF}.spef``          new parasitics
+``efi_slice_l2_r1_{SS,TT,FF}.lib``           new timing arcs
+``efi_slice_l2_r1.lef``                      Release 2.0's, apart from the cell name
+``efi_slice_l2_r1_<mode>_<corner>.sdc``      new clock latencies
+``efi_slice_l2_r1_grade.tcl``                unchanged content
+``efi_slice_l2_r1_pin_order.csv``            unchanged content
+``efi_slice_l2_r1_clock_latency.txt``        new arrivals, see below
+``efi_slice_l2_r1_source.txt``               release 2.1, its cell name, commit and key
+============================================ ===============================================
+
+Drop share
+~~~~~~~~~~
+
+The block now takes at most 1.4% of each rail and leaves 0.6% (4.2 mV) of the
+2% budget to the chip's grid and bumps. The sign-off fed each rail at its pads
+only, with the power of the mission workload at TT:
+
+======= ========================== ========================== ==========================
+Rail    Release 2.1, inside        Left for the chip          Release 2.0 left
+======= ========================== ========================== ==========================
+VDD     6.6 mV (0.94%)             7.4 mV (1.06%)             1.8 mV (0.26%)
+VSS     7.1 mV (1.02%)             6.9 mV (0.98%)             1.4 mV (0.20%)
+======= ========================== ========================== ==========================
+
+Size your grid and bumps for the 4.2 mV that the limit leaves, not for what this
+layout happens to leave, so that a later revision within the limit needs no
+change on the chip. The pads and their positions are those of Release 2.0.
+
+Power
+~~~~~
+
+Each macro's clock is gated while the macro is not accessed, so the macros no
+longer take their clock energy on every edge. On the bench workload:
+
+====================================== =============== =============== ===========
+Window                                 Release 2.0     Release 2.1     Saving
+====================================== =============== =============== ===========
+Sign-off window (to the last drain)    225.8 mW        180.0 mW        45.9 mW
+Steady stream (before the last frame)  228.2 mW        183.9 mW        44.3 mW
+====================================== =============== =============== ===========
+
+Of the 180.0 mW, the macros draw 80.6 mW (124.0 mW in Release 2.0), 60.0 mW of
+it the specification's fixed figures, and the clock tree 15.8 mW. The figures
+rest on the macros' Liberty and those fixed figures, and are estimates for the
+macros as for Release 2.0.
+
+Clock
+~~~~~
+
+The mean core_clk arrival at the block's register and macro pins stays within
+10 ps of Release 2.0's at every corner, so a chip tree balanced to Release 2.0
+needs no change:
+
+======== ========== ======= ============== =========== ============= ==========
+Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
+======== ========== ======= ============== =========== ============= ==========
+SS       core_clk   18751   320.0          343.0       364.1         44.1
+SS       ctrl_clk   532     412.9          430.1       448.2         35.3
+TT       core_clk   18751   243.0          263.6       281.9         38.9
+TT       ctrl_clk   532     305.1          317.5       332.0         26.9
+FF       core_clk   18751   201.3          221.3       239.4         38.0
+FF       ctrl_clk   532     245.5          255.4       268.0         22.5
+======== ========== ======= ============== =========== ============= ==========
+
+Against Release 2.0 the core_clk mean moved by -3.0 ps at SS,
+-2.0 ps at TT and -1.3 ps at FF. ctrl_clk is later, its latest
+sink by 30.7 ps at SS, because one long branch of its tree now has a repeater; it
+reaches 448.2 ps at SS against its 450 ps limit. The clock port and its
+pin buffer are those of Release 2.0, and the driver requirement of the section
+Release 2.0 holds unchanged.
+
+Timing
+~~~~~~
+
+The release run's sign-off timed all three modes at SS, TT and FF: setup met
+with 5.2 ps to spare and hold with 11.6 ps. The grade's two reports are
+``runs/grade_l2_power_aged_timing.txt`` and
+``runs/grade_l2_power_clock_trunk.txt``. Software reads the same ID as in
+Release 2.0 (0x4546_0102): the revision changes no register.
 
 Release 2.0
 -----------
 
-The views and figures of this section come from the release run of Release
+Release 2.0 is the layout that Release 2.1 replaces. The views and figures of
+this section come from the release run of Release
 2.0, commit 93fb9d0, made in a clean clone of that commit into an empty build
 folder (``runs/release_2_0.rst``). ``make signoff SIGNOFF_FLAGS=--record``
 built the three layouts from synthesis, signed off all three, which gave
@@ -59,10 +175,10 @@ File                                  Contents
 ``efi_slice_l2_{SS,TT,FF}.lib``       timing view at each corner, without port drivers
 ``efi_slice_l2.lef``                  abstract with pins and obstructions
 ``efi_slice_l2_<mode>_<corner>.sdc``  resolved constraints of each mode at each corner
-``grade.tcl``                         the long-life grade, the same as in Release 1.1
-``pin_order.csv``                     signal pins edge by edge, with position and layer
-``clock_latency.txt``                 clock insertion and skew at each corner
-``source.txt``                        release, cell name, commit and layout key
+``efi_slice_l2_grade.tcl``            the long-life grade, the same as in Release 1.1
+``efi_slice_l2_pin_order.csv``        signal pins edge by edge, with position and layer
+``efi_slice_l2_clock_latency.txt``    clock insertion and skew at each corner
+``efi_slice_l2_source.txt``           release, cell name, commit and layout key
 ===================================== =====================================================
 
 
@@ -80,7 +196,7 @@ obstructions and supply pins are those of Release 1.1.
 
 Every port stays on the edge and layer that it has in Release 1.1, but each
 edge's stretch, and the order of the pins within it, moved with the new
-floorplan. Take every position from the ``pin_order.csv`` of Release 2.0, never
+floorplan. Take every position from the ``efi_slice_l2_pin_order.csv`` of Release 2.0, never
 from that of Release 1.1. Copies of its pin order, clock latency, clock port
 table and read-back summary from the release run are in ``doc/handoff``, named
 ``efi_slice_l2_*``.
@@ -134,7 +250,7 @@ Clock
 
 Balance the chip's tree to these arrivals at the block's register and macro
 clock pins, from the clock pin, without derates or uncertainty
-(``clock_latency.txt``):
+(``efi_slice_l2_clock_latency.txt``):
 
 ======== ========== ======= ============== =========== ============= ==========
 Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
@@ -208,7 +324,7 @@ Software below). ``make signoff SIGNOFF_FLAGS=--record`` built Release 1.0 from
 synthesis to GDS, applied the ECO and signed off both layouts, which gave
 SIGNOFF PASS, and ran the project's own checks on both, which all passed.
 ``make handoff`` then wrote the views of Release 1.1, and ``make handoff-check``
-read them back and passed. The views' ``source.txt`` reads
+read them back and passed. The views' ``efi_slice_source.txt`` reads
 ``commit 80e6976-dirty``, because the sign-off's record had rewritten
 ``runs/signoff.csv`` and the grade reports in the clone before the views were
 written. No other tracked file differed from the commit.
@@ -239,10 +355,10 @@ File                              Contents
 ``efi_slice.lef``                 abstract with pins and obstructions
 ``efi_slice_<mode>_<corner>.sdc`` resolved constraints of ``func``, ``shift`` and ``capture`` at
                                   SS, TT and FF
-``grade.tcl``                     the long-life grade, to source at the top
-``pin_order.csv``                 signal pins edge by edge, with position and layer
-``clock_latency.txt``             clock insertion and skew at each corner
-``source.txt``                    commit and layout key that the views were written from
+``efi_slice_grade.tcl``           the long-life grade, to source at the top
+``efi_slice_pin_order.csv``       signal pins edge by edge, with position and layer
+``efi_slice_clock_latency.txt``   clock insertion and skew at each corner
+``efi_slice_source.txt``          commit and layout key that the views were written from
 ================================= ==============================================================
 
 The kit gives the macros (``fakeram_256x64``, ``fakeram_256x128`` and
@@ -264,7 +380,7 @@ straps of ``VDD`` and ``VSS``.
 
 The 351 signal pins sit on four edges, each within a stretch of its edge that
 no macro touches. Each edge interleaves the buses of its ports, so take the
-order and position of every pin from ``pin_order.csv``, which lists them
+order and position of every pin from ``efi_slice_pin_order.csv``, which lists them
 clockwise from the south-west corner, with coordinates in um from that corner.
 
 ======= ======= ======= ================================================ ========================
@@ -336,7 +452,7 @@ block and never leaves it.
 Balance the chip's tree to the insertion delay below, so that your registers
 that talk to the block are clocked with the block's registers. The figures are
 the arrivals at the block's register and macro clock pins, from the clock pin,
-without derates or uncertainty (``clock_latency.txt``).
+without derates or uncertainty (``efi_slice_clock_latency.txt``).
 
 ======== ========== ======= ============== =========== ============= ==========
 Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
@@ -445,7 +561,7 @@ block's clock tree in its arcs. Then set up the session as follows:
 #. Load the kit's RVT buffer view (``asap7sc7p5t_INVBUF_RVT_<corner>_nldm_220122``)
    beside your own cells. The block's constraints name ``BUFx2_ASAP7_75t_R`` as
    the port driver without a library, and the budgets hold only with it.
-#. Source ``grade.tcl`` after the views are read. It derates cells and nets by
+#. Source ``efi_slice_grade.tcl`` after the views are read. It derates cells and nets by
    5% each way, adds the end-of-life share of 5% to late cell delays (1.1025 in
    all), and gives every macro that has only a typical view 1.155 late and 0.90
    early. It looks for the kit's Liberty views under ``$PLATFORM_DIR``, or else

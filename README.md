@@ -8,23 +8,68 @@ the four Stokes parameters over 3 to 65,535 frames into 32 x 32 images. It is
 built on ASAP7 at 1.4 GHz (714 ps) with 16 SRAM macros, under a 15-year
 long-life grade, and is handed to chip integration as a hardened block.
 
-Release 2.0 is the one to integrate. It is the slice with two lanes (L = 2),
-the cell `efi_slice_l2`, which takes a frame every 512 cycles (2.73 M frames a
-second), the rate that the station plans for, with the CLIP fix of ECO 1.
-Releases 1.0 and 1.1 are the slice with one lane, at half that rate.
+Release 2.1 is the one to integrate. It is the slice with two lanes (L = 2),
+the cell `efi_slice_l2_r1`, which takes a frame every 512 cycles (2.73 M frames
+a second), the rate that the station plans for, with the CLIP fix of ECO 1. It
+is a drop-in replacement for Release 2.0 (`efi_slice_l2`): the same die, pins,
+macro positions and mean clock arrival, with the block's static drop cut from
+1.80% to 1.02% of the supply, which leaves the chip more than the 0.6% of the
+2% budget that the limit keeps for it, and its power on the bench workload cut
+from 225.8 mW to 180.0 mW, by feeding the row ends beside the macros and by gating each macro's clock
+while it is not accessed. Releases 1.0 and 1.1 are the slice with one lane, at
+half that rate.
 
-<img src="doc/figures/efi_slice_l2_routed.png" width="560" alt="Routed layout of Release 2.0">
+<img src="doc/figures/efi_slice_l2_power_routed.png" width="560" alt="Routed layout of Release 2.1">
 
-The routed layout of Release 2.0, drawn by `make l2-routed-picture` from the
-layout of commit 1555b61, whose final DEF is byte for byte that of the release
-run.
+The routed layout of Release 2.1, drawn by `make l2p-routed-picture` from the
+layout built in the working tree at commit ba6dd8f, whose final DEF
+(`c44ac98e`) is byte for byte that of the release run.
+
+Every figure in the table below comes from the release run of Release 2.1: a
+clean clone of commit ba6dd8f built from synthesis to GDS into an empty build
+folder, then `make signoff` (the four configurations and the own checks on the
+four layouts), the release bars of `signoff/efi_slice_l2_power.toml`, the power
+check over the steady window, `make handoff` and `make handoff-check` for
+Release 2.1 (`runs/release_2_1.rst`). The figures of Release 2.0 are those of
+its own release run.
+
+| Target | Limit | Release 2.1 (`efi_slice_l2_r1`) | Release 2.0 | Source |
+|---|---|---|---|---|
+| Frame period (bench workload) | 512 cycles | 512 cycles | 512 cycles | sign-off `goals`, bench |
+| Die, outline | 346.41 x 173.61 um (goals), 60,700 um2 | 346.41 x 173.61 um, 60,140 um2, 1.995:1, 62.8% at the start | 346.41 x 173.61 um, 63.0% | sign-off `goals`, own `outline` |
+| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps | 351 pins in order and 16 macros as 2.0; -3.0 / -2.0 / -1.3 ps at SS / TT / FF | - | own `dropin` |
+| Static drop inside the block (bump-pad feeds) | 1.4% per rail (9.8 mV) | 0.94% VDD (6.6 mV), 1.02% VSS (7.1 mV) | 1.74% VDD, 1.80% VSS | sign-off `ir` |
+| Drop left to the chip's grid and bumps | 0.6% (4.2 mV) or more | 1.06% VDD (7.4 mV), 0.98% VSS (6.9 mV) | 0.26% VDD, 0.20% VSS | the two rows above |
+| Power, sign-off window | 216 mW | 180.0 mW (45.9 mW saved) | 225.8 mW | sign-off `power`, `goals` |
+| Power, steady window | 9.8 mW under Release 2.0 | 183.9 mW (44.3 mW saved) | 228.2 mW | sign-off `power` with `-D window=steady` |
+| Placed cells | 266,000 planned | 139,659 after placement; 156,477 instances in sign-off | 138,499 after placement; 158,441 | placement stage, sign-off `placement` |
+| Setup, every mode, SS and FF | 0 | +5.2 ps | +9.3 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +11.6 ps | +12.9 ps | sign-off `slack` |
+| Aged setup and hold, unaged hold | every row clean | +4.6 ps setup, +12.3 ps hold; unaged hold +13.1 ps | +13.3, +13.5; +13.5 ps | own `aged_timing`, `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 364.1 ps / 44.1 ps at SS | 364.2 ps / 34.2 ps | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 448.2 ps at SS | 417.5 ps | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 44.927963 ps (the clock port, SS) | 44.953869 ps | own `clock_slew`, `clock_trunk` |
+| Trunk on M5 and M6 | every trunk net | 204 of 204 nets | 205 of 205 | own `clock_trunk` |
+| Bench | 12 runs, BENCH PASS | passed, RTL and gate level | the same | sign-off `bench`, `gatesim` |
+| Mutants, coverage | 85% / 70%, 90% | 29 of 30 / 19 of 20; 98.8% lines, 96.2% branches | the same | sign-off `mutants`, `coverage` |
+| Equivalence to the RTL | proof | equivalent to the patched RTL | equivalent | `make l2p-equiv` in CI, sign-off `equiv` and `rtl` |
+| SLVT share | 25% | 0.9% | 0.9% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, nothing pending; release bars 29 groups | SIGNOFF PASS; release bars 29 groups | `runs/release_2_1.rst` |
+
+The causes and fixes are in `runs/recovery_l2.rst`, the grade's two reports of
+Release 2.1 in `runs/grade_l2_power_aged_timing.txt` and
+`runs/grade_l2_power_clock_trunk.txt`, and its integration notes in the
+section Release 2.1 of `doc/integration.rst`.
+
+### Release 2.0
 
 Every figure in the table below comes from the release run of Release 2.0: a
 clean clone of commit 93fb9d0 built from synthesis to GDS into an empty build
 folder, then `make signoff` (the three configurations and the own checks on the
 three layouts), the release bars of `signoff/efi_slice_l2.toml`, `make handoff`
 and `make handoff-check` for Release 2.0 and 1.1 (`runs/release_2_0.rst`),
-except the four-state bench, which the CI run of the same commit ran.
+except the four-state bench, which the CI run of the same commit ran. Its
+picture is `doc/figures/efi_slice_l2_routed.png`.
 
 | Target | Limit | Release 2.0 (`efi_slice_l2`) | Source |
 |---|---|---|---|
@@ -56,6 +101,7 @@ Release 2.0 of `doc/integration.rst`.
 
 | Release | Commit | Cell | Layout | Signed off |
 |---|---|---|---|---|
+| 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed |
 | 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed |
 | 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
 | 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
@@ -64,9 +110,13 @@ Release 2.0 is built from `rtl/` and `tb/` with the ECO 1 patches and the top's
 `LANES` default set to 2 (`l2/l2.mk`, specification, section Full-rate
 derivative), on its own floorplan and with its own stage settings in
 `flow/settings/l2`. Its runs up to the release are in `runs/derivative_l2.rst`.
-Releases 1.0 and 1.1 stay signed off, and the release run of Release 2.0 built
-and signed them off again, with final DEFs byte for byte those of the Release
-1.1 run.
+Release 2.1 is built from the same source with one more RTL patch, the macro
+clock gates, and one bench patch (`l2_power/`, specification, section Drop and
+power recovery), on the floorplan of Release 2.0 read from its floorplan stage,
+with its own stage settings in `flow/settings/l2_power`, read after those of
+Release 2.0. Releases 1.0, 1.1 and 2.0 stay signed off, and the release run of
+Release 2.1 built and signed them off again, with final DEFs byte for byte
+those of the release run of Release 2.0.
 
 ### Releases 1.0 and 1.1
 
@@ -117,13 +167,14 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
-All three releases are signed off. In the release run of Release 2.0 the three
-configurations gave SIGNOFF PASS, every own check passed on the three layouts
+All four releases are signed off. In the release run of Release 2.1 the four
+configurations gave SIGNOFF PASS, every own check passed on the four layouts
 (scan shift, reset unknowns, clock latency, clock slew, clock trunk, unaged
-hold, aged timing, SLVT share, outline and bump sources), the release bars of
-`signoff/efi_slice_l2.toml` passed, and `make handoff-check` passed for the
-views of Release 2.0 and 1.1, the GDS read-back included. `signoff/pending` is
-empty.
+hold, aged timing, SLVT share, outline and bump sources, and on Release 2.1 the
+drop-in comparison with Release 2.0), Release 2.0's equivalence proof passed,
+the release bars of `signoff/efi_slice_l2_power.toml` passed (29 groups), and
+`make handoff-check` passed for the views of Release 2.1, the GDS read-back
+included. `signoff/pending` is empty.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
@@ -132,16 +183,54 @@ self-checking bench with mutants and coverage; constraints for the `func`,
 GDS with scan, clock tree, trunk routing, routing, routed repair and the
 hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
 and frozen targets; the derivative at L = 2 with its floorplan, clock tree,
-outline goal, grade reports and hand-off views under its own cell name; the
-equivalence proofs of the three final netlists in CI; the four-state bench of
-the patched design at L = 1 and 2 (12 of 12 at each size, in CI); the read-back
-of every hand-off GDS.
+outline goal, grade reports and hand-off views under its own cell name; its
+revision, Release 2.1, with the row-end feeds, the macro clock gates, the
+floorplan and pins of Release 2.0 held by the own check `dropin`, the power over
+the steady window, its grade reports and its hand-off views under its own cell
+name; the equivalence proofs of the final netlists (Release 1.0, ECO 1 and 2.1
+in CI, 2.0 in `make signoff`); the four-state bench of the patched design at
+L = 1 and 2 (12 of 12 at each size, in CI); the read-back of every hand-off
+GDS.
 
 Open: nothing that a release needs. The known weaknesses below are not
 sign-off items.
 
 Known weaknesses, none of them in `signoff/pending`:
 
+- Release 2.1's ctrl_clk insertion reads 448.2 ps at SS against its 450 ps
+  limit. One long ctrl_clk branch needed a repeater for its slew, and the
+  figure moved by up to 4.5 ps between layouts with the same settings and other
+  routes (`runs/recovery_l2.rst`).
+- Release 2.1's clock port reads 44.927963 ps at SS in the own check with
+  the limits' driver, and 45.06 ps on the hand-off SPEF (0.098 fF of port
+  wire), 0.06 ps over, as for Release 2.0 below; the same `BUFx3_ASAP7_75t_R`
+  driver requirement holds (32.21 ps).
+- The flow's own report on extracted wires at the routed stage lists a few
+  clock pins of Release 2.1 up to 49.4 ps at the slow corner, where the own
+  check `clock_slew`, on its own extraction at SS, reads every tree pin within
+  45 ps. The two extractions differ; the own check is the one that judges.
+- The bench of Release 2.1 holds the design's assertions off until its first
+  reset is released (`l2_power/tb.patch`), because from a random start state
+  an assertion of `col_fft` fired on the first edge, before the synchronous
+  `core_rst` had taken its reset. The benches of Releases 1.x and 2.0 keep the
+  weakness; their seeds did not hit it.
+- The row-end feeds of Release 2.1 stand at x positions taken from Release
+  2.0's floorplan (`flow/settings/l2_power/power.tcl`), so they hold only for
+  that floorplan.
+- The drop estimate at placement cannot see a clock tree buffer, which is where
+  the sign-off found Release 2.0's worst drop; on Release 2.0 it read 2.6 and
+  2.7 mV there against 12.2 and 12.6 mV. Solved on the clock tree stage
+  (`make l2-cts-ir`) it names the same buffer as the worst node of both rails,
+  at 10.3 and 10.2 mV.
+- The steady power window ends at a fixed 18,576 ns, taken from the bench's
+  workload of 28 frames; a change of the workload needs a new end.
+- The four-state bench of twelve runs (`make eco1-four-state`) runs the source
+  of Release 2.0 at L = 2, not that of Release 2.1 with its macro clock gates and
+  bench patch. On Release 2.1 the short four-state run of the own check
+  `reset_unknowns` passed, and the sign-off's two-state bench at RTL and gate
+  level.
+- Release 2.1's aged setup slack is +4.6 ps at SS in func, against +13.3 ps for
+  Release 2.0.
 - The clock port of Release 2.0 stands at its 45 ps slew limit at SS with the
   driver and load that the limits assume (`BUFx2_ASAP7_75t_R`, 5 fF). The own
   check reads 44.953869 ps, 0.046 ps under the limit, and the sign-off's
@@ -208,19 +297,27 @@ Known weaknesses, none of them in `signoff/pending`:
 
 ## Building each release
 
-`make signoff` builds the three layouts from the committed files and runs the
-three sign-offs and the own checks on each: Release 1.0 from synthesis to GDS in
+`make signoff` builds the four layouts from the committed files and runs the
+four sign-offs and the own checks on each: Release 1.0 from synthesis to GDS in
 `build/efi_slice`, then ECO 1 on its final database in `build/efi_slice_eco1`
 (`make eco1` alone runs the ECO stages), then Release 2.0 in
-`build/efi_slice_l2` (`make l2-flow` alone builds it).
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for all three configurations.
+`build/efi_slice_l2` (`make l2-flow` alone builds it) with its equivalence
+proof (`make l2-equiv`), then Release 2.1 in `build/efi_slice_l2_power`
+(`make l2p-flow` alone builds it). `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` for all four configurations. `signoff run
+signoff/efi_slice_l2_power.toml --only power -D window=steady --out DIR` (or
+the same with `efi_slice_l2.toml`) judges the power over the steady window.
 
 `make handoff` and `make handoff-check` write and read back the views of a
-release, chosen by `HANDOFF_RELEASE`: `2.0` (the views of `efi_slice_l2` in
-`build/efi_slice_l2/handoff`), `1.1` (the default, as before) or `1.0`.
-`make handoff-port-slew HANDOFF_RELEASE=2.0` tabulates the clock port's slew
-against the driver outside. `make l2-grade-reports` and `make l2-grade-excerpts`
-write the grade's two reports of Release 2.0 and copy them into `runs/`.
+release, chosen by `HANDOFF_RELEASE`: `2.1` (the views of `efi_slice_l2_r1` in
+`build/efi_slice_l2_power/handoff`), `2.0` (`efi_slice_l2` in
+`build/efi_slice_l2/handoff`), `1.1` (the default, as before) or `1.0`. Every
+file name carries the cell name. `make handoff-port-slew HANDOFF_RELEASE=2.1`
+tabulates the clock port's slew against the driver outside. `make
+l2p-grade-reports` and `make l2p-grade-excerpts` write the grade's two reports
+of Release 2.1 and copy them into `runs/` (`l2-` for Release 2.0). `make
+l2p-place-ir` and `make l2p-cts-ir` estimate the drop at placement and after
+the clock tree.
 
 ## Running it
 
@@ -237,11 +334,19 @@ layout, and then ECO 1 on the layout that it has just built: the ECO stages
 with their router and slack checks, the proof of the patched netlist against
 the patched RTL, and the patched bench at both sizes in the two-state and the
 four-state simulator. The four-state bench at L = 2 is the one of Release 2.0,
-whose RTL is the patched RTL at two lanes. The layout of Release 2.0 is built
-through detailed routing beside the layout of Release 1.0, at 7 threads against
-8, with its own floorplan, router and slack checks, the sign-off command's
-early check on its placed layout and the equivalence proof of its final
-netlist. `.ci/run` installs what these need and calls `make ci`.
+whose RTL is the patched RTL at two lanes. The layout of Release 2.1, the
+release to integrate, is built through detailed routing beside the layout of
+Release 1.0, at 7 threads against 8, after the synthesis and floorplan of
+Release 2.0 that it takes its floorplan from, with its floorplan, router and
+slack checks, the sign-off command's early check on its placed layout and the
+equivalence proof of its final netlist. Release 2.0's layout and proof are left
+to `make signoff`. `.ci/run` installs what these need and calls `make ci`.
+A clean clone of commit afad7d9 (the release commit of Release 2.1 and a
+change to `tools/README.rst`) passed `.ci/run` with an empty home folder in
+34.1 minutes (2,043 s) beside the release run of Release 2.1, with its final
+DEFs byte for byte those of the release run. A clean clone of ba300a4, which
+built Release 2.0 in place of 2.1, passed in 28.1 minutes on an idle
+machine.
 A clean clone of commit ba300a4 passed `.ci/run` with an empty home folder in
 28.1 minutes (1,688 s) on an otherwise idle machine. Its final DEFs of Release
 1.0, ECO 1 and Release 2.0 were byte for byte those of the release run, the two
@@ -253,8 +358,9 @@ Required tools:
 
 - `signoff`, the sign-off command. Only its SIGNOFF PASS signs the design off.
   Its configurations are `signoff/efi_slice.toml`,
-  `signoff/efi_slice_eco1.toml` and `signoff/efi_slice_l2.toml`, which include
-  the locked limits of the same names, and open items stand in
+  `signoff/efi_slice_eco1.toml`, `signoff/efi_slice_l2.toml` and
+  `signoff/efi_slice_l2_power.toml`, which include the locked limits of the
+  same names (the last two also a power window from `signoff/windows`), and open items stand in
   `signoff/pending`.
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also holds everything that is
@@ -270,6 +376,7 @@ Required tools:
 | `tb/` | the top-level bench and the macro models |
 | `eco/` | ECO 1: RTL and bench patches, design description, layout stages, make include |
 | `l2/` | Release 2.0, the derivative at L = 2: make include and design description |
+| `l2_power/` | Release 2.1: the macro clock gate and bench patches, make include and design description |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | vectors (`tests/cases/`), unit tests, bench runners |
 | `constraints/` | SDC by mode, clock and interface, and the grade script |
