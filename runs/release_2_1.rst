@@ -115,7 +115,10 @@ core_clk insertion / skew at SS              364.2 / 34.2 ps       364.1 / 44.1 
 ctrl_clk insertion at SS                     417.5 ps              448.2 ps
 ============================================ ===================== =====================
 
-The class split of Release 2.1 is that of ``scripts/power_classes.py`` on its
+The drop map of Release 2.1 (``runs/drop_map_l2_power.txt``, by
+``scripts/drop_map.py`` from this run's sign-off) has no node over 8 mV on
+either rail, against 209 and 624 in Release 2.0 (``runs/drop_map_l2.txt``). The
+class split of Release 2.1 is that of ``scripts/power_classes.py`` on its
 sign-off power run; the one in ``runs/recovery_l2.rst`` is of layout 3, with
 the same figures to 0.1 mW.
 

@@ -67,3 +67,5 @@ layout,l2p-layout-4,signoff,0.0088,0,0.0118,,0,60140,,route-stage scan_en margin
 layout,l2p-layout-6,signoff,0.0052,0,0.0116,,0,60140,,layout 3 with the scan_en tree repaired again on the routed wires: sign-off electrical slack and clocks passed; own checks PASS (ctrl_clk 448.2 ps); the release layout (final DEF c44ac98e)
 ci,ci-clean-afad7d9,ci,,,,,,,,clean clone of afad7d9: .ci/run with an empty HOME passed in 2043 s beside the release run of Release 2.1; builds Release 1.0 and 2.1; final DEFs byte for byte those of the release run
 signoff,release-2-1,signoff,0.0052,0,0.0116,,0,60140,156477,release run of Release 2.1 on a clean clone of ba6dd8f: make signoff SIGNOFF_FLAGS=--record 9650 s with SIGNOFF PASS for all four and own checks PASS; release bars of efi_slice_l2_power 29 passed in 1430 s; make handoff and handoff-check for 2.1 passed; 180.0 mW (183.9 steady); drop 6.6/7.1 mV; 31.4 GB machine peak with CI beside it; figures are Release 2.1's
+layout,l2p-layout-2,own-checks,,,,,,60140,,ICGx1 macro gates: own clock_slew failed (60.04 ps at SS on clkbuf_leaf_0__021317_/A at the end of a 74 um single-load ctrl_clk branch); led to the repeater of layout 3; runs/recovery_l2.rst
+layout,l2p-layout-5,flow,,,,,,60140,,repeater and its branch driver at thirds of the 155 um ctrl_clk run: the flow's routed report read three gated-tree leaves at 80 ps; dropped for the halfway repeater; runs/recovery_l2.rst
