@@ -69,3 +69,4 @@ ci,ci-clean-afad7d9,ci,,,,,,,,clean clone of afad7d9: .ci/run with an empty HOME
 signoff,release-2-1,signoff,0.0052,0,0.0116,,0,60140,156477,release run of Release 2.1 on a clean clone of ba6dd8f: make signoff SIGNOFF_FLAGS=--record 9650 s with SIGNOFF PASS for all four and own checks PASS; release bars of efi_slice_l2_power 29 passed in 1430 s; make handoff and handoff-check for 2.1 passed; 180.0 mW (183.9 steady); drop 6.6/7.1 mV; 31.4 GB machine peak with CI beside it; figures are Release 2.1's
 layout,l2p-layout-2,own-checks,,,,,,60140,,ICGx1 macro gates: own clock_slew failed (60.04 ps at SS on clkbuf_leaf_0__021317_/A at the end of a 74 um single-load ctrl_clk branch); led to the repeater of layout 3; runs/recovery_l2.rst
 layout,l2p-layout-5,flow,,,,,,60140,,repeater and its branch driver at thirds of the 155 um ctrl_clk run: the flow's routed report read three gated-tree leaves at 80 ps; dropped for the halfway repeater; runs/recovery_l2.rst
+ci,ci-clean-b9a5de6,ci,,,,,,,,clean clone of b9a5de6: .ci/run with an empty HOME passed in 1304 s on an idle machine; final DEFs of Release 1.0 ECO 1 and 2.1 byte for byte those of the release run of Release 2.1

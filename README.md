@@ -341,10 +341,11 @@ Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout and the
 equivalence proof of its final netlist. Release 2.0's layout and proof are left
 to `make signoff`. `.ci/run` installs what these need and calls `make ci`.
-A clean clone of commit afad7d9 (the release commit of Release 2.1 and a
-change to `tools/README.rst`) passed `.ci/run` with an empty home folder in
-34.1 minutes (2,043 s) beside the release run of Release 2.1, with its final
-DEFs byte for byte those of the release run. A clean clone of ba300a4, which
+A clean clone of commit b9a5de6 passed `.ci/run` with an empty home folder in
+21.7 minutes (1,304 s) on an otherwise idle machine, and one of afad7d9 (the
+release commit of Release 2.1 and a change to `tools/README.rst`) in 34.1
+minutes beside the release run; the final DEFs of both were byte for byte those
+of the release run. A clean clone of ba300a4, which
 built Release 2.0 in place of 2.1, passed in 28.1 minutes on an idle
 machine.
 A clean clone of commit ba300a4 passed `.ci/run` with an empty home folder in
