@@ -76,6 +76,22 @@ set clock_cells [get_cells {*.u_icg u_clock_reset.u_ctrl_clk_buf.* u_clock_reset
 set_dont_touch $clock_cells
 puts "synth: [llength $clock_cells] clock cells kept"
 
+# Keep the revision ties
+# A metal change moves a revision bit from its TIELO to the TIEHI beside it, so all 16 ties stay. The bits reach
+# the read multiplexer on kept nets, so no tie is folded into it as a constant and no buffer sits on a bit.
+if {[file exists rtl/metal_revision.sv]} {
+  # Name them after a slash where the units stay
+  set regs [expr {$keep_units ? "u_axil_regs/" : "u_axil_regs."}]
+  set revision_ties [get_cells ${regs}u_metal_revision.g_bit*]
+  set revision_nets [get_nets ${regs}metal_bits\[*\]]
+  if {[llength $revision_ties] != 16 || [llength $revision_nets] != 8} {
+    error "synth: [llength $revision_ties] revision ties and [llength $revision_nets] nets found, not 16 and 8"
+  }
+  set_dont_touch $revision_ties
+  set_dont_touch $revision_nets
+  puts "synth: [llength $revision_ties] revision ties and [llength $revision_nets] revision nets kept"
+}
+
 synthesize -stages $out_dir/stages
 
 # Write the netlist and reports
