@@ -30,6 +30,11 @@ proc bump_offset {pad core_edge pitch} {
   expr {$centre - floor($centre / $pitch) * $pitch}
 }
 
+# Add the straps that a derivative finds from its floorplan
+if {[llength [info procs own_straps]]} {
+  lappend pg_straps {*}[own_straps $block]
+}
+
 # Lay the core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $kit_supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $pg_rail_width -followpins
