@@ -70,3 +70,10 @@ l2p-grade-reports:
 
 l2p-grade-excerpts:
 	@$(MAKE) --no-print-directory grade-excerpts $(L2P_GRADE) GRADE_PREFIX=grade_l2_power_
+
+# Four-state bench of the revision's patched source
+.PHONY: l2p-four-state
+
+l2p-four-state: $(L2P_SRC)/done
+	$(PYTHON) tests/four_state_bench.py --simulator '$(FOUR_STATE_BENCH_SIM)' --lanes 2 --probe \
+	  --design $(L2P_DESIGN) --folder $(L2P)/four_state_bench
