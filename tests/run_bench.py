@@ -16,7 +16,12 @@ def bench_setup(description="design.json"):
     """Return the bench's files, the design's files, include folders and plusargs sets."""
     design = json.loads((ROOT / description).read_text())
     bench = design["bench"]
-    models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "models").glob("*.sv"))
+
+    # Take the models beside the bench, so that a patched copy brings its own
+    folder = (ROOT / bench["files"][0]).parent / "models"
+    if not folder.is_dir():
+        folder = ROOT / "tb" / "models"
+    models = sorted(str(path.relative_to(ROOT)) for path in folder.glob("*.sv"))
     return bench["files"], design["files"] + models, bench.get("inc", []), bench["plusargs"]
 
 
