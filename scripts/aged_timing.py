@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--def", dest="layout", type=Path, help="layout to time, by default the latest stage")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--report", type=Path, help="write the table to this file")
+    parser.add_argument("--setup-margin-ps", type=float, default=0.0,
+                        help="setup slack that the slow corner must keep, such as 5 for a metal change")
     args = parser.parse_args()
 
     # Drop an old report so that a failed run leaves none behind
@@ -92,6 +94,10 @@ def main():
                 misses = int(figures[f"{check}_misses"])
                 row.update({f"{check}_wns": f"{slack:.1f}", f"{check}_tns": f"{tns:.1f}",
                             f"{check}_fail": str(misses)})
+                margin = args.setup_margin_ps if check == "setup" and corner == "SS" else 0.0
+                if misses == 0 and 0 <= slack < margin:
+                    row_faults.append(f"aged setup keeps {slack:.1f} ps in {label}, under the {margin:g} ps margin, "
+                                      f"at {worst_endpoint(aged[corner, mode] / 'setup_paths.txt')}")
                 if slack < 0 or misses > 0:
                     paths = aged[corner, mode] / f"{check}_paths.txt"
                     row_faults.append(f"aged {check} misses by {-slack:.1f} ps in {label}, TNS {tns:.1f} ps over "

@@ -14,7 +14,7 @@ INSERTION_LIMIT_PS = {"core_clk": 380.0, "ctrl_clk": 450.0}
 SKEW_LIMIT_PS = 60.0
 
 
-def measure(name, layout, jobs):
+def measure(name, layout, jobs, limits):
     """Time func at every corner and return a row for each corner and clock, and the faults found."""
     say(name, f"nominal sink arrivals of {layout}, without derates or uncertainty")
     results = sessions(name, layout, [(corner, "func") for corner in CORNERS], jobs)
@@ -43,7 +43,7 @@ def measure(name, layout, jobs):
                 continue
             for clock in row["clocks"].split(","):
                 arrivals.setdefault(clock, []).append((float(row["arrival_ps"]), row["pin"], row["cell"]))
-        for clock, limit in INSERTION_LIMIT_PS.items():
+        for clock, limit in limits.items():
             sinks = sorted(arrivals.get(clock, []))
             if not sinks:
                 faults.append(f"{clock} reaches no sink at {corner}")
@@ -69,12 +69,27 @@ def main():
     parser.add_argument("--def", dest="layout", type=Path, help="layout to time, by default the latest stage")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--table", type=Path, help="also write the figures to this file, for the hand-off")
+    parser.add_argument("--insertion-limit", action="append", default=[], metavar="CLOCK=PS",
+                        help="a tighter insertion cap for one clock, such as ctrl_clk=440")
     args = parser.parse_args()
+
+    limits = dict(INSERTION_LIMIT_PS)
+    for item in args.insertion_limit:
+        clock, _, value = item.partition("=")
+        try:
+            limit = float(value)
+        except ValueError:
+            limit = math.nan
+        if clock not in limits or not math.isfinite(limit) or limit > limits[clock]:
+            return verdict(NAME, [f"cannot read the insertion cap {item}: give CLOCK=PS for "
+                                  f"{', '.join(limits)}, at most the specification's cap"], "")
+        limits[clock] = limit
+        say(NAME, f"{clock} insertion cap {limit:.0f} ps")
 
     layout = args.layout or latest_def()
     if layout is None:
         return verdict(NAME, ["no layout found"], "")
-    table, faults = measure(NAME, layout, args.jobs)
+    table, faults = measure(NAME, layout, args.jobs, limits)
     if args.table:
         with open(args.table, "w") as out:
             out.write(f"# Clock arrivals at the register and macro clock pins of {layout.name}, in ps, without derates\n")
