@@ -141,10 +141,28 @@ foreach row [$block getRows] {
 }
 lassign [$first_row getOrigin] row_x row_y
 set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$pin_buffer getMaster] getWidth] / 2}]
+
+# Put the buffer's input under the pin where a derivative asks, so that the port's wire needs no jog
+if {[info exists cts_pin_buffer_under_pin]} {
+  set input_box [[lindex [[[$pin_buffer findITerm A] getMTerm] getMPins] 0] getBBox]
+  set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - ([$input_box xMin] + [$input_box xMax]) / 2}]
+}
 $pin_buffer setOrient [$first_row getOrient]
 $pin_buffer setLocation [expr {$row_x + round(double($centre - $row_x) / $site_width) * $site_width}] $row_y
 $pin_buffer setPlacementStatus FIRM
 [[$pin_buffer findITerm Y] getNet] setSigType CLOCK
+
+# Keep the pin buffer's row clear on both sides
+# A derivative may ask for it. With the tree's root abutting the pin buffer, the port's route took a jog on M2,
+# and the port's slew went from 44.93 to 45.15 ps against its 45 ps limit.
+if {[info exists cts_pin_buffer_clearance]} {
+  set clearance [expr {round($cts_pin_buffer_clearance * $dbu)}]
+  lassign [$pin_buffer getLocation] buffer_x buffer_y
+  set buffer_top [expr {$buffer_y + [[$pin_buffer getMaster] getHeight]}]
+  set buffer_east [expr {$buffer_x + [[$pin_buffer getMaster] getWidth]}]
+  odb::dbBlockage_create $block [expr {$buffer_x - $clearance}] $buffer_y $buffer_x $buffer_top
+  odb::dbBlockage_create $block $buffer_east $buffer_y [expr {$buffer_east + $clearance}] $buffer_top
+}
 set feed_net [[$driver findITerm Y] getNet]
 $feed_net setSigType CLOCK
 

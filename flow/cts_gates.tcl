@@ -53,6 +53,45 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates macro clock gates at their taps"
 
+# Size the taps that took gates again
+# A tap that now reaches farther than the long-branch length, or whose pins span twice that, gets the strong
+# buffer, as the tree stage gives any branch of that length. A derivative asks for it.
+if {[info exists cts_long_branch] && [info exists cts_gate_taps_resized]} {
+  lassign $cts_long_branch longest strong
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set tap [[$inst findITerm CLK] getNet]
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || [[$driver getInst] isDoNotTouch]} {
+      continue
+    }
+    lassign [$driver getAvgXY] -> x y
+    set reach 0
+    set xs [list $x]
+    set ys [list $y]
+    foreach load [$tap getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] -> load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+        lappend xs $load_x
+        lappend ys $load_y
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]}]
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {($reach > $longest * $dbu || $span > 2 * $longest * $dbu) && $master ne $strong} {
+      $buffer swapMaster [$db findMaster $strong]
+      puts [format "cts: %s from %s to %s for a %.1f um tap" [$buffer getName] $master $strong \
+        [expr {double($reach) / $dbu}]]
+    }
+  }
+}
+
 # Rule the gate outputs as trunk
 # A gate output reaches no register or macro pin, so it is trunk like the rest of the tree above the leaves.
 foreach inst [$block getInsts] {
@@ -74,6 +113,108 @@ set_wire_rc -clock -layer $corner_clock_wire_layer
 set_dont_use $kit_dont_use
 set_routing_layers -signal $kit_signal_layers -clock $cts_trunk_layers
 estimate_parasitics -placement
+
+# Take the ctrl_clk source to a faster flavour
+# ctrl_clk leaves the divider through its flop, an inverter, the clock buffer and the clock mux, about 140 ps of
+# its insertion at SS in the base flavour. The same cells of a faster flavour have the same footprints.
+if {[info exists cts_source_flavour]} {
+  set mux [$block findInst $cts_clock_mux]
+  set buffer [[[[$mux findITerm A1] getNet] getFirstOutput] getInst]
+  set joint [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  set source [list $mux $buffer $joint]
+  foreach name [clock_generators] {
+    lappend source [$block findInst $name]
+  }
+  foreach inst $source {
+    set from [[$inst getMaster] getName]
+    set to [regsub {_ASAP7_75t_[A-Z]+$} $from _ASAP7_75t_$cts_source_flavour]
+    if {$to ne $from} {
+      $inst swapMaster [$db findMaster $to]
+      puts "cts: [$inst getName] from $from to $to"
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Share the wide root nets behind register clock gates
+# Below a gate the builder roots the registers' leaves on one buffer. Where the leaves spread wider than the set
+# span, a second buffer beside the first, on the gate's output, takes the farther half of them, so that each
+# drives half the wire.
+if {[info exists cts_gate_root_span]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal] || ![string match clkbuf_0_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      set root [$iterm getInst]
+      set net [[$root findITerm Y] getNet]
+      set loads {}
+      set xs {}
+      set ys {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [$load getAvgXY] -> x y
+          lappend loads [list $x $y $load]
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {[llength $loads] < 4 || $span <= $cts_gate_root_span} {
+        continue
+      }
+      lassign [$root getLocation] root_x root_y
+      set by_reach [lsort -integer -index 0 [lmap entry $loads {
+        list [expr {abs([lindex $entry 0] - $root_x) + abs([lindex $entry 1] - $root_y)}] [lindex $entry 2]
+      }]]
+      set far [lrange $by_reach [expr {[llength $by_reach] / 2}] end]
+      set second [odb::dbInst_create $block [$root getMaster] [$root getName]_half]
+      $second setLocation $root_x $root_y
+      $second setPlacementStatus PLACED
+      set half_net [odb::dbNet_create $block [$net getName]_half]
+      $half_net setSigType CLOCK
+      [$second findITerm A] connect $gated
+      [$second findITerm Y] connect $half_net
+      foreach entry $far {
+        set load [lindex $entry 1]
+        $load disconnect
+        $load connect $half_net
+      }
+      $inst swapMaster [$db findMaster $cts_gate_root_split_gate]
+      puts [format "cts: %s spans %.1f um, %d of its %d loads on %s, %s now %s" [$net getName] $span \
+        [llength $far] [llength $loads] [$second getName] [$inst getName] $cts_gate_root_split_gate]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay the core_clk tree as a whole
+# A drop-in keeps the mean core_clk arrival that the chip's tree was balanced to. A buffer in front of the
+# tree's root moves every core_clk sink by the same time and leaves the divider on the pin driver as it is.
+if {[info exists cts_root_delay]} {
+  set root [$block findInst clkbuf_0_$cts_clock_port]
+  lassign [$root getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cts_root_delay -load_pins [list [$root getName]/A] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${cts_clock_port}_delay -net_name ${cts_clock_port}_delay_net
+  set delay_net [[$root findITerm A] getNet]
+  $delay_net setSigType CLOCK
+  assign_ndr -ndr $cts_trunk_rule -net [$delay_net getName]
+  puts "cts: [[[$delay_net getFirstOutput] getInst] getName] ($cts_root_delay) in front of [$root getName]"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Split long branches of the slower tree
 # The first routed layout of the revision read 60 ps of slew at SS on one 74 um ctrl_clk branch with a single

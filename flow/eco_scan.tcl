@@ -33,7 +33,28 @@ unset_dont_touch [get_nets $nets]
 unset_case_analysis [get_ports $cts_scan_enable_port]
 set before [slew_violators $stage_dir/scan_slew_before.txt]
 puts "eco: $before pins over the slew limit on the routed wires"
-if {$before == 0} {
+
+# Find the tree nets over the aim on their routed wires
+# A derivative may set an aim. The flow's extraction reads these nets about 15% higher than the checks' own.
+set clock_nets {}
+if {[info exists eco_clock_slew_aim]} {
+  lassign [clock_tree_pins] sinks tree
+  foreach pin [concat $sinks $tree] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew 0.0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, 1e12 * [sta::Pin_slew $pin $edge max])}]
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {$slew > $eco_clock_slew_aim && $net ni $clock_nets} {
+      lappend clock_nets $net
+      puts [format "eco: clock net %s reads %.1f ps at %s" $net $slew [get_full_name $pin]]
+    }
+  }
+}
+if {$before == 0 && ![llength $clock_nets]} {
   puts "eco: the scan_en tree needs nothing"
   exit
 }
@@ -41,6 +62,59 @@ if {$before == 0} {
 # Repair on the routed wires and route the edits
 # The repair sizes and buffers on data paths too, so timing is repaired again with the routed stage's margins.
 global_route -start_incremental
+
+# Share each tree net over the aim with a second driver
+# A copy of the driver beside it, on the same input net, takes the farther half of the loads, so that each
+# drives half the wire. The touched nets lose their wires and are routed again.
+set rerouted {}
+foreach name $clock_nets {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "eco: $name is not driven by a tree buffer and is left as it is"
+    continue
+  }
+  set driver_inst [$driver getInst]
+  lassign [$driver getAvgXY] -> x0 y0
+  set by_reach {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] -> x y
+      lappend by_reach [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+    }
+  }
+  if {[llength $by_reach] < 2} {
+    puts "eco: $name has one load and is left as it is"
+    continue
+  }
+  set far [lrange [lsort -integer -index 0 $by_reach] [expr {[llength $by_reach] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] [$driver_inst getName]_copy]
+  lassign [$driver_inst getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block ${name}_copy]
+  set feed [[$driver_inst findITerm A] getNet]
+  [$copy findITerm A] connect $feed
+  [$copy findITerm Y] connect $copy_net
+  foreach entry $far {
+    set load [lindex $entry 1]
+    $load disconnect
+    $load connect $copy_net
+  }
+  foreach piece [list $net $copy_net $feed] {
+    if {[$piece getWire] ne "NULL"} {
+      odb::dbWire_destroy [$piece getWire]
+    }
+    $piece setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $piece setNonDefaultRule [$net getNonDefaultRule]
+    }
+    lappend rerouted [$piece getName]
+  }
+  puts "eco: $name shared, [llength $far] of [llength $by_reach] loads on [$copy getName]"
+}
+
 repair_design -slew_margin $eco_scan_enable_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -52,7 +126,13 @@ check_supplies
 set_case_analysis 0 [get_ports $cts_scan_enable_port]
 puts "eco: scan_en tree of [keep_buffer_tree $cts_scan_enable_port] buffers kept"
 
-set wires [hold_wires [trunk_nets $cts_trunk_rule]]
+set held {}
+foreach net [trunk_nets $cts_trunk_rule] {
+  if {[$net getName] ni $rerouted} {
+    lappend held $net
+  }
+}
+set wires [hold_wires $held]
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -droute_end_iter $route_end_iteration -verbose 1
 release_wires $wires
