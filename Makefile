@@ -89,12 +89,17 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/key
 # Power grid
 power: $(BUILD)/power/$(DESIGN).odb
 
+# SPARES=1 places the spare clusters and the revision tie cells on the grid.
+SPARES ?=
+SPARE_SCRIPT := $(if $(SPARES),flow/spares.tcl flow/settings/spares.tcl $(call own_settings,spares))
+
 $(BUILD)/power/key: $(BUILD)/floorplan/key $(FLOW_COMMON) flow/power.tcl flow/settings/power.tcl \
-    $(call own_settings,power) FORCE
+    $(call own_settings,power) $(SPARE_SCRIPT) FORCE
 	$(update_key)
 
 $(BUILD)/power/$(DESIGN).odb: $(BUILD)/power/key | $(BUILD)/floorplan/$(DESIGN).odb
 	$(call run_stage,power)
+	$(if $(SPARES),$(call run_stage_script,power,spares))
 
 # Scan
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -261,13 +266,13 @@ OTHER_LANES := $(if $(filter 1,$(LANES)),2,1)
 
 .PHONY: ci model-check unit-tests function bench-other-lanes layouts early
 
-# CI builds Release 2.1, the derivative to integrate, in place of Release 2.0, whose layout and equivalence
-# proof make signoff builds.
-ci: model-check unit-tests function bench-other-lanes layouts equiv early l2p-equiv l2p-early eco1-ci
+# CI builds Release 2.2, the derivative to integrate, in place of Releases 2.0 and 2.1, whose layouts and
+# equivalence proofs make signoff builds.
+ci: model-check unit-tests function bench-other-lanes l2s-bench layouts equiv early l2s-equiv l2s-early eco1-ci
 
-# The layouts at L = 1 and of Release 2.1 side by side, each at its own thread count
+# The layouts at L = 1 and of Release 2.2 side by side, each at its own thread count
 layouts:
-	$(MAKE) --no-print-directory -j2 --output-sync=target flow l2p-flow
+	$(MAKE) --no-print-directory -j2 --output-sync=target flow l2s-flow
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -283,6 +288,7 @@ unit-tests:
 	$(PYTHON) tests/unit/handoff_check/run.py
 	$(PYTHON) tests/unit/dropin/run.py
 	$(PYTHON) tests/unit/drop_map/run.py
+	$(PYTHON) tests/unit/spares/run.py
 	$(MAKE) -C tests/unit/stokes
 
 # Lock, design description, bench, mutants and coverage in sign-off
@@ -308,13 +314,26 @@ include l2/l2.mk
 # Drop and power recovery of the derivative
 include l2_power/l2_power.mk
 
+# Spare cells and metal revision of the derivative
+include l2_spare/l2_spare.mk
+
+# Metal-only change of Release 2.2
+include metal/metal.mk
+
 # Hand-off views: GDS, abstract, netlist, timing views and parasitics at each corner, constraints
 # Each corner's views come from a layout session of their own, and the timer resolves each mode's constraints
 # at each corner. HANDOFF_THREADS sets their threads and leaves the stage keys, which hold THREADS, alone.
-# HANDOFF_RELEASE picks the layout: 1.1 (ECO 1, the default), 1.0, 2.0 (the derivative at L = 2) or 2.1 (the
-# derivative after drop and power recovery).
+# HANDOFF_RELEASE picks the layout: 1.1 (ECO 1, the default), 1.0, 2.0 (the derivative at L = 2), 2.1 (the
+# derivative after drop and power recovery) or 2.2 (with spare cells and the metal revision).
 HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),2.1)
+ifeq ($(HANDOFF_RELEASE),2.2)
+HANDOFF_LAYOUT := $(L2S)
+HANDOFF_SIGNOFF := $(DESIGN)_l2_spare
+HANDOFF_NAME := $(DESIGN)_l2_r2
+HANDOFF_SETTINGS := $(L2S_SETTINGS)
+HANDOFF_CHECKS_WORK := $(L2S)/own_checks
+HANDOFF_SPARES := $(HANDOFF_LAYOUT)/handoff/$(HANDOFF_NAME)_spares.csv
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_LAYOUT := $(L2P)
 HANDOFF_SIGNOFF := $(DESIGN)_l2_power
 HANDOFF_NAME := $(DESIGN)_l2_r1
@@ -333,8 +352,9 @@ else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_LAYOUT := $(BUILD)
 HANDOFF_SIGNOFF := $(DESIGN)
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1, 2.0, 2.1 or 2.2, not $(HANDOFF_RELEASE))
 endif
+HANDOFF_SPARES ?=
 HANDOFF_NAME ?= $(DESIGN)
 HANDOFF_SETTINGS ?=
 HANDOFF_CHECKS_WORK ?= build/own_checks
@@ -358,7 +378,7 @@ HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(HANDOFF_NAME),.gds .def .odb .v)
 # hand-off's copy of them is removed, and so are the files that older hand-offs wrote without the cell name.
 handoff: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF)/$(HANDOFF_NAME).lef $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
     $(HANDOFF)/$(HANDOFF_NAME)_grade.tcl $(HANDOFF)/$(HANDOFF_NAME)_pin_order.csv \
-    $(HANDOFF)/$(HANDOFF_NAME)_clock_latency.txt $(HANDOFF)/$(HANDOFF_NAME)_source.txt
+    $(HANDOFF)/$(HANDOFF_NAME)_clock_latency.txt $(HANDOFF)/$(HANDOFF_NAME)_source.txt $(HANDOFF_SPARES)
 	rm -rf $(HANDOFF)/constraints $(addprefix $(HANDOFF)/,grade.tcl pin_order.csv clock_latency.txt source.txt)
 	@ls -l $(HANDOFF)
 
@@ -372,6 +392,15 @@ ifeq ($(HANDOFF_RELEASE),2.1)
 $(HANDOFF_FINAL)/$(DESIGN).gds: FORCE
 	@$(MAKE) --no-print-directory l2p-layout HANDOFF_RELEASE=1.1
 endif
+ifeq ($(HANDOFF_RELEASE),2.2)
+$(HANDOFF_FINAL)/$(DESIGN).gds: FORCE
+	@$(MAKE) --no-print-directory l2s-layout HANDOFF_RELEASE=1.1
+endif
+
+# Spare list of a release that has spares, for whoever makes a metal change
+$(HANDOFF)/$(HANDOFF_NAME)_spares.csv: $(HANDOFF_FINAL)/$(DESIGN).gds scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py $(HANDOFF_FINAL)/$(DESIGN).def --out $@
 
 # Views under the release's cell name
 # A copy is rewritten only when it differs, so a netlist left by an older hand-off is replaced too. Under a

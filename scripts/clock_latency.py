@@ -14,7 +14,7 @@ INSERTION_LIMIT_PS = {"core_clk": 380.0, "ctrl_clk": 450.0}
 SKEW_LIMIT_PS = 60.0
 
 
-def measure(name, layout, jobs, limits):
+def measure(name, layout, jobs, limits=INSERTION_LIMIT_PS):
     """Time func at every corner and return a row for each corner and clock, and the faults found."""
     say(name, f"nominal sink arrivals of {layout}, without derates or uncertainty")
     results = sessions(name, layout, [(corner, "func") for corner in CORNERS], jobs)
