@@ -317,3 +317,93 @@ Release 2.1 (``runs/recovery_l2.rst``).
      - Listed. A layout whose routes take it over the limit fails the own check ``clock_latency``.
      - own ``clock_latency`` on every layout of Release 2.1
 
+
+Review of spare cells and metal revision
+----------------------------------------
+
+The plan for Release 2.2 was reviewed before its layout was built. The first
+five cases are that review's. The last four are what the review found left open
+by Release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-44
+     - The bench's register test reads eight unmapped words and expects SLVERR and 0 from each, the first at
+       0x0028. On Release 2.2 that read returns OKAY and the base-layer byte, so the bench, the gate-level run
+       and CI fail.
+     - serious
+     - The bench patch of Release 2.2 checks REVISION's value at 0x0028 and SLVERR on a write to it, and probes
+       0x002C as the unmapped word. The interface specification lists REVISION.
+     - sign-off ``bench`` and ``gatesim`` of ``efi_slice_l2_spare``; ``make l2s-bench`` in CI; the patched
+       bench seen to fail at 0x0028 on Release 2.1's RTL
+   * - DR-45
+     - Release 2.1 is 3.0 ps early at SS against Release 2.0. A drop-in window taken from 2.1 lets a revision
+       at 334.0 ps (SS) and 211.5 ps (FF) pass while it is 12.0 and 11.1 ps early against 2.0, the point that
+       the chip's tree was balanced to, and each later revision could drift another 10 ps.
+     - moderate
+     - Every drop-in keeps its mean core_clk arrival within 10 ps of Release 2.0's (346.0, 265.6 and
+       222.6 ps at SS, TT and FF). Release 2.2's first layout came out 12.3 ps early at SS, and a buffer in
+       front of the tree's root puts it back.
+     - own ``dropin`` of Release 2.2 against Release 2.0's references
+   * - DR-46
+     - The limits carry no insertion cap below 450 ps, and sign-off judges slack against 0. A revision at
+       2.1's 448.2 ps ctrl_clk insertion and +4.6 ps aged setup passes, and its first metal change, whose
+       reroutes moved 2.1's insertion by 4.5 ps, breaks 450 ps.
+     - moderate
+     - The specification sets ctrl_clk insertion at most 440 ps and setup and aged setup at least +5 ps at SS
+       for Release 2.2 and its metal revisions. The locked limits carry the setup goal, and the own checks
+       ``clock_latency`` and ``aged_timing`` take the cap and the margin (``--insertion-limit``,
+       ``--setup-margin-ps``).
+     - sign-off ``goals`` of ``efi_slice_l2_spare``; both own checks seen to fail on Release 2.1's layout
+       (448.2 ps over 440, +4.6 ps under 5)
+   * - DR-47
+     - The flow keeps cells from repair by the dont-touch mark, and the tree builder stops with an error on a
+       flop that carries it.
+     - moderate
+     - Only the spare gates and their tie cells carry the mark. The spare flops are left free, and repair
+       cannot size them, because scan flops are barred from its cells.
+     - the clock tree stage of every Release 2.2 build; own ``spares`` (flops on their tree, in a chain)
+   * - DR-48
+     - 80 clusters is the cell area over 400 um\ :sup:`2`, which ignores the narrow columns. Shared by area,
+       the 8.6 um ``image_out`` strip gets 4 clusters 43 um apart, so a cell there lies up to 21 um from the
+       nearest.
+     - minor
+     - Clusters are counted rectangle by rectangle of the free area on a grid of at most 20 um: 106 in the
+       five logic columns and 18 more in the macro channels, which hold about 6,900 cells of Release 2.1.
+     - own ``spares``, which measures every cell's distance to its nearest cluster
+   * - DR-49
+     - Release 2.1 places its row-end feeds at typed coordinates, so a floorplan whose rows end elsewhere
+       would get feeds in the wrong places without an error.
+     - moderate
+     - The feeds are placed at every row end that faces a macro within 2 um, found from the floorplan's rows
+       and macros, and the power stage stops if it finds none.
+     - Release 2.1 rebuilt with the change: final DEF ``c44ac98e``, byte for byte unchanged
+   * - DR-50
+     - The twelve-run four-state bench was never run on Release 2.1's patched source.
+     - minor
+     - ``make l2p-four-state`` runs it: 12 of 12 passed. ``make l2s-four-state`` does the same for Release 2.2.
+     - ``make l2p-four-state``, ``make l2s-four-state``
+   * - DR-51
+     - The read-back's explanation of the shift mode's untimed endpoints counts the 29 clock gates of Release
+       2.0, where Release 2.1 has 45.
+     - minor
+     - The explanation gives both counts. Release 2.1's read-back was judged again on its release logs with
+       the corrected text, and passed.
+     - ``doc/handoff/efi_slice_l2_r1_handoff_check.txt``
+   * - DR-52
+     - Release 2.1 keeps 1.8 ps of ctrl_clk insertion and +4.6 ps of aged setup at SS, too little for a
+       metal change.
+     - moderate
+     - The causes are in the run record "Margins of Release 2.1". The ctrl_clk source cells take SLVT cells
+       after the tree is built, and the routed repair aims at 14 ps. A weaker core_clk tree is not used.
+     - own ``clock_latency`` and ``aged_timing`` of Release 2.2, sign-off ``goals``
+
+A bit of REVISION is changed on V1 and M2, since M1 carries only the cells' pins
+and rails; the plan said so after its review.

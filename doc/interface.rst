@@ -130,12 +130,21 @@ Offset          Name              Access  Reset
 0x001C          IMAGE_COUNT       RO      0
 0x0020          DROP_COUNT        RO      0
 0x0024          BAD_FRAME_COUNT   RO      0
+0x0028          REVISION          RO      0x0000_22MM
 0x0040 + 4w     MASK0 to MASK7    RW      0
 0x2000 + 16i    COEF (4 words)    WO
 =============== ================= ======= ==============
 
 ID
   [31:16] 0x4546, [15:8] version 1, [7:0] LL, the value of LANES.
+
+REVISION
+  [15:8] base-layer revision, 0x22 from Release 2.2 on. [7:0] metal revision
+  MM, 0 in Release 2.2 and raised by each metal-only change of it. [31:16]
+  read as zero. Release 2.2 reads 0x0000_2200. Releases 1.0 to 2.1 have no
+  REVISION: a read of 0x0028 there completes with SLVERR and returns 0, so you
+  can tell every release apart by the response and the value. A write
+  completes with SLVERR and changes nothing.
 
 CTRL
   [0] ENABLE. Clearing it in mid-integration discards that integration. After

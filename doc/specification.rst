@@ -746,3 +746,117 @@ Power is judged on the bench workload over the sign-off window
 at most 216 mW. That window ends with a drain in which most of the datapath is
 idle, so the saving is also measured over the steady stream, a window from the
 workload's start to just before its last frame starts (``signoff/windows``).
+
+Spare cells and metal revision
+------------------------------
+
+Release 2.2 is Release 2.1 with spare cells and a revision field that a metal
+change can set, so that a late fix costs metal masks only and software can tell
+every revision apart. It is a drop-in replacement for Release 2.1 under the same
+rules: the die, pins and macros of Releases 2.0 and 2.1, and a mean core_clk
+arrival within 10 ps of Release 2.0's at SS, TT and FF (346.0, 265.6 and
+222.6 ps), the point that the chip's tree is balanced to. ``make l2s-STAGE``
+runs each stage on its source in ``build/efi_slice_l2_spare/src``, which is that
+of Release 2.1 with one more patch (``l2_spare/rtl.patch``), and with the
+settings in ``flow/settings/l2_spare``, read after those of Release 2.1.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+REVISION is a read-only register at 0x0028, read on ctrl_clk like the others.
+Earlier releases do not decode that word, so they answer SLVERR and 0 there.
+
+======= ===================== =============================================
+Bits    Field                 Value
+======= ===================== =============================================
+[31:16] zero                  0
+[15:8]  base-layer revision   0x22, fixed in the RTL
+[7:0]   metal revision        0 in Release 2.2, from the tie pairs
+======= ===================== =============================================
+
+Each metal bit comes from a pair of tie cells side by side in the wrapper
+``metal_revision``, a ``TIEHIx1`` (``u_high``) and a ``TIELOx1`` (``u_low``) in
+``g_bit[i]``, with the bit's net on ``u_low``. A metal change sets a bit by
+moving its net to ``u_high``: one V1 via and its M2 wire, because M1 carries only
+the cells' pins and rails. Synthesis keeps the 16 tie cells and the eight bit
+nets, so no tie is folded into the read multiplexer as a constant, and the
+layout keeps them from repair. The base byte of a metal revision stays 0x22, and
+the next base-layer revision takes a new value.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal fix rewires gates that already stand in the layout, so spares must lie
+within a short wire of any logic. The mix of a cluster is taken from the fixes
+that the control logic would need: a decode or enable term in the register
+file, a count compare in frame control, and a gating or select term in the
+accumulate control, such as ECO 1's two AND2 gates on the clip path.
+
+============= ================= ====== ==================================================================
+Kind          Cell (LVT)        Count  Serves
+============= ================= ====== ==================================================================
+``nand2``     ``NAND2xp5``      2      decode terms, a two-level AND-OR
+``nor2``      ``NOR2xp33``      2      decode terms, a zero compare
+``and2``      ``AND2x2``        1      an enable or a qualified pulse
+``or2``       ``OR2x2``         1      a merged condition
+``xor2``      ``XOR2xp5``       1      one bit of a compare or a parity
+``aoi22``     ``AOI22xp5``      1      a complex decode
+``oai22``     ``OAI22xp5``      1      a complex decode
+``inv``       ``INVx1``         2      a polarity, the select of the mux
+``buf``       ``BUFx2``         1      a longer wire
+``ao22``      ``AO22x1``        1      a two-way select, with an inverter
+``flop``      ``SDFHx1``        1      a state bit or a delay, on core_clk
+``ctrl_flop`` ``SDFHx1``        1      a state bit of the register file, on ctrl_clk, over the register file
+``tielo``     ``TIELOx1``       1      ties every gate input and the flops' data
+============= ================= ====== ==================================================================
+
+A cluster takes about 1.4 um\ :sup:`2` and supports one fix of up to about six
+gates and a flop, and its neighbours 20 um away take a larger one. The clusters
+stand on a grid of at most 20 um in each axis over every free rectangle of the
+core, so that every cell has one within 10 um in each axis, and a rewired net
+from any cell to a spare is at most about 20 um long.
+
+=========================================== ================= ==========
+Free area                                   Grid              Clusters
+=========================================== ================= ==========
+Corner-turn band                            5 x 5             25
+Macro channels                              1 x 3 or n x 1    18
+Column transforms and registers             3 x 9             27
+``correction``                              2 x 9             18
+``stokes``                                  3 x 9             27
+``image_out`` strip                         1 x 9             9
+=========================================== ================= ==========
+
+The 18 channel clusters are not in the plan's count of 106. The 5 um channels
+between the corner-turn macros and the 2 um channels between the macro rows hold
+about 6,900 cells of Release 2.1 (pin logic and buffers), up to 42 um from the
+band, and without clusters of their own they would be out of reach. They hold
+gates alone, because the channels hold no registers and a flop there would draw
+the core_clk tree into them. The clusters within 45 um in both axes of the
+register file's centre (12 of them) hold a ctrl_clk flop too; the plan put one
+in every cluster of the register column, but flops in its southern half spread
+the ctrl_clk tree over the column's height and took its insertion from 422 to
+490 ps in the first trial.
+
+The spares are placed at their grid points and fixed before placement, and the
+scan stitch and the clock tree take the flops like any other: each stands in a
+chain with its data input tied and is clocked from a tree leaf, so that a fix
+that uses it keeps full scan and leaves the tree's load as it was built. Every
+spare's name begins ``spare_`` (``spare_<area>_<NN>_<kind>``), and the scripts
+and checks find them by that prefix. The gates and the tie cells are kept from
+repair. The flops are not, because the tree builder stops on a kept flop, and
+repair cannot size them, since scan flops are barred from its cells. The spares
+are counted apart from the design's cells.
+
+Margins for a metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change reroutes wires beside the tree and near its edits. Release 2.2
+and every metal revision of it keep, at SS, ctrl_clk insertion at most 440 ps
+(own check ``clock_latency``), setup at least +5 ps (the sign-off goal) and
+aged setup at least +5 ps (own check ``aged_timing``). The causes of Release
+2.1's thin margins and their fixes are in the run record "Margins of Release
+2.1". The divider flop, its inverter, the clock buffer and the clock mux take
+SLVT cells after the tree is built, which takes about 18 ps off ctrl_clk, and
+the routed repair aims 14 ps over zero instead of 8. A buffer in front of the
+core_clk tree's root puts the mean arrival back on Release 2.0's.
