@@ -39,7 +39,11 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     design = json.loads((ROOT / args.design).read_text())
     sources = [ROOT / name for name in design["files"]]
-    sources += sorted((ROOT / "tb" / "models").glob("*.sv")) + [BENCH]
+    # Take the models beside the design's bench, so that a patched copy brings its own
+    models = (ROOT / design["bench"]["files"][0]).parent / "models"
+    if not models.is_dir():
+        models = ROOT / "tb" / "models"
+    sources += sorted(models.glob("*.sv")) + [BENCH]
     if args.selftest:
         swaps = plant_fault(folder, sources)
         sources = [swaps.get(path, path) for path in sources]

@@ -54,12 +54,21 @@ def cell_models(folder):
     script += f"write_verilog -noattr {models}"
     if run(NAME, ["yosys", "-q", "-p", script], folder / "cells.log", env={"TMPDIR": "/tmp"}) != 0:
         return None
-    own = set(re.findall(r"^module\s+(\w+)", CLOCK_CELLS.read_text(), re.M))
+    own_text = CLOCK_CELLS.read_text()
+    own = set(re.findall(r"^module\s+(\w+)", own_text, re.M))
     kept = []
     for block in re.split(r"(?m)^(?=module\s)", models.read_text()):
         name = re.match(r"module\s+(\w+)", block)
         if name is None or name.group(1) not in own:
             kept.append(block)
+
+    # Model the other sizes of the clock gate on the bench's own gate, whose function they share
+    gate = re.search(r"(?ms)^module ICGx1_ASAP7_75t_L\b.*?^endmodule\n", own_text)
+    sizes = set()
+    for view in plain:
+        sizes.update(re.findall(r"^\s*cell\s*\(\s*(ICG\w+_ASAP7_75t_\w+)\s*\)", Path(view).read_text(), re.M))
+    for size in sorted(sizes - own):
+        kept.append(gate.group(0).replace("ICGx1_ASAP7_75t_L", size, 1))
     models.write_text("".join(kept))
     say(NAME, f"{len(kept) - 1} cell models from Liberty, and {len(own)} from {CLOCK_CELLS.relative_to(ROOT)}")
     return models
