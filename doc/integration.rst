@@ -7,17 +7,108 @@ over it, and time it at the top with its views. The interface specification
 gives the ports and registers, and the specification gives the clocks, resets
 and modes behind them.
 
-Three releases are handed over. Release 2.1 (cell ``efi_slice_l2_r1``) is the
+Four releases are handed over. Release 2.2 (cell ``efi_slice_l2_r2``) is the
 slice at L = 2, one frame every 512 cycles, the rate that the station plans
-for, with its static drop and power brought down, and is the one to integrate.
-It replaces Release 2.0 (cell ``efi_slice_l2``) in the same place on the chip.
-Release 1.1 (cell ``efi_slice``) is the slice at L = 1, one frame every 1,024
-cycles. All carry the CLIP fix of ECO 1, and their ports, registers, clocks,
-modes, resets, port budgets and test modes are the same. The next section gives
-what changed from Release 2.0 to 2.1, the section after it what is particular
-to the slice at L = 2, and every later section, written for Release 1.1, holds
-for Release 2.x too, with the file names of the release and the figures of its
-section in place of those of Release 1.1.
+for, with spare cells and a revision register that a metal change can set, and
+is the one to integrate and to take to tape-out. It replaces Release 2.1 (cell
+``efi_slice_l2_r1``) and Release 2.0 (cell ``efi_slice_l2``) in the same place
+on the chip. Release 1.1 (cell ``efi_slice``) is the slice at L = 1, one frame
+every 1,024 cycles. All carry the CLIP fix of ECO 1, and their ports, clocks,
+modes, resets, port budgets and test modes are the same; Release 2.2 adds one
+register. The next section gives what changed from Release 2.1 to 2.2, the two
+after it what changed from 2.0 to 2.1 and what is particular to the slice at
+L = 2, and every later section, written for Release 1.1, holds for Release 2.x
+too, with the file names of the release and the figures of its section in
+place of those of Release 1.1.
+
+Release 2.2
+-----------
+
+Release 2.2 is a drop-in replacement for Release 2.1. Its die, pins (edge,
+layer, position and order), macros and supply straps with the bump grid are
+those of Releases 2.0 and 2.1, and its mean core_clk arrival stays within 10 ps
+of Release 2.0's, the point that your tree was balanced to. Its layout inside
+the die is new. FIGURES_SOURCE
+
+Cell name
+~~~~~~~~~
+
+Every view of Release 2.2 names the cell ``efi_slice_l2_r2``, and so does every
+file name. As for Release 2.1, its GDS, netlist, timing views and parasitics
+differ from those of the release that it replaces, and a library binds a cell by
+its name, so under an old name a stale view would bind without an error. Change
+the master of your instance from ``efi_slice_l2_r1`` to ``efi_slice_l2_r2`` and
+keep its placement. A metal revision of Release 2.2 gets a name of its own in
+the same way (``efi_slice_l2_r2_m1`` for the first), since its GDS differs,
+while REVISION tells software which one it runs on.
+
+======================================= ===============================================
+File                                    Changed from Release 2.1
+======================================= ===============================================
+``efi_slice_l2_r2.gds``, ``.odb``,      new layout inside the same die and pins, with the spares
+``.def``
+``efi_slice_l2_r2.v``                   new netlist: REVISION, its 16 tie cells, 1,854 spares
+``efi_slice_l2_r2_{SS,TT,FF}.spef``     new parasitics
+``efi_slice_l2_r2_{SS,TT,FF}.lib``      new timing arcs
+``efi_slice_l2_r2.lef``                 Release 2.1's, apart from the cell name
+``efi_slice_l2_r2_<mode>_<corner>.sdc`` new clock latencies
+``efi_slice_l2_r2_spares.csv``          new: every spare's instance, cell, cluster and place
+``efi_slice_l2_r2_grade.tcl``           unchanged content
+``efi_slice_l2_r2_pin_order.csv``       unchanged content
+``efi_slice_l2_r2_clock_latency.txt``   new arrivals, see below
+``efi_slice_l2_r2_source.txt``          release 2.2, its cell name, commit and key
+======================================= ===============================================
+
+The netlist holds SLVT flops, AO and clock-gate cells besides the SLVT buffers
+of Release 2.0, so a flat timing of it also needs the kit's SLVT AO and
+sequential views.
+
+REVISION
+~~~~~~~~
+
+Software reads REVISION at 0x0028 with an ordinary AXI4-Lite read. Release 2.2
+answers OKAY with 0x0000_2200: base-layer revision 0x22 in bits [15:8] and metal
+revision 0 in bits [7:0]. A metal revision of Release 2.2 keeps the base byte
+and raises the metal byte. Releases 1.0 to 2.1 answer SLVERR and 0 there, so
+the response alone tells them from 2.2 and later, and ID (0x4546_0102) is
+unchanged.
+
+Spares
+~~~~~~
+
+124 clusters of spare cells stand on a grid of at most 20 um over every free
+rectangle of the core, so that every cell has a cluster within 10 um in each
+axis: 25 in the corner-turn band, 27 in the column of the column transforms and
+registers, 18 in ``correction``, 27 in ``stokes``, 9 in the ``image_out`` strip
+and 18 in the macro channels. A cluster holds two NAND2, two NOR2, an AND2, an
+OR2, an XOR2, an AOI22, an OAI22, two INV, a BUF and an AO22 (LVT), a scan flop
+on core_clk and a tie-low cell for their inputs. The channel clusters hold no
+flop. The 12 clusters within 45 um of the register file's centre hold a scan
+flop on ctrl_clk too. Every spare's name begins ``spare_``, as
+``spare_<area>_<NN>_<kind>``, and ``efi_slice_l2_r2_spares.csv`` lists each
+with its cell, cluster and place.
+
+A metal change may touch the routing layers M2 to M7 and their vias, V1
+included, and nothing else: M1 carries only the cells' pins and rails, and M8
+and M9 only the supply. To use a spare gate, move its inputs from the tie-low
+net to the nets that you need and route its output. To use a spare flop, move
+its data input from the tie-low net to your logic and route its output (QN,
+inverted) to your logic alongside the link to the next flop of its chain; its
+clock pin stays on the tree leaf that it already has, and its scan input, scan
+enable and scan output stay in the chain, so neither the tree nor the chains
+change. A flop's reset is logic: use a gate in front of its data input. The
+first stage of a metal change, ``metal/revision.tcl``, sets the revision bits
+and routes each changed bit's net alone with every other net held.
+
+Drop share, power and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FIGURES_TABLES
+
+Timing
+~~~~~~
+
+FIGURES_TIMING
 
 Release 2.1
 -----------
