@@ -7,6 +7,16 @@ set stage_dir $build_dir/final
 
 read_stage_corners eco
 
+# Take out the placement blockages
+# They only steer placement, and the GDS writer would put their shapes on a layer that no mask has.
+set blockages [[ord::get_db_block] getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+if {[llength $blockages]} {
+  puts "finish: [llength $blockages] placement blockages taken out"
+}
+
 # Fill the rows
 filler_placement $finish_fillers
 global_connect
