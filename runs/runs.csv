@@ -70,3 +70,14 @@ signoff,release-2-1,signoff,0.0052,0,0.0116,,0,60140,156477,release run of Relea
 layout,l2p-layout-2,own-checks,,,,,,60140,,ICGx1 macro gates: own clock_slew failed (60.04 ps at SS on clkbuf_leaf_0__021317_/A at the end of a 74 um single-load ctrl_clk branch); led to the repeater of layout 3; runs/recovery_l2.rst
 layout,l2p-layout-5,flow,,,,,,60140,,repeater and its branch driver at thirds of the 155 um ctrl_clk run: the flow's routed report read three gated-tree leaves at 80 ps; dropped for the halfway repeater; runs/recovery_l2.rst
 ci,ci-clean-b9a5de6,ci,,,,,,,,clean clone of b9a5de6: .ci/run with an empty HOME passed in 1304 s on an idle machine; final DEFs of Release 1.0 ECO 1 and 2.1 byte for byte those of the release run of Release 2.1
+layout,l2p-feeds-query,flow,,,,,,60140,,Release 2.1 rebuilt from its power stage with the row-end feeds found from the floorplan's rows and macros: final DEF c44ac98e byte for byte unchanged
+bench,l2p-four-state,four-state,,,,,,,,twelve-run four-state bench on Release 2.1's patched source: 12 passed 0 failed
+layout,l2s-run-1,cts,,,,,,60140,,Release 2.2 first tree: spares as planned and the ctrl_clk source among its registers: core_clk 410.7 ps and ctrl_clk 514.7 ps at the tree stage; runs/spares_l2.rst
+layout,l2s-run-6,cts,,,,,,60140,,source at the pin and its four cells SLVT: core_clk 354.8 and ctrl_clk 400.8 ps at the tree stage; kept; runs/spares_l2.rst
+layout,l2s-run-7,flow,,,,,,60140,,builder slew aim 24 ps: routed core_clk insertion 385.3 ps over 380; dropped
+layout,l2s-run-8,flow,,,,,,60140,,routed tree nets over 42 ps split with copies at the far loads: 117.6 ps at a copy fed by a clock gate; dropped
+layout,l2s-run-9,own-checks,,,,,,60140,,delay buffer in front of the core_clk root: mean arrival +0.8/-0.9/-2.0 ps; 7 clock pins over 45 ps up to 51.8
+layout,l2s-run-12,signoff,0.0206,0,0.0117,,0,60140,,scratch sign-off of a copy: 28 groups passed and only record failed (scratch name); 180.06 mW; metal trial frozen 7 of 7 with 0 cells changed and 1 net rerouted
+layout,l2s-run-14,own-checks,,,,,,60140,,layout of the release commit: clock slew 44.94 ps; ctrl_clk 405.2 ps; aged setup +21.4 ps; 184 of 188 trunk nets on M5/M6 (open)
+layout,l2s-run-15-17,flow,,,,,,60140,,three attempts to keep the shared tree nets on M5/M6: trunk-only routing left 16176 violations; far copies read 83.5 ps; M5/M6 reroute took core_clk to 384.5 ps; dropped; runs/spares_l2.rst
+ci,ci-clean-606c31b,ci,,,,,,,,clean clone of 606c31b: .ci/run with an empty HOME passed in 2708 s beside the release run of Release 2.2; builds Release 1.0 and 2.2; final DEFs byte for byte those of the release run

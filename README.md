@@ -8,7 +8,67 @@ the four Stokes parameters over 3 to 65,535 frames into 32 x 32 images. It is
 built on ASAP7 at 1.4 GHz (714 ps) with 16 SRAM macros, under a 15-year
 long-life grade, and is handed to chip integration as a hardened block.
 
-Release 2.1 is the one to integrate. It is the slice with two lanes (L = 2),
+Release 2.2 is the one to integrate and to take to tape-out. It is the slice
+with two lanes (L = 2), the cell `efi_slice_l2_r2`, which takes a frame every
+512 cycles (2.73 M frames a second), the rate that the station plans for, with
+the CLIP fix of ECO 1, the drop and power of Release 2.1, and what a late fix in
+metal alone needs: 124 clusters of spare cells within 10 um of every cell, a
+REVISION register at 0x0028 whose metal byte a metal change sets, and margins
+for such a change (ctrl_clk insertion at most 440 ps, setup and aged setup at
+least +5 ps at SS). It is a drop-in replacement for Release 2.1
+(`efi_slice_l2_r1`) and 2.0 (`efi_slice_l2`): the same die, pins and macro
+positions, and a mean clock arrival within 10 ps of Release 2.0's. Releases 1.0
+and 1.1 are the slice with one lane, at half that rate.
+
+<img src="doc/figures/efi_slice_l2_spare_routed.png" width="560" alt="Routed layout of Release 2.2">
+
+The routed layout of Release 2.2, drawn by `scripts/routed_picture.tcl` (the
+script of `make l2s-routed-picture`) from the final DEF of its release run
+(`c104be89`).
+
+Every figure in the table below comes from the release run of Release 2.2
+(`runs/release_2_2.rst`): a clean clone of commit 7c39057 built from synthesis
+to GDS into an empty build folder, then `make signoff` (the five
+configurations and the own checks on the five layouts, two layouts built at a
+time) and, beside it, the hand-off of Release 2.2, its grade reports, the metal
+trial, the spare check on cut copies and the four-state bench. Its hand-off
+read-back failed on a layer that placement blockages left in the GDS; commit
+0d486f7 takes them out, and the hand-off and its read-back at that commit
+passed in the working tree (same table, section Hand-off). The figures of
+Release 2.1 are those of its own release run.
+
+| Target | Limit | Release 2.2 (`efi_slice_l2_r2`) | Release 2.1 | Source |
+|---|---|---|---|---|
+| Frame period (bench workload) | 512 cycles | 512 cycles | 512 cycles | sign-off `goals`, bench |
+| REVISION at 0x0028 | 0x0000_2200, SLVERR on a write | read and write checked in the bench | SLVERR and 0 | sign-off `bench`, `gatesim` |
+| Die, outline | 346.41 x 173.61 um (goals), 60,700 um2 | 346.41 x 173.61 um, 60,140 um2, 62.9% at the start | the same, 62.8% | sign-off `goals`, own `outline` |
+| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of 346.0 / 265.6 / 222.6 ps | 351 pins in order and 16 macros as 2.0; +3.2 / +1.0 / -0.3 ps at SS / TT / FF | -3.0 / -2.0 / -1.3 ps | own `dropin` |
+| Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 156,018 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
+| Metal change of one revision bit | base layers frozen | 0 cells added, removed, resized or moved; 1 net rerouted | - | sign-off `frozen` (`make l2s-metal-trial`) |
+| ctrl_clk insertion | 440 ps (450 before) | 405.2 ps at SS | 448.2 ps | own `clock_latency` |
+| Setup, every mode, SS and FF | +5 ps at SS (goal) | @SETUP@ | +5.2 ps | sign-off `slack`, `goals` |
+| Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +21.4 ps setup, +11.2 ps hold; unaged hold +12.1 ps | +4.6, +12.3; +13.1 ps | own `aged_timing`, `unaged_hold` |
+| Hold, every mode, SS and FF | 0 | @HOLD@ | +11.6 ps | sign-off `slack` |
+| core_clk insertion / skew | 380 ps / 60 ps | 374.1 ps / 41.0 ps at SS | 364.1 ps / 44.1 ps | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 44.935631 ps (the clock port, SS) | 44.927963 ps | own `clock_slew` |
+| Trunk on M5 and M6 | every trunk net | 184 of 188 nets: OPEN | 204 of 204 | own `clock_trunk`, `signoff/pending` |
+| Static drop inside the block | 1.4% per rail | @DROP@ | 0.94% VDD, 1.02% VSS | sign-off `ir` |
+| Power, sign-off window | 182 mW (goal) | @POWER@ | 180.0 mW | sign-off `power`, `goals` |
+| Bench, four-state bench | 12 runs | passed at RTL and gate level; four-state 12 of 12 | the same; four-state 12 of 12 since | sign-off `bench`, `gatesim`, `make l2s-four-state` |
+| Mutants, coverage | 85% / 70%, 90% | @MUT@ | 29 of 30 / 19 of 20; 98.8%, 96.2% | sign-off `mutants`, `coverage` |
+| Equivalence to the RTL | proof | equivalent to the patched RTL | equivalent | `make l2s-equiv` in CI, sign-off `equiv` and `rtl` |
+| SLVT share | 25% | 1.3% | 0.9% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | @GROUPS@ | SIGNOFF PASS, 28 groups | `runs/release_2_2.rst` |
+
+The layouts and their causes are in `runs/spares_l2.rst` and the margins of
+Release 2.1 in `runs/margins_l2_power.rst`, the grade's two reports of Release
+2.2 in `runs/grade_l2_spare_aged_timing.txt` and
+`runs/grade_l2_spare_clock_trunk.txt`, and its integration notes in the
+section Release 2.2 of `doc/integration.rst`.
+
+### Release 2.1
+
+Release 2.1 was the release to integrate before Release 2.2. It is the slice with two lanes (L = 2),
 the cell `efi_slice_l2_r1`, which takes a frame every 512 cycles (2.73 M frames
 a second), the rate that the station plans for, with the CLIP fix of ECO 1. It
 is a drop-in replacement for Release 2.0 (`efi_slice_l2`): the same die, pins,
@@ -16,14 +76,14 @@ macro positions and mean clock arrival, with the block's static drop cut from
 1.80% to 1.02% of the supply, which leaves the chip more than the 0.6% of the
 2% budget that the limit keeps for it, and its power on the bench workload cut
 from 225.8 mW to 180.0 mW, by feeding the row ends beside the macros and by gating each macro's clock
-while it is not accessed. Releases 1.0 and 1.1 are the slice with one lane, at
-half that rate.
+while it is not accessed. Since its release, its twelve-run four-state bench
+passed 12 of 12 on its patched source (`make l2p-four-state`), its row-end
+feeds are found from the floorplan's rows and macros instead of typed
+coordinates, with its final DEF unchanged byte for byte, and its read-back's
+explanation counts its 45 clock gates.
 
-<img src="doc/figures/efi_slice_l2_power_routed.png" width="560" alt="Routed layout of Release 2.1">
-
-The routed layout of Release 2.1, drawn by `make l2p-routed-picture` from the
-layout built in the working tree at commit ba6dd8f, whose final DEF
-(`c44ac98e`) is byte for byte that of the release run.
+Its routed layout is `doc/figures/efi_slice_l2_power_routed.png`, from its
+release layout (final DEF `c44ac98e`).
 
 Every figure in the table below comes from the release run of Release 2.1: a
 clean clone of commit ba6dd8f built from synthesis to GDS into an empty build
@@ -101,12 +161,19 @@ Release 2.0 of `doc/integration.rst`.
 
 | Release | Commit | Cell | Layout | Signed off |
 |---|---|---|---|---|
+| 2.2 | 7c39057, with the finishing fix of 0d486f7 | `efi_slice_l2_r2` | 2.1 with spare cells and the metal revision, on 2.0's floorplan, in `build/efi_slice_l2_spare` | no: SIGNOFF_22_STATE |
 | 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed |
 | 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed |
 | 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
 | 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
 
-Release 2.0 is built from `rtl/` and `tb/` with the ECO 1 patches and the top's
+Release 2.2 is built from the source of Release 2.1 with one more RTL patch,
+REVISION and its tie cells, and one bench patch (`l2_spare/`, specification,
+section Spare cells and metal revision), on the floorplan of Release 2.0, with
+its own stage settings in `flow/settings/l2_spare`, read after those of Release
+2.1, the spare clusters placed with the power grid. The first stage of a metal
+change of it is `metal/revision.tcl` (`make l2s-metal-revision`,
+`METAL_REVISION=N`). Release 2.0 is built from `rtl/` and `tb/` with the ECO 1 patches and the top's
 `LANES` default set to 2 (`l2/l2.mk`, specification, section Full-rate
 derivative), on its own floorplan and with its own stage settings in
 `flow/settings/l2`. Its runs up to the release are in `runs/derivative_l2.rst`.
@@ -114,9 +181,10 @@ Release 2.1 is built from the same source with one more RTL patch, the macro
 clock gates, and one bench patch (`l2_power/`, specification, section Drop and
 power recovery), on the floorplan of Release 2.0 read from its floorplan stage,
 with its own stage settings in `flow/settings/l2_power`, read after those of
-Release 2.0. Releases 1.0, 1.1 and 2.0 stay signed off, and the release run of
-Release 2.1 built and signed them off again, with final DEFs byte for byte
-those of the release run of Release 2.0.
+Release 2.0. Releases 1.0, 1.1, 2.0 and 2.1 stay signed off, and the release
+run of Release 2.2 built and signed them off again, with final DEFs byte for
+byte those of the release run of Release 2.1 (`fa9d8fb1`, `40b219b6`,
+`d289aed9` and `c44ac98e`).
 
 ### Releases 1.0 and 1.1
 
@@ -167,14 +235,7 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
-All four releases are signed off. In the release run of Release 2.1 the four
-configurations gave SIGNOFF PASS, every own check passed on the four layouts
-(scan shift, reset unknowns, clock latency, clock slew, clock trunk, unaged
-hold, aged timing, SLVT share, outline and bump sources, and on Release 2.1 the
-drop-in comparison with Release 2.0), Release 2.0's equivalence proof passed,
-the release bars of `signoff/efi_slice_l2_power.toml` passed (29 groups), and
-`make handoff-check` passed for the views of Release 2.1, the GDS read-back
-included. `signoff/pending` is empty.
+CLOSED_OPEN_SUMMARY
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
@@ -182,25 +243,41 @@ self-checking bench with mutants and coverage; constraints for the `func`,
 `shift` and `capture` modes with the grade script; the flow from synthesis to
 GDS with scan, clock tree, trunk routing, routing, routed repair and the
 hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
-and frozen targets; the derivative at L = 2 with its floorplan, clock tree,
-outline goal, grade reports and hand-off views under its own cell name; its
-revision, Release 2.1, with the row-end feeds, the macro clock gates, the
-floorplan and pins of Release 2.0 held by the own check `dropin`, the power over
-the steady window, its grade reports and its hand-off views under its own cell
-name; the equivalence proofs of the final netlists (Release 1.0, ECO 1 and 2.1
-in CI, 2.0 in `make signoff`); the four-state bench of the patched design at
-L = 1 and 2 (12 of 12 at each size, in CI); the read-back of every hand-off
-GDS.
+and frozen targets; the derivative at L = 2 (Release 2.0); its drop and power
+recovery (Release 2.1), now with its row-end feeds found from the floorplan and
+its four-state bench run; Release 2.2 with REVISION, the spare clusters and
+their own check, the margins for a metal change (ctrl_clk insertion 405.2 ps,
+aged setup +21.4 ps at SS), the drop-in arrival of Release 2.0, the metal
+trial on its release layout and its hand-off views with the spare list; the
+equivalence proofs of the final netlists (Releases 1.0, 1.1 and 2.2 in CI, 2.0
+and 2.1 in `make signoff`); the read-back of every hand-off GDS.
 
-Open: nothing that a release needs. The known weaknesses below are not
-sign-off items.
+Open:
 
-Known weaknesses, none of them in `signoff/pending`:
+- Release 2.2's trunk: 184 of its 188 trunk nets keep to M5 and M6; four have
+  wires on other layers, the longest 15.8 um on M7 (`signoff/pending`,
+  `runs/spares_l2.rst`). Three attempts at a fix broke the clock slew or the
+  core_clk insertion.
+- Release 2.2's layout at 0d486f7, which takes the placement blockages out of
+  its GDS, differs from the release run's only in fill. Its hand-off and
+  read-back passed; its sign-off, own checks and release bars were not run again
+  in a release run, and the release bars of Release 2.2 were not run at all in
+  this session.
+
+Known weaknesses, not sign-off items:
 
 - Release 2.1's ctrl_clk insertion reads 448.2 ps at SS against its 450 ps
-  limit. One long ctrl_clk branch needed a repeater for its slew, and the
-  figure moved by up to 4.5 ps between layouts with the same settings and other
-  routes (`runs/recovery_l2.rst`).
+  limit (`runs/margins_l2_power.rst`); Release 2.2 reads 405.2 ps.
+- Release 2.2's core_clk insertion is 374.1 ps at SS against 380 ps, because a
+  buffer in front of the tree's root puts its mean arrival back on Release
+  2.0's; without it the layout was 12.3 ps early.
+- Release 2.2's spare flops and gates are in the scan chains and on the tree,
+  but no bench drives a fix through them. A spare flop (`SDFHx1`) has only an
+  inverted output and no reset.
+- Release 2.2 has 124 clusters where the plan counted 106: 18 more in the macro
+  channels, which hold gates alone, and ctrl_clk spare flops only in the 12
+  clusters near the register file, not in all 27 of the register column
+  (specification, section Spare cells and metal revision).
 - Release 2.1's clock port reads 44.927963 ps at SS in the own check with
   the limits' driver, and 45.06 ps on the hand-off SPEF (0.098 fF of port
   wire), 0.06 ps over, as for Release 2.0 below; the same `BUFx3_ASAP7_75t_R`
@@ -209,14 +286,11 @@ Known weaknesses, none of them in `signoff/pending`:
   clock pins of Release 2.1 up to 49.4 ps at the slow corner, where the own
   check `clock_slew`, on its own extraction at SS, reads every tree pin within
   45 ps. The two extractions differ; the own check is the one that judges.
-- The bench of Release 2.1 holds the design's assertions off until its first
-  reset is released (`l2_power/tb.patch`), because from a random start state
-  an assertion of `col_fft` fired on the first edge, before the synchronous
-  `core_rst` had taken its reset. The benches of Releases 1.x and 2.0 keep the
-  weakness; their seeds did not hit it.
-- The row-end feeds of Release 2.1 stand at x positions taken from Release
-  2.0's floorplan (`flow/settings/l2_power/power.tcl`), so they hold only for
-  that floorplan.
+- The benches of Releases 2.1 and 2.2 hold the design's assertions off until
+  the first reset is released (`l2_power/tb.patch`), because from a random
+  start state an assertion of `col_fft` fired on the first edge, before the
+  synchronous `core_rst` had taken its reset. The benches of Releases 1.x and
+  2.0 keep the weakness; their seeds did not hit it.
 - The drop estimate at placement cannot see a clock tree buffer, which is where
   the sign-off found Release 2.0's worst drop; on Release 2.0 it read 2.6 and
   2.7 mV there against 12.2 and 12.6 mV. Solved on the clock tree stage
@@ -224,13 +298,11 @@ Known weaknesses, none of them in `signoff/pending`:
   at 10.3 and 10.2 mV.
 - The steady power window ends at a fixed 18,576 ns, taken from the bench's
   workload of 28 frames; a change of the workload needs a new end.
-- The four-state bench of twelve runs (`make eco1-four-state`) runs the source
-  of Release 2.0 at L = 2, not that of Release 2.1 with its macro clock gates and
-  bench patch. On Release 2.1 the short four-state run of the own check
-  `reset_unknowns` passed, and the sign-off's two-state bench at RTL and gate
-  level.
 - Release 2.1's aged setup slack is +4.6 ps at SS in func, against +13.3 ps for
-  Release 2.0.
+  Release 2.0; Release 2.2 keeps +21.4 ps.
+- The flow's extraction reads Release 2.2's clock nets about 15% above the own
+  checks' (52.7 against 45.2 ps on one pin), so the flow's own clock reports
+  list pins over 45 ps that the checks do not.
 - The clock port of Release 2.0 stands at its 45 ps slew limit at SS with the
   driver and load that the limits assume (`BUFx2_ASAP7_75t_R`, 5 fF). The own
   check reads 44.953869 ps, 0.046 ps under the limit, and the sign-off's
@@ -297,19 +369,26 @@ Known weaknesses, none of them in `signoff/pending`:
 
 ## Building each release
 
-`make signoff` builds the four layouts from the committed files and runs the
-four sign-offs and the own checks on each: Release 1.0 from synthesis to GDS in
-`build/efi_slice`, then ECO 1 on its final database in `build/efi_slice_eco1`
-(`make eco1` alone runs the ECO stages), then Release 2.0 in
-`build/efi_slice_l2` (`make l2-flow` alone builds it) with its equivalence
-proof (`make l2-equiv`), then Release 2.1 in `build/efi_slice_l2_power`
-(`make l2p-flow` alone builds it). `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv` for all four configurations. `signoff run
-signoff/efi_slice_l2_power.toml --only power -D window=steady --out DIR` (or
-the same with `efi_slice_l2.toml`) judges the power over the steady window.
+`make signoff` builds the five layouts from the committed files, two at a time
+at their pinned thread counts (Release 1.0 and ECO 1 at 8 threads beside
+Releases 2.0, 2.1 and 2.2 at 7), then runs each configuration's sign-off beside
+the own checks of its layout, one configuration after another, and the
+equivalence proofs of Releases 2.0 and 2.1 (`make l2-equiv`, `make
+l2p-equiv`). `make l2s-flow` alone builds Release 2.2 in
+`build/efi_slice_l2_spare` (`make l2p-flow` Release 2.1, `make l2-flow` Release
+2.0, `make eco1` ECO 1). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for
+all five configurations. `signoff run signoff/efi_slice_l2_spare.toml --only
+power -D window=steady --out DIR` judges the power over the steady window. `make
+l2s-metal-trial` sets revision bit 0 on Release 2.2's final database by metal
+alone and runs the sign-off's `frozen` check on it
+(`signoff/efi_slice_l2_spare_metal.toml`). `make l2s-spares-bad-inputs` runs the
+spare check on the final layout and on copies without one cluster and without
+one revision tie cell, and `make l2s-four-state` the twelve-run four-state
+bench.
 
 `make handoff` and `make handoff-check` write and read back the views of a
-release, chosen by `HANDOFF_RELEASE`: `2.1` (the views of `efi_slice_l2_r1` in
+release, chosen by `HANDOFF_RELEASE`: `2.2` (the views of `efi_slice_l2_r2` in
+`build/efi_slice_l2_spare/handoff`, with the spare list), `2.1` (the views of `efi_slice_l2_r1` in
 `build/efi_slice_l2_power/handoff`), `2.0` (`efi_slice_l2` in
 `build/efi_slice_l2/handoff`), `1.1` (the default, as before) or `1.0`. Every
 file name carries the cell name. `make handoff-port-slew HANDOFF_RELEASE=2.1`
@@ -334,34 +413,32 @@ layout, and then ECO 1 on the layout that it has just built: the ECO stages
 with their router and slack checks, the proof of the patched netlist against
 the patched RTL, and the patched bench at both sizes in the two-state and the
 four-state simulator. The four-state bench at L = 2 is the one of Release 2.0,
-whose RTL is the patched RTL at two lanes. The layout of Release 2.1, the
+whose RTL is the patched RTL at two lanes. The layout of Release 2.2, the
 release to integrate, is built through detailed routing beside the layout of
 Release 1.0, at 7 threads against 8, after the synthesis and floorplan of
 Release 2.0 that it takes its floorplan from, with its floorplan, router and
-slack checks, the sign-off command's early check on its placed layout and the
-equivalence proof of its final netlist. Release 2.0's layout and proof are left
-to `make signoff`. `.ci/run` installs what these need and calls `make ci`.
-A clean clone of commit b9a5de6 passed `.ci/run` with an empty home folder in
-21.7 minutes (1,304 s) on an otherwise idle machine, and one of afad7d9 (the
-release commit of Release 2.1 and a change to `tools/README.rst`) in 34.1
-minutes beside the release run; the final DEFs of both were byte for byte those
-of the release run. A clean clone of ba300a4, which
-built Release 2.0 in place of 2.1, passed in 28.1 minutes on an idle
+slack checks, the sign-off command's early check on its placed layout, the
+equivalence proof of its final netlist against its patched RTL, and its patched
+bench (`make l2s-bench`), which checks REVISION. The layouts and proofs of
+Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
+need and calls `make ci`. A clean clone of commit 606c31b passed `.ci/run` with
+an empty home folder in 45.1 minutes (2,708 s) beside the release run of
+Release 2.2 and two layout runs in the working tree, with final DEFs of
+Releases 1.0, 1.1 and 2.2 byte for byte those of the release run; the commits
+after it change the finishing stage (0d486f7, which leaves the layouts without
+placement blockages as they were) and documents. A clean clone of b9a5de6, which
+built Release 2.1 in its place, passed in 21.7 minutes on an otherwise idle
 machine.
-A clean clone of commit ba300a4 passed `.ci/run` with an empty home folder in
-28.1 minutes (1,688 s) on an otherwise idle machine. Its final DEFs of Release
-1.0, ECO 1 and Release 2.0 were byte for byte those of the release run, the two
-layouts ended 11 s apart, and the four-state bench gave 12 of 12 at each size.
-The CI run of the release commit 93fb9d0 passed as well, in 30.4 minutes beside
-the release run.
 
 Required tools:
 
 - `signoff`, the sign-off command. Only its SIGNOFF PASS signs the design off.
   Its configurations are `signoff/efi_slice.toml`,
-  `signoff/efi_slice_eco1.toml`, `signoff/efi_slice_l2.toml` and
-  `signoff/efi_slice_l2_power.toml`, which include the locked limits of the
-  same names (the last two also a power window from `signoff/windows`), and open items stand in
+  `signoff/efi_slice_eco1.toml`, `signoff/efi_slice_l2.toml`,
+  `signoff/efi_slice_l2_power.toml` and `signoff/efi_slice_l2_spare.toml`,
+  which include the locked limits of the same names (the last three also a
+  power window from `signoff/windows`), with the metal trial's
+  `signoff/efi_slice_l2_spare_metal.toml`, and open items stand in
   `signoff/pending`.
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also holds everything that is
@@ -378,10 +455,12 @@ Required tools:
 | `eco/` | ECO 1: RTL and bench patches, design description, layout stages, make include |
 | `l2/` | Release 2.0, the derivative at L = 2: make include and design description |
 | `l2_power/` | Release 2.1: the macro clock gate and bench patches, make include and design description |
+| `l2_spare/` | Release 2.2: the REVISION and bench patches, make include and design description |
+| `metal/` | the metal change of Release 2.2: its first stage, which sets the revision bits, and make include |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | vectors (`tests/cases/`), unit tests, bench runners |
 | `constraints/` | SDC by mode, clock and interface, and the grade script |
-| `flow/` | layout scripts and their settings by stage (`flow/settings/l2` for the derivative) |
+| `flow/` | layout scripts and their settings by stage (`flow/settings/l2`, `l2_power` and `l2_spare` for the derivative's releases) |
 | `scripts/` | the project's own checks and picture scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | the table of runs and a record of each run that decided something |
