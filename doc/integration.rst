@@ -28,7 +28,13 @@ Release 2.2 is a drop-in replacement for Release 2.1. Its die, pins (edge,
 layer, position and order), macros and supply straps with the bump grid are
 those of Releases 2.0 and 2.1, and its mean core_clk arrival stays within 10 ps
 of Release 2.0's, the point that your tree was balanced to. Its layout inside
-the die is new. FIGURES_SOURCE
+the die is new. The layout comes from the release run of commit 7c39057
+(``runs/release_2_2.rst``), with the finishing fix of commit 0d486f7, which
+takes two placement blockages out of its GDS and fills their gaps; the views
+and figures of this section were written from that layout in the working tree
+by ``make handoff HANDOFF_RELEASE=2.2``, ``make handoff-check
+HANDOFF_RELEASE=2.2``, the own checks and the sign-off run of
+``signoff/efi_slice_l2_spare.toml``.
 
 Cell name
 ~~~~~~~~~
@@ -103,12 +109,53 @@ and routes each changed bit's net alone with every other net held.
 Drop share, power and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-FIGURES_TABLES
+The block takes at most 1.4% of each rail, as Release 2.1 does, and leaves
+at least 0.6% (4.2 mV) of the 2% budget to the chip's grid and bumps:
+
+======= ========================== ========================== ==========================
+Rail    Release 2.2, inside        Left for the chip          Release 2.1, inside
+======= ========================== ========================== ==========================
+VDD     6.5 mV (0.93%)                    7.5 mV (1.07%)                  6.6 mV (0.94%)
+VSS     6.3 mV (0.90%)                    7.7 mV (1.10%)                  7.1 mV (1.02%)
+======= ========================== ========================== ==========================
+
+On the bench workload the block draws 180.3 mW over the sign-off window
+(180.0 mW for Release 2.1) and 184.2 mW over the steady window (183.9 mW).
+The spare flops' clock pins and the larger tree take the 0.3 mW.
+The figures rest on the macros' Liberty and the specification's fixed figures,
+and are estimates for the macros as for Release 2.0.
+
+The mean core_clk arrival stays within 10 ps of Release 2.0's at every
+corner:
+
+======== ========== ======= ============== =========== ============= ==========
+Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
+======== ========== ======= ============== =========== ============= ==========
+SS       core_clk   18857   333.0          349.2       374.1         41.0
+SS       ctrl_clk   544     387.9          398.5       405.2         17.4
+TT       core_clk   18857   254.1          266.6       287.7         33.6
+TT       ctrl_clk   544     290.6          299.0       303.2         12.7
+FF       core_clk   18857   210.5          222.3       241.6         31.1
+FF       ctrl_clk   544     237.0          244.5       247.8         10.8
+======== ========== ======= ============== =========== ============= ==========
+
+Against Release 2.0 the core_clk mean moved by +3.2 ps at SS, +1.0 ps at TT
+and -0.3 ps at FF. A buffer in front of the tree's root holds it there. ctrl_clk
+reaches 405.2 ps at SS, 43 ps earlier than in Release 2.1. The sinks include the
+spare flops (106 on core_clk, 12 on ctrl_clk). The clock port and its pin buffer
+are those of Release 2.0, now with the buffer's input under the pin; the
+driver requirement of the section Release 2.0 holds unchanged.
 
 Timing
 ~~~~~~
 
-FIGURES_TIMING
+The sign-off timed all three modes at SS, TT and FF: setup met with +11.5 ps
+to spare and hold with +11.5 ps. Aged setup keeps +21.4 ps at SS, and every
+metal revision must keep +5 ps there, with ctrl_clk at most 440 ps. The grade's
+two reports are ``runs/grade_l2_spare_aged_timing.txt`` and
+``runs/grade_l2_spare_clock_trunk.txt``; the second lists four trunk nets with
+wires off M5 and M6, which stay open. Software reads ID 0x4546_0102 as before
+and REVISION 0x0000_2200.
 
 Release 2.1
 -----------

@@ -59,3 +59,18 @@ efi_slice_l2_power,setup_slack_ns,0.005215
 efi_slice_l2_power,synth_cells,94278
 efi_slice_l2_power,timed_endpoints,122886
 efi_slice_l2_power,wire_length_um,700174
+efi_slice_l2_spare,bench_frame_cycles,512
+efi_slice_l2_spare,bench_workload_end_ns,20238
+efi_slice_l2_spare,bench_workload_start_ns,9804
+efi_slice_l2_spare,cell_area_um2,19642.7
+efi_slice_l2_spare,core_area_um2,59300.5
+efi_slice_l2_spare,die_area_um2,60140.2
+efi_slice_l2_spare,excepted_endpoints,0
+efi_slice_l2_spare,exceptions,7
+efi_slice_l2_spare,hold_slack_ns,0.011469
+efi_slice_l2_spare,period_ns,0.714
+efi_slice_l2_spare,power_mw,180.283
+efi_slice_l2_spare,setup_slack_ns,0.011531
+efi_slice_l2_spare,synth_cells,94775
+efi_slice_l2_spare,timed_endpoints,123240
+efi_slice_l2_spare,wire_length_um,709054

@@ -26,16 +26,20 @@ The routed layout of Release 2.2, drawn by `scripts/routed_picture.tcl` (the
 script of `make l2s-routed-picture`) from the final DEF of its release run
 (`c104be89`).
 
-Every figure in the table below comes from the release run of Release 2.2
-(`runs/release_2_2.rst`): a clean clone of commit 7c39057 built from synthesis
-to GDS into an empty build folder, then `make signoff` (the five
-configurations and the own checks on the five layouts, two layouts built at a
-time) and, beside it, the hand-off of Release 2.2, its grade reports, the metal
-trial, the spare check on cut copies and the four-state bench. Its hand-off
-read-back failed on a layer that placement blockages left in the GDS; commit
-0d486f7 takes them out, and the hand-off and its read-back at that commit
-passed in the working tree (same table, section Hand-off). The figures of
-Release 2.1 are those of its own release run.
+The figures in the table below come from the release run of Release 2.2
+(`runs/release_2_2.rst`) and the runs that finished it. The release run built a
+clean clone of commit 7c39057 from synthesis to GDS into an empty build folder
+and ran `make signoff` (five layouts, two at a time) with, beside it, the
+hand-off of Release 2.2, its grade reports, the metal trial, the spare check on
+cut copies and the four-state bench. Releases 1.0 to 2.1 signed off again with
+their own checks and byte-for-byte final DEFs. The hand-off read-back of 2.2
+failed on a layer that two placement blockages left in its GDS, and the disk
+then filled up during 2.2's sign-off. Commit 0d486f7 takes the blockages out at
+finishing (the layout differs only by fill in their gaps), and in the working
+tree at that commit the sign-off of Release 2.2 (28 groups, `--record`), its
+own checks, its hand-off with the read-back, its steady-window power and the
+equivalence proofs of Releases 2.0 and 2.1 were run. The figures of Release 2.1
+are those of its own release run.
 
 | Target | Limit | Release 2.2 (`efi_slice_l2_r2`) | Release 2.1 | Source |
 |---|---|---|---|---|
@@ -46,19 +50,19 @@ Release 2.1 are those of its own release run.
 | Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 156,018 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
 | Metal change of one revision bit | base layers frozen | 0 cells added, removed, resized or moved; 1 net rerouted | - | sign-off `frozen` (`make l2s-metal-trial`) |
 | ctrl_clk insertion | 440 ps (450 before) | 405.2 ps at SS | 448.2 ps | own `clock_latency` |
-| Setup, every mode, SS and FF | +5 ps at SS (goal) | @SETUP@ | +5.2 ps | sign-off `slack`, `goals` |
+| Setup, every mode, SS and FF | +5 ps at SS (goal) | +11.5 ps | +5.2 ps | sign-off `slack`, `goals` |
 | Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +21.4 ps setup, +11.2 ps hold; unaged hold +12.1 ps | +4.6, +12.3; +13.1 ps | own `aged_timing`, `unaged_hold` |
-| Hold, every mode, SS and FF | 0 | @HOLD@ | +11.6 ps | sign-off `slack` |
+| Hold, every mode, SS and FF | 0 | +11.5 ps | +11.6 ps | sign-off `slack` |
 | core_clk insertion / skew | 380 ps / 60 ps | 374.1 ps / 41.0 ps at SS | 364.1 ps / 44.1 ps | own `clock_latency` |
 | Clock slew at every tree pin | 45 ps | 44.935631 ps (the clock port, SS) | 44.927963 ps | own `clock_slew` |
 | Trunk on M5 and M6 | every trunk net | 184 of 188 nets: OPEN | 204 of 204 | own `clock_trunk`, `signoff/pending` |
-| Static drop inside the block | 1.4% per rail | @DROP@ | 0.94% VDD, 1.02% VSS | sign-off `ir` |
-| Power, sign-off window | 182 mW (goal) | @POWER@ | 180.0 mW | sign-off `power`, `goals` |
+| Static drop inside the block | 1.4% per rail | 0.93% VDD (6.5 mV), 0.90% VSS (6.3 mV) | 0.94% VDD, 1.02% VSS | sign-off `ir` |
+| Power, sign-off window | 182 mW (goal) | 180.3 mW; 184.2 mW over the steady window | 180.0 mW | sign-off `power`, `goals` |
 | Bench, four-state bench | 12 runs | passed at RTL and gate level; four-state 12 of 12 | the same; four-state 12 of 12 since | sign-off `bench`, `gatesim`, `make l2s-four-state` |
-| Mutants, coverage | 85% / 70%, 90% | @MUT@ | 29 of 30 / 19 of 20; 98.8%, 96.2% | sign-off `mutants`, `coverage` |
+| Mutants, coverage | 85% / 70%, 90% | 29 of 30 / 19 of 20; 98.8% lines, 96.2% branches | 29 of 30 / 19 of 20; 98.8%, 96.2% | sign-off `mutants`, `coverage` |
 | Equivalence to the RTL | proof | equivalent to the patched RTL | equivalent | `make l2s-equiv` in CI, sign-off `equiv` and `rtl` |
 | SLVT share | 25% | 1.3% | 0.9% | own `slvt_share` |
-| Whole sign-off | SIGNOFF PASS | @GROUPS@ | SIGNOFF PASS, 28 groups | `runs/release_2_2.rst` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, on the layout of 0d486f7 (working tree); own checks all pass but `clock_trunk` | SIGNOFF PASS, 28 groups | `runs/release_2_2.rst` |
 
 The layouts and their causes are in `runs/spares_l2.rst` and the margins of
 Release 2.1 in `runs/margins_l2_power.rst`, the grade's two reports of Release
@@ -161,7 +165,7 @@ Release 2.0 of `doc/integration.rst`.
 
 | Release | Commit | Cell | Layout | Signed off |
 |---|---|---|---|---|
-| 2.2 | 7c39057, with the finishing fix of 0d486f7 | `efi_slice_l2_r2` | 2.1 with spare cells and the metal revision, on 2.0's floorplan, in `build/efi_slice_l2_spare` | no: SIGNOFF_22_STATE |
+| 2.2 | 7c39057, with the finishing fix of 0d486f7 | `efi_slice_l2_r2` | 2.1 with spare cells and the metal revision, on 2.0's floorplan, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS of `signoff/efi_slice_l2_spare.toml` on the layout of 0d486f7 and every own check but `clock_trunk` (open); the release run of 7c39057 ended on a full disk before its sign-off of 2.2 |
 | 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed |
 | 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed |
 | 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
@@ -235,7 +239,12 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
-CLOSED_OPEN_SUMMARY
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off, and the release run of Release
+2.2 signed them off again (SIGNOFF PASS with every own check passing, final
+DEFs byte for byte those of Release 2.1's release run). Release 2.2 gave SIGNOFF
+PASS (28 groups) and passes every own check but `clock_trunk`, so it is not
+signed off: the trunk miss stands in `signoff/pending`, and its sign-off ran in
+the working tree, not in a finished clean release run.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
