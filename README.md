@@ -8,7 +8,8 @@ the four Stokes parameters over 3 to 65,535 frames into 32 x 32 images. It is
 built on ASAP7 at 1.4 GHz (714 ps) with 16 SRAM macros, under a 15-year
 long-life grade, and is handed to chip integration as a hardened block.
 
-Release 2.2 is the one to integrate and to take to tape-out. It is the slice
+Release 2.2 is the one to integrate, and the one meant for tape-out, though it
+is not yet signed off: its own check of the trunk layers is open (below). It is the slice
 with two lanes (L = 2), the cell `efi_slice_l2_r2`, which takes a frame every
 512 cycles (2.73 M frames a second), the rate that the station plans for, with
 the CLIP fix of ECO 1, the drop and power of Release 2.1, and what a late fix in
