@@ -82,3 +82,4 @@ layout,l2s-run-14,own-checks,,,,,,60140,,layout of the release commit: clock sle
 layout,l2s-run-15-17,flow,,,,,,60140,,three attempts to keep the shared tree nets on M5/M6: trunk-only routing left 16176 violations; far copies read 83.5 ps; M5/M6 reroute took core_clk to 384.5 ps; dropped; runs/spares_l2.rst
 ci,ci-clean-606c31b,ci,,,,,,,,clean clone of 606c31b: .ci/run with an empty HOME passed in 2708 s beside the release run of Release 2.2; builds Release 1.0 and 2.2; final DEFs byte for byte those of the release run
 signoff,release-2-2,signoff,0.0115,0,0.0115,,0,60140,157872,release run of Release 2.2 on a clean clone of 7c39057: layouts two at a time in 19 min; 1.0 1.1 2.0 2.1 SIGNOFF PASS with own checks PASS and DEFs byte for byte; 2.2 hand-off read-back failed on blockage layer 31/0 and its sign-off stopped on a full disk after 126 min; finished in the working tree at 0d486f7: efi_slice_l2_spare SIGNOFF PASS 28 groups 180.28 mW (184.17 steady) drop 6.49/6.32 mV; own checks pass but clock_trunk (184 of 188); l2-equiv and l2p-equiv EQUIVALENT; hand-off and read-back PASS
+ci,ci-clean-039a878,ci,,,,,,,,clean clone of 039a878: .ci/run with an empty HOME passed in 1405 s on an idle machine

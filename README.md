@@ -431,7 +431,8 @@ slack checks, the sign-off command's early check on its placed layout, the
 equivalence proof of its final netlist against its patched RTL, and its patched
 bench (`make l2s-bench`), which checks REVISION. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
-need and calls `make ci`. A clean clone of commit 606c31b passed `.ci/run` with
+need and calls `make ci`. A clean clone of commit 039a878 passed `.ci/run` with an empty home folder in
+23.4 minutes (1,405 s) on an otherwise idle machine. A clean clone of commit 606c31b passed `.ci/run` with
 an empty home folder in 45.1 minutes (2,708 s) beside the release run of
 Release 2.2 and two layout runs in the working tree, with final DEFs of
 Releases 1.0, 1.1 and 2.2 byte for byte those of the release run; the commits
