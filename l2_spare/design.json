@@ -6,6 +6,7 @@
     "build/efi_slice_l2_spare/src/rtl/clock_buffer.sv",
     "build/efi_slice_l2_spare/src/rtl/clock_mux.sv",
     "build/efi_slice_l2_spare/src/rtl/clock_reset.sv",
+    "build/efi_slice_l2_spare/src/rtl/ctrl_view.sv",
     "build/efi_slice_l2_spare/src/rtl/sram_256x64.sv",
     "build/efi_slice_l2_spare/src/rtl/sram_256x128.sv",
     "build/efi_slice_l2_spare/src/rtl/sram_256x256.sv",
@@ -61,7 +62,8 @@
       "+test=mask +seed=7",
       "+test=saturation",
       "+test=core_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=crossing +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
