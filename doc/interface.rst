@@ -99,14 +99,16 @@ Bits        Field
 ``tuser[0]`` is 1 on beat 0 and ``tlast`` on beat 1023. The receiver may hold
 ``tready`` low for any time. Up to ``N x 512 - 1040`` cycles in total per image at
 L = 2 (``N x 1024 - 1040`` at L = 1), where N is the integration length, cost
-nothing at the full input rate. Beyond that the next integration finds the dump
-still running: its image is dropped (OVERRUN, DROP_COUNT), and the image being
-sent completes intact.
+nothing at the full input rate. From a few cycles beyond that (4 at N = 3) the
+next integration finds the dump still running, and its image is dropped
+(OVERRUN, DROP_COUNT). The image being sent completes intact.
 
-A core reset during an image closes it: the beat held on the port completes,
-then one beat with ``tlast`` = 1, ``tuser`` = 2'b10 and data zero follows,
-unless the held beat was already the image's last. A receiver must discard an
-image whose last beat has ``tuser[1]`` set.
+An image counts as open from the cycle in which beat 0 is presented. A core
+reset before that sends nothing of it. A core reset during an image closes it:
+the beat held on the port completes, then one beat with ``tlast`` = 1,
+``tuser`` = 2'b10 and data zero follows, unless the held beat was already the
+image's last. A receiver must discard an image whose last beat has ``tuser[1]``
+set.
 
 Registers
 ---------
@@ -147,13 +149,17 @@ REVISION
   completes with SLVERR and changes nothing.
 
 CTRL
-  [0] ENABLE. Clearing it in mid-integration discards that integration. After
-  it is set, frames are dropped until the first frame marked by a sync.
+  [0] ENABLE. Clearing it in mid-integration discards that integration, but an
+  integration whose last frame has started before ENABLE is cleared is
+  completed and sent. After it is set, frames are dropped until the first frame
+  marked by a sync. Writing 1 to ENABLE while it is set changes nothing. Bits
+  [31:1] are ignored on a write and read as 0.
 
 INT_LEN
-  [15:0] integration length in frames, 3 to 65,535. A write of a value below 3
-  completes with SLVERR and changes nothing. The length is taken at the start of
-  each integration.
+  [15:0] integration length in frames, 3 to 65,535. A write whose bits [15:0]
+  are below 3 completes with SLVERR and changes nothing. Bits [31:16] are
+  ignored on a write and read as 0. The length is taken at the start of each
+  integration.
 
 CMD
   Writing 1 to a bit starts the action; 0 does nothing. Reads return 0 with OKAY.
@@ -171,9 +177,13 @@ CMD
 
 STATUS
   SWAP_PENDING clears when the new set is in use, that is when the first frame
-  of the next integration reaches the correction (about 700 cycles after that
-  frame starts at L = 1), or at once while the slice is not accumulating.
-  ACTIVE_SET is 0 after ``rst_n``.
+  of the next integration reaches the correction, or at once while the slice is
+  not accumulating. It reads 0 about 780 cycles after that frame starts at
+  L = 2 and about 1,450 at L = 1. MASK_PENDING clears when the mask is loaded,
+  that is when the first beat of the frame that takes the commit leaves the
+  input buffer. It can read 1 for up to 62 cycles after that frame starts at
+  L = 2 (126 at L = 1), and a MASK_COMMIT written in that time is merged with
+  it. ACTIVE_SET is 0 after ``rst_n``.
 
   ===== ================ ==================================================
   Bit   Name             Meaning
@@ -188,7 +198,8 @@ STATUS
 
 ERROR
   Sticky bits, each cleared by writing 1. When an event sets a bit in the same
-  cycle as a write clears it, the bit stays set.
+  cycle as a write clears it, the bit stays set. A read that directly follows a
+  write to ERROR returns the bits that the write clears as 0.
 
   ===== ============== ==================================================
   Bit   Name           Set by
@@ -215,7 +226,8 @@ FRAME_COUNT, IMAGE_COUNT, DROP_COUNT, BAD_FRAME_COUNT
 MASK0 to MASK7
   Bit b of MASKw flags antenna ``a = 32 w + b`` (lattice row ``a / 16``, column
   ``a mod 16``). A write while MASK_PENDING completes with SLVERR and writes
-  nothing.
+  nothing. ``rst_n`` clears the working mask, and no antenna is flagged until
+  the first MASK_COMMIT.
 
 COEF
   The shadow set of leakage coefficients, 512 words of 128 bits, one per pair
@@ -226,22 +238,50 @@ COEF
   last. Reads complete with SLVERR and return 0. A write while SWAP_PENDING or
   CORE_RESET_BUSY is set completes with SLVERR and writes nothing.
 
+Status latency
+--------------
+
+A read returns the core's state as it stood after the core edge two core
+cycles before the ctrl edge at which ``rvalid`` rises. The response to a write
+(OKAY or SLVERR) is decided in the same way at the ctrl edge at which
+``bvalid`` rises. STATUS.CORE_RESET_BUSY also reads 1 from the ctrl cycle after
+the CMD write that starts a core reset.
+
+The table bounds the time from an event at the ports to the first ctrl edge at
+which a read returns it. A beat counts from the core edge at which it is
+accepted, and a write from the ctrl edge at which ``bvalid`` rises. A frame
+period is 512 cycles at L = 2 and 1024 at L = 1.
+
+========================================== ===========================================================
+Register or bit                            Returned by a read
+========================================== ===========================================================
+FRAME_COUNT, LOSS_OF_SYNC                  within 16 core cycles of the frame's beat 0
+BAD_FRAME_COUNT, SHORT_FRAME, LONG_FRAME   within 16 core cycles of the beat with the early ``tlast``, or of beat 63 without ``tlast``
+SWAP_PENDING cleared, swap taken at once   within 16 core cycles of the CMD write
+CLIP, SATURATION, OVERRUN, DROP_COUNT      within 4 frame periods of the last beat of the frame that causes it
+IMAGE_COUNT                                within 16 core cycles of the handshake of the image's last beat
+DUMP_BUSY set                              at most 48 core cycles before beat 0 is presented
+========================================== ===========================================================
+
 Order of requests that meet
 ---------------------------
 
-==================================================== =====================================================
-Requests                                             Outcome
-==================================================== =====================================================
-read and write presented in the same cycle           the write is performed first; the read returns the value after it
-set and clear of an ERROR bit in one cycle           the bit stays set
-COEF write while a swap is pending                   SLVERR, nothing written; the write channel never stalls
-SWAP while the slice is not accumulating             taken at once
-SWAP after ENABLE was cleared, frames in flight      taken once the last of them has been written to the planes
-SWAP and a realigning sync                           the swap is taken at the realigned integration start
-MASK_COMMIT within 4 core cycles of a frame start    free order: the mask is loaded at that frame start or the next, never inside a frame
-writes during a core reset                           registers are written; COEF completes with SLVERR
-second CORE_RESET while busy                         ignored
-==================================================== =====================================================
+======================================================================= =====================================================
+Requests                                                                Outcome
+======================================================================= =====================================================
+read and write whose first channels are accepted in one cycle           the write is performed first; the read returns the value after it
+set and clear of an ERROR bit in one cycle                              the bit stays set
+COEF write while a swap is pending                                      SLVERR, nothing written; the write channel never stalls
+SWAP while the slice is not accumulating                                taken at once
+SWAP after ENABLE was cleared, frames in flight                         taken once the last of them has been written to the planes
+SWAP and a realigning sync                                              the swap is taken at the realigned integration start
+MASK_COMMIT within 4 core cycles of a frame start                       free order: the mask is loaded at that frame start or the next, never inside a frame
+CTRL or INT_LEN written, or SWAP, within 4 core cycles of a frame start free order: taken at that frame start or the next
+writes during a core reset                                              registers are written; COEF completes with SLVERR
+second CORE_RESET while busy                                            ignored
+======================================================================= =====================================================
 
-Only one AXI4-Lite transaction is handled at a time. A read may overtake no
-write, and the responses come in the order in which the requests were accepted.
+Requests are ordered by the cycle in which their first channel is accepted, AW
+or W for a write. Only one AXI4-Lite transaction is handled at a time. A read
+may overtake no write, and the responses come in the order in which the requests
+were accepted.

@@ -261,7 +261,8 @@ V    2 (xi yr - xr yi)
 Each is scaled to 24 bits as ``(value + 512) >>> 10``. The largest scaled value
 is 2\ :sup:`22`, so a 32-bit accumulator takes at least 512 frames of full-scale
 input before it saturates. The accumulators saturate at -2\ :sup:`31` and
-2\ :sup:`31` - 1, and a saturation sets the sticky SATURATION error bit.
+2\ :sup:`31` - 1. A sum that reaches a limit exactly is kept and sets nothing,
+and a sum beyond a limit is held at it and sets the sticky SATURATION error bit.
 
 The first frame of an integration writes its values without reading the old
 ones, so the planes need no clearing. A void frame adds nothing, and a void
@@ -321,7 +322,9 @@ not marked, count not 0             normal
 =================================== =======================================================
 
 After ENABLE is set, and after any reset, the slice drops frames until the first
-frame marked by a sync, so that every integration starts aligned. Clearing
+frame marked by a sync, so that every integration starts aligned. A sync edge
+while the core is in reset is lost. A ``sync_in`` still high when the core leaves
+reset counts as a rising edge in its first cycle (E9 after ``rst_n``). Clearing
 ENABLE in mid-integration discards that integration. Frames that arrive while
 the slice is disabled are accepted at full rate and dropped. The integration
 length is read at each count-0 frame and holds for that integration.
@@ -397,8 +400,7 @@ image_out state                   error bits and counters
 ================================= ====================================================
 
 While CORE_RESET_BUSY is set, coefficient writes complete with SLVERR, and a
-second CMD.CORE_RESET does nothing. A sync pulse that arrives while the core is in
-reset is lost, so after a core reset the slice waits for the next sync.
+second CMD.CORE_RESET does nothing.
 
 Modes
 ~~~~~
@@ -782,6 +784,19 @@ the cells' pins and rails. Synthesis keeps the 16 tie cells and the eight bit
 nets, so no tie is folded into the read multiplexer as a constant, and the
 layout keeps them from repair. The base byte of a metal revision stays 0x22, and
 the next base-layer revision takes a new value.
+
+Core state read by the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In Release 2.2 the register file reads no core register directly. The core
+values that it reads (CORE_RESET_BUSY, the swap and mask acknowledges, the
+ERROR flags, ACTIVE_SET, SYNCED, DUMP_BUSY and the four counters) are copied in
+``ctrl_view`` by core registers that load only on the core edges at which
+ctrl_clk falls. The copies never change at a ctrl edge, so a ctrl register takes
+the same value in the layout, where the ctrl edge arrives after the core edge,
+as in a simulation without delays, where it follows the update of the core
+registers. A read therefore sees the core's state one core cycle later than in
+Releases 1.0 to 2.1 (see the interface specification, section Status latency).
 
 Spare cells
 ~~~~~~~~~~~
