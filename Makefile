@@ -34,6 +34,11 @@ export DESIGN THREADS PLATFORM_DIR NETLIST FLOORPLAN FLOW_SETTINGS
 export BUILD_DIR := $(BUILD)
 export SDC_FILES := $(SDC)
 
+# A release that bounds the reset assertion in its constraints sets this to 1
+ifdef RESET_OUTPUT_BOUND
+export RESET_OUTPUT_BOUND
+endif
+
 .PHONY: flow synth floorplan power scan place check-floorplan check-flow picture clean FORCE
 
 flow: finish check-floorplan check-flow
@@ -333,6 +338,7 @@ HANDOFF_NAME := $(DESIGN)_l2_r2
 HANDOFF_SETTINGS := $(L2S_SETTINGS)
 HANDOFF_CHECKS_WORK := $(L2S)/own_checks
 HANDOFF_SPARES := $(HANDOFF_LAYOUT)/handoff/$(HANDOFF_NAME)_spares.csv
+export RESET_OUTPUT_BOUND := 1
 else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_LAYOUT := $(L2P)
 HANDOFF_SIGNOFF := $(DESIGN)_l2_power

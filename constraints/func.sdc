@@ -16,3 +16,10 @@ source /opt/signoff/sdc.tcl
 source $constraints_dir/ports_stream.sdc
 source $constraints_dir/ports_axil.sdc
 source $constraints_dir/ports_control.sdc
+
+# Bound the reset assertion where the release asks for it
+# Releases 1.0 to 2.1 were laid out and signed off without these bounds, so only a release that sets
+# RESET_OUTPUT_BOUND to 1 reads them.
+if {[info exists ::env(RESET_OUTPUT_BOUND)] && $::env(RESET_OUTPUT_BOUND) eq "1"} {
+  source $constraints_dir/reset_outputs.sdc
+}

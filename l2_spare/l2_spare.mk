@@ -30,8 +30,10 @@ $(L2S_SRC)/done: $(L2S_SRC)/key
 
 # Stages of the revision
 # The floorplan is Release 2.0's, as for Release 2.1. The stage settings are the derivative's, then those of
-# Release 2.1, then the revision's own, and the spare clusters are placed with the power grid.
+# Release 2.1, then the revision's own, and the spare clusters are placed with the power grid. Its constraints
+# bound the reset assertion (RESET_OUTPUT_BOUND).
 L2S_MAKE := $(MAKE) --no-print-directory BUILD=$(L2S) NETLIST=$(L2S)/synth/$(DESIGN).v LANES=2 THREADS=$(L2_THREADS) \
+  RESET_OUTPUT_BOUND=1 \
   SYNTH_SOURCE=$(L2S_SRC) FLOW_SETTINGS=$(L2S_SETTINGS) SETTINGS_INHERITS="$(L2_SETTINGS) $(L2P_SETTINGS)" \
   FLOORPLAN=$(L2_FLOORPLAN) FLOORPLAN_REFERENCE=$(L2P_FLOORPLAN_REFERENCE) CTS_GATES=1 ECO_SCAN=1 SPARES=1 \
   FIGURE=doc/figures/$(DESIGN)_l2_spare_placed.png ROUTED_FIGURE=doc/figures/$(DESIGN)_l2_spare_routed.png \
@@ -51,7 +53,7 @@ $(addprefix l2s-,$(L2_STAGES)): l2s-%: l2s-synth l2p-reference
 .PHONY: l2s-layout l2s-own-checks l2s-grade-reports l2s-grade-excerpts
 # The revision's own checks add the drop-in comparison with Release 2.0 and the spare cells, and judge ctrl_clk
 # insertion and aged setup at the margins that every metal revision must keep.
-L2S_OWN_CHECKS = BUILD=$(L2S) OWN_CHECK_CONFIG=signoff/$(DESIGN)_l2_spare.toml OWN_CHECK_DESIGN=$(L2S_DESIGN) \
+L2S_OWN_CHECKS = BUILD=$(L2S) RESET_OUTPUT_BOUND=1 OWN_CHECK_CONFIG=signoff/$(DESIGN)_l2_spare.toml OWN_CHECK_DESIGN=$(L2S_DESIGN) \
   OWN_CHECKS_WORK=$(L2S)/own_checks OWN_CHECKS="$(OWN_CHECKS) dropin spares" \
   CLOCK_LATENCY_CAPS="--insertion-limit ctrl_clk=440" AGED_SETUP_MARGIN="--setup-margin-ps 5"
 

@@ -35,4 +35,12 @@ set_propagated_clock [all_clocks]
 # Write the constraints with every value resolved
 set sdc_file $handoff_dir/${design}_${mode}_$corner.sdc
 write_sdc -no_timestamp $sdc_file
+
+# Keep the set arcs timed in the written file
+# The written file holds no timer variables, and without this one its reset bounds match no path.
+if {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled} {
+  set stream [open $sdc_file a]
+  puts $stream "set ::sta_preset_clear_arcs_enabled 1"
+  close $stream
+}
 puts "handoff: wrote [file tail $sdc_file]"

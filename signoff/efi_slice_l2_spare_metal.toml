@@ -15,6 +15,8 @@ gds = "build/efi_slice_l2_spare/final/efi_slice.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+# The reset assertion is bounded from this release on
+vars = { RESET_OUTPUT_BOUND = "1" }
 
 [[mode]]
 name = "shift"
