@@ -75,18 +75,15 @@ while {[llength $front]} {
       continue
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set buffers 0
+    set sink_loads 0
     foreach load $loads {
       set load_name [get_full_name $load]
       dict set network $load_name pin
       if {[dict exists $sinks $load_name]} {
+        incr sink_loads
         continue
       }
       set cell [get_cells -of_objects $load]
-      set lib_cell [get_lib_cells -of_objects $cell]
-      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-        incr buffers
-      }
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         dict set network [get_full_name $output] pin
         set output_net [get_nets -quiet -of_objects $output]
@@ -95,7 +92,7 @@ while {[llength $front]} {
         }
       }
     }
-    dict set nets $net_name [list [llength $loads] $buffers]
+    dict set nets $net_name [list [llength $loads] $sink_loads]
   }
   set front $next
 }
@@ -155,9 +152,9 @@ dict for {name kind} $network {
 close $out
 puts "clock_timing: $ports clock ports written"
 
-# Write the clock nets with the number of buffers and inverters that they drive
+# Write the clock nets with the number of register and macro clock pins that they drive
 set out [open $out_dir/clock_nets.tsv w]
-puts $out "net\tloads\tbuffer_loads"
+puts $out "net\tloads\tsink_loads"
 dict for {name counts} $nets {
   puts $out "$name\t[join $counts \t]"
 }

@@ -331,11 +331,12 @@ def main():
     for folder in results.values():
         for row in read_table(folder / "clock_nets.tsv"):
             clock_nets.add(row["net"])
-            if int(row["loads"]) > 0 and row["loads"] == row["buffer_loads"]:
+            if int(row["loads"]) > 0 and int(row["sink_loads"]) == 0:
                 trunk.add(row["net"].replace("\\", ""))
-    say(NAME, f"{len(trunk)} of {len(clock_nets)} clock nets drive only buffers and inverters")
+    say(NAME, f"{len(trunk)} of {len(clock_nets)} clock nets drive only tree cells (buffers, inverters, clock gates "
+        "and the clock mux)")
     if not trunk:
-        return verdict(NAME, ["no clock net drives buffers, so the layout has no clock tree"], "")
+        return verdict(NAME, ["no clock net drives tree cells only, so the layout has no clock tree"], "")
 
     # Measure their wires by layer, and those of the clock ports for the report
     func_pins = read_table(results[("SS", "func")] / "clock_pins.tsv")
@@ -387,7 +388,8 @@ def main():
         slew_lines, slew_faults = slew_section(layout, args.config, wiring, design["dbu"], args.jobs)
         faults += slew_faults
         lines = ["# Clock trunk under the long-life grade",
-                 "# Trunk nets drive only buffers and inverters in func and shift at SS. Lengths are in um by layer,",
+                 "# Trunk nets drive no register or macro clock pin in func and shift at SS, only buffers, inverters,",
+                 "# clock gates and the clock mux. Lengths are in um by layer,",
                  f"# vias left out. A wire or patch off M5 and M6 of up to {args.stack_reach:g} um counts as part of "
                  "a via stack, longer ones are stray.",
                  *provenance(layout),
