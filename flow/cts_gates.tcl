@@ -282,6 +282,29 @@ global_connect
 check_supplies
 estimate_parasitics -placement
 
+# Rule the taps left above the gates as trunk
+# The tree step ruled the nets that reached no register or macro pin, before the gates went in. A tap that now
+# feeds only branch drivers and a macro's gate reaches none either, and without the rule the router may take it
+# off M5 and M6.
+if {[info exists cts_gate_taps_trunk] && $cts_gate_taps_trunk} {
+  lassign [clock_tree_pins] sinks tree
+  set sink_nets [lsort -unique [lmap pin $sinks {get_full_name [get_nets -of_objects $pin]}]]
+  set ruled 0
+  foreach net [sta::find_all_clk_nets] {
+    set name [get_full_name $net]
+    set db_net [$block findNet $name]
+    if {$name in $sink_nets || [llength [get_ports -quiet -of_objects $net]] || $db_net eq "NULL"} {
+      continue
+    }
+    if {[$db_net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr $cts_trunk_rule -net $name
+      puts "cts: $name ruled as trunk"
+      incr ruled
+    }
+  }
+  puts "cts: $ruled more trunk nets under $cts_trunk_rule"
+}
+
 # Report timing and trees
 report_slacks cts $stage_dir/slacks.txt
 set clocks [report_clock_tree $stage_dir/clocks.txt]
