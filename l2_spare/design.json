@@ -61,9 +61,8 @@
       "+test=coef +seed=6",
       "+test=mask +seed=7",
       "+test=saturation",
-      "+test=core_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=crossing +seed=10"
+      "+test=core_reset,crossing +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/specification.rst",
