@@ -273,7 +273,7 @@ OTHER_LANES := $(if $(filter 1,$(LANES)),2,1)
 
 # CI builds Release 2.2, the derivative to integrate, in place of Releases 2.0 and 2.1, whose layouts and
 # equivalence proofs make signoff builds.
-ci: model-check unit-tests function bench-other-lanes l2s-bench layouts equiv early l2s-equiv l2s-early eco1-ci
+ci: model-check unit-tests function l2s-function bench-other-lanes layouts equiv early l2s-equiv l2s-early eco1-ci
 
 # The layouts at L = 1 and of Release 2.2 side by side, each at its own thread count
 layouts:
@@ -296,7 +296,7 @@ unit-tests:
 	$(PYTHON) tests/unit/spares/run.py
 	$(MAKE) -C tests/unit/stokes
 
-# Lock, design description, bench, mutants and coverage in sign-off
+# Lock, design description, bench, mutants and coverage of Release 1.0 in sign-off
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 

@@ -77,6 +77,13 @@ l2s-grade-reports:
 l2s-grade-excerpts:
 	@$(MAKE) --no-print-directory grade-excerpts $(L2S_GRADE) GRADE_PREFIX=grade_l2_spare_
 
+# Lock, design description, bench, mutants and coverage of the revision in sign-off
+.PHONY: l2s-function
+
+l2s-function: $(L2S_SRC)/done
+	signoff run signoff/$(DESIGN)_l2_spare.toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/function_l2_spare
+
 # The revision's patched bench in the two-state simulator, as sign-off runs it
 .PHONY: l2s-bench
 
