@@ -50,6 +50,16 @@ FOUR_STATE_SIM := $(SIM_TOOL) sim --seed 1 -f {files} --top {top}
 # The same command pinned to one simulation thread and two build threads, for the testbench's plusargs sets.
 FOUR_STATE_BENCH_SIM := $(SIM_TOOL) sim --seed 1 --threads 1 --build-threads 2 -f {files} --top {top}
 
+# Timed gate-level bench
+# A routed netlist with the layout's SDF, from unknown register contents. The caller replaces {files} and {top} as
+# above, {delays} with min or max, {scope} with the netlist's instance, {sdf} with the SDF file, {macros} with the
+# modules that are timed at their pins, and {violations} with the timing-check report that the run writes.
+TIMED_BENCH_SIM := $(SIM_TOOL) sim --seed 1 --threads 1 --build-threads 2 -f {files} --top {top} \
+  -sdf {delays}:{scope}={sdf} -sdf_macro {macros} -sdf_port_wires -tchk_report {violations}
+
+# A run's annotation counts and timing-check violations, from its log and report
+TIMED_BENCH_SUMMARY := $(PYTHON) tools/timed_bench_summary.py
+
 .PHONY: bench-four-state
 bench-four-state:
 	$(PYTHON) tests/four_state_bench.py --simulator '$(FOUR_STATE_BENCH_SIM)' --lanes $(LANES) --probe \
