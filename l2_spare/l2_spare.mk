@@ -96,3 +96,27 @@ l2s-bench: $(L2S_SRC)/done
 l2s-four-state: $(L2S_SRC)/done
 	$(PYTHON) tests/four_state_bench.py --simulator '$(FOUR_STATE_BENCH_SIM)' --lanes 2 --probe \
 	  --design $(L2S_DESIGN) --folder $(L2S)/four_state_bench
+
+# The revision's bench on a routed netlist with the layout's delays
+# L2S_SDF_LAYOUT names the layout folder, L2S_SDF_CORNER the corner (SS takes the slow delays, FF the fast ones),
+# L2S_SDF_TESTS the bench's tests and L2S_SDF_PLUSARGS any plusargs for every run. No layout is built here.
+.PHONY: l2s-sdf-bench
+L2S_SDF_LAYOUT ?= $(L2S)
+L2S_SDF_CORNER ?= SS
+L2S_SDF_TESTS ?= crossing,registers,core_reset
+L2S_SDF_PLUSARGS ?=
+L2S_SDF_JOBS ?= 2
+
+l2s-sdf-bench: $(L2S_SRC)/done
+	$(PYTHON) tests/timed_bench.py --layout $(L2S_SDF_LAYOUT) --design $(L2S_DESIGN) --corner $(L2S_SDF_CORNER) \
+	  --tests $(L2S_SDF_TESTS) --plusargs '$(L2S_SDF_PLUSARGS)' --simulator '$(TIMED_BENCH_SIM)' \
+	  --summary '$(TIMED_BENCH_SUMMARY)' --folder $(L2S)/sdf_bench --jobs $(L2S_SDF_JOBS) --threads 4
+
+# The same bench with the SDF on the shell above the netlist, whose instances it does not name
+# Every run must fail its annotation check.
+.PHONY: l2s-sdf-bench-bad-input
+
+l2s-sdf-bench-bad-input: $(L2S_SRC)/done
+	$(PYTHON) tests/timed_bench.py --layout $(L2S_SDF_LAYOUT) --design $(L2S_DESIGN) --corner $(L2S_SDF_CORNER) \
+	  --tests registers --simulator '$(TIMED_BENCH_SIM)' --summary '$(TIMED_BENCH_SUMMARY)' \
+	  --folder $(L2S)/sdf_bench --selftest
