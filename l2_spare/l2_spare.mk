@@ -99,12 +99,13 @@ l2s-four-state: $(L2S_SRC)/done
 
 # The revision's bench on a routed netlist with the layout's delays
 # L2S_SDF_LAYOUT names the layout folder, L2S_SDF_CORNER the corner (SS takes the slow delays, FF the fast ones),
-# L2S_SDF_TESTS the bench's tests and L2S_SDF_PLUSARGS any plusargs for every run. No layout is built here.
+# L2S_SDF_TESTS the bench's tests and L2S_SDF_PLUSARGS the plusargs of every run, by default the reset check one
+# core cycle after rst_n falls, the bound of the constraints. No layout is built here.
 .PHONY: l2s-sdf-bench
 L2S_SDF_LAYOUT ?= $(L2S)
 L2S_SDF_CORNER ?= SS
 L2S_SDF_TESTS ?= crossing,registers,core_reset
-L2S_SDF_PLUSARGS ?=
+L2S_SDF_PLUSARGS ?= +reset_close_ns=0.714
 L2S_SDF_JOBS ?= 2
 
 l2s-sdf-bench: $(L2S_SRC)/done
