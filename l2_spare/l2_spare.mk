@@ -104,7 +104,7 @@ l2s-four-state: $(L2S_SRC)/done
 .PHONY: l2s-sdf-bench
 L2S_SDF_LAYOUT ?= $(L2S)
 L2S_SDF_CORNER ?= SS
-L2S_SDF_TESTS ?= crossing,registers,core_reset
+L2S_SDF_TESTS ?= crossing,registers
 L2S_SDF_PLUSARGS ?= +reset_close_ns=0.714
 L2S_SDF_JOBS ?= 2
 

@@ -111,14 +111,17 @@ def netlist_copy(layout, folder):
 
 
 def select_runs(design, tests):
-    """Return the bench's plusargs sets whose test is named, in the order named."""
+    """Return the bench's plusargs sets that run a named test, in the order named, each once.
+
+    A run may list several tests, as +test=core_reset,crossing does.
+    """
     runs = design["bench"]["plusargs"]
     chosen = []
     for test in tests:
-        found = [run for run in runs if re.search(rf"\+test={re.escape(test)}(\s|$)", run)]
+        found = [run for run in runs if re.search(rf"\+test=([^\s]*,)?{re.escape(test)}(,[^\s]*)?(\s|$)", run)]
         if not found:
             sys.exit(f"timed_bench: FAIL (the bench has no run of test {test}; its runs are {', '.join(runs)})")
-        chosen += found
+        chosen += [run for run in found if run not in chosen]
     return chosen
 
 
