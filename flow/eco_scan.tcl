@@ -119,6 +119,17 @@ repair_design -slew_margin $eco_scan_enable_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
+
+# Buffer the bare ports again
+# Repair after the tree step can rebuild a port's first gate, so that the port drives logic with no buffer
+# between, which sign-off refuses.
+if {[info exists eco_port_buffer]} {
+  set added [buffer_bare_ports $eco_port_buffer]
+  puts "eco: [llength $added] port buffers added: [join $added]"
+  if {[llength $added]} {
+    detailed_placement
+  }
+}
 global_route -end_incremental
 global_connect
 check_placement -verbose

@@ -13,3 +13,8 @@ set eco_setup_margin 14
 # net of 22 leaves over 105 um, where the flow's extraction read 52.7 ps. A tree net over 50 ps there is shared
 # by a second driver.
 set eco_clock_slew_aim 50
+
+# Port buffers
+# On the layout with the register file's copies, repair at the tree stage rebuilt the first gates of
+# m_axis_tready and left the port on an inverter and a NAND. The routed repair buffers any such port again.
+set eco_port_buffer BUFx2_ASAP7_75t_L
