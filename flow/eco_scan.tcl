@@ -115,21 +115,41 @@ foreach name $clock_nets {
   puts "eco: $name shared, [llength $far] of [llength $by_reach] loads on [$copy getName]"
 }
 
+# Buffer the bare inputs again
+# Repair after the tree step can rebuild an input's first gate, so that the port drives logic with no buffer
+# between, which sign-off refuses. The buffer goes in ahead of the repair below, which then times it.
+if {[info exists eco_port_buffer]} {
+  set added 0
+  foreach port [all_inputs -no_clocks] {
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_buffer]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [get_full_name $port]
+      set safe [string map {[ _ ] _} $name]
+      insert_buffer -buffer_cell $eco_port_buffer -net $name -buffer_name ${safe}_port_buffer \
+        -net_name ${safe}_port_net
+      set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+      if {[$port_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$port_net getWire]
+      }
+      lappend rerouted [$port_net getName]
+      puts "eco: $name buffered"
+      incr added
+    }
+  }
+  puts "eco: $added bare inputs buffered"
+  detailed_placement
+}
+
 repair_design -slew_margin $eco_scan_enable_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 
-# Buffer the bare ports again
-# Repair after the tree step can rebuild a port's first gate, so that the port drives logic with no buffer
-# between, which sign-off refuses.
-if {[info exists eco_port_buffer]} {
-  set added [buffer_bare_ports $eco_port_buffer]
-  puts "eco: [llength $added] port buffers added: [join $added]"
-  if {[llength $added]} {
-    detailed_placement
-  }
-}
 global_route -end_incremental
 global_connect
 check_placement -verbose
@@ -159,6 +179,38 @@ set out [open $stage_dir/report.txt w]
 puts $out "router_violations $violations"
 puts $out "antenna_violations $antennas"
 close $out
+
+# Take the logic of the slowest paths to SLVT
+# Sign-off reads the routed layout up to 15 ps slower than the flow on the port paths into image_out. Every logic
+# cell on a path with less than the set slack moves to the SLVT cell of the same footprint, which needs no new
+# wires. Buffers, inverters and flops keep their flavour, so the hold buffers and the scan chains keep their delay.
+if {[info exists eco_slvt_slack]} {
+  estimate_parasitics -global_routing
+  set eco_block [ord::get_db_block]
+  set swapped {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $eco_slvt_slack] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$eco_block findInst [get_full_name $cell]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [$inst getName] in $swapped || ![string match *_ASAP7_75t_L $master] ||
+          [regexp {^(BUF|HB|INV|CKINV|DFF|SDF|DHL|DLL|ICG|TIE)} $master]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        lappend swapped [$inst getName]
+      }
+    }
+  }
+  puts "eco: [llength $swapped] cells on paths under $eco_slvt_slack ps taken to SLVT"
+  report_slacks eco $stage_dir/slacks_slvt.txt
+}
 
 # Save before extraction, which drops the router's patches
 write_stage eco

@@ -3,6 +3,8 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/timing.tcl
 source_settings finish
+# The routed repair's settings may add cell views
+source_settings eco
 set stage_dir $build_dir/final
 
 read_stage_corners eco

@@ -1,6 +1,8 @@
 # Hand-off views at one corner
 
 source [file dirname [file normalize [info script]]]/common.tcl
+# The routed repair's settings may add cell views
+source_settings eco
 set corner $::env(HANDOFF_CORNER)
 set stage_dir $::env(HANDOFF_DIR)
 set name $::env(HANDOFF_NAME)

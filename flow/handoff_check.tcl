@@ -1,6 +1,8 @@
 # Read-back of the hand-off views
 
 source [file dirname [file normalize [info script]]]/common.tcl
+# The routed repair's settings may add cell views
+source_settings eco
 set handoff_dir $::env(HANDOFF_DIR)
 set check_dir $::env(HANDOFF_CHECK_DIR)
 set corner $::env(CHECK_CORNER)

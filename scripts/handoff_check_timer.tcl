@@ -9,6 +9,15 @@ if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $own_kit
   }
 }
+
+# Read the cell views that the routed repair adds
+# A derivative's routed repair settings may take cells to views that its kit settings do not read.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  set own_eco [file normalize $::env(FLOW_SETTINGS)]/eco.tcl
+  if {[file exists $own_eco]} {
+    source $own_eco
+  }
+}
 set design $::env(HANDOFF_NAME)
 set handoff_dir $::env(HANDOFF_DIR)
 set check_dir $::env(HANDOFF_CHECK_DIR)
