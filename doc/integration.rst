@@ -28,11 +28,10 @@ Release 2.2 is a drop-in replacement for Release 2.1. Its die, pins (edge,
 layer, position and order), macros and supply straps with the bump grid are
 those of Releases 2.0 and 2.1, and its mean core_clk arrival stays within 10 ps
 of Release 2.0's, the point that your tree was balanced to. Its layout inside
-the die is new. The layout comes from the release run of commit 7c39057
-(``runs/release_2_2.rst``), with the finishing fix of commit 0d486f7, which
-takes two placement blockages out of its GDS and fills their gaps; the views
-and figures of this section were written from that layout in the working tree
-by ``make handoff HANDOFF_RELEASE=2.2``, ``make handoff-check
+the die is new. The layout is that of commit 1e59037, built with ``make
+l2s-flow`` (final DEF ``b0b24040``, ``runs/crossing_l2_spare.rst``); the views
+and figures of this section were written from it in the working tree by
+``make handoff HANDOFF_RELEASE=2.2``, ``make handoff-check
 HANDOFF_RELEASE=2.2``, the own checks and the sign-off run of
 ``signoff/efi_slice_l2_spare.toml``.
 
@@ -53,7 +52,7 @@ File                                    Changed from Release 2.1
 ======================================= ===============================================
 ``efi_slice_l2_r2.gds``, ``.odb``,      new layout inside the same die and pins, with the spares
 ``.def``
-``efi_slice_l2_r2.v``                   new netlist: REVISION, its 16 tie cells, 1,854 spares
+``efi_slice_l2_r2.v``                   new netlist: REVISION, its 16 tie cells, 1,854 spares, core state copies
 ``efi_slice_l2_r2_{SS,TT,FF}.spef``     new parasitics
 ``efi_slice_l2_r2_{SS,TT,FF}.lib``      new timing arcs
 ``efi_slice_l2_r2.lef``                 Release 2.1's, apart from the cell name
@@ -65,9 +64,9 @@ File                                    Changed from Release 2.1
 ``efi_slice_l2_r2_source.txt``          release 2.2, its cell name, commit and key
 ======================================= ===============================================
 
-The netlist holds SLVT flops, AO and clock-gate cells besides the SLVT buffers
-of Release 2.0, so a flat timing of it also needs the kit's SLVT AO and
-sequential views.
+The netlist holds SLVT flops, AO, OA, simple and clock-gate cells besides the
+SLVT buffers of Release 2.0, so a flat timing of it also needs the kit's SLVT
+AO, OA, simple and sequential views.
 
 REVISION
 ~~~~~~~~
@@ -115,13 +114,13 @@ at least 0.6% (4.2 mV) of the 2% budget to the chip's grid and bumps:
 ======= ========================== ========================== ==========================
 Rail    Release 2.2, inside        Left for the chip          Release 2.1, inside
 ======= ========================== ========================== ==========================
-VDD     6.5 mV (0.93%)                    7.5 mV (1.07%)                  6.6 mV (0.94%)
-VSS     6.3 mV (0.90%)                    7.7 mV (1.10%)                  7.1 mV (1.02%)
+VDD     6.1 mV (0.87%)                    7.9 mV (1.13%)                  6.6 mV (0.94%)
+VSS     6.5 mV (0.93%)                    7.5 mV (1.07%)                  7.1 mV (1.02%)
 ======= ========================== ========================== ==========================
 
-On the bench workload the block draws 180.3 mW over the sign-off window
-(180.0 mW for Release 2.1) and 184.2 mW over the steady window (183.9 mW).
-The spare flops' clock pins and the larger tree take the 0.3 mW.
+On the bench workload the block draws 181.2 mW over the sign-off window
+(180.0 mW for Release 2.1). The steady window was not run on this layout.
+The spare flops, the core state copies and the larger tree take the 1.2 mW.
 The figures rest on the macros' Liberty and the specification's fixed figures,
 and are estimates for the macros as for Release 2.0.
 
@@ -131,17 +130,17 @@ corner:
 ======== ========== ======= ============== =========== ============= ==========
 Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
 ======== ========== ======= ============== =========== ============= ==========
-SS       core_clk   18857   333.0          349.2       374.1         41.0
-SS       ctrl_clk   544     387.9          398.5       405.2         17.4
-TT       core_clk   18857   254.1          266.6       287.7         33.6
-TT       ctrl_clk   544     290.6          299.0       303.2         12.7
-FF       core_clk   18857   210.5          222.3       241.6         31.1
-FF       ctrl_clk   544     237.0          244.5       247.8         10.8
+SS       core_clk   18998   329.0          347.1       368.5         39.5
+SS       ctrl_clk   544     381.0          396.7       402.3         21.3
+TT       core_clk   18998   252.1          265.3       282.6         30.5
+TT       ctrl_clk   544     287.4          298.9       303.1         15.6
+FF       core_clk   18998   209.9          221.2       236.0         26.0
+FF       ctrl_clk   544     236.1          245.4       249.1         13.0
 ======== ========== ======= ============== =========== ============= ==========
 
-Against Release 2.0 the core_clk mean moved by +3.2 ps at SS, +1.0 ps at TT
-and -0.3 ps at FF. A buffer in front of the tree's root holds it there. ctrl_clk
-reaches 405.2 ps at SS, 43 ps earlier than in Release 2.1. The sinks include the
+Against Release 2.0 the core_clk mean moved by +1.1 ps at SS, -0.3 ps at TT
+and -1.4 ps at FF. ctrl_clk reaches 402.3 ps at SS, 46 ps earlier than in
+Release 2.1. The sinks include the
 spare flops (106 on core_clk, 12 on ctrl_clk). The clock port and its pin buffer
 are those of Release 2.0, now with the buffer's input under the pin; the
 driver requirement of the section Release 2.0 holds unchanged.
@@ -149,12 +148,13 @@ driver requirement of the section Release 2.0 holds unchanged.
 Timing
 ~~~~~~
 
-The sign-off timed all three modes at SS, TT and FF: setup met with +11.5 ps
-to spare and hold with +11.5 ps. Aged setup keeps +21.4 ps at SS, and every
+The sign-off timed all three modes at SS, TT and FF: setup met with +15.9 ps
+to spare and hold with +12.4 ps. Aged setup keeps +26.6 ps at SS, and every
 metal revision must keep +5 ps there, with ctrl_clk at most 440 ps. The grade's
 two reports are ``runs/grade_l2_spare_aged_timing.txt`` and
-``runs/grade_l2_spare_clock_trunk.txt``; the second lists four trunk nets with
-wires off M5 and M6, which stay open. Software reads ID 0x4546_0102 as before
+``runs/grade_l2_spare_clock_trunk.txt``; the second counts clock gates as tree
+loads and lists three of 238 trunk nets with wires off M5 and M6, which stay
+open. Software reads ID 0x4546_0102 as before
 and REVISION 0x0000_2200.
 
 Release 2.1
@@ -624,6 +624,14 @@ least two core cycles. The release window leaves the rest of the cycle for the
 short path from the pin to the two reset synchronizers beside it and for their
 recovery time. The handshake outputs of every port fall as soon as ``rst_n``
 falls.
+
+In Release 2.2 the constraints bound the path from ``rst_n`` to each handshake
+output to one core cycle, pin to pin, with the reset synchronizers' set arcs
+timed (``set ::sta_preset_clear_arcs_enabled 1``, which the hand-off SDCs
+carry). The outputs fall at most 454.9 ps after ``rst_n`` at SS and 252.6 ps at
+FF (``m_axis_tvalid``). A neighbour that samples a handshake output within that
+time after ``rst_n`` falls can still see it high. Releases 1.0 to 2.1 have the
+same path with no bound on it, and its length was not measured there.
 
 With E0 the first core edge at which the block samples ``rst_n`` high, the
 block leaves reset in this order:

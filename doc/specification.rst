@@ -873,5 +873,7 @@ aged setup at least +5 ps (own check ``aged_timing``). The causes of Release
 2.1's thin margins and their fixes are in the run record "Margins of Release
 2.1". The divider flop, its inverter, the clock buffer and the clock mux take
 SLVT cells after the tree is built, which takes about 18 ps off ctrl_clk, and
-the routed repair aims 14 ps over zero instead of 8. A buffer in front of the
-core_clk tree's root puts the mean arrival back on Release 2.0's.
+the routed repair aims 14 ps over zero instead of 8. Its last step takes the
+logic cells of every path under 22 ps of the flow's slack at SS to the SLVT cells
+of the same footprint. The tree's leaves drive at most 16 sinks, which keeps the
+core_clk insertion under 380 ps and the mean arrival on Release 2.0's.

@@ -16,7 +16,10 @@ the CLIP fix of ECO 1, the drop and power of Release 2.1, and what a late fix in
 metal alone needs: 124 clusters of spare cells within 10 um of every cell, a
 REVISION register at 0x0028 whose metal byte a metal change sets, and margins
 for such a change (ctrl_clk insertion at most 440 ps, setup and aged setup at
-least +5 ps at SS). It is a drop-in replacement for Release 2.1
+least +5 ps at SS). Its register file reads the core state through copies that
+change only when ctrl_clk falls, so its RTL, its netlist and its layout answer
+alike at every edge, and its constraints bound the reset path to the handshake
+outputs. It is a drop-in replacement for Release 2.1
 (`efi_slice_l2_r1`) and 2.0 (`efi_slice_l2`): the same die, pins and macro
 positions, and a mean clock arrival within 10 ps of Release 2.0's. Releases 1.0
 and 1.1 are the slice with one lane, at half that rate.
@@ -24,50 +27,47 @@ and 1.1 are the slice with one lane, at half that rate.
 <img src="doc/figures/efi_slice_l2_spare_routed.png" width="560" alt="Routed layout of Release 2.2">
 
 The routed layout of Release 2.2, drawn by `scripts/routed_picture.tcl` (the
-script of `make l2s-routed-picture`) from the final DEF of its release run
-(`c104be89`).
+script of `make l2s-routed-picture`) from its final DEF (`b0b24040`).
 
-The figures in the table below come from the release run of Release 2.2
-(`runs/release_2_2.rst`) and the runs that finished it. The release run built a
-clean clone of commit 7c39057 from synthesis to GDS into an empty build folder
-and ran `make signoff` (five layouts, two at a time) with, beside it, the
-hand-off of Release 2.2, its grade reports, the metal trial, the spare check on
-cut copies and the four-state bench. Releases 1.0 to 2.1 signed off again with
-their own checks and byte-for-byte final DEFs. The hand-off read-back of 2.2
-failed on a layer that two placement blockages left in its GDS, and the disk
-then filled up during 2.2's sign-off. Commit 0d486f7 takes the blockages out at
-finishing (the layout differs only by fill in their gaps), and in the working
-tree at that commit the sign-off of Release 2.2 (28 groups, `--record`), its
-own checks, its hand-off with the read-back, its steady-window power and the
-equivalence proofs of Releases 2.0 and 2.1 were run. The figures of Release 2.1
-are those of its own release run.
+The figures in the table below come from the layout of commit 1e59037, built
+from synthesis to GDS with `make l2s-flow` at 7 threads (final DEF `b0b24040`), and
+the runs on it: the whole sign-off of `signoff/efi_slice_l2_spare.toml`
+(`--record`), the own checks (`make l2s-own-checks`), the hand-off with its
+read-back, the metal trial, the grade's reports and the bench on the routed
+netlist with the layout's delays. The causes are in
+`runs/crossing_l2_spare.rst`. Releases 1.0 to 2.1 were not built again; their
+figures are those of the release run of Release 2.2 (`runs/release_2_2.rst`),
+and those of Release 2.1 below those of its own release run.
 
 | Target | Limit | Release 2.2 (`efi_slice_l2_r2`) | Release 2.1 | Source |
 |---|---|---|---|---|
 | Frame period (bench workload) | 512 cycles | 512 cycles | 512 cycles | sign-off `goals`, bench |
 | REVISION at 0x0028 | 0x0000_2200, SLVERR on a write | read and write checked in the bench | SLVERR and 0 | sign-off `bench`, `gatesim` |
-| Die, outline | 346.41 x 173.61 um (goals), 60,700 um2 | 346.41 x 173.61 um, 60,140 um2, 62.9% at the start | the same, 62.8% | sign-off `goals`, own `outline` |
-| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of 346.0 / 265.6 / 222.6 ps | 351 pins in order and 16 macros as 2.0; +3.2 / +1.0 / -0.3 ps at SS / TT / FF | -3.0 / -2.0 / -1.3 ps | own `dropin` |
-| Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 156,018 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
-| Metal change of one revision bit | base layers frozen | 0 cells added, removed, resized or moved; 1 net rerouted | - | sign-off `frozen` (`make l2s-metal-trial`) |
-| ctrl_clk insertion | 440 ps (450 before) | 405.2 ps at SS | 448.2 ps | own `clock_latency` |
-| Setup, every mode, SS and FF | +5 ps at SS (goal) | +11.5 ps | +5.2 ps | sign-off `slack`, `goals` |
-| Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +21.4 ps setup, +11.2 ps hold; unaged hold +12.1 ps | +4.6, +12.3; +13.1 ps | own `aged_timing`, `unaged_hold` |
-| Hold, every mode, SS and FF | 0 | +11.5 ps | +11.6 ps | sign-off `slack` |
-| core_clk insertion / skew | 380 ps / 60 ps | 374.1 ps / 41.0 ps at SS | 364.1 ps / 44.1 ps | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 44.935631 ps (the clock port, SS) | 44.927963 ps | own `clock_slew` |
-| Trunk on M5 and M6 | every trunk net | 184 of 188 nets: OPEN | 204 of 204 | own `clock_trunk`, `signoff/pending` |
-| Static drop inside the block | 1.4% per rail | 0.93% VDD (6.5 mV), 0.90% VSS (6.3 mV) | 0.94% VDD, 1.02% VSS | sign-off `ir` |
-| Power, sign-off window | 182 mW (goal) | 180.3 mW; 184.2 mW over the steady window | 180.0 mW | sign-off `power`, `goals` |
-| Bench, four-state bench | 12 runs | passed at RTL and gate level; four-state 12 of 12 | the same; four-state 12 of 12 since | sign-off `bench`, `gatesim`, `make l2s-four-state` |
-| Mutants, coverage | 85% / 70%, 90% | 29 of 30 / 19 of 20; 98.8% lines, 96.2% branches | 29 of 30 / 19 of 20; 98.8%, 96.2% | sign-off `mutants`, `coverage` |
-| Equivalence to the RTL | proof | equivalent to the patched RTL | equivalent | `make l2s-equiv` in CI, sign-off `equiv` and `rtl` |
-| SLVT share | 25% | 1.3% | 0.9% | own `slvt_share` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups, on the layout of 0d486f7 (working tree); own checks all pass but `clock_trunk` | SIGNOFF PASS, 28 groups | `runs/release_2_2.rst` |
+| Core state read by the registers | the layout's value at every edge | bench run `core_reset,crossing` passes at RTL, four-state and on the routed netlist with SDF at SS; fails on the RTL before the copies | RTL answers OKAY and writes nothing at one edge | sign-off `bench`, `gatesim`, `make l2s-sdf-bench` |
+| `rst_n` to handshake outputs | one core cycle, pin to pin | at most 454.9 ps at SS, 252.6 ps at FF (the timer with the set arcs enabled, on the layout's own extraction) | not bounded | sign-off `slack`, `constraints/reset_outputs.sdc` |
+| Die, outline | 346.41 x 173.61 um (goals), 60,700 um2 | 346.41 x 173.61 um, 60,140 um2, 63.4% at the start | the same, 62.8% | sign-off `goals`, own `outline` |
+| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of 346.0 / 265.6 / 222.6 ps | 351 pins in order and 16 macros as 2.0; +1.1 / -0.3 / -1.4 ps at SS / TT / FF | -3.0 / -2.0 / -1.3 ps | own `dropin` |
+| Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 158,607 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
+| Metal change of one revision bit | base layers frozen | 0 cells added, removed, resized or moved; 1 net rerouted (7 of 7 frozen items) | - | sign-off `frozen` (`make l2s-metal-trial`) |
+| ctrl_clk insertion | 440 ps (450 before) | 402.3 ps at SS | 448.2 ps | own `clock_latency` |
+| Setup, every mode, SS and FF | +5 ps at SS (goal) | +15.9 ps | +5.2 ps | sign-off `slack`, `goals` |
+| Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +26.6 ps setup, +12.2 ps hold; unaged hold +13.9 ps | +4.6, +12.3; +13.1 ps | own `aged_timing`, `unaged_hold` |
+| Hold, every mode, SS and FF | 0 | +12.4 ps | +11.6 ps | sign-off `slack` |
+| core_clk insertion / skew | 380 ps / 60 ps | 368.5 ps / 39.5 ps at SS | 364.1 ps / 44.1 ps | own `clock_latency` |
+| Clock slew at every tree pin | 45 ps | 44.900452 ps (the clock port, SS) | 44.927963 ps | own `clock_slew` |
+| Trunk on M5 and M6 | every trunk net, clock gates counted as tree loads | 235 of 238 nets: OPEN | 204 of 204 (buffer and inverter loads only) | own `clock_trunk`, `signoff/pending` |
+| Static drop inside the block | 1.4% per rail | 0.87% VDD (6.1 mV), 0.93% VSS (6.5 mV) | 0.94% VDD, 1.02% VSS | sign-off `ir` |
+| Power, sign-off window | 182 mW (goal) | 181.2 mW; the steady window was not run on this layout | 180.0 mW | sign-off `power`, `goals` |
+| Bench, four-state bench | 12 runs | passed at RTL and gate level; four-state 12 of 12 (`make l2s-four-state`) | the same; four-state 12 of 12 since | sign-off `bench`, `gatesim`, `make l2s-four-state` |
+| Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 19 of 20; 98.8% lines, 96.3% branches | 29 of 30 / 19 of 20; 98.8%, 96.2% | sign-off `mutants`, `coverage` |
+| Equivalence to the RTL | proof | equivalent to the patched RTL (sign-off `equiv` and `rtl`) | equivalent | `make l2s-equiv` in CI, sign-off `equiv` and `rtl` |
+| SLVT share | 25% | 1.8% | 0.9% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; own checks all pass but `clock_trunk` | SIGNOFF PASS, 28 groups | `runs/crossing_l2_spare.rst` |
 
-The layouts and their causes are in `runs/spares_l2.rst` and the margins of
-Release 2.1 in `runs/margins_l2_power.rst`, the grade's two reports of Release
-2.2 in `runs/grade_l2_spare_aged_timing.txt` and
+The layouts and their causes are in `runs/crossing_l2_spare.rst` and
+`runs/spares_l2.rst`, the margins of Release 2.1 in
+`runs/margins_l2_power.rst`, the grade's two reports of Release 2.2 in
+`runs/grade_l2_spare_aged_timing.txt` and
 `runs/grade_l2_spare_clock_trunk.txt`, and its integration notes in the
 section Release 2.2 of `doc/integration.rst`.
 
@@ -242,10 +242,12 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off, and the release run of Release
 2.2 signed them off again (SIGNOFF PASS with every own check passing, final
-DEFs byte for byte those of Release 2.1's release run). Release 2.2 gave SIGNOFF
-PASS (28 groups) and passes every own check but `clock_trunk`, so it is not
-signed off: the trunk miss stands in `signoff/pending`, and its sign-off ran in
-the working tree, not in a finished clean release run.
+DEFs byte for byte those of Release 2.1's release run). Release 2.2, with the
+register file's copies of the core state and the reset bound, gave SIGNOFF PASS
+(28 groups) on the layout of commit 1e59037 and passes every own check but
+`clock_trunk`, so it is not signed off: the trunk miss stands in
+`signoff/pending`, and its sign-off ran in the working tree, not in a clean
+release run.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
@@ -254,33 +256,68 @@ self-checking bench with mutants and coverage; constraints for the `func`,
 GDS with scan, clock tree, trunk routing, routing, routed repair and the
 hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
 and frozen targets; the derivative at L = 2 (Release 2.0); its drop and power
-recovery (Release 2.1), now with its row-end feeds found from the floorplan and
-its four-state bench run; Release 2.2 with REVISION, the spare clusters and
-their own check, the margins for a metal change (ctrl_clk insertion 405.2 ps,
-aged setup +21.4 ps at SS), the drop-in arrival of Release 2.0, the metal
-trial on its release layout and its hand-off views with the spare list; the
-equivalence proofs of the final netlists (Releases 1.0, 1.1 and 2.2 in CI, 2.0
-and 2.1 in `make signoff`); the read-back of every hand-off GDS.
+recovery (Release 2.1); Release 2.2 with REVISION, the spare clusters and
+their own check, the margins for a metal change (ctrl_clk insertion 402.3 ps,
+aged setup +26.6 ps at SS), the drop-in arrival of Release 2.0, the core state
+read through copies that change only when ctrl_clk falls (checked by the bench
+at RTL, in the four-state simulator and on the routed netlist with the
+layout's delays), the bound on `rst_n` to the handshake outputs, the metal
+trial and its hand-off views with the spare list; the equivalence proofs of
+the final netlists (Releases 1.0, 1.1 and 2.2 in CI, 2.0 and 2.1 in
+`make signoff`); the read-back of every hand-off GDS.
 
 Open:
 
-- Release 2.2's trunk: 184 of its 188 trunk nets keep to M5 and M6; four have
-  wires on other layers, the longest 15.8 um on M7 (`signoff/pending`,
-  `runs/spares_l2.rst`). Three attempts at a fix broke the clock slew or the
-  core_clk insertion.
-- Release 2.2's layout at 0d486f7, which takes the placement blockages out of
-  its GDS, differs from the release run's only in fill. Its hand-off and
-  read-back passed; its sign-off, own checks and release bars were not run again
-  in a release run, and the release bars of Release 2.2 were not run at all in
-  this session.
+- Release 2.2's trunk: with clock gates counted as tree loads, 235 of its 238
+  trunk nets keep to M5 and M6; three have wires on other layers, the longest
+  14.1 um on M7 on the shared copy of one tree net (`signoff/pending`,
+  `runs/crossing_l2_spare.rst`). Earlier attempts at a fix broke the clock slew
+  or the core_clk insertion (`runs/spares_l2.rst`).
+- Release 2.2's layout of 1e59037 was built and judged in the working tree,
+  not in a clean release run of `make signoff`, and its release bars
+  (`--release`) were not run, since the trunk row is still pending.
 
 Known weaknesses, not sign-off items:
 
+- In Releases 1.0 to 2.1 the register file reads the core's registers
+  directly, so a zero-delay simulation of their RTL or netlist lets a ctrl edge
+  take a core register's value from after the same core edge, where their
+  layouts take the value from before it. A COEF write at the ctrl edge at which
+  CORE_RESET_BUSY falls is then answered OKAY and not written in simulation,
+  while the chip answers SLVERR, and a STATUS read there can differ between
+  simulators. Release 2.2 reads copies that change only when ctrl_clk falls
+  (specification, section Core state read by the registers), and its bench run
+  `crossing` checks every core cycle around the end of a core reset.
+- Releases 1.0 to 2.1 have no bound on the path from `rst_n` through the reset
+  synchronizers' set arcs to the handshake outputs, and their timing sessions
+  leave those arcs untimed, so no check sees how late a handshake output falls
+  after `rst_n`. Release 2.2 bounds it to one core cycle, pin to pin
+  (`constraints/reset_outputs.sdc`, integration notes, section Reset).
+- The trunk figures of Releases 2.0 and 2.1 (205 of 205 and 204 of 204) were
+  taken when the own check counted only nets that drive buffers and inverters;
+  a net that also drives a clock gate was left out. They were not measured
+  again under the check's present rule.
 - Release 2.1's ctrl_clk insertion reads 448.2 ps at SS against its 450 ps
   limit (`runs/margins_l2_power.rst`); Release 2.2 reads 405.2 ps.
-- Release 2.2's core_clk insertion is 374.1 ps at SS against 380 ps, because a
-  buffer in front of the tree's root puts its mean arrival back on Release
-  2.0's; without it the layout was 12.3 ps early.
+- Release 2.2's tree depends on its leaf limit: with the register file's
+  copies the tree builder drove up to 40 sinks a leaf and read 380.1 ps of
+  core_clk insertion against 380; leaves of at most 16 read 368.5 ps, and 20
+  put the mean arrival 13.1 ps early (`runs/crossing_l2_spare.rst`).
+- Release 2.2 meets its +5 ps setup goal at SS by an ECO step that takes the
+  logic of the paths under 22 ps of the flow's slack to SLVT cells (299 cells);
+  the flow read those paths 12 to 15 ps faster than sign-off.
+- One mutant of Release 2.2 survives in `ctrl_view` (bit 22 of the DROP_COUNT
+  copy stuck at 0): the bench would need over four million dropped frames to
+  set that bit, so no bench run can tell it apart. Another survives in
+  `stokes`, as before.
+- Synthesis still warns that the divider clocks a block that reads registers
+  changing at the same edge (`tools/README.rst`), because it
+  cannot see that the copies load only when ctrl_clk falls. The bench on the
+  routed netlist with the layout's delays answers as the RTL does.
+- The bench on the routed netlist with the layout's delays uses the macros'
+  typical views at both corners, and the simulator leaves 5 wire delays into
+  output ports unapplied (at most 8.1 ps each); it reports timing-check
+  violations but does not make registers unknown on them.
 - Release 2.2's spare flops and gates are in the scan chains and on the tree,
   but no bench drives a fix through them. A spare flop (`SDFHx1`) has only an
   inverted output and no reset.
@@ -416,7 +453,9 @@ Every check runs from a clean checkout with the installed tools:
 
 runs the model checks, the unit tests (the GDS read-back and the hand-off
 judge among them, each with bad inputs), the sign-off command's lock, design,
-bench, mutant and coverage checks, the bench at the other size, the layout flow
+bench, mutant and coverage checks twice, on `signoff/efi_slice.toml` (Release
+1.0, `make function`) and on `signoff/efi_slice_l2_spare.toml` (Release 2.2,
+`make l2s-function`), the bench at the other size, the layout flow
 through detailed routing with its router and slack checks, the equivalence
 proof of the final netlist and the sign-off command's early check on the placed
 layout, and then ECO 1 on the layout that it has just built: the ECO stages
@@ -428,8 +467,7 @@ release to integrate, is built through detailed routing beside the layout of
 Release 1.0, at 7 threads against 8, after the synthesis and floorplan of
 Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout, the
-equivalence proof of its final netlist against its patched RTL, and its patched
-bench (`make l2s-bench`), which checks REVISION. The layouts and proofs of
+equivalence proof of its final netlist against its patched RTL. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
 need and calls `make ci`. A clean clone of commit 039a878 passed `.ci/run` with an empty home folder in
 23.4 minutes (1,405 s) on an otherwise idle machine. A clean clone of commit 606c31b passed `.ci/run` with
