@@ -54,8 +54,9 @@ delays in SDF, with every cell of the netlist annotated (160,319 cells, every
 cell delay and timing check; 5 of 341,563 wire delays into output ports left
 unapplied by the simulator, at most 8.1 ps each). On the final layout (DEF
 b0b24040) the run ``core_reset,crossing`` and the run ``registers`` passed at SS
-(the run at FF is recorded below). The crossing sweep switched from SLVERR to OKAY between offsets -3
-and -2, as at RTL. A first run on the layout before the routed ECO (DEF
+and at FF (at FF up to 7.7 ps of wire delay left unapplied). At both corners
+the crossing sweep switched from SLVERR to OKAY between offsets -3 and -2, as at
+RTL. A first run on the layout before the routed ECO (DEF
 92a1de36) passed at SS too. The bench's reset check waits one core cycle
 after ``rst_n`` there (``+reset_close_ns=0.714``), the bound of the constraints,
 since the layout's handshake outputs fall up to 455 ps after ``rst_n``.

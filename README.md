@@ -43,7 +43,7 @@ and those of Release 2.1 below those of its own release run.
 |---|---|---|---|---|
 | Frame period (bench workload) | 512 cycles | 512 cycles | 512 cycles | sign-off `goals`, bench |
 | REVISION at 0x0028 | 0x0000_2200, SLVERR on a write | read and write checked in the bench | SLVERR and 0 | sign-off `bench`, `gatesim` |
-| Core state read by the registers | the layout's value at every edge | bench run `core_reset,crossing` passes at RTL, four-state and on the routed netlist with SDF at SS; fails on the RTL before the copies | RTL answers OKAY and writes nothing at one edge | sign-off `bench`, `gatesim`, `make l2s-sdf-bench` |
+| Core state read by the registers | the layout's value at every edge | bench run `core_reset,crossing` passes at RTL, four-state and on the routed netlist with SDF at SS and FF; fails on the RTL before the copies | RTL answers OKAY and writes nothing at one edge | sign-off `bench`, `gatesim`, `make l2s-sdf-bench` |
 | `rst_n` to handshake outputs | one core cycle, pin to pin | at most 454.9 ps at SS, 252.6 ps at FF (the timer with the set arcs enabled, on the layout's own extraction) | not bounded | sign-off `slack`, `constraints/reset_outputs.sdc` |
 | Die, outline | 346.41 x 173.61 um (goals), 60,700 um2 | 346.41 x 173.61 um, 60,140 um2, 63.4% at the start | the same, 62.8% | sign-off `goals`, own `outline` |
 | Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of 346.0 / 265.6 / 222.6 ps | 351 pins in order and 16 macros as 2.0; +1.1 / -0.3 / -1.4 ps at SS / TT / FF | -3.0 / -2.0 / -1.3 ps | own `dropin` |
