@@ -84,3 +84,4 @@ ci,ci-clean-606c31b,ci,,,,,,,,clean clone of 606c31b: .ci/run with an empty HOME
 signoff,release-2-2,signoff,0.0115,0,0.0115,,0,60140,157872,release run of Release 2.2 on a clean clone of 7c39057: layouts two at a time in 19 min; 1.0 1.1 2.0 2.1 SIGNOFF PASS with own checks PASS and DEFs byte for byte; 2.2 hand-off read-back failed on blockage layer 31/0 and its sign-off stopped on a full disk after 126 min; finished in the working tree at 0d486f7: efi_slice_l2_spare SIGNOFF PASS 28 groups 180.28 mW (184.17 steady) drop 6.49/6.32 mV; own checks pass but clock_trunk (184 of 188); l2-equiv and l2p-equiv EQUIVALENT; hand-off and read-back PASS
 ci,ci-clean-039a878,ci,,,,,,,,clean clone of 039a878: .ci/run with an empty HOME passed in 1405 s on an idle machine
 signoff,release-2-2-crossing,signoff,0.0159,0,0.0124,,0,60140,160461,"Release 2.2 with the register file's core state copies, the reset bound, taps above macro gates ruled as trunk, leaves of 16, bare inputs buffered and SLVT logic on paths under 22 ps after routing; layout of 1e59037 in the working tree (DEF b0b24040): efi_slice_l2_spare SIGNOFF PASS 28 groups 181.25 mW drop 6.09/6.53 mV; own checks pass but clock_trunk (235 of 238); hand-off and read-back PASS; four-state 12 of 12; timed bench crossing and registers pass at SS"
+ci,ci-clean-1e59037,ci,,,,,,,,"clean clone of 1e59037: .ci/run with an empty HOME passed in 2164 s beside the own checks, hand-off, metal trial and timed bench of Release 2.2; builds Release 1.0 and 2.2; l2s-function 4 groups passed; Release 2.2 final DEF b0b24040 byte for byte"

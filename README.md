@@ -469,7 +469,10 @@ Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout, the
 equivalence proof of its final netlist against its patched RTL. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
-need and calls `make ci`. A clean clone of commit 039a878 passed `.ci/run` with an empty home folder in
+need and calls `make ci`. A clean clone of commit 1e59037 passed `.ci/run` with an empty home folder in
+36.1 minutes (2,164 s) beside the own checks, hand-off, metal trial and timed bench of Release 2.2, and its
+final DEF of Release 2.2 was byte for byte the one judged above (`b0b24040`); the commits after it change
+documents and run records. A clean clone of commit 039a878 passed in
 23.4 minutes (1,405 s) on an otherwise idle machine. A clean clone of commit 606c31b passed `.ci/run` with
 an empty home folder in 45.1 minutes (2,708 s) beside the release run of
 Release 2.2 and two layout runs in the working tree, with final DEFs of
