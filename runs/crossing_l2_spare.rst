@@ -165,7 +165,7 @@ The views are now read from the routed repair on, so the stages before it are
 byte for byte those of the kept layout (route DEF 13edb352).
 
 The final layout of commit 1e59037 (DEF b0b24040) gave SIGNOFF PASS with 28
-groups (``--record``): setup +15.9 ps and hold +12.4 ps, 181.2 mW, drop 0.87%
+groups (``--record``, excerpt in ``runs/signoff_l2_spare_crossing.txt``): setup +15.9 ps and hold +12.4 ps, 181.2 mW, drop 0.87%
 on VDD and 0.93% on VSS, 160,461 instances, mutants 28 of 30 and 19 of 20,
 coverage 98.8% of lines and 96.3% of branches. Its own checks all pass but
 ``clock_trunk``:

@@ -85,3 +85,10 @@ signoff,release-2-2,signoff,0.0115,0,0.0115,,0,60140,157872,release run of Relea
 ci,ci-clean-039a878,ci,,,,,,,,clean clone of 039a878: .ci/run with an empty HOME passed in 1405 s on an idle machine
 signoff,release-2-2-crossing,signoff,0.0159,0,0.0124,,0,60140,160461,"Release 2.2 with the register file's core state copies, the reset bound, taps above macro gates ruled as trunk, leaves of 16, bare inputs buffered and SLVT logic on paths under 22 ps after routing; layout of 1e59037 in the working tree (DEF b0b24040): efi_slice_l2_spare SIGNOFF PASS 28 groups 181.25 mW drop 6.09/6.53 mV; own checks pass but clock_trunk (235 of 238); hand-off and read-back PASS; four-state 12 of 12; timed bench crossing and registers pass at SS"
 ci,ci-clean-1e59037,ci,,,,,,,,"clean clone of 1e59037: .ci/run with an empty HOME passed in 2164 s beside the own checks, hand-off, metal trial and timed bench of Release 2.2; builds Release 1.0 and 2.2; l2s-function 4 groups passed; Release 2.2 final DEF b0b24040 byte for byte"
+layout,l2s-copies-fanout40,final,,,,,0,60140,,"Release 2.2 with the register file copies, reset bound and taps ruled as trunk (working tree before 7fd91d2): tree of 761 buffers with leaves up to 40 sinks; own checks: core_clk insertion 380.1 ps over 380, skew 47.1 ps, one trunk pin 51.6 ps; trunk 210 of 210; rejected"
+cts,l2s-copies-no-reset-bound,cts,,,,,,,,"the same placement without the reset bound, tree stage only: 791 buffers, leaves up to 40; the netlist, not the constraints, changed the tree"
+cts,l2s-copies-fanout14,cts,,,,,,,,"leaves of at most 14, tree stage only: 1929 buffers, core_clk 361.0 ps / skew 18.8 ps at the tree stage"
+layout,l2s-copies-fanout20,final,,,,,0,60140,,"leaves of at most 20, no root delay buffer: core_clk 356.2 / 42.1 ps, slew 44.81 ps, mean arrival -13.1 ps at SS against Release 2.0; dropin FAIL; rejected"
+layout,l2s-copies-fanout16,final,0.0019,0,0.0124,,0,60140,,"leaves of at most 16, no root delay buffer (DEF 92a1de36): core_clk 368.5 / 39.5 ps, dropin +1.1/-0.3/-1.4 ps; sign-off FAIL: setup +1.9 ps (goal 5, m_axis_tready into image_out) and m_axis_tready without port buffer; timed bench at SS passed"
+layout,l2s-eco-margin24,final,-0.0091,,,,0,60140,,"routed repair to 24 ps and a port buffer on bare inputs: flow +6.4 ps, sign-off slack only -9.1 ps; rejected"
+layout,l2s-slvt-views-all-stages,final,,,,,0,60140,,"SLVT simple and OA views read in every stage: flow changed from the floorplan on, core_clk insertion 389.5 ps; rejected"

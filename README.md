@@ -64,8 +64,8 @@ and those of Release 2.1 below those of its own release run.
 | SLVT share | 25% | 1.8% | 0.9% | own `slvt_share` |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; own checks all pass but `clock_trunk` | SIGNOFF PASS, 28 groups | `runs/crossing_l2_spare.rst` |
 
-The layouts and their causes are in `runs/crossing_l2_spare.rst` and
-`runs/spares_l2.rst`, the margins of Release 2.1 in
+The layouts and their causes are in `runs/crossing_l2_spare.rst` (sign-off
+excerpt `runs/signoff_l2_spare_crossing.txt`) and `runs/spares_l2.rst`, the margins of Release 2.1 in
 `runs/margins_l2_power.rst`, the grade's two reports of Release 2.2 in
 `runs/grade_l2_spare_aged_timing.txt` and
 `runs/grade_l2_spare_clock_trunk.txt`, and its integration notes in the
