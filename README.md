@@ -166,15 +166,17 @@ Release 2.0 of `doc/integration.rst`.
 
 | Release | Commit | Cell | Layout | Signed off |
 |---|---|---|---|---|
-| 2.2 | 7c39057, with the finishing fix of 0d486f7 | `efi_slice_l2_r2` | 2.1 with spare cells and the metal revision, on 2.0's floorplan, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS of `signoff/efi_slice_l2_spare.toml` on the layout of 0d486f7 and every own check but `clock_trunk` (open); the release run of 7c39057 ended on a full disk before its sign-off of 2.2 |
+| 2.2 | 1e59037 | `efi_slice_l2_r2` | 2.1 with spare cells, the metal revision and the register file's copies of the core state, on 2.0's floorplan, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS (28 groups) of `signoff/efi_slice_l2_spare.toml` on the layout of 1e59037 in the working tree, not in a clean release run, and every own check but `clock_trunk` passed; not signed off while `clock_trunk` is open |
 | 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed |
 | 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed |
 | 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
 | 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
 
 Release 2.2 is built from the source of Release 2.1 with one more RTL patch,
-REVISION and its tie cells, and one bench patch (`l2_spare/`, specification,
-section Spare cells and metal revision), on the floorplan of Release 2.0, with
+which holds REVISION and its tie cells and the copies of the core state that the
+register file reads (`ctrl_view`; specification, section Core state read by the
+registers), and one bench patch (`l2_spare/`, specification, section Spare cells
+and metal revision), on the floorplan of Release 2.0, with
 its own stage settings in `flow/settings/l2_spare`, read after those of Release
 2.1, the spare clusters placed with the power grid. The first stage of a metal
 change of it is `metal/revision.tcl` (`make l2s-metal-revision`,
@@ -298,7 +300,7 @@ Known weaknesses, not sign-off items:
   a net that also drives a clock gate was left out. They were not measured
   again under the check's present rule.
 - Release 2.1's ctrl_clk insertion reads 448.2 ps at SS against its 450 ps
-  limit (`runs/margins_l2_power.rst`); Release 2.2 reads 405.2 ps.
+  limit (`runs/margins_l2_power.rst`); Release 2.2 reads 402.3 ps.
 - Release 2.2's tree depends on its leaf limit: with the register file's
   copies the tree builder drove up to 40 sinks a leaf and read 380.1 ps of
   core_clk insertion against 380; leaves of at most 16 read 368.5 ps, and 20
@@ -346,7 +348,7 @@ Known weaknesses, not sign-off items:
 - The steady power window ends at a fixed 18,576 ns, taken from the bench's
   workload of 28 frames; a change of the workload needs a new end.
 - Release 2.1's aged setup slack is +4.6 ps at SS in func, against +13.3 ps for
-  Release 2.0; Release 2.2 keeps +21.4 ps.
+  Release 2.0; Release 2.2 keeps +26.6 ps.
 - The flow's extraction reads Release 2.2's clock nets about 15% above the own
   checks' (52.7 against 45.2 ps on one pin), so the flow's own clock reports
   list pins over 45 ps that the checks do not.
@@ -507,7 +509,7 @@ Required tools:
 | `eco/` | ECO 1: RTL and bench patches, design description, layout stages, make include |
 | `l2/` | Release 2.0, the derivative at L = 2: make include and design description |
 | `l2_power/` | Release 2.1: the macro clock gate and bench patches, make include and design description |
-| `l2_spare/` | Release 2.2: the REVISION and bench patches, make include and design description |
+| `l2_spare/` | Release 2.2: the RTL patch (REVISION, its tie cells, and `ctrl_view`, the core state's copies that the register file reads) and the bench patch, make include and design description |
 | `metal/` | the metal change of Release 2.2: its first stage, which sets the revision bits, and make include |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/` | vectors (`tests/cases/`), unit tests, bench runners |
