@@ -92,3 +92,4 @@ layout,l2s-copies-fanout20,final,,,,,0,60140,,"leaves of at most 20, no root del
 layout,l2s-copies-fanout16,final,0.0019,0,0.0124,,0,60140,,"leaves of at most 16, no root delay buffer (DEF 92a1de36): core_clk 368.5 / 39.5 ps, dropin +1.1/-0.3/-1.4 ps; sign-off FAIL: setup +1.9 ps (goal 5, m_axis_tready into image_out) and m_axis_tready without port buffer; timed bench at SS passed"
 layout,l2s-eco-margin24,final,-0.0091,,,,0,60140,,"routed repair to 24 ps and a port buffer on bare inputs: flow +6.4 ps, sign-off slack only -9.1 ps; rejected"
 layout,l2s-slvt-views-all-stages,final,,,,,0,60140,,"SLVT simple and OA views read in every stage: flow changed from the floorplan on, core_clk insertion 389.5 ps; rejected"
+ci,ci-clean-1e6b037,ci,,,,,,,,"clean clone of 1e6b037: .ci/run with an empty HOME (the machine's other variables kept) passed in 2308 s on an otherwise idle machine; builds Release 1.0 and 2.2; Release 2.2 final DEF b0b24040 byte for byte; a first try with only the system paths stopped in pip (fixed in 1e6b037), a second with no kit variables could not find the kit"

@@ -471,7 +471,7 @@ Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout, the
 equivalence proof of its final netlist against its patched RTL. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
-need and calls `make ci`. A clean clone of commit 1e59037 passed `.ci/run` with an empty home folder in
+need and calls `make ci`. A clean clone of commit 1e6b037 passed `.ci/run` with an empty home folder in 38.5 minutes (2,308 s) on an otherwise idle machine, with Release 2.2's final DEF byte for byte `b0b24040`; the commits after it change the README and run records. A clean clone of commit 1e59037 passed in
 36.1 minutes (2,164 s) beside the own checks, hand-off, metal trial and timed bench of Release 2.2, and its
 final DEF of Release 2.2 was byte for byte the one judged above (`b0b24040`); the commits after it change
 documents and run records. A clean clone of commit 039a878 passed in
