@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Clock slew at every pin of the tree"""
+"""Clock slew at every pin of the tree
+
+The wires are extracted with the kit's via resistance, as the sign-off extracts them: without it, the own
+extraction read clock pins up to 13% under the sign-off's, and passed pins that were over the limit there."""
 
 import argparse
 import sys
@@ -21,9 +24,9 @@ def main():
     layout = args.layout or latest_def()
     if layout is None:
         return verdict(NAME, ["no layout found"], "")
-    say(NAME, f"slew at every clock tree pin of {layout}, limit {LIMIT_PS:.0f} ps")
+    say(NAME, f"slew at every clock tree pin of {layout}, limit {LIMIT_PS:.0f} ps, wires with via resistance")
     runs = [(corner, mode) for corner in CORNERS for mode in MODES]
-    results = sessions(NAME, layout, runs, args.jobs)
+    results = sessions(NAME, layout, runs, args.jobs, vias=True)
 
     faults = []
     pins = 0

@@ -275,8 +275,8 @@ def slew_section(layout, config, wiring, dbu, jobs):
 
     # Time every corner and mode that clock_slew judges
     runs = [(corner, mode) for corner in CORNERS for mode in MODES]
-    say(NAME, f"clock pin slews of {layout} in {len(runs)} corners and modes")
-    results = sessions(NAME, layout, runs, jobs)
+    say(NAME, f"clock pin slews of {layout} in {len(runs)} corners and modes, wires with via resistance")
+    results = sessions(NAME, layout, runs, jobs, vias=True)
     table, table_faults, over = worst_slew_table(results, limit)
     breakdown, breakdown_faults = port_breakdown(results[("SS", "func")], wiring, dbu, limits, limit)
     faults += table_faults + breakdown_faults
@@ -285,7 +285,8 @@ def slew_section(layout, config, wiring, dbu, jobs):
         result = "FAIL: figures missing or at odds, as listed below"
     else:
         result = f"{'FAIL' if over else 'PASS'}: {over} of {len(runs)} corners and modes over {limit:g} ps"
-    return ["# Worst clock pin slew in each corner and mode, nominal without derates, in ps. The margin is",
+    return ["# Worst clock pin slew in each corner and mode, nominal without derates, in ps, on wires extracted",
+            "# with the kit's via resistance. The margin is",
             f"# the limit less the slew, and the limit is from {shown(limit_file) if limit_file else 'no file'}.",
             *table,
             "",
