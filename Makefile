@@ -167,6 +167,35 @@ $(BUILD)/global_route/key: $(BUILD)/cts/key $(FLOW_LATE) flow/global_route.tcl f
 $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/key | $(BUILD)/cts/$(DESIGN).odb
 	$(call run_stage,global_route)
 
+# Clock slew on the routed wires
+# CLOCK_SLEW=1 puts the stage between routing and the routed repair. Each round runs in a session of its own,
+# while the last one asks for another.
+CLOCK_SLEW ?=
+ECO_SOURCE := $(if $(CLOCK_SLEW),clock_slew,route)
+export ECO_SOURCE
+
+.PHONY: clock-slew
+clock-slew: $(BUILD)/clock_slew/$(DESIGN).odb
+
+$(BUILD)/clock_slew/key: $(BUILD)/route/key $(FLOW_LATE) flow/clock_slew.tcl flow/clock_slew_pins.py \
+    scripts/timing_runs.py scripts/checks_common.py scripts/extract_parasitics.tcl scripts/clock_timing.tcl \
+    scripts/read_layout.tcl $(SDC_INPUTS) flow/settings/cts.tcl \
+    flow/settings/route.tcl flow/settings/eco.tcl $(call own_settings,cts route eco) FORCE
+	$(update_key)
+
+$(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/clock_slew/key | $(BUILD)/route/$(DESIGN).odb
+	rm -rf $(addprefix $(BUILD)/clock_slew/,rounds timing slacks.txt clocks.txt)
+	for round in 1 2 3 4 5 6; do \
+	  layout=$(BUILD)/$$(if [ $$round = 1 ]; then echo route; else echo clock_slew; fi)/$(DESIGN).def; \
+	  OWN_CHECKS_WORK=$(BUILD)/clock_slew/timing PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/clock_slew_pins.py \
+	    --def $$layout --out $(BUILD)/clock_slew/rounds/pins_$$round.txt; \
+	  ECO_CLOCK_ROUND=$$round $(LAYOUT_TOOL) -no_init -exit -threads $(THREADS) flow/clock_slew.tcl 2>&1 \
+	    | tee $(BUILD)/clock_slew/clock_slew_$$round.log; \
+	  test -f $(BUILD)/clock_slew/rounds/round_$$round.txt \
+	    || { echo "clock_slew: round $$round wrote no outcome"; exit 1; }; \
+	  grep -qx 'again 1' $(BUILD)/clock_slew/rounds/round_$$round.txt || break; \
+	done
+
 # Routed repair
 eco: $(BUILD)/eco/$(DESIGN).odb
 
@@ -174,11 +203,11 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 ECO_SCAN ?=
 ECO_SCAN_SCRIPT := $(if $(ECO_SCAN),flow/eco_scan.tcl)
 
-$(BUILD)/eco/key: $(BUILD)/route/key $(FLOW_LATE) flow/eco.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+$(BUILD)/eco/key: $(BUILD)/$(ECO_SOURCE)/key $(FLOW_LATE) flow/eco.tcl flow/settings/cts.tcl flow/settings/route.tcl \
     flow/settings/eco.tcl $(call own_settings,cts route eco) $(ECO_SCAN_SCRIPT) FORCE
 	$(update_key)
 
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/key | $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/key | $(BUILD)/$(ECO_SOURCE)/$(DESIGN).odb
 	$(call run_stage,eco)
 	$(if $(ECO_SCAN),$(call run_stage_script,eco,eco_scan))
 
@@ -263,7 +292,7 @@ $(FIGURE): $(BUILD)/place/key scripts/layout_picture.tcl | $(BUILD)/place/$(DESI
 	  openroad -no_init -no_splash -gui scripts/layout_picture.tcl
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan power scan place cts route eco finish final)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan power scan place cts route clock_slew eco finish final)
 
 # Checks of the model, the units and the whole slice
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

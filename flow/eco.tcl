@@ -1,4 +1,6 @@
 # Routed repair
+# It starts from the routed stage, or from the clock slew stage where the layout has one (ECO_SOURCE), so that
+# it repairs timing on the final tree.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/timing.tcl
@@ -7,7 +9,8 @@ source_settings route
 source_settings eco
 set stage_dir $build_dir/eco
 
-read_stage_corners route
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+read_stage_corners $source_stage
 read_built_constraints
 read_test_modes
 source $kit_rc
@@ -22,7 +25,10 @@ set setup_miss [expr {[sta::worst_slack_cmd max] < 1e-12 * $eco_setup_margin}]
 set hold_miss [expr {[sta::worst_slack_cmd min] < 1e-12 * $eco_hold_margin}]
 if {!$setup_miss && !$hold_miss} {
   puts "eco: nothing to repair"
-  file copy -force $build_dir/route/report.txt $stage_dir/report.txt
+  file copy -force $build_dir/$source_stage/report.txt $stage_dir/report.txt
+  if {$source_stage ne "route"} {
+    file copy -force $build_dir/$source_stage/drc.rpt $stage_dir/drc.rpt
+  }
   write_stage eco
   report_slacks eco $stage_dir/slacks.txt
   report_modes_setup $stage_dir
