@@ -188,7 +188,7 @@ Its runs are in ``runs/derivative_l2.rst``.
    * - DR-25
      - The clock cap has no budget on the longer trunk: Release 1.x reaches 373.1 ps at SS over about 324 um from the pin to the farthest sink, and the derivative's 344 um, scaled pro rata, gives about 396 ps against the 380 ps cap.
      - serious
-     - A budget by stage from the measured stages of Release 1.1 (specification, section Clock budget), and a tree on the derivative's outline that meets 380 ps at SS before the outline is frozen. The LVT tree of Release 1.x reached 393.5 ps there; built of SLVT buffers it reached 356.7 ps at the tree stage. Routed, five tree pins then read up to 53 ps of slew, so the builder aims at 30 ps and every tree buffer on a branch of over 50 um is a BUFx24: routed, core_clk reads 364.2 ps and every clock pin is within 45 ps.
+     - A budget by stage from the measured stages of Release 1.1 (specification, section Clock budget), and a tree on the derivative's outline that meets 380 ps at SS before the outline is frozen. The LVT tree of Release 1.x reached 393.5 ps there; built of SLVT buffers it reached 356.7 ps at the tree stage. Routed, five tree pins then read up to 53 ps of slew, so the builder aims at 30 ps and every tree buffer on a branch of over 50 um is a BUFx24: routed, core_clk reads 364.2 ps and every clock pin is within 45 ps on the own check's extraction of that time, which took every via as a short; with the vias' resistance one pin reads 47.9 ps (DR-53).
      - the tree trials in ``runs/derivative_l2.rst``, ``scripts/clock_stages.py`` on the routed layout, and own ``clock_latency`` at every corner on the routed layout
    * - DR-26
      - The plan said the macros stay one high "as in floorplan a" while its floorplan section still described two-high bands, so the derivative's macro rows and logic columns could not be worked out from it.
@@ -404,6 +404,17 @@ by Release 2.1.
      - The causes are in the run record "Margins of Release 2.1". The ctrl_clk source cells take SLVT cells
        after the tree is built, and the routed repair aims at 14 ps. A weaker core_clk tree is not used.
      - own ``clock_latency`` and ``aged_timing`` of Release 2.2, sign-off ``goals``
+   * - DR-53
+     - The own clock slew check extracted the routed wires with every via as a short, where the sign-off's
+       extraction gives each cut the kit's resistance, and the sign-off's ``electrical`` check leaves the
+       constraints' 45 ps clock-path limit out. Tree pins over the limit on the sign-off's wires passed
+       both: up to 49.4 ps on Release 1.x, 47.9 on 2.0, 50.0 on 2.1 and 47.4 on 2.2.
+     - serious
+     - The own check extracts with the kit's via resistance and fails those layouts. Release 2.2 takes a
+       clock slew stage between routing and the routed repair, which measures on the same extraction and
+       strengthens every tree net with a pin over 44 ps. Releases 1.0 to 2.1 stay as handed over; their
+       misses are listed in the README's known issues.
+     - own ``clock_slew`` on the five layouts (``runs/clock_slew.rst``)
 
 A bit of REVISION is changed on V1 and M2, since M1 carries only the cells' pins
 and rails; the plan said so after its review.

@@ -21,6 +21,13 @@ L = 2, and every later section, written for Release 1.1, holds for Release 2.x
 too, with the file names of the release and the figures of its section in
 place of those of Release 1.1.
 
+Releases 1.1, 2.0 and 2.1 have a few clock tree pins inside the block over the
+45 ps clock slew limit of the constraints at SS, on the wires as the sign-off
+extracts them (up to 49.4, 47.9 and 50.0 ps; Release 2.0 and 2.1 also at TT and
+FF, up to 45.8 and 46.5 ps). The layouts stay as handed over, and the README
+lists the pins under known issues; Release 2.2 keeps every tree pin under
+44 ps.
+
 Release 2.2
 -----------
 
@@ -28,8 +35,13 @@ Release 2.2 is a drop-in replacement for Release 2.1. Its die, pins (edge,
 layer, position and order), macros and supply straps with the bump grid are
 those of Releases 2.0 and 2.1, and its mean core_clk arrival stays within 10 ps
 of Release 2.0's, the point that your tree was balanced to. Its layout inside
-the die is new. The layout is that of commit 1e59037, built with ``make
-l2s-flow`` (final DEF ``b0b24040``, ``runs/crossing_l2_spare.rst``); the views
+the die is new. The layout is that of commit 552ca1c, built with ``make
+l2s-flow`` (final DEF ``48d9f448``, ``runs/clock_slew.rst``), with the clock
+slew stage that strengthened nine routed tree nets whose pins were over the
+45 ps clock slew limit on the sign-off's wires. It replaces the layout of
+commit 1e59037 (final DEF ``b0b24040``), whose views carried the same cell
+name: discard any view of ``efi_slice_l2_r2`` whose ``efi_slice_l2_r2_source.txt``
+names that commit or key. The views
 and figures of this section were written from it in the working tree by
 ``make handoff HANDOFF_RELEASE=2.2``, ``make handoff-check
 HANDOFF_RELEASE=2.2``, the own checks and the sign-off run of
@@ -118,9 +130,9 @@ VDD     6.1 mV (0.87%)                    7.9 mV (1.13%)                  6.6 mV
 VSS     6.5 mV (0.93%)                    7.5 mV (1.07%)                  7.1 mV (1.02%)
 ======= ========================== ========================== ==========================
 
-On the bench workload the block draws 181.2 mW over the sign-off window
+On the bench workload the block draws 181.5 mW over the sign-off window
 (180.0 mW for Release 2.1). The steady window was not run on this layout.
-The spare flops, the core state copies and the larger tree take the 1.2 mW.
+The spare flops, the core state copies and the larger tree take the 1.5 mW.
 The figures rest on the macros' Liberty and the specification's fixed figures,
 and are estimates for the macros as for Release 2.0.
 
@@ -130,17 +142,18 @@ corner:
 ======== ========== ======= ============== =========== ============= ==========
 Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
 ======== ========== ======= ============== =========== ============= ==========
-SS       core_clk   18998   329.0          347.1       368.5         39.5
-SS       ctrl_clk   544     381.0          396.7       402.3         21.3
-TT       core_clk   18998   252.1          265.3       282.6         30.5
-TT       ctrl_clk   544     287.4          298.9       303.1         15.6
-FF       core_clk   18998   209.9          221.2       236.0         26.0
-FF       ctrl_clk   544     236.1          245.4       249.1         13.0
+SS       core_clk   18998   329.1          347.9       377.8         48.6
+SS       ctrl_clk   544     373.9          389.8       395.5         21.6
+TT       core_clk   18998   252.0          266.2       288.7         36.7
+TT       ctrl_clk   544     282.3          294.0       298.0         15.7
+FF       core_clk   18998   209.8          222.2       240.9         31.1
+FF       ctrl_clk   544     232.2          241.8       245.2         13.0
 ======== ========== ======= ============== =========== ============= ==========
 
-Against Release 2.0 the core_clk mean moved by +1.1 ps at SS, -0.3 ps at TT
-and -1.4 ps at FF. ctrl_clk reaches 402.3 ps at SS, 46 ps earlier than in
-Release 2.1. The sinks include the
+Against Release 2.0 the core_clk mean moved by +1.9 ps at SS, +0.6 ps at TT
+and -0.4 ps at FF. The latest core_clk sinks, at 377.8 ps, hang below the
+repeater that the clock slew stage put on one long trunk net. ctrl_clk reaches
+395.5 ps at SS, 52.7 ps earlier than in Release 2.1. The sinks include the
 spare flops (106 on core_clk, 12 on ctrl_clk). The clock port and its pin buffer
 are those of Release 2.0, now with the buffer's input under the pin; the
 driver requirement of the section Release 2.0 holds unchanged.
@@ -148,13 +161,14 @@ driver requirement of the section Release 2.0 holds unchanged.
 Timing
 ~~~~~~
 
-The sign-off timed all three modes at SS, TT and FF: setup met with +15.9 ps
-to spare and hold with +12.4 ps. Aged setup keeps +26.6 ps at SS, and every
-metal revision must keep +5 ps there, with ctrl_clk at most 440 ps. The grade's
+The sign-off timed all three modes at SS, TT and FF: setup met with +7.3 ps
+to spare and hold with +10.1 ps. Aged setup keeps +19.6 ps at SS, and every
+metal revision must keep +5 ps there, with ctrl_clk at most 440 ps. Every tree
+pin is under 44 ps of slew at SS on the sign-off's wires, the clock port at
+44.90 ps with the limits' driver. The grade's
 two reports are ``runs/grade_l2_spare_aged_timing.txt`` and
 ``runs/grade_l2_spare_clock_trunk.txt``; the second counts clock gates as tree
-loads and lists three of 238 trunk nets with wires off M5 and M6, which stay
-open. Software reads ID 0x4546_0102 as before
+loads and finds all 243 trunk nets on M5 and M6. Software reads ID 0x4546_0102 as before
 and REVISION 0x0000_2200.
 
 Release 2.1

@@ -93,3 +93,10 @@ layout,l2s-copies-fanout16,final,0.0019,0,0.0124,,0,60140,,"leaves of at most 16
 layout,l2s-eco-margin24,final,-0.0091,,,,0,60140,,"routed repair to 24 ps and a port buffer on bare inputs: flow +6.4 ps, sign-off slack only -9.1 ps; rejected"
 layout,l2s-slvt-views-all-stages,final,,,,,0,60140,,"SLVT simple and OA views read in every stage: flow changed from the floorplan on, core_clk insertion 389.5 ps; rejected"
 ci,ci-clean-1e6b037,ci,,,,,,,,"clean clone of 1e6b037: .ci/run with an empty HOME (the machine's other variables kept) passed in 2308 s on an otherwise idle machine; builds Release 1.0 and 2.2; Release 2.2 final DEF b0b24040 byte for byte; a first try with only the system paths stopped in pip (fixed in 1e6b037), a second with no kit variables could not find the kit"
+own-checks,clock-slew-via-rc-released,own-checks,,,,,,,,"own clock_slew with the kit's via resistance on the five released final DEFs (commit 6fbc1ef): 1.0 and 1.1 4 pins over at SS up to 49.43 ps; 2.0 1 pin over at SS/TT/FF (47.92/45.68/45.75 ps); 2.1 3 pins at SS up to 50.00 ps, 2 at TT and FF; 2.2 (b0b24040) 7 pins at SS up to 47.38 ps; the same figures as the sign-off's SS.spef; runs/clock_slew.rst"
+layout,clock-slew-trial-copies-free,flow,,,,,,52549,,"Release 1.0 in the working tree, clock slew edits in the routed repair judged on the layout tool's extraction, copies legalised with every cell free: four rounds cascaded up the tree, hold at FF -13.8 ps in the flow; dropped"
+layout,clock-slew-trial-wide-rule,flow,,,,,,52549,,"Release 1.0, trunk nets over the target at five times the M5/M6 width: trunk pass on two nets ended with markers after 3 min and the stage stopped; dropped"
+layout,clock-slew-trial-copies-at-loads,flow,,,,,,52549,,"Release 1.0, copies placed at the middle of their far loads: parents rose to 62.9 ps; dropped for copies beside the driver"
+layout,l2s-clock-slew-flow-extraction,flow,,,,,,60140,,"Release 2.2 with the stage judged on the layout tool's extraction (DEF f2565fe6): 7 nets in 2 rounds, but clkbuf_leaf_1_core_clk/A stayed at 45.79 ps in the own check (the tool read it 10% low); dropped for the measurement on the sign-off's extraction"
+signoff,l2s-clock-slew,signoff,0.0073,0,0.0101,,0,60140,161041,"Release 2.2 with the clock slew stage measured on the sign-off's extraction, commit 552ca1c in the working tree (DEF 48d9f448): 8 + 1 nets strengthened in 2 rounds; SIGNOFF PASS 28 groups --record, 181.5 mW, drop 6.09/6.54 mV; every own check PASS (clock slew 44.90 ps at the port, tree pins under 44 ps; trunk 243 of 243; core_clk 377.8/48.6 ps; ctrl_clk 395.5 ps; aged setup +19.6 ps); l2s-equiv EQUIVALENT"
+layout,released-defs-after-eco-source,flow,,,,,,,,"Releases 1.0 1.1 2.0 2.1 rebuilt after the routed repair learned to start from the clock slew stage: final DEFs fa9d8fb1 40b219b6 d289aed9 c44ac98e byte for byte"

@@ -9,7 +9,9 @@ built on ASAP7 at 1.4 GHz (714 ps) with 16 SRAM macros, under a 15-year
 long-life grade, and is handed to chip integration as a hardened block.
 
 Release 2.2 is the one to integrate, and the one meant for tape-out, though it
-is not yet signed off: its own check of the trunk layers is open (below). It is the slice
+is not yet signed off: it passes the sign-off and every own check on the layout
+of commit 552ca1c, but in the working tree, not in a clean release run, and its
+release bars were not run (below). It is the slice
 with two lanes (L = 2), the cell `efi_slice_l2_r2`, which takes a frame every
 512 cycles (2.73 M frames a second), the rate that the station plans for, with
 the CLIP fix of ECO 1, the drop and power of Release 2.1, and what a late fix in
@@ -27,45 +29,51 @@ and 1.1 are the slice with one lane, at half that rate.
 <img src="doc/figures/efi_slice_l2_spare_routed.png" width="560" alt="Routed layout of Release 2.2">
 
 The routed layout of Release 2.2, drawn by `scripts/routed_picture.tcl` (the
-script of `make l2s-routed-picture`) from its final DEF (`b0b24040`).
+script of `make l2s-routed-picture`) from its final DEF (`48d9f448`).
 
-The figures in the table below come from the layout of commit 1e59037, built
-from synthesis to GDS with `make l2s-flow` at 7 threads (final DEF `b0b24040`), and
-the runs on it: the whole sign-off of `signoff/efi_slice_l2_spare.toml`
-(`--record`), the own checks (`make l2s-own-checks`), the hand-off with its
-read-back, the metal trial, the grade's reports and the bench on the routed
-netlist with the layout's delays. The causes are in
-`runs/crossing_l2_spare.rst`. Releases 1.0 to 2.1 were not built again; their
-figures are those of the release run of Release 2.2 (`runs/release_2_2.rst`),
-and those of Release 2.1 below those of its own release run.
+The figures in the table below come from the layout of commit 552ca1c, built
+from synthesis to GDS with `make l2s-flow` at 7 threads (final DEF `48d9f448`),
+with the clock slew stage that strengthens the routed tree nets whose pins were
+over the 45 ps clock slew limit on the sign-off's wires (`runs/clock_slew.rst`),
+and the runs on it in the working tree: the whole sign-off of
+`signoff/efi_slice_l2_spare.toml` (`--record`), the own checks (`make
+l2s-own-checks`), the equivalence proof, the hand-off with its read-back, the
+metal trial, the grade's reports and the bench on the routed netlist with the
+layout's delays. Rows marked 1e59037 were not measured again and come from the
+layout before the stage (final DEF `b0b24040`, `runs/crossing_l2_spare.rst`).
+Releases 1.0 to 2.1 were not built again for the table; their figures are those
+of the release run of Release 2.2 (`runs/release_2_2.rst`), and those of
+Release 2.1 below those of its own release run, except the clock slew rows,
+which the corrected own check read on their final DEFs (`runs/clock_slew.rst`).
 
 | Target | Limit | Release 2.2 (`efi_slice_l2_r2`) | Release 2.1 | Source |
 |---|---|---|---|---|
 | Frame period (bench workload) | 512 cycles | 512 cycles | 512 cycles | sign-off `goals`, bench |
 | REVISION at 0x0028 | 0x0000_2200, SLVERR on a write | read and write checked in the bench | SLVERR and 0 | sign-off `bench`, `gatesim` |
 | Core state read by the registers | the layout's value at every edge | bench run `core_reset,crossing` passes at RTL, four-state and on the routed netlist with SDF at SS and FF; fails on the RTL before the copies | RTL answers OKAY and writes nothing at one edge | sign-off `bench`, `gatesim`, `make l2s-sdf-bench` |
-| `rst_n` to handshake outputs | one core cycle, pin to pin | at most 454.9 ps at SS, 252.6 ps at FF (the timer with the set arcs enabled, on the layout's own extraction) | not bounded | sign-off `slack`, `constraints/reset_outputs.sdc` |
+| `rst_n` to handshake outputs | one core cycle, pin to pin | bound met (sign-off `slack`); at most 454.9 ps at SS, 252.6 ps at FF on 1e59037 (the timer with the set arcs enabled, on the layout's own extraction), not measured again | not bounded | sign-off `slack`, `constraints/reset_outputs.sdc` |
 | Die, outline | 346.41 x 173.61 um (goals), 60,700 um2 | 346.41 x 173.61 um, 60,140 um2, 63.4% at the start | the same, 62.8% | sign-off `goals`, own `outline` |
-| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of 346.0 / 265.6 / 222.6 ps | 351 pins in order and 16 macros as 2.0; +1.1 / -0.3 / -1.4 ps at SS / TT / FF | -3.0 / -2.0 / -1.3 ps | own `dropin` |
-| Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 158,607 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
+| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of 346.0 / 265.6 / 222.6 ps | 351 pins in order and 16 macros as 2.0; +1.9 / +0.6 / -0.4 ps at SS / TT / FF | -3.0 / -2.0 / -1.3 ps | own `dropin` |
+| Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 159,187 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
 | Metal change of one revision bit | base layers frozen | 0 cells added, removed, resized or moved; 1 net rerouted (7 of 7 frozen items) | - | sign-off `frozen` (`make l2s-metal-trial`) |
-| ctrl_clk insertion | 440 ps (450 before) | 402.3 ps at SS | 448.2 ps | own `clock_latency` |
-| Setup, every mode, SS and FF | +5 ps at SS (goal) | +15.9 ps | +5.2 ps | sign-off `slack`, `goals` |
-| Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +26.6 ps setup, +12.2 ps hold; unaged hold +13.9 ps | +4.6, +12.3; +13.1 ps | own `aged_timing`, `unaged_hold` |
-| Hold, every mode, SS and FF | 0 | +12.4 ps | +11.6 ps | sign-off `slack` |
-| core_clk insertion / skew | 380 ps / 60 ps | 368.5 ps / 39.5 ps at SS | 364.1 ps / 44.1 ps | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 44.900452 ps (the clock port, SS) | 44.927963 ps | own `clock_slew` |
-| Trunk on M5 and M6 | every trunk net, clock gates counted as tree loads | 235 of 238 nets: OPEN | 204 of 204 (buffer and inverter loads only) | own `clock_trunk`, `signoff/pending` |
+| ctrl_clk insertion | 440 ps (450 before) | 395.5 ps at SS | 448.2 ps | own `clock_latency` |
+| Setup, every mode, SS and FF | +5 ps at SS (goal) | +7.3 ps | +5.2 ps | sign-off `slack`, `goals` |
+| Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +19.6 ps setup, +11.7 ps hold; unaged hold +13.9 ps | +4.6, +12.3; +13.1 ps | own `aged_timing`, `unaged_hold` |
+| Hold, every mode, SS and FF | 0 | +10.1 ps | +11.6 ps | sign-off `slack` |
+| core_clk insertion / skew | 380 ps / 60 ps | 377.8 ps / 48.6 ps at SS | 364.1 ps / 44.1 ps | own `clock_latency` |
+| Clock slew at every tree pin, wires with via resistance | 45 ps, every mode and corner | 44.901642 ps at the clock port (SS); every tree pin under 44 ps at SS, 41.55 ps at FF, 40.28 ps at TT | 50.00 ps at SS (3 pins over), 46.50 ps at FF and 46.38 ps at TT (2 over): known issue | own `clock_slew` (the sign-off's `electrical` leaves this limit out) |
+| Trunk on M5 and M6 | every trunk net, clock gates counted as tree loads | 243 of 243 nets | 204 of 204 (buffer and inverter loads only) | own `clock_trunk` |
 | Static drop inside the block | 1.4% per rail | 0.87% VDD (6.1 mV), 0.93% VSS (6.5 mV) | 0.94% VDD, 1.02% VSS | sign-off `ir` |
-| Power, sign-off window | 182 mW (goal) | 181.2 mW; the steady window was not run on this layout | 180.0 mW | sign-off `power`, `goals` |
+| Power, sign-off window | 182 mW (goal) | 181.5 mW; the steady window was not run on this layout | 180.0 mW | sign-off `power`, `goals` |
 | Bench, four-state bench | 12 runs | passed at RTL and gate level; four-state 12 of 12 (`make l2s-four-state`) | the same; four-state 12 of 12 since | sign-off `bench`, `gatesim`, `make l2s-four-state` |
 | Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 19 of 20; 98.8% lines, 96.3% branches | 29 of 30 / 19 of 20; 98.8%, 96.2% | sign-off `mutants`, `coverage` |
 | Equivalence to the RTL | proof | equivalent to the patched RTL (sign-off `equiv` and `rtl`) | equivalent | `make l2s-equiv` in CI, sign-off `equiv` and `rtl` |
-| SLVT share | 25% | 1.8% | 0.9% | own `slvt_share` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; own checks all pass but `clock_trunk` | SIGNOFF PASS, 28 groups | `runs/crossing_l2_spare.rst` |
+| SLVT share | 25% | 1.9% | 0.9% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; every own check passes | SIGNOFF PASS, 28 groups | `runs/clock_slew.rst` |
 
-The layouts and their causes are in `runs/crossing_l2_spare.rst` (sign-off
-excerpt `runs/signoff_l2_spare_crossing.txt`) and `runs/spares_l2.rst`, the margins of Release 2.1 in
+The clock slew stage and its layout are in `runs/clock_slew.rst` (sign-off
+excerpt `runs/signoff_l2_spare_clock_slew.txt`), the earlier layouts and their
+causes in `runs/crossing_l2_spare.rst` and `runs/spares_l2.rst`, the margins of Release 2.1 in
 `runs/margins_l2_power.rst`, the grade's two reports of Release 2.2 in
 `runs/grade_l2_spare_aged_timing.txt` and
 `runs/grade_l2_spare_clock_trunk.txt`, and its integration notes in the
@@ -113,7 +121,7 @@ its own release run.
 | Aged setup and hold, unaged hold | every row clean | +4.6 ps setup, +12.3 ps hold; unaged hold +13.1 ps | +13.3, +13.5; +13.5 ps | own `aged_timing`, `unaged_hold` |
 | core_clk insertion / skew | 380 ps / 60 ps | 364.1 ps / 44.1 ps at SS | 364.2 ps / 34.2 ps | own `clock_latency` |
 | ctrl_clk insertion | 450 ps | 448.2 ps at SS | 417.5 ps | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 44.927963 ps (the clock port, SS) | 44.953869 ps | own `clock_slew`, `clock_trunk` |
+| Clock slew at every tree pin | 45 ps | 44.927963 ps (the clock port, SS) in the release run, with every via a short; with the kit's via resistance, as the sign-off extracts, 50.00 ps at SS (3 pins over) and 46.50 / 46.38 ps at FF / TT (2 over): known issue | 44.953869 ps; with via resistance 47.92 ps at SS, 45.75 ps at FF, 45.68 ps at TT (1 pin over): known issue | own `clock_slew`, `clock_trunk`; `runs/clock_slew.rst` |
 | Trunk on M5 and M6 | every trunk net | 204 of 204 nets | 205 of 205 | own `clock_trunk` |
 | Bench | 12 runs, BENCH PASS | passed, RTL and gate level | the same | sign-off `bench`, `gatesim` |
 | Mutants, coverage | 85% / 70%, 90% | 29 of 30 / 19 of 20; 98.8% lines, 96.2% branches | the same | sign-off `mutants`, `coverage` |
@@ -147,7 +155,7 @@ picture is `doc/figures/efi_slice_l2_routed.png`.
 | Aged setup and hold, unaged hold | every row clean | +13.3 ps setup, +13.5 ps hold; unaged hold +13.5 ps | own `aged_timing`, `unaged_hold` |
 | core_clk insertion / skew | 380 ps / 60 ps | 364.2 ps / 34.2 ps at SS | own `clock_latency` |
 | ctrl_clk insertion | 450 ps | 417.5 ps at SS | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 44.953869 ps (the clock port, SS) | own `clock_slew`, `clock_trunk` |
+| Clock slew at every tree pin | 45 ps | 44.953869 ps (the clock port, SS) in the release run, with every via a short; with the kit's via resistance, as the sign-off extracts, 47.92 ps at SS, 45.75 ps at FF, 45.68 ps at TT (1 pin over in every mode and corner): known issue | own `clock_slew`, `clock_trunk`; `runs/clock_slew.rst` |
 | Trunk on M5 and M6 | every trunk net | 205 of 205 nets | own `clock_trunk` |
 | IR drop (bump-pad feeds) | 2% per rail | 1.74% VDD, 1.80% VSS | sign-off `ir` |
 | Power (bench workload) | none | 225.8 mW | sign-off `power` |
@@ -166,11 +174,11 @@ Release 2.0 of `doc/integration.rst`.
 
 | Release | Commit | Cell | Layout | Signed off |
 |---|---|---|---|---|
-| 2.2 | 1e59037 | `efi_slice_l2_r2` | 2.1 with spare cells, the metal revision and the register file's copies of the core state, on 2.0's floorplan, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS (28 groups) of `signoff/efi_slice_l2_spare.toml` on the layout of 1e59037 in the working tree, not in a clean release run, and every own check but `clock_trunk` passed; not signed off while `clock_trunk` is open |
-| 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed |
-| 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed |
-| 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed |
-| 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed |
+| 2.2 | 552ca1c | `efi_slice_l2_r2` | 2.1 with spare cells, the metal revision and the register file's copies of the core state, on 2.0's floorplan, with the clock slew stage, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS (28 groups) of `signoff/efi_slice_l2_spare.toml` and every own check passed on the layout of 552ca1c in the working tree, not in a clean release run, and its release bars were not run |
+| 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed; the own `clock_slew` corrected since fails (known issues) |
+| 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed; the own `clock_slew` corrected since fails (known issues) |
+| 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed; the own `clock_slew` corrected since fails (known issues) |
+| 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed; the own `clock_slew` corrected since fails (known issues) |
 
 Release 2.2 is built from the source of Release 2.1 with one more RTL patch,
 which holds REVISION and its tie cells and the copies of the core state that the
@@ -178,7 +186,10 @@ register file reads (`ctrl_view`; specification, section Core state read by the
 registers), and one bench patch (`l2_spare/`, specification, section Spare cells
 and metal revision), on the floorplan of Release 2.0, with
 its own stage settings in `flow/settings/l2_spare`, read after those of Release
-2.1, the spare clusters placed with the power grid. The first stage of a metal
+2.1, the spare clusters placed with the power grid, and the clock slew stage
+between routing and the routed repair (`flow/clock_slew.tcl`, `CLOCK_SLEW=1`),
+which measures the routed tree on the sign-off's extraction and strengthens
+every tree net with a pin over 44 ps. The first stage of a metal
 change of it is `metal/revision.tcl` (`make l2s-metal-revision`,
 `METAL_REVISION=N`). Release 2.0 is built from `rtl/` and `tb/` with the ECO 1 patches and the top's
 `LANES` default set to 2 (`l2/l2.mk`, specification, section Full-rate
@@ -188,7 +199,10 @@ Release 2.1 is built from the same source with one more RTL patch, the macro
 clock gates, and one bench patch (`l2_power/`, specification, section Drop and
 power recovery), on the floorplan of Release 2.0 read from its floorplan stage,
 with its own stage settings in `flow/settings/l2_power`, read after those of
-Release 2.0. Releases 1.0, 1.1, 2.0 and 2.1 stay signed off, and the release
+Release 2.0. Releases 1.0, 1.1, 2.0 and 2.1 stay signed off as released, with
+the clock slew misses that the corrected own check finds on them listed under
+known issues; they do not take the clock slew stage, and their final DEFs
+rebuilt from commit 552ca1c are byte for byte the released ones. The release
 run of Release 2.2 built and signed them off again, with final DEFs byte for
 byte those of the release run of Release 2.1 (`fa9d8fb1`, `40b219b6`,
 `d289aed9` and `c44ac98e`).
@@ -224,7 +238,7 @@ Release 1.0 layout of that run is byte for byte the one of its own release run
 | Aged setup and hold, unaged hold | every row clean | +12.5 ps setup, +9.4 ps hold; unaged hold +10.4 ps | the same | own `aged_timing`, `unaged_hold` |
 | core_clk insertion / skew | 380 ps / 60 ps | 373.1 ps / 47.7 ps at SS | the same | own `clock_latency` |
 | ctrl_clk insertion | 450 ps | 424.3 ps at SS | the same | own `clock_latency` |
-| Clock slew at every tree pin | 45 ps | 44.9 ps (the clock port) | the same | own `clock_slew` |
+| Clock slew at every tree pin | 45 ps | 44.9 ps (the clock port) in the release run, with every via a short; with the kit's via resistance, as the sign-off extracts, 49.43 ps at SS (4 pins over in every mode): known issue | the same | own `clock_slew`; `runs/clock_slew.rst` |
 | Trunk on M5 and M6 | every trunk net | 124 of 124 nets | the same | own `clock_trunk` |
 | IR drop (bump-pad feeds) | 2% per rail | 1.76% VDD, 1.68% VSS | the same | sign-off `ir` |
 | Power (bench workload) | none | 191.8 mW | 191.8 mW | sign-off `power` |
@@ -242,14 +256,18 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off, and the release run of Release
-2.2 signed them off again (SIGNOFF PASS with every own check passing, final
-DEFs byte for byte those of Release 2.1's release run). Release 2.2, with the
-register file's copies of the core state and the reset bound, gave SIGNOFF PASS
-(28 groups) on the layout of commit 1e59037 and passes every own check but
-`clock_trunk`, so it is not signed off: the trunk miss stands in
-`signoff/pending`, and its sign-off ran in the working tree, not in a clean
-release run.
+Releases 1.0, 1.1, 2.0 and 2.1 are signed off as released, and the release run
+of Release 2.2 signed them off again (SIGNOFF PASS with every own check passing,
+final DEFs byte for byte those of Release 2.1's release run). Since then the own
+check `clock_slew` extracts the wires as the sign-off does, with the kit's via
+resistance, and fails all four on tree pins over the constraints' 45 ps clock
+slew limit, which the sign-off's `electrical` check does not judge (known
+issues below); `make signoff` therefore ends with own checks failing for them.
+Release 2.2, with the clock slew stage, gave SIGNOFF PASS (28 groups) and
+passes every own check on the layout of commit 552ca1c (final DEF `48d9f448`),
+so its trunk row is closed; it is not signed off, because that sign-off ran in
+the working tree, not in a clean release run, and its release bars were not
+run.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
@@ -259,25 +277,50 @@ GDS with scan, clock tree, trunk routing, routing, routed repair and the
 hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
 and frozen targets; the derivative at L = 2 (Release 2.0); its drop and power
 recovery (Release 2.1); Release 2.2 with REVISION, the spare clusters and
-their own check, the margins for a metal change (ctrl_clk insertion 402.3 ps,
-aged setup +26.6 ps at SS), the drop-in arrival of Release 2.0, the core state
+their own check, the margins for a metal change (ctrl_clk insertion 395.5 ps,
+aged setup +19.6 ps at SS), the drop-in arrival of Release 2.0, the core state
 read through copies that change only when ctrl_clk falls (checked by the bench
 at RTL, in the four-state simulator and on the routed netlist with the
 layout's delays), the bound on `rst_n` to the handshake outputs, the metal
-trial and its hand-off views with the spare list; the equivalence proofs of
-the final netlists (Releases 1.0, 1.1 and 2.2 in CI, 2.0 and 2.1 in
+trial and its hand-off views with the spare list, the clock slew at every tree
+pin on the sign-off's wires (the items `efi_slice_l2_spare:electrical:slew/func/SS`,
+`slew/shift/SS` and `slew/capture/SS` of the clean-checkout run of 9126a4e,
+7 pins up to 47.38 ps there) and every trunk net on M5 and M6; the equivalence
+proofs of the final netlists (Releases 1.0, 1.1 and 2.2 in CI, 2.0 and 2.1 in
 `make signoff`); the read-back of every hand-off GDS.
 
 Open:
 
-- Release 2.2's trunk: with clock gates counted as tree loads, 235 of its 238
-  trunk nets keep to M5 and M6; three have wires on other layers, the longest
-  14.1 um on M7 on the shared copy of one tree net (`signoff/pending`,
-  `runs/crossing_l2_spare.rst`). Earlier attempts at a fix broke the clock slew
-  or the core_clk insertion (`runs/spares_l2.rst`).
-- Release 2.2's layout of 1e59037 was built and judged in the working tree,
+- Release 2.2's layout of 552ca1c was built and judged in the working tree,
   not in a clean release run of `make signoff`, and its release bars
-  (`--release`) were not run, since the trunk row is still pending.
+  (`--release`) were not run.
+- The known issues below, on Releases 1.0 to 2.1.
+
+Known issues: clock slew over the constraints' limit on the released layouts.
+The constraints set 45 ps on clock paths (`set_max_transition -clock_path 45`)
+in every mode and at every corner; on the sign-off's wires these items miss it,
+by the names of the clean-checkout run of commit 9126a4e and with the figures
+of the corrected own check `clock_slew` on the released final DEFs (the same
+figures; `runs/clock_slew.rst`). The layouts stay as released, since each was
+handed over under its cell name and a changed layout under that name would bind
+silently in a library; a fix is a new release that takes the clock slew stage.
+
+- `efi_slice:electrical:slew/func/SS`, `slew/shift/SS` and `slew/capture/SS`
+  (Release 1.0): 4 pins over, worst `u_stokes_u_ram_s0_p1_u_macro_clock_buffer/A`
+  49.43 ps, `clkbuf_leaf_256_core_clk/A` 49.32 ps, `clkbuf_leaf_257_core_clk/A`
+  48.11 ps, `u_stokes_u_ram_s0_p0_u_macro_clock_buffer/A` 45.99 ps.
+- `efi_slice_eco1:electrical:slew/func/SS`, `slew/shift/SS` and
+  `slew/capture/SS` (Release 1.1): the same 4 pins and figures.
+- `efi_slice_l2:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`, `slew/capture/SS`,
+  `slew/capture/TT` and `slew/capture/FF` (Release 2.0): 1 pin over,
+  `clkbuf_3_0__f__021317_/A`, 47.92 ps at SS, 45.68 ps at TT, 45.75 ps at FF.
+- `efi_slice_l2_power:electrical:slew/func/SS`, `slew/shift/SS`,
+  `slew/capture/SS` (3 pins over: `clkbuf_leaf_1__021362_/A` 50.00 ps,
+  `clkbuf_leaf_0__021362_/A` 49.56 ps, `clkbuf_leaf_2__021362_/A` 48.22 ps),
+  and `slew/func/TT`, `slew/func/FF`, `slew/shift/TT`, `slew/shift/FF`,
+  `slew/capture/TT`, `slew/capture/FF` (2 pins over: 46.38 and 45.87 ps at TT,
+  46.50 and 45.92 ps at FF) (Release 2.1).
 
 Known weaknesses, not sign-off items:
 
@@ -300,14 +343,26 @@ Known weaknesses, not sign-off items:
   a net that also drives a clock gate was left out. They were not measured
   again under the check's present rule.
 - Release 2.1's ctrl_clk insertion reads 448.2 ps at SS against its 450 ps
-  limit (`runs/margins_l2_power.rst`); Release 2.2 reads 402.3 ps.
+  limit (`runs/margins_l2_power.rst`); Release 2.2 reads 395.5 ps.
 - Release 2.2's tree depends on its leaf limit: with the register file's
   copies the tree builder drove up to 40 sinks a leaf and read 380.1 ps of
   core_clk insertion against 380; leaves of at most 16 read 368.5 ps, and 20
-  put the mean arrival 13.1 ps early (`runs/crossing_l2_spare.rst`).
+  put the mean arrival 13.1 ps early (`runs/crossing_l2_spare.rst`). The clock
+  slew stage's repeater on a 77.6 um single-load trunk net makes that leaf the
+  latest: 377.8 ps, 2.2 ps under the limit (`runs/clock_slew.rst`).
 - Release 2.2 meets its +5 ps setup goal at SS by an ECO step that takes the
-  logic of the paths under 22 ps of the flow's slack to SLVT cells (299 cells);
-  the flow read those paths 12 to 15 ps faster than sign-off.
+  logic of the paths under 22 ps of the flow's slack to SLVT cells (489 cells
+  on the layout of 552ca1c); the flow read +15.3 ps there where sign-off reads
+  +7.3 ps.
+- The own checks other than `clock_slew` and the slew table of `clock_trunk`
+  (`clock_latency`, `unaged_hold`, `aged_timing`, `dropin`) still extract the
+  wires with every via as a short, so their arrivals and slacks are somewhat
+  early against the sign-off's wires; the sign-off's `slack` and `clocks`,
+  which extract with the via resistance, judge timing.
+- The sign-off command's `electrical` check judges the constraints' 75 ps data
+  slew limit but not their 45 ps limit on clock paths, in this version (1.6d);
+  the own check `clock_slew`, on the same extraction and timer, stands in for
+  it.
 - One mutant of Release 2.2 survives in `ctrl_view` (bit 22 of the DROP_COUNT
   copy stuck at 0): the bench would need over four million dropped frames to
   set that bit, so no bench run can tell it apart. Another survives in
@@ -330,11 +385,9 @@ Known weaknesses, not sign-off items:
 - Release 2.1's clock port reads 44.927963 ps at SS in the own check with
   the limits' driver, and 45.06 ps on the hand-off SPEF (0.098 fF of port
   wire), 0.06 ps over, as for Release 2.0 below; the same `BUFx3_ASAP7_75t_R`
-  driver requirement holds (32.21 ps).
-- The flow's own report on extracted wires at the routed stage lists a few
-  clock pins of Release 2.1 up to 49.4 ps at the slow corner, where the own
-  check `clock_slew`, on its own extraction at SS, reads every tree pin within
-  45 ps. The two extractions differ; the own check is the one that judges.
+  driver requirement holds (32.21 ps). Release 2.2's port reads 44.901642 ps
+  on the sign-off's wires and 45.08 ps on its hand-off SPEF (0.100 fF of port
+  wire); the same requirement holds (32.23 ps).
 - The benches of Releases 2.1 and 2.2 hold the design's assertions off until
   the first reset is released (`l2_power/tb.patch`), because from a random
   start state an assertion of `col_fft` fired on the first edge, before the
@@ -348,10 +401,12 @@ Known weaknesses, not sign-off items:
 - The steady power window ends at a fixed 18,576 ns, taken from the bench's
   workload of 28 frames; a change of the workload needs a new end.
 - Release 2.1's aged setup slack is +4.6 ps at SS in func, against +13.3 ps for
-  Release 2.0; Release 2.2 keeps +26.6 ps.
-- The flow's extraction reads Release 2.2's clock nets about 15% above the own
-  checks' (52.7 against 45.2 ps on one pin), so the flow's own clock reports
-  list pins over 45 ps that the checks do not.
+  Release 2.0; Release 2.2 keeps +19.6 ps.
+- The layout tool's own extraction reads routed clock nets up to 3% above or
+  10% under the sign-off's (50.9 against 49.4 ps on one pin of Release 1.0,
+  40.9 against 45.8 ps on one of Release 2.2), so the flow's own clock reports
+  neither list every pin over 45 ps nor only those; the clock slew stage and
+  the own checks measure on the sign-off's extraction.
 - The clock port of Release 2.0 stands at its 45 ps slew limit at SS with the
   driver and load that the limits assume (`BUFx2_ASAP7_75t_R`, 5 fF). The own
   check reads 44.953869 ps, 0.046 ps under the limit, and the sign-off's
@@ -493,7 +548,10 @@ Required tools:
   which include the locked limits of the same names (the last three also a
   power window from `signoff/windows`), with the metal trial's
   `signoff/efi_slice_l2_spare_metal.toml`, and open items stand in
-  `signoff/pending`.
+  `signoff/pending` (empty now). Its `electrical` check (version 1.6d) judges
+  the constraints' 75 ps data slew limit but not their 45 ps clock-path limit;
+  the own check `clock_slew`, on the sign-off's extraction, stands in for that
+  limit.
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also holds everything that is
   specific to them.
