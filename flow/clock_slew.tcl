@@ -1,7 +1,7 @@
 # Clock slew on the routed wires
 #
-# The tree is built and repaired on estimated wires, and a few of its routed nets came out with pins over the
-# 45 ps clock slew limit at SS once the vias' resistance was counted. Each round of this stage reads the slew of
+# The tree is built and repaired on estimated wires, and once routed, with the vias' resistance counted, a few
+# of its nets can have pins over the 45 ps clock slew limit at SS. Each round of this stage reads the slew of
 # every tree pin, measured before it on the layout's last routed state (flow/clock_slew_pins.py, with the
 # sign-off's extraction and timer, since the layout tool's own extraction reads some of these nets 10% low),
 # and strengthens every tree net with an input pin over the target: a driver below the tree's largest buffer

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Clock slew at every pin of the tree
 
-The wires are extracted with the kit's via resistance, as the sign-off extracts them: without it, the own
-extraction read clock pins up to 13% under the sign-off's, and passed pins that were over the limit there."""
+The wires are extracted with the kit's via resistance, as the sign-off extracts them. With every via taken
+as a short, clock pins read up to 13% under the sign-off's figures."""
 
 import argparse
 import sys

@@ -10,8 +10,8 @@ set eco_hold_margin 5
 set eco_delay_cell BUFx2_ASAP7_75t_L
 
 # Clock slew on the routed wires, in ps, on wires extracted as the sign-off extracts them
-# The sign-off's extraction, with the vias' resistance, read tree pins up to 50.0 ps at SS on the released
-# layouts against the 45 ps limit. Before the routed repair, a tree net with a pin over the target gets a
+# On the sign-off's extraction, with the vias' resistance, routed trees of this flow have tree pins up to
+# 50.0 ps at SS against the 45 ps limit. Before the routed repair, a tree net with a pin over the target gets a
 # stronger drive, in up to the given rounds. The target keeps 1 ps under the limit.
 set eco_clock_slew_target 44
 set eco_clock_slew_rounds 4
