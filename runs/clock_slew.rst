@@ -172,5 +172,6 @@ handed to integration under their cell names (``efi_slice``, ``efi_slice_l2``,
 ``efi_slice_l2_r1``), and a different layout under one of those names would bind
 silently in a library; a fix is a new release with a name of its own. Their
 final DEFs stay ``fa9d8fb1``, ``40b219b6``, ``d289aed9`` and ``c44ac98e`` byte for
-byte (rebuilt after the routed repair learned to start from the stage), and the
+byte, rebuilt from commit a04cf98 (1.0 and 1.1 in a clean-clone CI run, 2.0 and
+2.1 in the working tree) with the routed repair's new choice of its source stage, and the
 misses in the table above stand as known issues in the README.

@@ -99,4 +99,5 @@ layout,clock-slew-trial-wide-rule,flow,,,,,,52549,,"Release 1.0, trunk nets over
 layout,clock-slew-trial-copies-at-loads,flow,,,,,,52549,,"Release 1.0, copies placed at the middle of their far loads: parents rose to 62.9 ps; dropped for copies beside the driver"
 layout,l2s-clock-slew-flow-extraction,flow,,,,,,60140,,"Release 2.2 with the stage judged on the layout tool's extraction (DEF f2565fe6): 7 nets in 2 rounds, but clkbuf_leaf_1_core_clk/A stayed at 45.79 ps in the own check (the tool read it 10% low); dropped for the measurement on the sign-off's extraction"
 signoff,l2s-clock-slew,signoff,0.0073,0,0.0101,,0,60140,161041,"Release 2.2 with the clock slew stage measured on the sign-off's extraction, commit 552ca1c in the working tree (DEF 48d9f448): 8 + 1 nets strengthened in 2 rounds; SIGNOFF PASS 28 groups --record, 181.5 mW, drop 6.09/6.54 mV; every own check PASS (clock slew 44.90 ps at the port, tree pins under 44 ps; trunk 243 of 243; core_clk 377.8/48.6 ps; ctrl_clk 395.5 ps; aged setup +19.6 ps); l2s-equiv EQUIVALENT"
-layout,released-defs-after-eco-source,flow,,,,,,,,"Releases 1.0 1.1 2.0 2.1 rebuilt after the routed repair learned to start from the clock slew stage: final DEFs fa9d8fb1 40b219b6 d289aed9 c44ac98e byte for byte"
+layout,released-defs-after-eco-source,flow,,,,,,,,"Releases 1.0 1.1 2.0 2.1 rebuilt with the routed repair's choice of source stage, in the working tree before 552ca1c and again at a04cf98 (1.0 and 1.1 in the clean-clone CI run, 2.0 and 2.1 in the working tree): final DEFs fa9d8fb1 40b219b6 d289aed9 c44ac98e byte for byte"
+ci,ci-clean-a04cf98,ci,,,,,,,,"clean clone of a04cf98: .ci/run with an empty HOME (the machine's other variables kept) passed in 2461 s; builds Release 1.0, ECO 1 and 2.2 (with the clock slew stage); final DEFs fa9d8fb1, 40b219b6 and 48d9f448 byte for byte"

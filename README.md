@@ -21,7 +21,9 @@ for such a change (ctrl_clk insertion at most 440 ps, setup and aged setup at
 least +5 ps at SS). Its register file reads the core state through copies that
 change only when ctrl_clk falls, so its RTL, its netlist and its layout answer
 alike at every edge, and its constraints bound the reset path to the handshake
-outputs. It is a drop-in replacement for Release 2.1
+outputs. Its routed tree keeps every pin within the 45 ps clock slew limit on
+the sign-off's wires, which Releases 1.0 to 2.1 miss at a few pins (known
+issues, below). It is a drop-in replacement for Release 2.1
 (`efi_slice_l2_r1`) and 2.0 (`efi_slice_l2`): the same die, pins and macro
 positions, and a mean clock arrival within 10 ps of Release 2.0's. Releases 1.0
 and 1.1 are the slice with one lane, at half that rate.
@@ -202,7 +204,8 @@ with its own stage settings in `flow/settings/l2_power`, read after those of
 Release 2.0. Releases 1.0, 1.1, 2.0 and 2.1 stay signed off as released, with
 the clock slew misses that the corrected own check finds on them listed under
 known issues; they do not take the clock slew stage, and their final DEFs
-rebuilt from commit 552ca1c are byte for byte the released ones. The release
+rebuilt from commit a04cf98 (1.0 and 1.1 in the clean-clone CI run, 2.0 and
+2.1 in the working tree) are byte for byte the released ones. The release
 run of Release 2.2 built and signed them off again, with final DEFs byte for
 byte those of the release run of Release 2.1 (`fa9d8fb1`, `40b219b6`,
 `d289aed9` and `c44ac98e`).
@@ -520,16 +523,21 @@ with their router and slack checks, the proof of the patched netlist against
 the patched RTL, and the patched bench at both sizes in the two-state and the
 four-state simulator. The four-state bench at L = 2 is the one of Release 2.0,
 whose RTL is the patched RTL at two lanes. The layout of Release 2.2, the
-release to integrate, is built through detailed routing beside the layout of
-Release 1.0, at 7 threads against 8, after the synthesis and floorplan of
+release to integrate, is built through detailed routing, its clock slew stage
+and the routed repair beside the layout of Release 1.0, at 7 threads against 8, after the synthesis and floorplan of
 Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout, the
 equivalence proof of its final netlist against its patched RTL. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
-need and calls `make ci`. A clean clone of commit 1e6b037 passed `.ci/run` with an empty home folder in 38.5 minutes (2,308 s) on an otherwise idle machine, with Release 2.2's final DEF byte for byte `b0b24040`; the commits after it change the README and run records. A clean clone of commit 1e59037 passed in
-36.1 minutes (2,164 s) beside the own checks, hand-off, metal trial and timed bench of Release 2.2, and its
-final DEF of Release 2.2 was byte for byte the one judged above (`b0b24040`); the commits after it change
-documents and run records. A clean clone of commit 039a878 passed in
+need and calls `make ci`. A clean clone of commit a04cf98 passed `.ci/run` with
+an empty home folder (the machine's other variables kept) in 41.0 minutes
+(2,461 s) on an otherwise idle machine, with final DEFs byte for byte `fa9d8fb1` (Release 1.0), `40b219b6` (ECO 1)
+and `48d9f448` (Release 2.2, the layout judged above); the commits after it
+change the README and run records. Before the clock slew stage, a clean clone of
+commit 1e6b037 passed in 38.5 minutes (2,308 s) on an otherwise idle machine,
+with Release 2.2's final DEF then `b0b24040`, and a clean clone of commit
+1e59037 passed in 36.1 minutes (2,164 s) beside the own checks, hand-off, metal
+trial and timed bench of that layout. A clean clone of commit 039a878 passed in
 23.4 minutes (1,405 s) on an otherwise idle machine. A clean clone of commit 606c31b passed `.ci/run` with
 an empty home folder in 45.1 minutes (2,708 s) beside the release run of
 Release 2.2 and two layout runs in the working tree, with final DEFs of
