@@ -261,14 +261,14 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off as released, and the release run
 of Release 2.2 signed them off again (SIGNOFF PASS with every own check passing,
-final DEFs byte for byte those of Release 2.1's release run). Since then the own
-check `clock_slew` extracts the wires as the sign-off does, with the kit's via
-resistance, and fails all four on tree pins over the constraints' 45 ps clock
-slew limit, which the sign-off's `electrical` check does not judge (known
-issues below); `make signoff` therefore ends with own checks failing for them.
+final DEFs byte for byte those of Release 2.1's release run). The own check
+`clock_slew`, which extracts the wires as the sign-off does, with the kit's via
+resistance, fails all four on tree pins over the constraints' 45 ps clock slew
+limit, which the sign-off's `electrical` check does not judge (known issues
+below); `make signoff` therefore ends with own checks failing for them.
 Release 2.2, with the clock slew stage, gave SIGNOFF PASS (28 groups) and
 passes every own check on the layout of commit 552ca1c (final DEF `48d9f448`),
-so its trunk row is closed; it is not signed off, because that sign-off ran in
+every trunk net on M5 and M6 among them; it is not signed off, because that sign-off ran in
 the working tree, not in a clean release run, and its release bars were not
 run.
 
