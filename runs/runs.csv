@@ -101,3 +101,4 @@ layout,l2s-clock-slew-flow-extraction,flow,,,,,,60140,,"Release 2.2 with the sta
 signoff,l2s-clock-slew,signoff,0.0073,0,0.0101,,0,60140,161041,"Release 2.2 with the clock slew stage measured on the sign-off's extraction, commit 552ca1c in the working tree (DEF 48d9f448): 8 + 1 nets strengthened in 2 rounds; SIGNOFF PASS 28 groups --record, 181.5 mW, drop 6.09/6.54 mV; every own check PASS (clock slew 44.90 ps at the port, tree pins under 44 ps; trunk 243 of 243; core_clk 377.8/48.6 ps; ctrl_clk 395.5 ps; aged setup +19.6 ps); l2s-equiv EQUIVALENT"
 layout,released-defs-after-eco-source,flow,,,,,,,,"Releases 1.0 1.1 2.0 2.1 rebuilt with the routed repair's choice of source stage, in the working tree before 552ca1c and again at a04cf98 (1.0 and 1.1 in the clean-clone CI run, 2.0 and 2.1 in the working tree): final DEFs fa9d8fb1 40b219b6 d289aed9 c44ac98e byte for byte"
 ci,ci-clean-a04cf98,ci,,,,,,,,"clean clone of a04cf98: .ci/run with an empty HOME (the machine's other variables kept) passed in 2461 s; builds Release 1.0, ECO 1 and 2.2 (with the clock slew stage); final DEFs fa9d8fb1, 40b219b6 and 48d9f448 byte for byte"
+handoff,l2s-clock-slew-handoff,handoff,,,,,,60140,,"Release 2.2 layout of 552ca1c (DEF 48d9f448, rebuilt byte for byte by the hand-off's make): make handoff and handoff-check HANDOFF_RELEASE=2.2 PASS; port 44.90 ps on the sign-off's SS.spef and 45.08 ps on the hand-off SPEF with BUFx2_ASAP7_75t_R; metal trial frozen 7 of 7 with 0 changes; timed bench core_reset,crossing and registers passed at SS and FF; runs/clock_slew.rst"
