@@ -178,8 +178,8 @@ export ECO_SOURCE
 clock-slew: $(BUILD)/clock_slew/$(DESIGN).odb
 
 $(BUILD)/clock_slew/key: $(BUILD)/route/key $(FLOW_LATE) flow/clock_slew.tcl flow/clock_slew_pins.py \
-    scripts/timing_runs.py scripts/checks_common.py scripts/extract_parasitics.tcl scripts/clock_timing.tcl \
-    scripts/read_layout.tcl $(SDC_INPUTS) flow/settings/cts.tcl \
+    scripts/timing_runs.py scripts/checks_common.py scripts/extract_parasitics.tcl scripts/via_resistance.tcl \
+    scripts/clock_timing.tcl scripts/read_layout.tcl $(SDC_INPUTS) flow/settings/cts.tcl \
     flow/settings/route.tcl flow/settings/eco.tcl $(call own_settings,cts route eco) FORCE
 	$(update_key)
 
@@ -475,7 +475,8 @@ $(HANDOFF)/$(HANDOFF_NAME)_grade.tcl: constraints/grade.tcl
 
 # Timing view, parasitics and, at SS, the abstract of one corner
 # GRADE_AGED is dropped so that the views always carry the end-of-life grade.
-$(HANDOFF)/$(HANDOFF_NAME)_%.lib: $(HANDOFF)/$(HANDOFF_NAME).odb flow/handoff.tcl $(FLOW_COMMON) $(SDC_INPUTS)
+$(HANDOFF)/$(HANDOFF_NAME)_%.lib: $(HANDOFF)/$(HANDOFF_NAME).odb flow/handoff.tcl scripts/via_resistance.tcl $(FLOW_COMMON) \
+    $(SDC_INPUTS)
 	@mkdir -p $(HANDOFF)/logs
 	env -u GRADE_AGED HANDOFF_CORNER=$* $(HANDOFF_ENV) THREADS=$(HANDOFF_THREADS) BUILD_DIR=$(HANDOFF_LAYOUT) \
 	  $(LAYOUT_TOOL) -no_init -exit -threads $(HANDOFF_THREADS) flow/handoff.tcl > $(HANDOFF)/logs/views_$*.log 2>&1 \

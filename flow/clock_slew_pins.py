@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
 
-    results = sessions(NAME, args.layout, [(CORNER, mode) for mode in MODES], args.jobs, vias=True)
+    results = sessions(NAME, args.layout, [(CORNER, mode) for mode in MODES], args.jobs)
     worst = {}
     for (corner, mode), folder in results.items():
         if folder is None:

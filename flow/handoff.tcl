@@ -26,7 +26,10 @@ foreach macro $kit_macros {
 read_db $stage_dir/$name.odb
 
 # Extract the routed wires
-# The kit has one set of extraction rules, so the three corners get the same wires.
+# The kit has one set of extraction rules, so the three corners get the same wires. The cuts take the kit's
+# via resistance, as in the sign-off's extraction and the own checks'.
+source [file dirname $flow_dir]/scripts/via_resistance.tcl
+set_kit_via_resistance $kit_dir/setRC.tcl
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $stage_dir/${name}_$corner.spef
 read_spef $stage_dir/${name}_$corner.spef

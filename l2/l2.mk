@@ -91,3 +91,19 @@ l2-grade-reports:
 
 l2-grade-excerpts:
 	@$(MAKE) --no-print-directory grade-excerpts $(L2_GRADE) GRADE_PREFIX=grade_l2_
+
+# Release 2.0's clock arrivals for the drop-in comparison, on wires with the kit's via resistance
+# Release 2.0 published its arrivals (doc/handoff/efi_slice_l2_clock_latency.txt) from wires with every via a
+# short; a later release's arrivals, measured as the sign-off extracts, are compared with this table instead, so
+# that both sides are measured alike. It does not depend on the layout's targets, so it never starts the flow:
+# build Release 2.0 first (make l2-layout).
+.PHONY: l2-dropin-reference
+L2_DROPIN_REFERENCE := doc/dropin/$(DESIGN)_l2_clock_latency.txt
+
+l2-dropin-reference:
+	@test -f $(L2)/final/$(DESIGN).def || { echo "l2-dropin-reference: build $(L2)/final/$(DESIGN).def first"; exit 1; }
+	OWN_CHECKS_WORK=$(L2)/own_checks PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/clock_latency.py \
+	  --def $(L2)/final/$(DESIGN).def --jobs 3 --table $(L2)/dropin_reference.txt
+	{ echo "# Written by make l2-dropin-reference (scripts/clock_latency.py --table) at commit $$(git rev-parse --short HEAD)" \
+	    "from Release 2.0's final DEF, md5 $$(md5sum $(L2)/final/$(DESIGN).def | cut -c1-8)"; \
+	  cat $(L2)/dropin_reference.txt; } > $(L2_DROPIN_REFERENCE)

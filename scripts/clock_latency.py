@@ -92,7 +92,8 @@ def main():
     table, faults = measure(NAME, layout, args.jobs, limits)
     if args.table:
         with open(args.table, "w") as out:
-            out.write(f"# Clock arrivals at the register and macro clock pins of {layout.name}, in ps, without derates\n")
+            out.write(f"# Clock arrivals at the register and macro clock pins of {layout.name}, in ps, without derates, on "
+                      "wires extracted with the kit's via resistance\n")
             out.write("corner\tclock\tsinks\tearliest_ps\tmean_ps\tlatest_ps\tskew_ps\n")
             for row in table:
                 figures = "\t".join(f"{row[key]:.1f}" for key in ("earliest", "mean", "latest", "skew"))

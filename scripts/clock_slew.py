@@ -26,7 +26,7 @@ def main():
         return verdict(NAME, ["no layout found"], "")
     say(NAME, f"slew at every clock tree pin of {layout}, limit {LIMIT_PS:.0f} ps, wires with via resistance")
     runs = [(corner, mode) for corner in CORNERS for mode in MODES]
-    results = sessions(NAME, layout, runs, args.jobs, vias=True)
+    results = sessions(NAME, layout, runs, args.jobs)
 
     faults = []
     pins = 0

@@ -276,7 +276,7 @@ def slew_section(layout, config, wiring, dbu, jobs):
     # Time every corner and mode that clock_slew judges
     runs = [(corner, mode) for corner in CORNERS for mode in MODES]
     say(NAME, f"clock pin slews of {layout} in {len(runs)} corners and modes, wires with via resistance")
-    results = sessions(NAME, layout, runs, jobs, vias=True)
+    results = sessions(NAME, layout, runs, jobs)
     table, table_faults, over = worst_slew_table(results, limit)
     breakdown, breakdown_faults = port_breakdown(results[("SS", "func")], wiring, dbu, limits, limit)
     faults += table_faults + breakdown_faults

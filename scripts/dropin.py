@@ -20,6 +20,10 @@ ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 MACRO_HEADER = "kind,name,master,x_um,y_um,orientation"
 ARRIVAL_HEADER = "corner\tclock\tsinks\tearliest_ps\tmean_ps\tlatest_ps\tskew_ps"
 HANDOFF = ROOT / "doc" / "handoff"
+DROPIN = ROOT / "doc" / "dropin"
+# The words by which clock_latency.py --table says that its wires carry the kit's via resistance
+# Arrivals are compared only between tables measured so, on wires as the sign-off extracts them.
+VIA_MARK = "on wires extracted with the kit's via resistance"
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
 CAP_FAULT = re.compile(r"^\S+ (insertion|skew) ")
 
@@ -138,9 +142,15 @@ def read_macro_reference(path):
     return die, macros
 
 
-def read_arrivals(path):
-    """Return the mean core_clk arrival at each corner from a table written by clock_latency.py --table."""
-    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+def read_arrivals(path, vias=True):
+    """Return the mean core_clk arrival at each corner from a table written by clock_latency.py --table.
+
+    With vias, the table must say that it was measured on wires with the kit's via resistance."""
+    text = Path(path).read_text()
+    comments = " ".join(line for line in text.splitlines() if line.startswith("#"))
+    if vias and VIA_MARK not in comments:
+        raise ValueError(f"it does not say that it was measured {VIA_MARK}, as the layout is")
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("#")]
     if not lines or lines[0] != ARRIVAL_HEADER:
         raise ValueError(f"no header {ARRIVAL_HEADER.expandtabs(1)}")
     means = {}
@@ -263,6 +273,16 @@ def measured_arrivals(layout_path, jobs, faults):
     return {row["corner"]: row["mean"] for row in table if row["clock"] == CLOCK}
 
 
+def report_published(means, published_means):
+    """State the change from the published arrivals, measured with every via a short; not judged."""
+    say(NAME, f"{'corner':6} {'published':>10} {'layout':>10} {'change':>8}   mean {CLOCK} arrival in ps, the "
+        "published figures with every via a short, not judged")
+    for corner in CORNERS:
+        if corner in means and corner in published_means:
+            say(NAME, f"{corner:6} {published_means[corner]:10.1f} {means[corner]:10.1f} "
+                f"{means[corner] - published_means[corner]:+8.1f}")
+
+
 def compare_arrivals(means, reference_means, tolerance, faults):
     say(NAME, f"{'corner':6} {'reference':>10} {'layout':>10} {'change':>8}   mean {CLOCK} arrival in ps")
     for corner in CORNERS:
@@ -284,7 +304,10 @@ def main():
     parser.add_argument("--def", dest="layout", type=Path, required=True, help="final DEF of the new layout")
     parser.add_argument("--reference-pins", type=Path, default=HANDOFF / "efi_slice_l2_pin_order.csv")
     parser.add_argument("--reference-macros", type=Path, default=HANDOFF / "efi_slice_l2_macros.csv")
-    parser.add_argument("--reference-latency", type=Path, default=HANDOFF / "efi_slice_l2_clock_latency.txt")
+    parser.add_argument("--reference-latency", type=Path, default=DROPIN / "efi_slice_l2_clock_latency.txt",
+                        help="the reference's arrivals, measured on wires with the kit's via resistance")
+    parser.add_argument("--published-latency", type=Path,
+                        help="the reference's published arrivals, whose change is stated but not judged")
     parser.add_argument("--latency-table", type=Path,
                         help="arrivals written by clock_latency.py --table for this layout, instead of timing it")
     parser.add_argument("--jobs", type=int, default=2)
@@ -313,6 +336,10 @@ def main():
     pin_reference = attempt("the pin reference", read_order, args.reference_pins, faults)
     macro_reference = attempt("the macro reference", read_macro_reference, args.reference_macros, faults)
     arrival_reference = attempt("the arrival reference", read_arrivals, args.reference_latency, faults)
+    published = None
+    if args.published_latency:
+        published = attempt("the published arrivals", lambda path: read_arrivals(path, vias=False),
+                            args.published_latency, faults)
 
     # Compare the die, pins and macros
     if layout is None:
@@ -334,6 +361,8 @@ def main():
         means = None
     if means is not None and arrival_reference is not None:
         compare_arrivals(means, arrival_reference, args.arrival_tolerance_ps, faults)
+    if means is not None and published is not None:
+        report_published(means, published)
 
     say(NAME, f"finished in {time.time() - started:.0f} s")
     macros = len(layout["macros"]) if layout else 0

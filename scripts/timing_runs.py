@@ -29,19 +29,20 @@ def is_routed(layout):
     return False
 
 
-def parasitics(name, layout, vias=False):
+def parasitics(name, layout):
     """Extract the routed layout once, or return None for a placed one, whose wires are estimated.
 
-    With vias, each cut has the kit's via resistance, as in the sign-off's extraction; without, the vias are
-    shorts, as the timing checks other than the clock slew have always read them."""
+    Each cut has the kit's via resistance, as in the sign-off's extraction, for every check that times the
+    routed wires."""
     if not is_routed(layout):
         say(name, f"{layout.name} has no wires, so parasitics are estimated from placement")
         return None
-    spef = WORK / "timing" / f"{content_key(layout, SCRIPTS / 'extract_parasitics.tcl')}{'_vias' if vias else ''}.spef"
+    key = content_key(layout, SCRIPTS / "extract_parasitics.tcl", SCRIPTS / "via_resistance.tcl")
+    spef = WORK / "timing" / f"{key}.spef"
     if not spef.exists():
-        say(name, f"extracting parasitics of {layout}{' with the kit via resistance' if vias else ''}")
+        say(name, f"extracting parasitics of {layout} with the kit's via resistance")
         code = openroad(name, SCRIPTS / "extract_parasitics.tcl", spef.with_suffix(".log"),
-                        {"CHECK_DEF": str(layout), "CHECK_SPEF": str(spef), "CHECK_VIA_RC": "1" if vias else "0"})
+                        {"CHECK_DEF": str(layout), "CHECK_SPEF": str(spef)})
         if code != 0 or not spef.exists():
             return False
     return spef
@@ -53,9 +54,8 @@ def session(name, layout, spef, corner, mode, kind="clock"):
     sdc = ROOT / "constraints" / f"{mode}.sdc"
     inputs = sorted((ROOT / "constraints").glob("*.sdc")) + [ROOT / "constraints" / "grade.tcl",
                                                             SCRIPTS / script, SCRIPTS / "read_layout.tcl"]
-    # A session on the extraction with via resistance has a key of its own
-    vias = " vias" if spef and spef.name.endswith("_vias.spef") else ""
-    key = content_key(layout, *inputs, SCRIPTS / "extract_parasitics.tcl", extra=f"{corner} {mode}{vias}")
+    key = content_key(layout, *inputs, SCRIPTS / "extract_parasitics.tcl", SCRIPTS / "via_resistance.tcl",
+                      extra=f"{corner} {mode}")
     folder = WORK / "timing" / key
     done = folder / "done"
     label = f"{mode} at {corner}" if kind == "clock" else f"{kind} {mode} at {corner}"
@@ -75,9 +75,9 @@ def session(name, layout, spef, corner, mode, kind="clock"):
     return folder
 
 
-def sessions(name, layout, runs, jobs=2, kind="clock", vias=False):
+def sessions(name, layout, runs, jobs=2, kind="clock"):
     """Run several corners and modes side by side and return {(corner, mode): folder or None}."""
-    spef = parasitics(name, layout, vias)
+    spef = parasitics(name, layout)
     if spef is False:
         return {run: None for run in runs}
     with ThreadPoolExecutor(max_workers=jobs) as pool:

@@ -10,7 +10,9 @@ set out_dir $::env(SDF_OUT)
 set corner $::env(CHECK_CORNER)
 set_thread_count $::env(SDF_THREADS)
 
-# Extract the routed wires
+# Extract the routed wires, with the kit's via resistance as the sign-off extracts them
+source [file dirname [info script]]/via_resistance.tcl
+set_kit_via_resistance $kit_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out_dir/layout_$corner.spef

@@ -16,7 +16,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SHELL = ROOT / "tests" / "timed_bench_shell.sv"
 SDF_SCRIPT = ROOT / "scripts" / "write_sdf.tcl"
-SDF_INPUTS = [SDF_SCRIPT, ROOT / "scripts" / "read_layout.tcl"] + sorted((ROOT / "constraints").glob("*"))
+SDF_INPUTS = ([SDF_SCRIPT, ROOT / "scripts" / "via_resistance.tcl", ROOT / "scripts" / "read_layout.tcl"]
+              + sorted((ROOT / "constraints").glob("*")))
 SCOPE = "efi_slice_tb.dut.u_layout"
 SHELL_SCOPE = "efi_slice_tb.dut"
 DESIGN = "efi_slice"
