@@ -33,7 +33,8 @@ outline_ARGS = --def $(OWN_CHECK_DEF) --floorplan $(BUILD)/floorplan/$(DESIGN).d
 bump_sources_ARGS = --def $(OWN_CHECK_DEF) --check $(OWN_CHECK_CONFIG)
 spares_ARGS = --def $(OWN_CHECK_DEF) --chains $(BUILD)/scan/chains.txt
 dropin_ARGS = --def $(OWN_CHECK_DEF) --reference-pins doc/handoff/efi_slice_l2_pin_order.csv \
-  --reference-macros doc/handoff/efi_slice_l2_macros.csv --reference-latency doc/handoff/efi_slice_l2_clock_latency.txt \
+  --reference-macros doc/handoff/efi_slice_l2_macros.csv --reference-latency doc/dropin/efi_slice_l2_clock_latency.txt \
+  --published-latency doc/handoff/efi_slice_l2_clock_latency.txt \
   --jobs $(OWN_CHECK_JOBS) --arrival-tolerance-ps 10
 
 .PHONY: signoff own-checks grade-reports grade-excerpts

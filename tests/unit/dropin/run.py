@@ -15,7 +15,9 @@ SCRIPT = ROOT / "scripts" / "dropin.py"
 HANDOFF = ROOT / "doc" / "handoff"
 PINS = HANDOFF / "efi_slice_l2_pin_order.csv"
 MACROS = HANDOFF / "efi_slice_l2_macros.csv"
-LATENCY = HANDOFF / "efi_slice_l2_clock_latency.txt"
+# Release 2.0's arrivals on wires with the kit's via resistance, and as it published them, with every via a short
+LATENCY = ROOT / "doc" / "dropin" / "efi_slice_l2_clock_latency.txt"
+PUBLISHED = HANDOFF / "efi_slice_l2_clock_latency.txt"
 
 DESIGN = "efi_slice"
 UNITS = 1000
@@ -201,6 +203,11 @@ def drop_file(text):
     return None
 
 
+def published_table(text):
+    """Return the published table, measured with every via a short, in place of the one given."""
+    return PUBLISHED.read_text()
+
+
 # The first pins of the west edge, on M4 two tracks apart
 FIRST = "s_axis_tdata[48]"
 SECOND = "s_axis_tdata[50]"
@@ -224,12 +231,16 @@ CASES = [
     ("die 0.1 um wider", widen_die, None, None, None, 1,
      ["the die is 346.510 x 173.610 um, the reference's 346.410 x 173.610 um"]),
     ("mean arrival 11 ps later at SS", None, shift_arrival("SS", 11.0), None, None, 1,
-     ["the mean core_clk arrival at SS is 357.0 ps, +11.0 ps"]),
+     ["the mean core_clk arrival at SS is 367.1 ps, +11.0 ps"]),
     ("mean arrival 9 ps earlier at FF", None, shift_arrival("FF", -9.0), None, None, 0, []),
     ("missing corner line", None, drop_arrival("TT"), None, None, 1,
      ["the layout has no core_clk arrival at TT"]),
     ("corner missing from the reference", None, None, None, drop_arrival("FF"), 1,
      ["the reference has no core_clk arrival at FF"]),
+    ("reference published with every via a short", None, None, None, published_table, 1,
+     ["cannot read the arrival reference", "does not say that it was measured on wires extracted with the kit's via"]),
+    ("arrivals measured with every via a short", None, published_table, None, None, 1,
+     ["cannot read the arrival table", "does not say that it was measured"]),
     ("unparsed arrival line", None, garble_arrival, None, None, 1,
      ["cannot read the arrival table", "cannot parse 'FF core_clk about"]),
     ("missing macro reference", None, None, drop_file, None, 1, ["cannot read the macro reference"]),
