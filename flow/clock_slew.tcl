@@ -6,10 +6,11 @@
 # sign-off's extraction and timer, since the layout tool's own extraction reads some of these nets 10% low),
 # and strengthens every tree net with an input pin over the target: a driver below the tree's largest buffer
 # goes one size up, in its own flavour, and a largest one gets a copy beside it that takes the loads on its far
-# side, or, where it drives one load, a repeater halfway along the wire. The touched nets lose their wires and
-# are routed again, the trunk's pieces alone on the trunk layers first. A net driven by a clock port, or by a
-# cell that is no tree buffer, is reported and left. The routed repair comes after this stage, so that it
-# repairs timing on the final tree.
+# side, or, where it drives one tree buffer, that buffer moves halfway towards it at the largest size, so that
+# the tree keeps its depth. The touched nets lose their wires and are routed again, the trunk's pieces alone on
+# the trunk layers first. A net driven by a clock port, or by a cell that is no tree buffer, and a single load
+# that is no tree buffer, are reported and left. The routed repair comes after this stage, so that it repairs
+# timing on the final tree.
 #
 # One session is one round, ECO_CLOCK_ROUND; the stage runs the next measurement and round while the last
 # round's outcome asks for one.
@@ -138,26 +139,37 @@ proc strengthen_net {name} {
       }
     }
     if {[llength $loads] == 1} {
-      # A repeater halves the wire of a single load
-      # It is a copy of the driver, placed halfway between the driver and the load and legalised there.
+      # A single load that is a tree buffer moves halfway along its wire
+      # The load is taken halfway towards the driver, legalised there and given the tree's largest size in its
+      # flavour, since it now drives the longer wire on the other side. The tree keeps its depth: a repeater on
+      # the wire would add a buffer level, and its delay, above every sink of the branch.
       lassign [lindex $loads 0] x y load
-      set repeater_name [$inst getName]_repeater
-      set repeater [odb::dbInst_create $block [$inst getMaster] $repeater_name]
-      $repeater setOrient [$inst getOrient]
-      $repeater setLocation [expr {($x + $x0) / 2}] [expr {($y + $y0) / 2}]
-      $repeater setPlacementStatus PLACED
-      set repeater_net [odb::dbNet_create $block ${name}_repeater]
-      $load disconnect
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm Y] connect $repeater_net
-      $load connect $repeater_net
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $repeater_net setNonDefaultRule [$net getNonDefaultRule]
+      set moved [$load getInst]
+      set moved_master [[$moved getMaster] getName]
+      set moved_step [lsearch -exact $sizes [regsub {_ASAP7_75t_[A-Z]+$} $moved_master ""]]
+      set out_term [$moved findITerm Y]
+      if {$moved_step < 0 || $out_term eq "NULL" || [$out_term getNet] eq "NULL"} {
+        puts "clock_slew: $name drives one load, [$moved getName] ($moved_master), which is no tree buffer, and is\
+          left as it is"
+        return {}
       }
-      puts [format "clock_slew: %s: a repeater %s halfway along its %.1f um to its one load" $name $repeater_name \
+      set out_net [$out_term getNet]
+      regexp {_ASAP7_75t_[A-Z]+$} $moved_master flavour
+      set largest [lindex $sizes end]$flavour
+      if {$largest ne $moved_master} {
+        $moved swapMaster [[ord::get_db] findMaster $largest]
+      }
+      lassign [$moved getLocation] mx my
+      set dx [expr {round(($x0 - $x) / 2.0)}]
+      set dy [expr {round(($y0 - $y) / 2.0)}]
+      $moved setLocation [expr {$mx + $dx}] [expr {$my + $dy}]
+      $moved setPlacementStatus PLACED
+      puts [format "clock_slew: %s: its one load %s (%s, now %s) moved %.1f um towards the driver, halfway along\
+        its %.1f um" $name [$moved getName] $moved_master $largest \
+        [expr {(abs($dx) + abs($dy)) / double([$block getDbUnitsPerMicron])}] \
         [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]]
-      set touched [list $net $repeater_net]
-      set cells [list $repeater_name]
+      set touched [list $net $out_net]
+      set cells [list [$moved getName]]
       foreach piece $touched {
         $piece setSigType CLOCK
         if {[$piece getWire] ne "NULL"} {

@@ -60,7 +60,7 @@ def session(name, layout, spef, corner, mode, kind="clock"):
     done = folder / "done"
     label = f"{mode} at {corner}" if kind == "clock" else f"{kind} {mode} at {corner}"
     if done.exists():
-        say(name, f"{label}: reusing {folder.relative_to(ROOT)}")
+        say(name, f"{label}: reusing {folder.relative_to(ROOT) if folder.is_relative_to(ROOT) else folder}")
         return folder
     folder.mkdir(parents=True, exist_ok=True)
     say(name, f"{label}: timing {layout.name}")
