@@ -251,11 +251,65 @@ proc count_markers {file} {
   return $count
 }
 
+# Free the area around the pins of a trunk piece that keeps a stray wire
+# The other nets were routed after the trunk, and their wires can take every track of the trunk layers, and of
+# the layers that a via stack crosses, above a pin, so the router reaches the pin on a lower layer however the
+# lower layers are blocked. Signal nets with a wire or via within the margin of the piece's pins lose their
+# wires, and are routed again after the trunk, in the order of the routing stage. Returns the nets cleared.
+proc clear_pin_areas {net margin} {
+  set block [ord::get_db_block]
+  set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set areas {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend areas [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] \
+      [expr {[$box yMax] + $grow}]]
+  }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set cleared {}
+  foreach other [$block getNets] {
+    if {[$other getSigType] ne "SIGNAL" || [$other getNonDefaultRule] ne "NULL" || [set wire [$other getWire]] eq "NULL"} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    set near 0
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$bbox xMax] >= $x0 && [$bbox xMin] <= $x1 && [$bbox yMax] >= $y0 && [$bbox yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set hit 0
+    $shapes begin $wire
+    while {!$hit && [$shapes next $shape]} {
+      set box [$shape getBox]
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      lappend cleared $other
+    }
+  }
+  return $cleared
+}
+
 # Route the touched nets
 # The trunk's pieces go first, alone on the trunk layers, with every other net's wires in place. A piece that
 # still has a wire longer than the reach of a via stack on another layer is routed again with the lower layers
-# blocked around that wire, apart from windows around its pins, as the routing stage does for the whole trunk.
-# The other touched nets follow, with the whole trunk held.
+# blocked around that wire, apart from windows around its pins, as the routing stage does for the whole trunk,
+# and with the signal nets near its pins taken off. The other touched nets and those follow, with the whole
+# trunk held.
 proc route_edits {touched round} {
   global cts_trunk_rule rounds_dir stage_dir route_bottom_layer route_top_layer route_end_iteration route_trunk
   dict with route_trunk {}
@@ -304,6 +358,9 @@ proc route_edits {touched round} {
             [expr {$bx1 + $grow}] [expr {$by1 + $grow}]] $windows]
         }
         odb::dbWire_destroy [$net getWire]
+        set cleared [clear_pin_areas $net $margin]
+        puts "clock_slew: [$net getName] keeps a stray wire; [llength $cleared] signal nets near its pins lose their\
+          wires and are routed after the trunk"
       }
       detailed_route -output_drc $report {*}$trunk_args
       foreach obstruction $obstructions {
