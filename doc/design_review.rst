@@ -415,6 +415,19 @@ by Release 2.1.
        strengthens every tree net with a pin over 44 ps. Releases 1.0 to 2.1 stay as handed over; their
        misses are listed in the README's known issues.
      - own ``clock_slew`` on the five layouts (``runs/clock_slew.rst``)
+   * - DR-54
+     - The own checks that judge or report clock arrival and slack (``clock_latency``, the grade's trunk
+       report, ``aged_timing``, ``unaged_hold``, ``dropin``, the hand-off latency table) and the hand-off
+       views still took every via as a short. On the sign-off's wires Release 2.2's core_clk reached
+       391.1 ps at SS, over the 380 ps cap, below the clock slew stage's repeater, where the check read
+       377.8 ps; the handed tables of Releases 1.x to 2.1 are 9 to 10 ps early.
+     - serious
+     - Every extraction that times the routed wires takes the kit's via resistance, and the drop-in check
+       compares only tables measured so. The clock slew stage moves a single tree buffer load halfway
+       instead of adding a repeater, and clears the signal wires around a trunk piece that strays.
+       Release 2.2 reads 372.7 ps. The released layouts' misses are listed in the README's known issues.
+     - own ``clock_latency``, ``aged_timing``, ``dropin`` on the five layouts
+       (``runs/clock_latency_vias.rst``)
 
 A bit of REVISION is changed on V1 and M2, since M1 carries only the cells' pins
 and rails; the plan said so after its review.

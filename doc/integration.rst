@@ -24,9 +24,14 @@ place of those of Release 1.1.
 Releases 1.1, 2.0 and 2.1 have a few clock tree pins inside the block over the
 45 ps clock slew limit of the constraints at SS, on the wires as the sign-off
 extracts them (up to 49.4, 47.9 and 50.0 ps; Release 2.0 and 2.1 also at TT and
-FF, up to 45.8 and 46.5 ps). The layouts stay as handed over, and the README
-lists the pins under known issues; Release 2.2 keeps every tree pin under
-44 ps.
+FF, up to 45.8 and 46.5 ps). Their clock latency tables, SPEF and timing views
+were written from wires with every via a short, so their clock arrivals are 9
+to 10 ps earlier than on the sign-off's wires at every corner; on those wires
+Release 1.1's core_clk reaches 384.4 ps at SS and Release 2.1's ctrl_clk
+456.1 ps, over their 380 and 450 ps caps. The layouts stay as handed over, and
+the README lists these figures under known issues; Release 2.2's views and
+figures are taken on the sign-off's wires, and it keeps every tree pin under
+44 ps and every cap.
 
 Release 2.2
 -----------
@@ -34,14 +39,20 @@ Release 2.2
 Release 2.2 is a drop-in replacement for Release 2.1. Its die, pins (edge,
 layer, position and order), macros and supply straps with the bump grid are
 those of Releases 2.0 and 2.1, and its mean core_clk arrival stays within 10 ps
-of Release 2.0's, the point that your tree was balanced to. Its layout inside
-the die is new. The layout is that of commit 552ca1c, built with ``make
-l2s-flow`` (final DEF ``48d9f448``, ``runs/clock_slew.rst``), with the clock
-slew stage that strengthened nine routed tree nets whose pins were over the
-45 ps clock slew limit on the sign-off's wires. It replaces the layout of
-commit 1e59037 (final DEF ``b0b24040``), whose views carried the same cell
-name: discard any view of ``efi_slice_l2_r2`` whose ``efi_slice_l2_r2_source.txt``
-names that commit or key. The views
+of Release 2.0's, both measured on the wires as the sign-off extracts them.
+Its layout inside the die is new. The layout is that of commit 7bfd8a3, built
+with ``make l2s-flow`` (final DEF ``f508a2a8``, ``runs/clock_latency_vias.rst``),
+with the clock slew stage that strengthened eleven routed tree nets whose pins
+were over the 45 ps clock slew limit on the sign-off's wires, without adding a
+buffer level. It replaces the layouts of commits 552ca1c (final DEF
+``48d9f448``) and 1e59037 (final DEF ``b0b24040``), whose views carried the
+same cell name: discard any view of ``efi_slice_l2_r2`` whose
+``efi_slice_l2_r2_source.txt`` names one of those commits or their final keys.
+The views of 552ca1c were written from wires with every via a short, and its
+core_clk reached 391.1 ps at SS on the sign-off's wires, over the 380 ps cap.
+Every view of this release is written from wires with the kit's via
+resistance: the SPEF, timing views and resolved constraints through the layout
+tool's extractor, the clock latency table as the sign-off extracts. The views
 and figures of this section were written from it in the working tree by
 ``make handoff HANDOFF_RELEASE=2.2``, ``make handoff-check
 HANDOFF_RELEASE=2.2``, the own checks and the sign-off run of
@@ -142,18 +153,27 @@ corner:
 ======== ========== ======= ============== =========== ============= ==========
 Corner   Clock      Sinks   Earliest (ps)  Mean (ps)   Latest (ps)   Skew (ps)
 ======== ========== ======= ============== =========== ============= ==========
-SS       core_clk   18998   329.1          347.9       377.8         48.6
-SS       ctrl_clk   544     373.9          389.8       395.5         21.6
-TT       core_clk   18998   252.0          266.2       288.7         36.7
-TT       ctrl_clk   544     282.3          294.0       298.0         15.7
-FF       core_clk   18998   209.8          222.2       240.9         31.1
-FF       ctrl_clk   544     232.2          241.8       245.2         13.0
+SS       core_clk   18998   339.0          356.2       372.7         33.7
+SS       ctrl_clk   544     382.1          399.2       405.3         23.1
+TT       core_clk   18998   261.7          275.2       290.7         29.0
+TT       ctrl_clk   544     290.4          303.2       308.0         17.6
+FF       core_clk   18998   219.0          232.0       248.1         29.1
+FF       ctrl_clk   544     240.4          251.3       255.2         14.9
 ======== ========== ======= ============== =========== ============= ==========
 
-Against Release 2.0 the core_clk mean moved by +1.9 ps at SS, +0.6 ps at TT
-and -0.4 ps at FF. The latest core_clk sinks, at 377.8 ps, hang below the
-repeater that the clock slew stage put on one long trunk net. ctrl_clk reaches
-395.5 ps at SS, 52.7 ps earlier than in Release 2.1. The sinks include the
+These are arrivals on the wires as the sign-off extracts them, with the kit's
+via resistance (``efi_slice_l2_r2_clock_latency.txt``). Release 2.0's own
+arrivals on such wires are 356.1, 275.5 and 232.9 ps at SS, TT and FF
+(``doc/dropin/efi_slice_l2_clock_latency.txt``), so against Release 2.0 the
+core_clk mean moved by +0.1, -0.3 and -0.9 ps. Release 2.0's published table,
+which your tree may have been balanced to, was measured with every via a short
+and reads 346.0, 265.6 and 222.6 ps; Release 2.2's mean stands 10.2, 9.6 and
+9.4 ps later than those figures. The block's registers were as late in
+Release 2.0, whose views hid it: with a chip tree balanced to the published
+figure, the block's registers are clocked about 10 ps later than the chip's
+registers that talk to them. Release 2.2's views show this at the top;
+rebalance to the table above. ctrl_clk reaches 405.3 ps at SS, 50.8 ps earlier than
+Release 2.1 on the same wires. The sinks include the
 spare flops (106 on core_clk, 12 on ctrl_clk). The clock port and its pin buffer
 are those of Release 2.0, now with the buffer's input under the pin; the
 driver requirement of the section Release 2.0 holds unchanged.
@@ -161,10 +181,10 @@ driver requirement of the section Release 2.0 holds unchanged.
 Timing
 ~~~~~~
 
-The sign-off timed all three modes at SS, TT and FF: setup met with +7.3 ps
-to spare and hold with +10.1 ps. Aged setup keeps +19.6 ps at SS, and every
+The sign-off timed all three modes at SS, TT and FF: setup met with +15.3 ps
+to spare and hold with +11.2 ps. Aged setup keeps +14.9 ps at SS, and every
 metal revision must keep +5 ps there, with ctrl_clk at most 440 ps. Every tree
-pin is under 44 ps of slew at SS on the sign-off's wires, the clock port at
+pin is at most 42.2 ps of slew at SS on the sign-off's wires, the clock port at
 44.90 ps with the limits' driver. The grade's
 two reports are ``runs/grade_l2_spare_aged_timing.txt`` and
 ``runs/grade_l2_spare_clock_trunk.txt``; the second counts clock gates as tree

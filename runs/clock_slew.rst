@@ -61,9 +61,8 @@ Configuration             ``clock_slew`` on the released final DEF
 ========================= ======================================================================================
 
 The other timing checks (``clock_latency``, ``unaged_hold``, ``aged_timing``,
-``dropin``) keep the extraction without via resistance, as before; their
-figures are therefore somewhat early, and the sign-off's ``slack`` and
-``clocks``, which extract with it, judge timing.
+``dropin``) kept the extraction without via resistance at this commit; since
+commit 76e321b every own check extracts with it (``runs/clock_latency_vias.rst``).
 
 The clock slew stage
 --------------------
@@ -78,7 +77,10 @@ net with an input pin over 44 ps (``eco_clock_slew_target`` in
 - a driver below the tree's largest buffer goes one size up, in its flavour;
 - a largest driver gets a copy beside it, on the same input net, for the half
   of its loads on the far side along the axis on which they spread most;
-- a largest driver of a single load gets a repeater halfway along the wire.
+- a largest driver of a single load gets a repeater halfway along the wire
+  (at commit 552ca1c; since commit 6a3d3f5 a single load that is a tree
+  buffer moves halfway instead, and since 7bfd8a3 a straying trunk piece also
+  has the signal wires around its pins cleared, ``runs/clock_latency_vias.rst``).
 
 New and resized cells are legalised with every other cell locked. The touched
 trunk pieces are routed first, alone on M5 and M6, and a piece with a stray

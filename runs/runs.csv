@@ -102,3 +102,8 @@ signoff,l2s-clock-slew,signoff,0.0073,0,0.0101,,0,60140,161041,"Release 2.2 with
 layout,released-defs-after-eco-source,flow,,,,,,,,"Releases 1.0 1.1 2.0 2.1 rebuilt with the routed repair's choice of source stage, in the working tree before 552ca1c and again at a04cf98 (1.0 and 1.1 in the clean-clone CI run, 2.0 and 2.1 in the working tree): final DEFs fa9d8fb1 40b219b6 d289aed9 c44ac98e byte for byte"
 ci,ci-clean-a04cf98,ci,,,,,,,,"clean clone of a04cf98: .ci/run with an empty HOME (the machine's other variables kept) passed in 2461 s; builds Release 1.0, ECO 1 and 2.2 (with the clock slew stage); final DEFs fa9d8fb1, 40b219b6 and 48d9f448 byte for byte"
 handoff,l2s-clock-slew-handoff,handoff,,,,,,60140,,"Release 2.2 layout of 552ca1c (DEF 48d9f448, rebuilt byte for byte by the hand-off's make): make handoff and handoff-check HANDOFF_RELEASE=2.2 PASS; port 44.90 ps on the sign-off's SS.spef and 45.08 ps on the hand-off SPEF with BUFx2_ASAP7_75t_R; metal trial frozen 7 of 7 with 0 changes; timed bench core_reset,crossing and registers passed at SS and FF; runs/clock_slew.rst"
+own-checks,clock-latency-vias-bad-input,own-checks,,,,,,,,"own clock_latency with the kit's via resistance (commit 76e321b) on Release 2.2's layout of 552ca1c (DEF 48d9f448): FAIL, core_clk 391.1 ps at SS over 380 ps at u_correction.mem_wdata[60]$_DFFE_PP_/CLK, skew 52.1 ps (377.8 ps with every via a short); the check's bad input; runs/clock_latency_vias.rst"
+own-checks,clock-latency-vias-released,own-checks,,,,,,,,"own clock_latency, aged_timing and unaged_hold with via resistance on the released DEFs: 1.0/1.1 core_clk 384.4 ps at SS (FAIL, handed 373.1), aged setup +9.2 ps; 2.0 core_clk 375.2 ps, ctrl_clk 424.2, aged +9.3 (PASS); 2.1 ctrl_clk 456.1 ps (FAIL, handed 448.2), aged setup -0.8 ps (FAIL); handed mean arrivals 9 to 10 ps early; runs/clock_latency_vias.rst"
+layout,l2s-vias-a,flow,,,,,,60140,,"Release 2.2, clock slew stage moving a single tree buffer load halfway instead of a repeater, commit 6a3d3f5 (DEF 382dc0a4): 8/2/1/0 nets over 44 ps in 4 rounds; core_clk 372.0/33.0 ps at SS; own clock_trunk FAIL (clknet_4_2_0_core_clk 1.92 um on M4 after 3 passes); SIGNOFF PASS 28 groups, setup +12.4 ps, hold +11.1 ps, 181.5 mW"
+signoff,l2s-vias,signoff,0.0153,0,0.0112,,0,60140,,"Release 2.2 of 7bfd8a3 (DEF f508a2a8), stage also clearing 529 signal nets around the straying trunk piece: SIGNOFF PASS 28 groups --record, 181.5 mW, drop 6.09/6.53 mV; every own check PASS with via resistance: core_clk 372.7/33.7 ps, ctrl_clk 405.3 ps, clock slew 44.90 ps at the port and at most 42.22 ps on tree pins, trunk 243 of 243, aged setup +14.9 ps, hold +11.2, unaged +13.8, drop-in +0.1/-0.3/-0.9 ps against 2.0 measured alike; l2s-equiv EQUIVALENT; metal trial frozen 7 of 7, 1 net rerouted"
+handoff,l2s-vias-handoff,handoff,,,,,,60140,,"Release 2.2 layout of 7bfd8a3 (DEF f508a2a8): make handoff and handoff-check HANDOFF_RELEASE=2.2 PASS with the SPEF and timing views extracted with the kit's via resistance; latency table core_clk 356.2/372.7/33.7 ps at SS; port 44.90 ps on the sign-off's SS.spef and 45.08 ps on the hand-off SPEF with BUFx2_ASAP7_75t_R; timed bench core_reset,crossing and registers passed at SS and FF (every wire delay applied; at FF one setup violation of 4 ps 1250 ps after rst_n fell, not judged); runs/clock_latency_vias.rst"

@@ -62,16 +62,16 @@ efi_slice_l2_power,wire_length_um,700174
 efi_slice_l2_spare,bench_frame_cycles,512
 efi_slice_l2_spare,bench_workload_end_ns,20238
 efi_slice_l2_spare,bench_workload_start_ns,9804
-efi_slice_l2_spare,cell_area_um2,19969.1
+efi_slice_l2_spare,cell_area_um2,19942.5
 efi_slice_l2_spare,core_area_um2,59300.5
 efi_slice_l2_spare,die_area_um2,60140.2
 efi_slice_l2_spare,excepted_endpoints,695
 efi_slice_l2_spare,exceptions,11
-efi_slice_l2_spare,hold_slack_ns,0.010106
-efi_slice_l2_spare,max_delays_ns,7.40328
+efi_slice_l2_spare,hold_slack_ns,0.011202
+efi_slice_l2_spare,max_delays_ns,7.39045
 efi_slice_l2_spare,period_ns,0.714
-efi_slice_l2_spare,power_mw,181.504
-efi_slice_l2_spare,setup_slack_ns,0.007254
+efi_slice_l2_spare,power_mw,181.502
+efi_slice_l2_spare,setup_slack_ns,0.015262
 efi_slice_l2_spare,synth_cells,97104
 efi_slice_l2_spare,timed_endpoints,124086
-efi_slice_l2_spare,wire_length_um,729209
+efi_slice_l2_spare,wire_length_um,728557

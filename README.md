@@ -10,7 +10,7 @@ long-life grade, and is handed to chip integration as a hardened block.
 
 Release 2.2 is the one to integrate, and the one meant for tape-out, though it
 is not yet signed off: it passes the sign-off and every own check on the layout
-of commit 552ca1c, but in the working tree, not in a clean release run, and its
+of commit 7bfd8a3, but in the working tree, not in a clean release run, and its
 release bars were not run (below). It is the slice
 with two lanes (L = 2), the cell `efi_slice_l2_r2`, which takes a frame every
 512 cycles (2.73 M frames a second), the rate that the station plans for, with
@@ -21,32 +21,38 @@ for such a change (ctrl_clk insertion at most 440 ps, setup and aged setup at
 least +5 ps at SS). Its register file reads the core state through copies that
 change only when ctrl_clk falls, so its RTL, its netlist and its layout answer
 alike at every edge, and its constraints bound the reset path to the handshake
-outputs. Its routed tree keeps every pin within the 45 ps clock slew limit on
-the sign-off's wires, which Releases 1.0 to 2.1 miss at a few pins (known
-issues, below). It is a drop-in replacement for Release 2.1
-(`efi_slice_l2_r1`) and 2.0 (`efi_slice_l2`): the same die, pins and macro
-positions, and a mean clock arrival within 10 ps of Release 2.0's. Releases 1.0
-and 1.1 are the slice with one lane, at half that rate.
+outputs. On the wires as the sign-off extracts them, with the kit's via
+resistance, its routed tree keeps every pin within the 45 ps clock slew limit
+and its clocks within their insertion caps, which Releases 1.0 to 2.1 miss at a
+few pins and, for 1.x and 2.1, one cap each (known issues, below); its hand-off
+views and clock latency table are written from those wires. It is a drop-in
+replacement for Release 2.1 (`efi_slice_l2_r1`) and 2.0 (`efi_slice_l2`): the
+same die, pins and macro positions, and a mean clock arrival within 10 ps of
+Release 2.0's, both measured on those wires. Releases 1.0 and 1.1 are the slice
+with one lane, at half that rate.
 
 <img src="doc/figures/efi_slice_l2_spare_routed.png" width="560" alt="Routed layout of Release 2.2">
 
 The routed layout of Release 2.2, drawn by `scripts/routed_picture.tcl` (the
-script of `make l2s-routed-picture`) from its final DEF (`48d9f448`).
+script of `make l2s-routed-picture`) from its final DEF (`f508a2a8`).
 
-The figures in the table below come from the layout of commit 552ca1c, built
-from synthesis to GDS with `make l2s-flow` at 7 threads (final DEF `48d9f448`),
-with the clock slew stage that strengthens the routed tree nets whose pins were
-over the 45 ps clock slew limit on the sign-off's wires (`runs/clock_slew.rst`),
-and the runs on it in the working tree: the whole sign-off of
+The figures in the table below come from the layout of commit 7bfd8a3, built
+with `make l2s-flow` at 7 threads (final DEF `f508a2a8`), with the clock slew
+stage that strengthens the routed tree nets whose pins were over the 45 ps
+clock slew limit on the sign-off's wires without adding a buffer level
+(`runs/clock_slew.rst`, `runs/clock_latency_vias.rst`), and the runs on it in
+the working tree, every own check on wires with the kit's via resistance: the
+whole sign-off of
 `signoff/efi_slice_l2_spare.toml` (`--record`), the own checks (`make
 l2s-own-checks`), the equivalence proof, the hand-off with its read-back, the
 metal trial, the grade's reports and the bench on the routed netlist with the
-layout's delays. Rows marked 1e59037 were not measured again and come from the
-layout before the stage (final DEF `b0b24040`, `runs/crossing_l2_spare.rst`).
-Releases 1.0 to 2.1 were not built again for the table; their figures are those
-of the release run of Release 2.2 (`runs/release_2_2.rst`), and those of
-Release 2.1 below those of its own release run, except the clock slew rows,
-which the corrected own check read on their final DEFs (`runs/clock_slew.rst`).
+layout's delays. Rows marked 1e59037 were not measured again and come from an
+earlier layout (final DEF `b0b24040`, `runs/crossing_l2_spare.rst`). Releases
+1.0 to 2.1 were not built again for the table; their figures are those of the
+release run of Release 2.2 (`runs/release_2_2.rst`), and those of Release 2.1
+below those of its own release run, except the clock slew, insertion and aged
+timing rows, which the corrected own checks read on their final DEFs
+(`runs/clock_slew.rst`, `runs/clock_latency_vias.rst`).
 
 | Target | Limit | Release 2.2 (`efi_slice_l2_r2`) | Release 2.1 | Source |
 |---|---|---|---|---|
@@ -55,26 +61,28 @@ which the corrected own check read on their final DEFs (`runs/clock_slew.rst`).
 | Core state read by the registers | the layout's value at every edge | bench run `core_reset,crossing` passes at RTL, four-state and on the routed netlist with SDF at SS and FF; fails on the RTL before the copies | RTL answers OKAY and writes nothing at one edge | sign-off `bench`, `gatesim`, `make l2s-sdf-bench` |
 | `rst_n` to handshake outputs | one core cycle, pin to pin | bound met (sign-off `slack`); at most 454.9 ps at SS, 252.6 ps at FF on 1e59037 (the timer with the set arcs enabled, on the layout's own extraction), not measured again | not bounded | sign-off `slack`, `constraints/reset_outputs.sdc` |
 | Die, outline | 346.41 x 173.61 um (goals), 60,700 um2 | 346.41 x 173.61 um, 60,140 um2, 63.4% at the start | the same, 62.8% | sign-off `goals`, own `outline` |
-| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of 346.0 / 265.6 / 222.6 ps | 351 pins in order and 16 macros as 2.0; +1.9 / +0.6 / -0.4 ps at SS / TT / FF | -3.0 / -2.0 / -1.3 ps | own `dropin` |
-| Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 159,187 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
+| Drop-in: pins, macros, mean core_clk arrival | Release 2.0's; within 10 ps of its 356.1 / 275.5 / 232.9 ps, measured alike (published 346.0 / 265.6 / 222.6 ps with every via a short) | 351 pins in order and 16 macros as 2.0; +0.1 / -0.3 / -0.9 ps at SS / TT / FF (+10.2 / +9.6 / +9.4 ps from the published figures) | -3.1 / -2.0 / -1.4 ps | own `dropin` |
+| Spare clusters | every cell within 10 um in each axis | 124 clusters, 1,854 cells, 173 um2; every one of 158,851 design cells within 10 um | none | own `spares` (fails on a cut cluster and a cut tie) |
 | Metal change of one revision bit | base layers frozen | 0 cells added, removed, resized or moved; 1 net rerouted (7 of 7 frozen items) | - | sign-off `frozen` (`make l2s-metal-trial`) |
-| ctrl_clk insertion | 440 ps (450 before) | 395.5 ps at SS | 448.2 ps | own `clock_latency` |
-| Setup, every mode, SS and FF | +5 ps at SS (goal) | +7.3 ps | +5.2 ps | sign-off `slack`, `goals` |
-| Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +19.6 ps setup, +11.7 ps hold; unaged hold +13.9 ps | +4.6, +12.3; +13.1 ps | own `aged_timing`, `unaged_hold` |
-| Hold, every mode, SS and FF | 0 | +10.1 ps | +11.6 ps | sign-off `slack` |
-| core_clk insertion / skew | 380 ps / 60 ps | 377.8 ps / 48.6 ps at SS | 364.1 ps / 44.1 ps | own `clock_latency` |
-| Clock slew at every tree pin, wires with via resistance | 45 ps, every mode and corner | 44.901642 ps at the clock port (SS); every tree pin under 44 ps at SS, 41.55 ps at FF, 40.28 ps at TT | 50.00 ps at SS (3 pins over), 46.50 ps at FF and 46.38 ps at TT (2 over): known issue | own `clock_slew` (the sign-off's `electrical` leaves this limit out) |
+| ctrl_clk insertion | 440 ps (450 before) | 405.3 ps at SS | 456.1 ps (448.2 ps with every via a short): known issue | own `clock_latency` |
+| Setup, every mode, SS and FF | +5 ps at SS (goal) | +15.3 ps | +5.2 ps | sign-off `slack`, `goals` |
+| Aged setup and hold, unaged hold | +5 ps aged setup at SS, every row clean | +14.9 ps setup, +11.2 ps hold; unaged hold +13.8 ps | -0.8 ps setup (+4.6 with every via a short): known issue; +11.8, +12.6 ps | own `aged_timing`, `unaged_hold` |
+| Hold, every mode, SS and FF | 0 | +11.2 ps | +11.6 ps | sign-off `slack` |
+| core_clk insertion / skew | 380 ps / 60 ps | 372.7 ps / 33.7 ps at SS | 374.6 ps / 46.2 ps (364.1 / 44.1 ps with every via a short) | own `clock_latency` |
+| Clock slew at every tree pin, wires with via resistance | 45 ps, every mode and corner | 44.901642 ps at the clock port (SS); every tree pin at most 42.22 ps at SS, 39.77 ps at FF, 39.58 ps at TT | 50.00 ps at SS (3 pins over), 46.50 ps at FF and 46.38 ps at TT (2 over): known issue | own `clock_slew` (the sign-off's `electrical` leaves this limit out) |
 | Trunk on M5 and M6 | every trunk net, clock gates counted as tree loads | 243 of 243 nets | 204 of 204 (buffer and inverter loads only) | own `clock_trunk` |
-| Static drop inside the block | 1.4% per rail | 0.87% VDD (6.1 mV), 0.93% VSS (6.5 mV) | 0.94% VDD, 1.02% VSS | sign-off `ir` |
+| Static drop inside the block | 1.4% per rail | 0.87% VDD (6.09 mV), 0.93% VSS (6.53 mV) | 0.94% VDD, 1.02% VSS | sign-off `ir` |
 | Power, sign-off window | 182 mW (goal) | 181.5 mW; the steady window was not run on this layout | 180.0 mW | sign-off `power`, `goals` |
 | Bench, four-state bench | 12 runs | passed at RTL and gate level; four-state 12 of 12 (`make l2s-four-state`) | the same; four-state 12 of 12 since | sign-off `bench`, `gatesim`, `make l2s-four-state` |
 | Mutants, coverage | 85% / 70%, 90% | 28 of 30 / 19 of 20; 98.8% lines, 96.3% branches | 29 of 30 / 19 of 20; 98.8%, 96.2% | sign-off `mutants`, `coverage` |
 | Equivalence to the RTL | proof | equivalent to the patched RTL (sign-off `equiv` and `rtl`) | equivalent | `make l2s-equiv` in CI, sign-off `equiv` and `rtl` |
-| SLVT share | 25% | 1.9% | 0.9% | own `slvt_share` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; every own check passes | SIGNOFF PASS, 28 groups | `runs/clock_slew.rst` |
+| SLVT share | 25% | 1.8% | 0.9% | own `slvt_share` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups; every own check passes | SIGNOFF PASS, 28 groups | `runs/clock_latency_vias.rst` |
 
-The clock slew stage and its layout are in `runs/clock_slew.rst` (sign-off
-excerpt `runs/signoff_l2_spare_clock_slew.txt`), the earlier layouts and their
+The layout and the checks on wires with the via resistance are in
+`runs/clock_latency_vias.rst` (sign-off excerpt
+`runs/signoff_l2_spare_clock_latency.txt`), the clock slew stage in
+`runs/clock_slew.rst`, the earlier layouts and their
 causes in `runs/crossing_l2_spare.rst` and `runs/spares_l2.rst`, the margins of Release 2.1 in
 `runs/margins_l2_power.rst`, the grade's two reports of Release 2.2 in
 `runs/grade_l2_spare_aged_timing.txt` and
@@ -120,9 +128,9 @@ its own release run.
 | Placed cells | 266,000 planned | 139,659 after placement; 156,477 instances in sign-off | 138,499 after placement; 158,441 | placement stage, sign-off `placement` |
 | Setup, every mode, SS and FF | 0 | +5.2 ps | +9.3 ps | sign-off `slack` |
 | Hold, every mode, SS and FF | 0 | +11.6 ps | +12.9 ps | sign-off `slack` |
-| Aged setup and hold, unaged hold | every row clean | +4.6 ps setup, +12.3 ps hold; unaged hold +13.1 ps | +13.3, +13.5; +13.5 ps | own `aged_timing`, `unaged_hold` |
-| core_clk insertion / skew | 380 ps / 60 ps | 364.1 ps / 44.1 ps at SS | 364.2 ps / 34.2 ps | own `clock_latency` |
-| ctrl_clk insertion | 450 ps | 448.2 ps at SS | 417.5 ps | own `clock_latency` |
+| Aged setup and hold, unaged hold | every row clean | +4.6 ps setup, +12.3 ps hold; unaged hold +13.1 ps, with every via a short; with the kit's via resistance -0.8 ps setup (1 endpoint): known issue | +13.3, +13.5; +13.5 ps; with via resistance +9.3, +12.9; +12.9 ps | own `aged_timing`, `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 364.1 ps / 44.1 ps at SS with every via a short; 374.6 / 46.2 ps with via resistance | 364.2 ps / 34.2 ps; 375.2 / 35.0 ps with via resistance | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 448.2 ps at SS with every via a short; 456.1 ps with via resistance: known issue | 417.5 ps; 424.2 ps with via resistance | own `clock_latency` |
 | Clock slew at every tree pin | 45 ps | 44.927963 ps (the clock port, SS) in the release run, with every via a short; with the kit's via resistance, as the sign-off extracts, 50.00 ps at SS (3 pins over) and 46.50 / 46.38 ps at FF / TT (2 over): known issue | 44.953869 ps; with via resistance 47.92 ps at SS, 45.75 ps at FF, 45.68 ps at TT (1 pin over): known issue | own `clock_slew`, `clock_trunk`; `runs/clock_slew.rst` |
 | Trunk on M5 and M6 | every trunk net | 204 of 204 nets | 205 of 205 | own `clock_trunk` |
 | Bench | 12 runs, BENCH PASS | passed, RTL and gate level | the same | sign-off `bench`, `gatesim` |
@@ -154,9 +162,9 @@ picture is `doc/figures/efi_slice_l2_routed.png`.
 | Setup at SS after placement | no worse than -36 ps | +14.5 ps | placement stage, ideal clocks |
 | Setup, every mode, SS and FF | 0 | +9.3 ps (func at SS) | sign-off `slack` |
 | Hold, every mode, SS and FF | 0 | +12.9 ps (FF) | sign-off `slack` |
-| Aged setup and hold, unaged hold | every row clean | +13.3 ps setup, +13.5 ps hold; unaged hold +13.5 ps | own `aged_timing`, `unaged_hold` |
-| core_clk insertion / skew | 380 ps / 60 ps | 364.2 ps / 34.2 ps at SS | own `clock_latency` |
-| ctrl_clk insertion | 450 ps | 417.5 ps at SS | own `clock_latency` |
+| Aged setup and hold, unaged hold | every row clean | +13.3 ps setup, +13.5 ps hold; unaged hold +13.5 ps, with every via a short; +9.3, +12.9; +12.9 ps with the kit's via resistance | own `aged_timing`, `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 364.2 ps / 34.2 ps at SS with every via a short (the handed figures); 375.2 / 35.0 ps with via resistance | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 417.5 ps at SS; 424.2 ps with via resistance | own `clock_latency` |
 | Clock slew at every tree pin | 45 ps | 44.953869 ps (the clock port, SS) in the release run, with every via a short; with the kit's via resistance, as the sign-off extracts, 47.92 ps at SS, 45.75 ps at FF, 45.68 ps at TT (1 pin over in every mode and corner): known issue | own `clock_slew`, `clock_trunk`; `runs/clock_slew.rst` |
 | Trunk on M5 and M6 | every trunk net | 205 of 205 nets | own `clock_trunk` |
 | IR drop (bump-pad feeds) | 2% per rail | 1.74% VDD, 1.80% VSS | sign-off `ir` |
@@ -176,11 +184,11 @@ Release 2.0 of `doc/integration.rst`.
 
 | Release | Commit | Cell | Layout | Signed off |
 |---|---|---|---|---|
-| 2.2 | 552ca1c | `efi_slice_l2_r2` | 2.1 with spare cells, the metal revision and the register file's copies of the core state, on 2.0's floorplan, with the clock slew stage, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS (28 groups) of `signoff/efi_slice_l2_spare.toml` and every own check passed on the layout of 552ca1c in the working tree, not in a clean release run, and its release bars were not run |
-| 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed; the own `clock_slew` corrected since fails (known issues) |
-| 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed; the own `clock_slew` corrected since fails (known issues) |
-| 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed; the own `clock_slew` corrected since fails (known issues) |
-| 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed; the own `clock_slew` corrected since fails (known issues) |
+| 2.2 | 7bfd8a3 | `efi_slice_l2_r2` | 2.1 with spare cells, the metal revision and the register file's copies of the core state, on 2.0's floorplan, with the clock slew stage, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS (28 groups) of `signoff/efi_slice_l2_spare.toml` and every own check passed on the layout of 7bfd8a3 in the working tree, not in a clean release run, and its release bars were not run |
+| 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
+| 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
+| 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
+| 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
 
 Release 2.2 is built from the source of Release 2.1 with one more RTL patch,
 which holds REVISION and its tie cells and the copies of the core state that the
@@ -202,8 +210,8 @@ clock gates, and one bench patch (`l2_power/`, specification, section Drop and
 power recovery), on the floorplan of Release 2.0 read from its floorplan stage,
 with its own stage settings in `flow/settings/l2_power`, read after those of
 Release 2.0. Releases 1.0, 1.1, 2.0 and 2.1 stay signed off as released, with
-the clock slew misses that the corrected own check finds on them listed under
-known issues; they do not take the clock slew stage, and their final DEFs
+the clock slew, insertion and aged setup misses that the corrected own checks
+find on them, and their early handed latency, listed under known issues; they do not take the clock slew stage, and their final DEFs
 rebuilt from commit a04cf98 (1.0 and 1.1 in the clean-clone CI run, 2.0 and
 2.1 in the working tree) are byte for byte the released ones. The release
 run of Release 2.2 built and signed them off again, with final DEFs byte for
@@ -238,9 +246,9 @@ Release 1.0 layout of that run is byte for byte the one of its own release run
 | Setup at SS after placement | no worse than -36 ps | +16.3 ps | the same | placement stage, ideal clocks |
 | Setup, every mode, SS and FF | 0 | +14.0 ps | +14.0 ps | sign-off `slack` |
 | Hold, every mode, SS and FF | 0 | +8.9 ps | +8.9 ps | sign-off `slack` |
-| Aged setup and hold, unaged hold | every row clean | +12.5 ps setup, +9.4 ps hold; unaged hold +10.4 ps | the same | own `aged_timing`, `unaged_hold` |
-| core_clk insertion / skew | 380 ps / 60 ps | 373.1 ps / 47.7 ps at SS | the same | own `clock_latency` |
-| ctrl_clk insertion | 450 ps | 424.3 ps at SS | the same | own `clock_latency` |
+| Aged setup and hold, unaged hold | every row clean | +12.5 ps setup, +9.4 ps hold; unaged hold +10.4 ps, with every via a short; +9.2, +8.9; +10.5 ps with the kit's via resistance | the same | own `aged_timing`, `unaged_hold` |
+| core_clk insertion / skew | 380 ps / 60 ps | 373.1 ps / 47.7 ps at SS with every via a short (the handed figures); 384.4 / 49.9 ps with via resistance: known issue | the same | own `clock_latency` |
+| ctrl_clk insertion | 450 ps | 424.3 ps at SS; 431.0 ps with via resistance | the same | own `clock_latency` |
 | Clock slew at every tree pin | 45 ps | 44.9 ps (the clock port) in the release run, with every via a short; with the kit's via resistance, as the sign-off extracts, 49.43 ps at SS (4 pins over in every mode): known issue | the same | own `clock_slew`; `runs/clock_slew.rst` |
 | Trunk on M5 and M6 | every trunk net | 124 of 124 nets | the same | own `clock_trunk` |
 | IR drop (bump-pad feeds) | 2% per rail | 1.76% VDD, 1.68% VSS | the same | sign-off `ir` |
@@ -261,16 +269,18 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 Releases 1.0, 1.1, 2.0 and 2.1 are signed off as released, and the release run
 of Release 2.2 signed them off again (SIGNOFF PASS with every own check passing,
-final DEFs byte for byte those of Release 2.1's release run). The own check
-`clock_slew`, which extracts the wires as the sign-off does, with the kit's via
-resistance, fails all four on tree pins over the constraints' 45 ps clock slew
-limit, which the sign-off's `electrical` check does not judge (known issues
-below); `make signoff` therefore ends with own checks failing for them.
-Release 2.2, with the clock slew stage, gave SIGNOFF PASS (28 groups) and
-passes every own check on the layout of commit 552ca1c (final DEF `48d9f448`),
-every trunk net on M5 and M6 among them; it is not signed off, because that sign-off ran in
-the working tree, not in a clean release run, and its release bars were not
-run.
+final DEFs byte for byte those of Release 2.1's release run). The own checks
+now extract the wires as the sign-off does, with the kit's via resistance. On
+those wires `clock_slew` fails all four on tree pins over the constraints'
+45 ps clock slew limit, which the sign-off's `electrical` check does not judge,
+`clock_latency` fails Releases 1.0 and 1.1 on core_clk insertion and Release
+2.1 on ctrl_clk insertion, and `aged_timing` fails Release 2.1 by 0.8 ps (known
+issues below); `make signoff` therefore ends with own checks failing for them.
+Release 2.2 gave SIGNOFF PASS (28 groups) and passes every own check on the
+layout of commit 7bfd8a3 (final DEF `f508a2a8`), core_clk insertion 372.7 ps
+and every trunk net on M5 and M6 among them; it is not signed off, because that
+sign-off ran in the working tree, not in a clean release run, and its release
+bars were not run.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
@@ -280,8 +290,9 @@ GDS with scan, clock tree, trunk routing, routing, routed repair and the
 hand-off views; ECO 1 with its patches, layout stages, sign-off configuration
 and frozen targets; the derivative at L = 2 (Release 2.0); its drop and power
 recovery (Release 2.1); Release 2.2 with REVISION, the spare clusters and
-their own check, the margins for a metal change (ctrl_clk insertion 395.5 ps,
-aged setup +19.6 ps at SS), the drop-in arrival of Release 2.0, the core state
+their own check, the margins for a metal change (ctrl_clk insertion 405.3 ps,
+aged setup +14.9 ps at SS), the drop-in arrival of Release 2.0 measured alike,
+core_clk insertion within 380 ps on the sign-off's wires, the core state
 read through copies that change only when ctrl_clk falls (checked by the bench
 at RTL, in the four-state simulator and on the routed netlist with the
 layout's delays), the bound on `rst_n` to the handshake outputs, the metal
@@ -294,7 +305,7 @@ proofs of the final netlists (Releases 1.0, 1.1 and 2.2 in CI, 2.0 and 2.1 in
 
 Open:
 
-- Release 2.2's layout of 552ca1c was built and judged in the working tree,
+- Release 2.2's layout of 7bfd8a3 was built and judged in the working tree,
   not in a clean release run of `make signoff`, and its release bars
   (`--release`) were not run.
 - The known issues below, on Releases 1.0 to 2.1.
@@ -325,6 +336,32 @@ silently in a library; a fix is a new release that takes the clock slew stage.
   `slew/capture/TT`, `slew/capture/FF` (2 pins over: 46.38 and 45.87 ps at TT,
   46.50 and 45.92 ps at FF) (Release 2.1).
 
+Known issues: clock insertion, aged setup and the handed clock latency of the
+released layouts, on the sign-off's wires. The own checks that time the routed
+wires extracted them with every via as a short until commit 76e321b; with the
+kit's via resistance, as the sign-off extracts, they read these figures on the
+released final DEFs (`runs/clock_latency_vias.rst`). The layouts and their
+hand-off views stay as released, for the reason given above.
+
+- Releases 1.0 and 1.1: core_clk insertion 384.4 ps at SS, over the 380 ps
+  cap, at the clock pin of `u_stokes.u_ram_s0_p1.u_macro` (skew 49.9 ps);
+  handed over as 373.1 ps. ctrl_clk reads 431.0 ps (handed 424.3 ps), aged
+  setup +9.2 ps (+12.5 ps in the release run).
+- Release 2.1: ctrl_clk insertion 456.1 ps at SS, over the 450 ps cap, at
+  `u_axil_regs.g_mask[6].word[1]$_SDFF_PP0_/CLK` (handed over as 448.2 ps);
+  aged setup -0.8 ps in func at SS at `u_image_out.fill[1]$_SDFF_PP0_`, one
+  endpoint (+4.6 ps in the release run). core_clk reads 374.6 ps (handed
+  364.1 ps).
+- Release 2.0 stays within every cap (core_clk 375.2 ps, skew 35.0 ps, ctrl_clk
+  424.2 ps, aged setup +9.3 ps), but its handed latency differs as below.
+- The handed clock latency tables of Releases 1.0/1.1, 2.0 and 2.1 are 9 to
+  10 ps early at every corner. Mean core_clk arrival, handed and measured with
+  the via resistance, at SS / TT / FF: Release 1.x 339.6 / 249.8 / 199.3 ps
+  against 348.5 / 258.5 / 208.1 ps; Release 2.0 346.0 / 265.6 / 222.6 ps
+  against 356.1 / 275.5 / 232.9 ps; Release 2.1 343.0 / 263.6 / 221.3 ps
+  against 353.0 / 273.5 / 231.5 ps. Their hand-off SPEF and timing views were
+  written from the same optimistic wires.
+
 Known weaknesses, not sign-off items:
 
 - In Releases 1.0 to 2.1 the register file reads the core's registers
@@ -345,23 +382,25 @@ Known weaknesses, not sign-off items:
   taken when the own check counted only nets that drive buffers and inverters;
   a net that also drives a clock gate was left out. They were not measured
   again under the check's present rule.
-- Release 2.1's ctrl_clk insertion reads 448.2 ps at SS against its 450 ps
-  limit (`runs/margins_l2_power.rst`); Release 2.2 reads 395.5 ps.
+- Release 2.1's ctrl_clk insertion read 448.2 ps at SS against its 450 ps
+  limit with every via a short (`runs/margins_l2_power.rst`), and reads
+  456.1 ps with the via resistance (known issues); Release 2.2 reads 405.3 ps.
 - Release 2.2's tree depends on its leaf limit: with the register file's
   copies the tree builder drove up to 40 sinks a leaf and read 380.1 ps of
   core_clk insertion against 380; leaves of at most 16 read 368.5 ps, and 20
-  put the mean arrival 13.1 ps early (`runs/crossing_l2_spare.rst`). The clock
-  slew stage's repeater on a 77.6 um single-load trunk net makes that leaf the
-  latest: 377.8 ps, 2.2 ps under the limit (`runs/clock_slew.rst`).
+  put the mean arrival 13.1 ps early (`runs/crossing_l2_spare.rst`); those
+  figures were taken with every via a short. On the sign-off's wires it reads
+  372.7 ps, 7.3 ps under the cap, after the clock slew stage moved two single
+  tree buffer loads halfway along their 77.6 and 88.0 um wires
+  (`runs/clock_latency_vias.rst`).
 - Release 2.2 meets its +5 ps setup goal at SS by an ECO step that takes the
-  logic of the paths under 22 ps of the flow's slack to SLVT cells (489 cells
-  on the layout of 552ca1c); the flow read +15.3 ps there where sign-off reads
-  +7.3 ps.
-- The own checks other than `clock_slew` and the slew table of `clock_trunk`
-  (`clock_latency`, `unaged_hold`, `aged_timing`, `dropin`) still extract the
-  wires with every via as a short, so their arrivals and slacks are somewhat
-  early against the sign-off's wires; the sign-off's `slack` and `clocks`,
-  which extract with the via resistance, judge timing.
+  logic of the paths under 22 ps of the flow's slack to SLVT cells; the flow
+  read +18.0 ps on the layout of 7bfd8a3 where sign-off reads +15.3 ps.
+- The flow's routed repair times the layout on the layout tool's own
+  extraction, with every via a short, as it did for the released layouts; it
+  aims at 8 ps of setup margin, and the sign-off's `slack` judges the result.
+  Every own check, the hand-off views and the SDF extract with the kit's via
+  resistance.
 - The sign-off command's `electrical` check judges the constraints' 75 ps data
   slew limit but not their 45 ps limit on clock paths, in this version (1.6d);
   the own check `clock_slew`, on the same extraction and timer, stands in for
@@ -375,9 +414,12 @@ Known weaknesses, not sign-off items:
   cannot see that the copies load only when ctrl_clk falls. The bench on the
   routed netlist with the layout's delays answers as the RTL does.
 - The bench on the routed netlist with the layout's delays uses the macros'
-  typical views at both corners, and the simulator leaves 5 wire delays into
-  output ports unapplied (at most 8.1 ps each); it reports timing-check
-  violations but does not make registers unknown on them.
+  typical views at both corners (on the layout of 7bfd8a3 it applied every
+  wire delay, the 190 into output ports included); it reports timing-check
+  violations but does not make registers unknown on them, and leaves those
+  within 2,856 ps after `rst_n` falls unjudged, since the asynchronous reset
+  then holds the register (one on that layout at FF: setup of
+  `u_image_out.image_sent$_SDFF_PP0_`, 4 ps short).
 - Release 2.2's spare flops and gates are in the scan chains and on the tree,
   but no bench drives a fix through them. A spare flop (`SDFHx1`) has only an
   inverted output and no reset.
@@ -403,8 +445,9 @@ Known weaknesses, not sign-off items:
   at 10.3 and 10.2 mV.
 - The steady power window ends at a fixed 18,576 ns, taken from the bench's
   workload of 28 frames; a change of the workload needs a new end.
-- Release 2.1's aged setup slack is +4.6 ps at SS in func, against +13.3 ps for
-  Release 2.0; Release 2.2 keeps +19.6 ps.
+- Release 2.1's aged setup slack was +4.6 ps at SS in func with every via a
+  short, against +13.3 ps for Release 2.0, and is -0.8 ps with the via
+  resistance (known issues); Release 2.2 keeps +14.9 ps.
 - The layout tool's own extraction reads routed clock nets up to 3% above or
   10% under the sign-off's (50.9 against 49.4 ps on one pin of Release 1.0,
   40.9 against 45.8 ps on one of Release 2.2), so the flow's own clock reports
@@ -422,6 +465,11 @@ Known weaknesses, not sign-off items:
 - The hand-off SPEF, written by the layout tool, and the sign-off's extraction
   give the same wire different capacitance (0.095 against 0.083 fF on the clock
   port's 0.66 um), so a figure near a limit can read on either side of it.
+  Release 2.2's hand-off SPEF and timing views carry the kit's via resistance,
+  but through the layout tool's own extractor, which read one routed clock net
+  10% under the sign-off's (`tools/README.rst`); its clock latency table comes
+  from the own checks' extraction, as the sign-off extracts. The hand-off views
+  of Releases 1.0 to 2.1 take every via as a short.
 - The sign-off command's own comparison of a netlist with the RTL leaves some
   compare points to random simulation, and their number changes from run to
   run: 2,663 of the derivative's 60,370 in its release run, and some hundreds to
@@ -532,7 +580,7 @@ Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
 need and calls `make ci`. A clean clone of commit a04cf98 passed `.ci/run` with
 an empty home folder (the machine's other variables kept) in 41.0 minutes
 (2,461 s) on an otherwise idle machine, with final DEFs byte for byte `fa9d8fb1` (Release 1.0), `40b219b6` (ECO 1)
-and `48d9f448` (Release 2.2, the layout judged above); the commits after it
+and `48d9f448` (Release 2.2 at that commit); the commits after it
 change the README and run records. Before the clock slew stage, a clean clone of
 commit 1e6b037 passed in 38.5 minutes (2,308 s) on an otherwise idle machine,
 with Release 2.2's final DEF then `b0b24040`, and a clean clone of commit
