@@ -404,7 +404,10 @@ Known weaknesses, not sign-off items:
 - The sign-off command's `electrical` check judges the constraints' 75 ps data
   slew limit but not their 45 ps limit on clock paths, in this version (1.6d);
   the own check `clock_slew`, on the same extraction and timer, stands in for
-  it.
+  it. Its `clocks` check judges clock-pin slew at typical and the port
+  registers' arrival against their mean, not the 380 ps and 450 ps insertion
+  caps; the own check `clock_latency`, on the same extraction, stands in for
+  them.
 - One mutant of Release 2.2 survives in `ctrl_view` (bit 22 of the DROP_COUNT
   copy stuck at 0): the bench would need over four million dropped frames to
   set that bit, so no bench run can tell it apart. Another survives in
@@ -607,7 +610,8 @@ Required tools:
   `signoff/pending` (empty now). Its `electrical` check (version 1.6d) judges
   the constraints' 75 ps data slew limit but not their 45 ps clock-path limit;
   the own check `clock_slew`, on the sign-off's extraction, stands in for that
-  limit.
+  limit, and `clock_latency` for the insertion caps, which its `clocks` check
+  does not judge.
 - The synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), which also holds everything that is
   specific to them.
