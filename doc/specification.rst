@@ -735,8 +735,11 @@ Release 2.0).
 The tree keeps the settings of Release 2.0 with one addition. A branch of the
 ctrl_clk tree with one load beyond 70 um gets a repeater halfway, because the
 first routed layout of Release 2.1 read 60 ps of slew at SS on such a branch of
-74 um. ctrl_clk has about 25 ps of its 450 ps insertion to spare, and core_clk,
-to which the chip balances its tree, is left as it is.
+74 um. On wires with every via a short, as the own checks then extracted them,
+that left ctrl_clk about 25 ps of its 450 ps insertion to spare; on the
+sign-off's wires, with the vias' resistance, Release 2.1's ctrl_clk reaches
+456.1 ps (a known issue of that release). core_clk, to which the chip balances
+its tree, is left as it is.
 
 The scan_en tree, repaired on the global routes and then kept, is repaired a
 second time on its extracted routed wires, 20% under the 75 ps slew limit,
@@ -876,4 +879,5 @@ SLVT cells after the tree is built, which takes about 18 ps off ctrl_clk, and
 the routed repair aims 14 ps over zero instead of 8. Its last step takes the
 logic cells of every path under 22 ps of the flow's slack at SS to the SLVT cells
 of the same footprint. The tree's leaves drive at most 16 sinks, which keeps the
-core_clk insertion under 380 ps and the mean arrival on Release 2.0's.
+core_clk insertion under 380 ps and the mean arrival on Release 2.0's, both
+measured on wires with the vias' resistance.
