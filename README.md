@@ -580,11 +580,14 @@ Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout, the
 equivalence proof of its final netlist against its patched RTL. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
-need and calls `make ci`. A clean clone of commit a04cf98 passed `.ci/run` with
-an empty home folder (the machine's other variables kept) in 41.0 minutes
-(2,461 s) on an otherwise idle machine, with final DEFs byte for byte `fa9d8fb1` (Release 1.0), `40b219b6` (ECO 1)
-and `48d9f448` (Release 2.2 at that commit); the commits after it
-change the README and run records. Before the clock slew stage, a clean clone of
+need and calls `make ci`. A clean clone of commit 7bfd8a3 passed `.ci/run` with
+an empty home folder (the machine's other variables kept) in 47.0 minutes
+(2,817 s), its first ten minutes beside the timed bench at FF, with final DEFs
+byte for byte `fa9d8fb1` (Release 1.0), `40b219b6` (ECO 1) and `f508a2a8`
+(Release 2.2, the layout judged above); the commits after it change the tool
+notes, documents and run records. A clean clone of commit a04cf98 passed in
+41.0 minutes (2,461 s) on an otherwise idle machine, with Release 2.2's final
+DEF then `48d9f448`. Before the clock slew stage, a clean clone of
 commit 1e6b037 passed in 38.5 minutes (2,308 s) on an otherwise idle machine,
 with Release 2.2's final DEF then `b0b24040`, and a clean clone of commit
 1e59037 passed in 36.1 minutes (2,164 s) beside the own checks, hand-off, metal
