@@ -108,3 +108,4 @@ layout,l2s-vias-a,flow,,,,,,60140,,"Release 2.2, clock slew stage moving a singl
 signoff,l2s-vias,signoff,0.0153,0,0.0112,,0,60140,,"Release 2.2 of 7bfd8a3 (DEF f508a2a8), stage also clearing 529 signal nets around the straying trunk piece: SIGNOFF PASS 28 groups --record, 181.5 mW, drop 6.09/6.53 mV; every own check PASS with via resistance: core_clk 372.7/33.7 ps, ctrl_clk 405.3 ps, clock slew 44.90 ps at the port and at most 42.22 ps on tree pins, trunk 243 of 243, aged setup +14.9 ps, hold +11.2, unaged +13.8, drop-in +0.1/-0.3/-0.9 ps against 2.0 measured alike; l2s-equiv EQUIVALENT; metal trial frozen 7 of 7, 1 net rerouted"
 handoff,l2s-vias-handoff,handoff,,,,,,60140,,"Release 2.2 layout of 7bfd8a3 (DEF f508a2a8): make handoff and handoff-check HANDOFF_RELEASE=2.2 PASS with the SPEF and timing views extracted with the kit's via resistance; latency table core_clk 356.2/372.7/33.7 ps at SS; port 44.90 ps on the sign-off's SS.spef and 45.08 ps on the hand-off SPEF with BUFx2_ASAP7_75t_R; timed bench core_reset,crossing and registers passed at SS and FF (every wire delay applied; at FF one setup violation of 4 ps 1250 ps after rst_n fell, not judged); runs/clock_latency_vias.rst"
 ci,ci-clean-7bfd8a3,ci,,,,,,,,"clean clone of 7bfd8a3: .ci/run with an empty HOME (the machine's other variables kept) passed in 2817 s, its first ten minutes beside the timed bench at FF; builds Release 1.0, ECO 1 and 2.2; final DEFs fa9d8fb1, 40b219b6 and f508a2a8 byte for byte"
+own-checks,l2-dropin-reference,own-checks,,,,,,,,"make l2-dropin-reference at 76e321b on Release 2.0's release layout (DEF d289aed9), wires with the kit's via resistance: mean core_clk 356.1/275.5/232.9 ps at SS/TT/FF (published 346.0/265.6/222.6 with every via a short); doc/dropin/efi_slice_l2_clock_latency.txt, the drop-in check's reference since 461a4a3; runs/clock_latency_vias.rst"
