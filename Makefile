@@ -168,9 +168,10 @@ $(BUILD)/global_route/$(DESIGN).odb: $(BUILD)/global_route/key | $(BUILD)/cts/$(
 	$(call run_stage,global_route)
 
 # Clock slew on the routed wires
-# CLOCK_SLEW=1 puts the stage between routing and the routed repair. Each round runs in a session of its own,
-# while the last one asks for another.
-CLOCK_SLEW ?=
+# The stage runs between routing and the routed repair of every layout. Each round runs in a session of its own,
+# while the last one asks for another. CLOCK_SLEW= (empty) leaves it out, as the released layouts of Releases 1.0
+# to 2.1 were built.
+CLOCK_SLEW ?= 1
 ECO_SOURCE := $(if $(CLOCK_SLEW),clock_slew,route)
 export ECO_SOURCE
 

@@ -7,9 +7,10 @@
 # and strengthens every tree net with an input pin over the target: a driver below the tree's largest buffer
 # goes one size up, in its own flavour, and a largest one gets a copy beside it that takes the loads on its far
 # side, or, where it drives one tree buffer, that buffer moves halfway towards it at the largest size, so that
-# the tree keeps its depth. The touched nets lose their wires and are routed again, the trunk's pieces alone on
-# the trunk layers first. A net driven by a clock port, or by a cell that is no tree buffer, and a single load
-# that is no tree buffer, are reported and left. The routed repair comes after this stage, so that it repairs
+# the tree keeps its depth. A clock gate that drives such a net goes one size up. The touched nets lose their
+# wires and are routed again, the trunk's pieces alone on the trunk layers first. A net driven by a clock port,
+# or by a cell that is neither a tree buffer nor a clock gate, and a single load that is no tree buffer, are
+# reported and left. The routed repair comes after this stage, so that it repairs
 # timing on the final tree.
 #
 # One session is one round, ECO_CLOCK_ROUND; the stage runs the next measurement and round while the last
@@ -99,7 +100,7 @@ proc write_round {file values} {
 # Returns the nets whose wires were destroyed and the cells that were added or resized, or nothing where the net
 # is left as it is.
 proc strengthen_net {name} {
-  global cts_buffers
+  global cts_buffers eco_clock_gate_sizes
   set block [ord::get_db_block]
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
@@ -109,9 +110,13 @@ proc strengthen_net {name} {
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
+  if {[lsearch -exact $eco_clock_gate_sizes [regsub {_ASAP7_75t_[A-Z]+$} $master ""]] >= 0} {
+    return [strengthen_gate $inst $net]
+  }
   set sizes [lmap buffer $cts_buffers {regsub {_ASAP7_75t_[A-Z]+$} $buffer ""}]
   set step [lsearch -exact $sizes [regsub {_ASAP7_75t_[A-Z]+$} $master ""]]
-  set feed [[$inst findITerm A] getNet]
+  set input [$inst findITerm A]
+  set feed [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   if {$step < 0 || $feed eq "NULL"} {
     puts "clock_slew: $name is driven by [$inst getName] ($master), no tree buffer, and is left as it is"
     return {}
@@ -224,6 +229,37 @@ proc strengthen_net {name} {
     }
   }
   return [list $touched $cells]
+}
+
+# Take a clock gate one size up
+# A copy of a tree buffer on a gated net doubles the gate's load, and the smallest gate then drives two of the
+# largest buffers. Every net of the gate loses its wires, since the larger cell moves its pins; only the gated
+# clock is marked a clock net.
+proc strengthen_gate {inst net} {
+  global eco_clock_gate_sizes
+  set master [[$inst getMaster] getName]
+  regexp {_ASAP7_75t_[A-Z]+$} $master flavour
+  set step [lsearch -exact $eco_clock_gate_sizes [regsub {_ASAP7_75t_[A-Z]+$} $master ""]]
+  if {$step == [llength $eco_clock_gate_sizes] - 1} {
+    puts "clock_slew: [$net getName] is driven by [$inst getName] ($master), the largest gate, and is left as it is"
+    return {}
+  }
+  set larger [lindex $eco_clock_gate_sizes [expr {$step + 1}]]$flavour
+  $inst swapMaster [[ord::get_db] findMaster $larger]
+  puts "clock_slew: [$net getName]: clock gate [$inst getName] from $master to $larger"
+  set touched {}
+  foreach iterm [$inst getITerms] {
+    set piece [$iterm getNet]
+    if {$piece eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$piece getWire] ne "NULL"} {
+      odb::dbWire_destroy [$piece getWire]
+    }
+    lappend touched $piece
+  }
+  $net setSigType CLOCK
+  return [list $touched [list [$inst getName]]]
 }
 
 # Legalise the new and resized cells alone

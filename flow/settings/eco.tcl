@@ -15,3 +15,6 @@ set eco_delay_cell BUFx2_ASAP7_75t_L
 # stronger drive, in up to the given rounds. The target keeps 1 ps under the limit.
 set eco_clock_slew_target 44
 set eco_clock_slew_rounds 4
+
+# Clock gate sizes for a gate that drives a tree net over the target, smallest first
+set eco_clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
