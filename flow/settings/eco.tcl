@@ -6,6 +6,9 @@
 set eco_setup_margin 8
 set eco_hold_margin 5
 
+# Port budgets from the register at the mean clock arrival on the extracted wires, not on the unrouted tree
+set eco_port_budgets_routed 1
+
 # Hold ends that repair leaves get a buffer before their pin
 set eco_delay_cell BUFx2_ASAP7_75t_L
 

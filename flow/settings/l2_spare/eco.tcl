@@ -3,6 +3,11 @@
 # Read those of drop and power recovery first
 source [file join [file dirname [info script]] .. l2_power eco.tcl]
 
+# Port budgets picked on the unrouted tree
+# The revision's layout was repaired and judged with these budgets, and its setup goal rests on the SLVT step
+# below, so it keeps them until its layout changes for another reason.
+set eco_port_budgets_routed 0
+
 # Setup repair margin on the routed layout, in ps
 # Release 2.1 repaired to 8 ps and signed off at +5.2 ps, +4.6 ps aged, on the port paths into the image_out
 # strip. A metal revision must keep +5 ps at SS, aged too, so the routed repair aims 6 ps higher.
