@@ -204,8 +204,8 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 ECO_SCAN ?=
 ECO_SCAN_SCRIPT := $(if $(ECO_SCAN),flow/eco_scan.tcl)
 
-$(BUILD)/eco/key: $(BUILD)/$(ECO_SOURCE)/key $(FLOW_LATE) flow/eco.tcl flow/settings/cts.tcl flow/settings/route.tcl \
-    flow/settings/eco.tcl $(call own_settings,cts route eco) $(ECO_SCAN_SCRIPT) FORCE
+$(BUILD)/eco/key: $(BUILD)/$(ECO_SOURCE)/key $(FLOW_LATE) flow/eco.tcl flow/port_budgets.tcl flow/settings/cts.tcl \
+    flow/settings/route.tcl flow/settings/eco.tcl $(call own_settings,cts route eco) $(ECO_SCAN_SCRIPT) FORCE
 	$(update_key)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/key | $(BUILD)/$(ECO_SOURCE)/$(DESIGN).odb

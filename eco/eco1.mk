@@ -65,8 +65,8 @@ $(ECO1)/edit/$(DESIGN).odb: $(ECO1)/edit/key | $(FINAL)/$(DESIGN).gds
 
 eco1-route: $(ECO1)/route/$(DESIGN).odb
 
-$(ECO1)/route/key: $(ECO1)/edit/key $(FLOW_LATE) eco/route.tcl flow/settings/cts.tcl flow/settings/route.tcl \
-    flow/settings/eco.tcl FORCE
+$(ECO1)/route/key: $(ECO1)/edit/key $(FLOW_LATE) eco/route.tcl flow/port_budgets.tcl flow/settings/cts.tcl \
+    flow/settings/route.tcl flow/settings/eco.tcl FORCE
 	$(update_key)
 
 $(ECO1)/route/$(DESIGN).odb: $(ECO1)/route/key | $(ECO1)/edit/$(DESIGN).odb

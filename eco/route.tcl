@@ -2,6 +2,7 @@
 
 source [file dirname [file normalize [info script]]]/../flow/common.tcl
 source $flow_dir/timing.tcl
+source $flow_dir/port_budgets.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/eco.tcl
@@ -39,6 +40,9 @@ write_stage route
 
 # Time the patched layout on extracted wires
 time_extracted $stage_dir
+if {$eco_port_budgets_routed} {
+  read_port_budgets
+}
 report_slacks route $stage_dir/slacks_routed.txt
 report_checks -path_delay max -to [get_pins {u_correction.clipped$_SDFF_PP0_/D}] -format full_clock_expanded \
   > $stage_dir/clip_path.txt
@@ -65,6 +69,9 @@ if {$setup_miss || $hold_miss} {
   set violations [route_held $stage_dir]
   write_stage route
   time_extracted $stage_dir
+  if {$eco_port_budgets_routed} {
+    read_port_budgets
+  }
   set repaired 1
 }
 puts "route: repair [expr {$repaired ? {run} : {not needed}}]"
