@@ -412,8 +412,10 @@ by Release 2.1.
      - serious
      - The own check extracts with the kit's via resistance and fails those layouts. Release 2.2 takes a
        clock slew stage between routing and the routed repair, which measures on the same extraction and
-       strengthens every tree net with a pin over 44 ps. Releases 1.0 to 2.1 stay as handed over; their
-       misses are listed in the README's known issues.
+       strengthens every tree net with a pin over 44 ps, and every layout takes it, a clock gate one size
+       up where it drives such a net. The routed repair then counts the port budgets from the register at
+       the mean arrival on the routed wires, as sign-off does. The layouts handed over as Releases 1.0 to
+       2.1 keep their misses, listed in the README's known issues.
      - own ``clock_slew`` on the five layouts (``runs/clock_slew.rst``)
    * - DR-54
      - The own checks that judge or report clock arrival and slack (``clock_latency``, the grade's trunk

@@ -21,17 +21,18 @@ L = 2, and every later section, written for Release 1.1, holds for Release 2.x
 too, with the file names of the release and the figures of its section in
 place of those of Release 1.1.
 
-Releases 1.1, 2.0 and 2.1 have a few clock tree pins inside the block over the
-45 ps clock slew limit of the constraints at SS, on the wires as the sign-off
-extracts them (up to 49.4, 47.9 and 50.0 ps; Release 2.0 and 2.1 also at TT and
-FF, up to 45.8 and 46.5 ps). Their clock latency tables, SPEF and timing views
-were written from wires with every via a short, so their clock arrivals are 9
-to 10 ps earlier than on the sign-off's wires at every corner; on those wires
-Release 1.1's core_clk reaches 384.4 ps at SS and Release 2.1's ctrl_clk
-456.1 ps, over their 380 and 450 ps caps. The layouts stay as handed over, and
-the README lists these figures under known issues; Release 2.2's views and
-figures are taken on the sign-off's wires, and it keeps every tree pin under
-44 ps and every cap.
+The views handed over for Releases 1.1, 2.0 and 2.1 have a few clock tree
+pins inside the block over the 45 ps clock slew limit of the constraints at
+SS, on the wires as the sign-off extracts them (up to 49.4, 47.9 and 50.0 ps;
+Release 2.0 and 2.1 also at TT and FF, up to 45.8 and 46.5 ps). Their clock
+latency tables, SPEF and timing views were written from wires with every via a
+short, so their clock arrivals are 9 to 10 ps earlier than on the sign-off's
+wires at every corner; on those wires Release 1.1's core_clk reaches 384.4 ps
+at SS and Release 2.1's ctrl_clk 456.1 ps, over their 380 and 450 ps caps. The
+README lists these figures under known issues. The layouts that the project
+now builds for those releases keep every tree pin within the limit, but no
+views were written from them. Release 2.2's views and figures are taken on
+the sign-off's wires, and it keeps every tree pin under 44 ps and every cap.
 
 Release 2.2
 -----------

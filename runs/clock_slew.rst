@@ -166,14 +166,111 @@ Setup at SS fell from +15.9 to +7.3 ps against the previous layout, above the
 leaves' clocks by a few ps, and the routed repair, which aims at +14 ps on the
 flow's extraction, read the paths faster than sign-off.
 
-Released layouts
-----------------
+Releases 1.0 to 2.1
+-------------------
 
-Releases 1.0, 1.1, 2.0 and 2.1 do not take the stage. They were signed off and
-handed to integration under their cell names (``efi_slice``, ``efi_slice_l2``,
-``efi_slice_l2_r1``), and a different layout under one of those names would bind
-silently in a library; a fix is a new release with a name of its own. Their
-final DEFs stay ``fa9d8fb1``, ``40b219b6``, ``d289aed9`` and ``c44ac98e`` byte for
-byte, rebuilt from commit a04cf98 (1.0 and 1.1 in a clean-clone CI run, 2.0 and
-2.1 in the working tree) with the routed repair's new choice of its source stage, and the
-misses in the table above stand as known issues in the README.
+A run of the sign-off configurations on a clean checkout of commit b878241
+still found the released layouts' pins over the limit (the same items and
+figures as above). Since commit 486a29d the stage runs on every layout
+(``CLOCK_SLEW`` defaults to 1; ``CLOCK_SLEW=`` leaves it out, and Release
+1.0's layout rebuilt so is its released final DEF ``fa9d8fb1`` byte for byte).
+The layouts below were built in the working tree, Release 1.0 and ECO 1 at 8
+threads and Releases 2.0 and 2.1 at 7, from the same synthesis, floorplan,
+tree and routing as the released ones.
+
+========================= =================================================================================
+Layout                    Rounds of the clock slew stage
+========================= =================================================================================
+Release 1.0 (and ECO 1)   1: ``clknet_6_31__f_core_clk`` (49.4 ps at ``u_stokes_u_ram_s0_p1_u_macro_clock_buffer/A``),
+                          a copy of its ``BUFx24`` for 5 of 11 loads; the copy's trunk piece strayed once, and
+                          1,195 signal nets near its pins were routed again after it. 2: the copy's input read
+                          54.5 ps, its driver ``clkbuf_5_5_0_core_clk`` one size up to ``BUFx24`` (573 nets
+                          cleared around a straying piece). 3: still 49.7 ps, a copy of that driver for 3 of 6
+                          loads. 4: none over 44 ps. 0 router markers in every round
+Release 2.0               1: 4 nets; ``clkbuf_3_0__f__021317_`` (47.9 ps) moved 37.7 um, halfway towards its
+                          driver, at ``BUFx24``, and copies for three more nets. 2: none over
+Release 2.1               1: a copy of ``clkbuf_0__021362_`` for 4 of its 8 leaves (50.1 ps at
+                          ``clkbuf_leaf_1__021362_/A``), and ``clkbuf_7_2_0_core_clk`` one size up. 2: the clock
+                          gate ``u_ingest.u_mask_gate.u_icg`` now drove two ``BUFx24`` and read 76.4 ps at the
+                          copy's input; the stage stopped there, since it handled only tree buffers as drivers.
+                          Since commit 486a29d a gate that drives a net over the target goes one size up
+                          (``ICGx1`` to ``ICGx2`` here). 3: none over
+========================= =================================================================================
+
+Port budgets of the routed repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's first layout with the stage (its final DEF was not kept)
+failed the flow's slack check at -3.7 ps (``u_clock_reset.core_rst`` to
+``s_axis_tready``), and ``signoff run --only slack,electrical`` failed it:
+
+.. code-block:: text
+
+   FAIL  slack        71 of 72 items passed, 379 s
+         fail setup/func/SS: -0.007402 ns (at least 0), s_axis_tdata[1] to u_ingest.head_data[1]$_DFFE_PP_/D;
+         11 of 31208 endpoints miss, by 0.06173 ns in all
+
+The tree's arrivals had hardly moved (mean core_clk arrival 0.25 ps earlier,
+no sink by more than 5 ps), but the routed repair had placed 1,012 hold
+buffers where the released layout has 868, several on the input paths of
+``s_axis_tdata`` and ``m_axis_tready``. Each port budget counts from the
+register whose clock arrives nearest the mean (``at_mean_arrival`` of the
+sign-off command's constraint helper). The constraints pick that register when
+they are read, and the routed repair read them before any wire was loaded, so
+its register lay 10 ps (with the stage) or 27 ps (released layout) after the
+mean on the routed wires, while sign-off picks one at the mean on its own
+extraction (``u_col_fft_x.out_pair[1]`` at SS). Since commit 9674702 the
+routed repair, and ECO 1's routing, read the port files again once the wires
+are extracted (``flow/port_budgets.tcl``). Release 1.0 then took 687 hold
+buffers and passed the same check at +6.3 ps setup and +5.7 ps hold. Release
+2.2 keeps the budgets picked on the unrouted tree
+(``eco_port_budgets_routed 0``), so that its judged layout, ``f508a2a8``,
+stays as it is; it rebuilt byte for byte.
+
+ECO 1 on the new layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1's patch (2 gates, 5 nets) applied to the new Release 1.0 layout as it
+is, but its routing stage repaired again: the routed repair had left +1.6 ps
+of setup on the flow's extraction, under the 8 ps at which ECO 1's routing
+starts a repair. That repair changed no cell, yet placed and routed again, and
+a whole sign-off of ``signoff/efi_slice_eco1.toml`` failed one goal:
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+         fail nets_rerouted: 43 (at most 5)
+
+Since commit 5fd1a5f the stage repairs only below the slack that the routed
+repair left (when that is under the margin), which left 6 nets rerouted: the
+router had moved one untouched neighbour, ``_015205_``. The 10,531 signal nets
+with a wire within 5 um of a touched net's pins are now held with the trunk
+while the five touched nets route, and exactly those five change (final DEF
+``a1deb371``; ``signoff run --only frozen,goals`` read 6 before this hold).
+
+Results
+~~~~~~~
+
+========================================= ============= ============= ============= =============
+Figure (limit)                            1.0           ECO 1         2.0           2.1
+========================================= ============= ============= ============= =============
+final DEF                                 ``72128033``  ``a1deb371``  ``aeae3a4b``  ``4d8bee3e``
+worst tree pin at SS, port net apart (45) 43.82 ps      43.82 ps      43.49 ps      43.74 ps
+worst tree pin at TT / FF (45)            41.21 / 41.16 41.21 / 41.16 41.47 / 42.27 40.93 / 41.07
+core_clk insertion / skew at SS (380/60)  379.7 / 45.2  379.7 / 45.2  372.8 / 32.5  374.6 / 46.2
+ctrl_clk insertion at SS (450)            431.0         431.0         428.0         456.2, over
+aged setup at SS / aged hold (0)          +6.3 / +5.7   +6.3 / +5.7   +7.5 / +12.9  +8.3 / +5.8
+trunk nets on M5 and M6                   140 of 140    140 of 140    216 of 216    224 of 224
+equivalence to the RTL                    EQUIVALENT    EQUIVALENT    EQUIVALENT    EQUIVALENT
+sign-off setup / hold (ps)                +6.3 / +5.7   +6.3 / +5.7   +7.5 / +10.0  +3.7 / +12.0
+whole sign-off                            PASS, 28      PASS, 29      PASS, 28      PASS, 28
+========================================= ============= ============= ============= =============
+
+The own checks ran with ``make own-checks`` and each configuration's options,
+as ``make signoff`` runs them. Release 2.1's ctrl_clk insertion stays over its 450 ps cap, as on
+its released layout (456.1 ps), since the stage strengthens only nets over the
+slew target and none of the ctrl_clk tree was. No hand-off views were written
+from these layouts. The equivalence proofs are those of ``make equiv``,
+``make eco1-equiv``, ``make l2-equiv`` and ``make l2p-equiv``; the sign-off
+figures are from whole runs with ``--record`` (excerpt
+``runs/signoff_clock_slew_all.txt``).

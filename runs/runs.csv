@@ -109,3 +109,10 @@ signoff,l2s-vias,signoff,0.0153,0,0.0112,,0,60140,,"Release 2.2 of 7bfd8a3 (DEF 
 handoff,l2s-vias-handoff,handoff,,,,,,60140,,"Release 2.2 layout of 7bfd8a3 (DEF f508a2a8): make handoff and handoff-check HANDOFF_RELEASE=2.2 PASS with the SPEF and timing views extracted with the kit's via resistance; latency table core_clk 356.2/372.7/33.7 ps at SS; port 44.90 ps on the sign-off's SS.spef and 45.08 ps on the hand-off SPEF with BUFx2_ASAP7_75t_R; timed bench core_reset,crossing and registers passed at SS and FF (every wire delay applied; at FF one setup violation of 4 ps 1250 ps after rst_n fell, not judged); runs/clock_latency_vias.rst"
 ci,ci-clean-7bfd8a3,ci,,,,,,,,"clean clone of 7bfd8a3: .ci/run with an empty HOME (the machine's other variables kept) passed in 2817 s, its first ten minutes beside the timed bench at FF; builds Release 1.0, ECO 1 and 2.2; final DEFs fa9d8fb1, 40b219b6 and f508a2a8 byte for byte"
 own-checks,l2-dropin-reference,own-checks,,,,,,,,"make l2-dropin-reference at 76e321b on Release 2.0's release layout (DEF d289aed9), wires with the kit's via resistance: mean core_clk 356.1/275.5/232.9 ps at SS/TT/FF (published 346.0/265.6/222.6 with every via a short); doc/dropin/efi_slice_l2_clock_latency.txt, the drop-in check's reference since 461a4a3; runs/clock_latency_vias.rst"
+signoff,l1-slew-a,signoff,-0.0074,,0.00569,,0,52549,,"Release 1.0 with the clock slew stage at 486a29d (3 rounds: a copy of clkbuf_6_31__f_core_clk, clkbuf_5_5_0_core_clk to BUFx24, a copy of it), routed repair with the port budgets picked before extraction (1012 hold buffers): flow setup -3.7 ps; signoff --only slack,electrical FAIL setup -7.4 ps at s_axis_tdata[1] to u_ingest.head_data[1], 11 input endpoints; electrical PASS; runs/clock_slew.rst"
+signoff,l1-slew,signoff,0.006348,0,0.0057,,0,52549,,"Release 1.0 at 73e8dbf (DEF 72128033), clock slew stage and port budgets read again after extraction (687 hold buffers): SIGNOFF PASS 28 groups --record, 191.9 mW; own checks PASS: worst tree pin 43.82 ps at SS, core_clk 379.7/45.2 ps, ctrl_clk 431.0 ps, aged setup +6.3 ps, trunk 140 of 140; make equiv EQUIVALENT"
+signoff,eco1-slew-a,signoff,0.005111,0,0.0057,,0,52549,,"ECO 1 on Release 1.0's layout of 73e8dbf (DEF 81363e8a): ECO routing repaired again below its 8 ps margin; whole sign-off FAIL goals nets_rerouted 43 (at most 5), the other 28 groups PASS"
+signoff,l2-slew,signoff,0.00748,0,0.009956,,0,60140,,"Release 2.0 at 73e8dbf (DEF aeae3a4b), clock slew stage (4 nets, then none) and port budgets after extraction: SIGNOFF PASS 28 groups --record, 225.9 mW; own checks PASS: worst tree pin 43.49 ps at SS, core_clk 372.8/32.5 ps, ctrl_clk 428.0 ps, aged setup +7.5 ps, trunk 216 of 216; make l2-equiv EQUIVALENT"
+signoff,l2p-slew,signoff,0.003736,0,0.012006,,0,60140,,"Release 2.1 at 73e8dbf (DEF 4d8bee3e), clock slew stage (2 nets, then the clock gate u_ingest.u_mask_gate.u_icg ICGx1 to ICGx2, then none): SIGNOFF PASS 28 groups --record, 180.0 mW; own checks all PASS but clock_latency (ctrl_clk 456.2 ps at SS over 450); worst tree pin 43.74 ps at SS, aged setup +8.3 ps, trunk 224 of 224, drop-in -3.0/-1.8/-1.2 ps; make l2p-equiv EQUIVALENT"
+ci,ci-clean-73e8dbf,ci,,,,,,,,"clean clone of 73e8dbf: .ci/run with an empty HOME (the machine's other variables kept) passed in 4504 s beside the sign-off runs of ECO 1 and Release 2.1; final DEFs 72128033 (1.0), 81363e8a (ECO 1) and f508a2a8 (2.2) byte for byte those of the working tree"
+signoff,eco1-slew,signoff,0.006344,0,0.0057,,0,52549,,"ECO 1 at 5fd1a5f on Release 1.0's layout of 73e8dbf (DEF a1deb371): ECO routing repairs only below the routed repair's own slack and holds the 10531 nets near the touched pins; SIGNOFF PASS 29 groups --record (goals: 2 cells added, 5 nets rerouted), 191.9 mW; own checks PASS, aged setup +6.3 ps; make eco1-ci passed (flow check, proof, benches at both sizes, four-state)"

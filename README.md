@@ -23,9 +23,11 @@ change only when ctrl_clk falls, so its RTL, its netlist and its layout answer
 alike at every edge, and its constraints bound the reset path to the handshake
 outputs. On the wires as the sign-off extracts them, with the kit's via
 resistance, its routed tree keeps every pin within the 45 ps clock slew limit
-and its clocks within their insertion caps, which Releases 1.0 to 2.1 miss at a
-few pins and, for 1.x and 2.1, one cap each (known issues, below); its hand-off
-views and clock latency table are written from those wires. It is a drop-in
+and its clocks within their insertion caps; its hand-off views and clock
+latency table are written from those wires. The layouts handed over as
+Releases 1.0 to 2.1 miss that limit at a few pins (known issues, below); the
+layouts that this commit builds for them take the same clock slew stage and
+keep every tree pin within it. It is a drop-in
 replacement for Release 2.1 (`efi_slice_l2_r1`) and 2.0 (`efi_slice_l2`): the
 same die, pins and macro positions, and a mean clock arrival within 10 ps of
 Release 2.0's, both measured on those wires. Releases 1.0 and 1.1 are the slice
@@ -54,7 +56,7 @@ below those of its own release run, except the clock slew, insertion and aged
 timing rows, which the corrected own checks read on their final DEFs
 (`runs/clock_slew.rst`, `runs/clock_latency_vias.rst`).
 
-| Target | Limit | Release 2.2 (`efi_slice_l2_r2`) | Release 2.1 | Source |
+| Target | Limit | Release 2.2 (`efi_slice_l2_r2`) | Release 2.1, released layout | Source |
 |---|---|---|---|---|
 | Frame period (bench workload) | 512 cycles | 512 cycles | 512 cycles | sign-off `goals`, bench |
 | REVISION at 0x0028 | 0x0000_2200, SLVERR on a write | read and write checked in the bench | SLVERR and 0 | sign-off `bench`, `gatesim` |
@@ -185,10 +187,10 @@ Release 2.0 of `doc/integration.rst`.
 | Release | Commit | Cell | Layout | Signed off |
 |---|---|---|---|---|
 | 2.2 | 7bfd8a3 | `efi_slice_l2_r2` | 2.1 with spare cells, the metal revision and the register file's copies of the core state, on 2.0's floorplan, with the clock slew stage, in `build/efi_slice_l2_spare` | no: SIGNOFF PASS (28 groups) of `signoff/efi_slice_l2_spare.toml` and every own check passed on the layout of 7bfd8a3 in the working tree, not in a clean release run, and its release bars were not run |
-| 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | yes: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
-| 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | yes: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
-| 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | yes: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
-| 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | yes: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed; the own checks corrected since fail or read otherwise (known issues) |
+| 2.1 | ba6dd8f | `efi_slice_l2_r1` | L = 2 after drop and power recovery, on 2.0's floorplan, in `build/efi_slice_l2_power` | the released layout: SIGNOFF PASS of `signoff/efi_slice_l2_power.toml` with its release bars, every own check passed then; the own checks corrected since fail it (known issues). The layout built from this commit differs (below) |
+| 2.0 | 93fb9d0 | `efi_slice_l2` | L = 2, in `build/efi_slice_l2` | the released layout: SIGNOFF PASS of `signoff/efi_slice_l2.toml` with its release bars, every own check passed then; the own checks corrected since fail it (known issues). The layout built from this commit differs (below) |
+| 1.1 | 80e6976 | `efi_slice` | Release 1.0 with ECO 1, in `build/efi_slice_eco1` | the released layout: SIGNOFF PASS of `signoff/efi_slice_eco1.toml`, every own check passed then; the own checks corrected since fail it (known issues). The layout built from this commit differs (below) |
+| 1.0 | 84e244f | `efi_slice` | L = 1, in `build/efi_slice` | the released layout: SIGNOFF PASS of `signoff/efi_slice.toml`, every own check passed then; the own checks corrected since fail it (known issues). The layout built from this commit differs (below) |
 
 Release 2.2 is built from the source of Release 2.1 with one more RTL patch,
 which holds REVISION and its tie cells and the copies of the core state that the
@@ -196,8 +198,8 @@ register file reads (`ctrl_view`; specification, section Core state read by the
 registers), and one bench patch (`l2_spare/`, specification, section Spare cells
 and metal revision), on the floorplan of Release 2.0, with
 its own stage settings in `flow/settings/l2_spare`, read after those of Release
-2.1, the spare clusters placed with the power grid, and the clock slew stage
-between routing and the routed repair (`flow/clock_slew.tcl`, `CLOCK_SLEW=1`),
+2.1, and the spare clusters placed with the power grid. Every layout takes the
+clock slew stage between routing and the routed repair (`flow/clock_slew.tcl`),
 which measures the routed tree on the sign-off's extraction and strengthens
 every tree net with a pin over 44 ps. The first stage of a metal
 change of it is `metal/revision.tcl` (`make l2s-metal-revision`,
@@ -209,14 +211,36 @@ Release 2.1 is built from the same source with one more RTL patch, the macro
 clock gates, and one bench patch (`l2_power/`, specification, section Drop and
 power recovery), on the floorplan of Release 2.0 read from its floorplan stage,
 with its own stage settings in `flow/settings/l2_power`, read after those of
-Release 2.0. Releases 1.0, 1.1, 2.0 and 2.1 stay signed off as released, with
-the clock slew, insertion and aged setup misses that the corrected own checks
-find on them, and their early handed latency, listed under known issues; they do not take the clock slew stage, and their final DEFs
-rebuilt from commit a04cf98 (1.0 and 1.1 in the clean-clone CI run, 2.0 and
-2.1 in the working tree) are byte for byte the released ones. The release
-run of Release 2.2 built and signed them off again, with final DEFs byte for
-byte those of the release run of Release 2.1 (`fa9d8fb1`, `40b219b6`,
-`d289aed9` and `c44ac98e`).
+Release 2.0.
+
+### Layouts of Releases 1.0 to 2.1 built from this commit
+
+Every layout now takes the clock slew stage between routing and the routed
+repair, and the routed repair counts the port budgets from the register at the
+mean clock arrival on the routed wires, as sign-off does (Release 2.2 keeps
+the budgets of its judged layout). The layouts that this commit builds for
+Releases 1.0 to 2.1 therefore differ from the released ones after routing, and
+were not handed over: no views were written from them. The release commits
+rebuild the released layouts; with the clock slew stage left out
+(`CLOCK_SLEW=`), the routed repair of commit 486a29d rebuilt Release 1.0's
+released final DEF `fa9d8fb1` byte for byte. The figures come from builds in the working tree at commit 73e8dbf (ECO 1 at
+5fd1a5f), at the pinned thread counts (`runs/clock_slew.rst`, sign-off excerpt
+`runs/signoff_clock_slew_all.txt`):
+
+| Figure | Limit | Release 1.0 | ECO 1 (Release 1.1) | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|---|
+| Final DEF | - | `72128033` | `a1deb371` | `aeae3a4b` | `4d8bee3e` |
+| Tree nets strengthened by the clock slew stage, by round | - | 1, 1, 1, then none | Release 1.0's tree | 4, then none | 2, 1 (a clock gate one size up), then none |
+| Worst tree pin slew at SS / TT / FF, the clock port's net apart | 45 ps | 43.82 / 41.21 / 41.16 ps | 43.82 / 41.21 / 41.16 ps | 43.49 / 41.47 / 42.27 ps | 43.74 / 40.93 / 41.07 ps |
+| Clock port slew at SS, with the limits' driver | 45 ps | 44.94 ps | 44.94 ps | 44.95 ps | 44.93 ps |
+| core_clk insertion / skew at SS | 380 ps / 60 ps | 379.7 / 45.2 ps | 379.7 / 45.2 ps | 372.8 / 32.5 ps | 374.6 / 46.2 ps |
+| ctrl_clk insertion at SS | 450 ps | 431.0 ps | 431.0 ps | 428.0 ps | 456.2 ps, over the cap: open |
+| Aged setup at SS, aged hold | every row clean | +6.3 ps, +5.7 ps | +6.3 ps, +5.7 ps | +7.5 ps, +12.9 ps | +8.3 ps, +5.8 ps |
+| Trunk nets on M5 and M6 | every trunk net | 140 of 140 | 140 of 140 | 216 of 216 | 224 of 224 |
+| Mean core_clk arrival against Release 2.0's, measured alike | within 10 ps | - | - | - | -3.0 / -1.8 / -1.2 ps at SS / TT / FF |
+| Own checks | every one passes | PASS | PASS | PASS | all but `clock_latency` |
+| Equivalence to the RTL | proof | EQUIVALENT (`make equiv`) | EQUIVALENT (`make eco1-equiv`) | EQUIVALENT (`make l2-equiv`) | EQUIVALENT (`make l2p-equiv`) |
+| Whole sign-off, `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 groups; setup +6.3 ps, hold +5.7 ps, 191.9 mW | SIGNOFF PASS, 29 groups (the ECO's frozen targets among them: 2 cells added, 5 nets rerouted); setup +6.3 ps, hold +5.7 ps, 191.9 mW | SIGNOFF PASS, 28 groups; setup +7.5 ps, hold +10.0 ps, 225.9 mW | SIGNOFF PASS, 28 groups; setup +3.7 ps, hold +12.0 ps, 180.0 mW |
 
 ### Releases 1.0 and 1.1
 
@@ -238,7 +262,7 @@ except the four-state bench, which CI ran on clean clones of eb2614e and 1555b61
 Release 1.0 layout of that run is byte for byte the one of its own release run
 (`runs/release_1_0.rst`).
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
+| Target | Limit | Release 1.1, released layout | Release 1.0, released layout | Source |
 |---|---|---|---|---|
 | Frame period (bench workload) | 1,024 cycles at L = 1 | 1,024 at L = 1 (512 at L = 2) | the same | sign-off `goals`, bench |
 | Die area, outline | 53,000 um2, about 2:1 at 63% | 52,549 um2, 1.996:1, 63.0% | the same | sign-off `goals`, own `outline` |
@@ -267,20 +291,18 @@ causes and fixes that closed the layout in `runs/signoff_closure.rst`.
 
 ## What is closed and what is open
 
-Releases 1.0, 1.1, 2.0 and 2.1 are signed off as released, and the release run
-of Release 2.2 signed them off again (SIGNOFF PASS with every own check passing,
-final DEFs byte for byte those of Release 2.1's release run). The own checks
-now extract the wires as the sign-off does, with the kit's via resistance. On
-those wires `clock_slew` fails all four on tree pins over the constraints'
-45 ps clock slew limit, which the sign-off's `electrical` check does not judge,
-`clock_latency` fails Releases 1.0 and 1.1 on core_clk insertion and Release
-2.1 on ctrl_clk insertion, and `aged_timing` fails Release 2.1 by 0.8 ps (known
-issues below); `make signoff` therefore ends with own checks failing for them.
-Release 2.2 gave SIGNOFF PASS (28 groups) and passes every own check on the
-layout of commit 7bfd8a3 (final DEF `f508a2a8`), core_clk insertion 372.7 ps
-and every trunk net on M5 and M6 among them; it is not signed off, because that
-sign-off ran in the working tree, not in a clean release run, and its release
-bars were not run.
+The layouts that this commit builds for Releases 1.0 to 2.1 take the clock
+slew stage, and the own check `clock_slew` passes on all four: every tree pin
+is within the constraints' 45 ps clock slew limit in every mode and at every
+corner on the sign-off's wires, a limit that the sign-off's `electrical` check
+does not judge. The whole sign-off of each of their configurations gave SIGNOFF PASS
+(28 groups, and 29 for ECO 1 with its frozen targets), and every own check passes on them but one: Release 2.1's
+`clock_latency` (open, below). Release 2.2 gave SIGNOFF PASS (28 groups) and
+passes every own check on the layout of commit 7bfd8a3 (final DEF
+`f508a2a8`), which this commit rebuilds byte for byte; it is not signed off,
+because that sign-off ran in the working tree, not in a clean release run, and
+its release bars were not run. Releases 1.0 to 2.1 were signed off as
+released; their handed layouts keep the misses under known issues.
 
 Closed: the specification, interface, integration notes and review table; the
 bit-exact model and its vectors; the full-size RTL at L = 1 and 2; the
@@ -296,10 +318,9 @@ core_clk insertion within 380 ps on the sign-off's wires, the core state
 read through copies that change only when ctrl_clk falls (checked by the bench
 at RTL, in the four-state simulator and on the routed netlist with the
 layout's delays), the bound on `rst_n` to the handshake outputs, the metal
-trial and its hand-off views with the spare list, the clock slew at every tree
-pin on the sign-off's wires (the items `efi_slice_l2_spare:electrical:slew/func/SS`,
-`slew/shift/SS` and `slew/capture/SS` of the clean-checkout run of 9126a4e,
-7 pins up to 47.38 ps there) and every trunk net on M5 and M6; the equivalence
+trial and its hand-off views with the spare list, and every trunk net on M5
+and M6; the clock slew at every tree pin on the sign-off's wires, on the
+layouts of every configuration that this commit builds; the equivalence
 proofs of the final netlists (Releases 1.0, 1.1 and 2.2 in CI, 2.0 and 2.1 in
 `make signoff`); the read-back of every hand-off GDS.
 
@@ -308,40 +329,24 @@ Open:
 - Release 2.2's layout of 7bfd8a3 was built and judged in the working tree,
   not in a clean release run of `make signoff`, and its release bars
   (`--release`) were not run.
-- The known issues below, on Releases 1.0 to 2.1.
+- On the layout that this commit builds for Release 2.1, own `clock_latency`
+  fails: ctrl_clk insertion 456.2 ps at SS, over the 450 ps cap, at
+  `u_axil_regs.g_mask[6].word[1]$_SDFF_PP0_/CLK`, as on the released layout
+  (456.1 ps). The clock slew stage strengthens only nets over the slew target,
+  and no ctrl_clk net was. `make signoff` ends with that check failing.
+- The known issues below.
 
-Known issues: clock slew over the constraints' limit on the released layouts.
-The constraints set 45 ps on clock paths (`set_max_transition -clock_path 45`)
-in every mode and at every corner; on the sign-off's wires these items miss it,
-by the names of the clean-checkout run of commit 9126a4e and with the figures
-of the corrected own check `clock_slew` on the released final DEFs (the same
-figures; `runs/clock_slew.rst`). The layouts stay as released, since each was
-handed over under its cell name and a changed layout under that name would bind
-silently in a library; a fix is a new release that takes the clock slew stage.
-
-- `efi_slice:electrical:slew/func/SS`, `slew/shift/SS` and `slew/capture/SS`
-  (Release 1.0): 4 pins over, worst `u_stokes_u_ram_s0_p1_u_macro_clock_buffer/A`
-  49.43 ps, `clkbuf_leaf_256_core_clk/A` 49.32 ps, `clkbuf_leaf_257_core_clk/A`
-  48.11 ps, `u_stokes_u_ram_s0_p0_u_macro_clock_buffer/A` 45.99 ps.
-- `efi_slice_eco1:electrical:slew/func/SS`, `slew/shift/SS` and
-  `slew/capture/SS` (Release 1.1): the same 4 pins and figures.
-- `efi_slice_l2:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
-  `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`, `slew/capture/SS`,
-  `slew/capture/TT` and `slew/capture/FF` (Release 2.0): 1 pin over,
-  `clkbuf_3_0__f__021317_/A`, 47.92 ps at SS, 45.68 ps at TT, 45.75 ps at FF.
-- `efi_slice_l2_power:electrical:slew/func/SS`, `slew/shift/SS`,
-  `slew/capture/SS` (3 pins over: `clkbuf_leaf_1__021362_/A` 50.00 ps,
-  `clkbuf_leaf_0__021362_/A` 49.56 ps, `clkbuf_leaf_2__021362_/A` 48.22 ps),
-  and `slew/func/TT`, `slew/func/FF`, `slew/shift/TT`, `slew/shift/FF`,
-  `slew/capture/TT`, `slew/capture/FF` (2 pins over: 46.38 and 45.87 ps at TT,
-  46.50 and 45.92 ps at FF) (Release 2.1).
-
-Known issues: clock insertion, aged setup and the handed clock latency of the
-released layouts, on the sign-off's wires. The own checks that time the routed
-wires extracted them with every via as a short until commit 76e321b; with the
-kit's via resistance, as the sign-off extracts, they read these figures on the
-released final DEFs (`runs/clock_latency_vias.rst`). The layouts and their
-hand-off views stay as released, for the reason given above.
+Known issues: the layouts of Releases 1.0 to 2.1 as handed over. The
+constraints set 45 ps on clock paths (`set_max_transition -clock_path 45`) in
+every mode and at every corner, and on the sign-off's wires, with the kit's via
+resistance, the released layouts and their hand-off views miss it at these
+pins (own check `clock_slew` on the released final DEFs, `runs/clock_slew.rst`):
+Releases 1.0 and 1.1, 4 pins at SS, worst
+`u_stokes_u_ram_s0_p1_u_macro_clock_buffer/A` at 49.43 ps; Release 2.0, 1 pin
+at every corner, `clkbuf_3_0__f__021317_/A` at 47.92 ps at SS; Release 2.1, 3
+pins at SS, worst `clkbuf_leaf_1__021362_/A` at 50.00 ps, and 2 at TT and FF,
+up to 46.50 ps. The same wires give the released layouts these insertion,
+aged setup and latency figures (`runs/clock_latency_vias.rst`):
 
 - Releases 1.0 and 1.1: core_clk insertion 384.4 ps at SS, over the 380 ps
   cap, at the clock pin of `u_stokes.u_ram_s0_p1.u_macro` (skew 49.9 ps);
@@ -396,6 +401,12 @@ Known weaknesses, not sign-off items:
 - Release 2.2 meets its +5 ps setup goal at SS by an ECO step that takes the
   logic of the paths under 22 ps of the flow's slack to SLVT cells; the flow
   read +18.0 ps on the layout of 7bfd8a3 where sign-off reads +15.3 ps.
+- Release 2.2's routed repair counts the port budgets from the register that
+  the constraints pick before any wire is loaded, so it repairs the port paths
+  against a reference that can lie 10 to 30 ps from the routed mean, where
+  sign-off takes one at the mean. Its judged layout passed the sign-off's slack
+  check (+15.3 ps); every other layout's routed repair reads the budgets again
+  on the routed wires (`flow/port_budgets.tcl`).
 - The flow's routed repair times the layout on the layout tool's own
   extraction, with every via a short, as it did for the released layouts; it
   aims at 8 ps of setup margin, and the sign-off's `slack` judges the result.
@@ -580,7 +591,14 @@ Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout, the
 equivalence proof of its final netlist against its patched RTL. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
-need and calls `make ci`. A clean clone of commit 7bfd8a3 passed `.ci/run` with
+need and calls `make ci`. A clean clone of commit 73e8dbf passed `.ci/run` with
+an empty home folder (the machine's other variables kept) in 75.1 minutes
+(4,504 s), beside the sign-off runs of ECO 1 and Release 2.1, with final DEFs
+byte for byte `72128033` (Release 1.0), `81363e8a` (ECO 1) and `f508a2a8`
+(Release 2.2); the commit after it, 5fd1a5f, changes ECO 1's routing stage, whose
+flow check, proof and benches passed in the working tree (`make eco1-ci`,
+final DEF `a1deb371`), and the ones after that documents and run records. A
+clean clone of commit 7bfd8a3 passed `.ci/run` with
 an empty home folder (the machine's other variables kept) in 47.0 minutes
 (2,817 s), its first ten minutes beside the timed bench at FF, with final DEFs
 byte for byte `fa9d8fb1` (Release 1.0), `40b219b6` (ECO 1) and `f508a2a8`
