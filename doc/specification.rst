@@ -630,14 +630,20 @@ Latest sink, total                  373.1        373          364.2
 =================================== ============ ============ ============
 
 The figures are in ps, taken along the clock path to the latest sink of each
-routed layout at SS without derates, as ``scripts/clock_stages.py`` reports
-them. The stages differ between the two paths (one trunk repeater and five
-branches against three and five). The budget leaves 7 ps under the 380 ps
-limit for the spread between layouts. Every tree buffer that drives a branch of
-over 50 um is a ``BUFx24``, and the builder aims at 30 ps of slew, because the
-extracted M5 branches read up to 15 ps over its estimate. ctrl_clk keeps its 450 ps limit,
-and skew (60 ps) and slew (45 ps) stand unchanged, because the top balances
-every slice to one latency.
+routed layout at SS without derates, as ``scripts/clock_stages.py`` reported
+them on wires extracted with every via a short. The stages differ between the
+two paths (one trunk repeater and five branches against three and five). On
+those wires the budget left 7 ps under the 380 ps limit for the spread between
+layouts. On the wires as the sign-off extracts them, with the kit's via
+resistance, the latest core_clk sinks of the released layouts of Release 1.1 and
+Release 2.0 read 384.4 and 375.2 ps, so the vias take about 11 ps, more than
+that margin, and Release 1.1's released layout is over the limit; the layouts
+that the project now builds for them, with the clock slew stage, read 379.7 and
+372.8 ps. Every tree buffer that drives a branch of over 50 um is a ``BUFx24``,
+and the builder aims at 30 ps of slew, because the extracted M5 branches read up
+to 15 ps over its estimate. ctrl_clk keeps its 450 ps limit, and skew (60 ps)
+and slew (45 ps) stand unchanged, because the top balances every slice to one
+latency.
 
 The power grid is that of Release 1.x, with the straps of M5 and M6 every
 5.4 um and those of M7 to M9 every 8 um under the bump grid. At L = 2 the
@@ -656,15 +662,21 @@ floorplan change. ``make l2p-STAGE`` runs each stage on its source in
 patch (``l2_power/rtl.patch``), and with the settings in
 ``flow/settings/l2_power``, read after those of ``flow/settings/l2``.
 
-A drop-in replacement keeps these exactly as Release 2.0 has them, and the own
-check ``dropin`` compares them with the references in ``doc/handoff``:
+A drop-in replacement keeps these as Release 2.0 has them, and the own check
+``dropin`` compares them with Release 2.0's references:
 
 * the die, 346.41 x 173.61 um, and its core and rows;
 * every pin's edge, layer and position, in the same order;
 * every macro's position and orientation;
-* the mean core_clk arrival at SS, TT and FF, within 10 ps of 346.0, 265.6 and
-  222.6 ps, so that a chip tree balanced to Release 2.0 stays within its skew
+* the mean core_clk arrival at SS, TT and FF, within 10 ps of 356.1, 275.5 and
+  232.9 ps, so that a chip tree balanced to Release 2.0 stays within its skew
   budget.
+
+The die, pins and macros are compared exactly with ``doc/handoff``. The
+arrivals are compared with ``doc/dropin/efi_slice_l2_clock_latency.txt``,
+Release 2.0's own arrivals measured on its release layout on the wires as the
+sign-off extracts them, with the kit's via resistance (``make
+l2-dropin-reference``), and the check measures the replacement the same way.
 
 The floorplan stage therefore reads the die, rows, tracks, pins and macros from
 the floorplan of Release 2.0 (``flow/floorplan_reuse.tcl``) rather than sizing
@@ -759,8 +771,9 @@ Release 2.2 is Release 2.1 with spare cells and a revision field that a metal
 change can set, so that a late fix costs metal masks only and software can tell
 every revision apart. It is a drop-in replacement for Release 2.1 under the same
 rules: the die, pins and macros of Releases 2.0 and 2.1, and a mean core_clk
-arrival within 10 ps of Release 2.0's at SS, TT and FF (346.0, 265.6 and
-222.6 ps), the point that the chip's tree is balanced to. ``make l2s-STAGE``
+arrival within 10 ps of Release 2.0's at SS, TT and FF (356.1, 275.5 and
+232.9 ps, on the wires as the sign-off extracts them), the point that the
+chip's tree is balanced to. ``make l2s-STAGE``
 runs each stage on its source in ``build/efi_slice_l2_spare/src``, which is that
 of Release 2.1 with one more patch (``l2_spare/rtl.patch``), and with the
 settings in ``flow/settings/l2_spare``, read after those of Release 2.1.

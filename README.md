@@ -333,7 +333,8 @@ Open:
   fails: ctrl_clk insertion 456.2 ps at SS, over the 450 ps cap, at
   `u_axil_regs.g_mask[6].word[1]$_SDFF_PP0_/CLK`, as on the released layout
   (456.1 ps). The clock slew stage strengthens only nets over the slew target,
-  and no ctrl_clk net was. `make signoff` ends with that check failing.
+  and no ctrl_clk net was. `make signoff` ends with that check failing; the
+  miss stands in `signoff/pending` under `clock_latency`.
 - The known issues below.
 
 Known issues: the layouts of Releases 1.0 to 2.1 as handed over. The
@@ -633,8 +634,10 @@ Required tools:
   which include the locked limits of the same names (the last three also a
   power window from `signoff/windows`), with the metal trial's
   `signoff/efi_slice_l2_spare_metal.toml`, and open items stand in
-  `signoff/pending` (empty now). Its `electrical` check (version 1.6d) judges
-  the constraints' 75 ps data slew limit but not their 45 ps clock-path limit;
+  `signoff/pending`, a row each with its figure (one row now: own
+  `clock_latency` on Release 2.1, under Open above). Its `electrical` check
+  (version 1.6d) judges the constraints' 75 ps data slew limit but not their
+  45 ps clock-path limit;
   the own check `clock_slew`, on the sign-off's extraction, stands in for that
   limit, and `clock_latency` for the insertion caps, which its `clocks` check
   does not judge.
