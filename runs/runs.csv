@@ -117,3 +117,4 @@ signoff,l2p-slew,signoff,0.003736,0,0.012006,,0,60140,,"Release 2.1 at 73e8dbf (
 ci,ci-clean-73e8dbf,ci,,,,,,,,"clean clone of 73e8dbf: .ci/run with an empty HOME (the machine's other variables kept) passed in 4504 s beside the sign-off runs of ECO 1 and Release 2.1; final DEFs 72128033 (1.0), 81363e8a (ECO 1) and f508a2a8 (2.2) byte for byte those of the working tree"
 signoff,eco1-slew,signoff,0.006344,0,0.0057,,0,52549,,"ECO 1 at 5fd1a5f on Release 1.0's layout of 73e8dbf (DEF a1deb371): ECO routing repairs only below the routed repair's own slack and holds the 10531 nets near the touched pins; SIGNOFF PASS 29 groups --record (goals: 2 cells added, 5 nets rerouted), 191.9 mW; own checks PASS, aged setup +6.3 ps; make eco1-ci passed (flow check, proof, benches at both sizes, four-state)"
 ci,ci-clean-523d9c6,ci,,,,,,,,"clean clone of 523d9c6: .ci/run with an empty HOME (the machine's other variables kept) passed in 3342 s on an otherwise idle machine; final DEFs 72128033 (1.0), a1deb371 (ECO 1) and f508a2a8 (2.2) byte for byte those of the working tree"
+ci,ci-clean-4603c43,ci,,,,,,,,"clean clone of 4603c43 (specification figures on the sign-off's wires, clock_latency row on the pending list): .ci/run with an empty HOME (the machine's other variables kept) passed in 4811 s on an otherwise idle machine (a new machine, slower than the one of 523d9c6); final DEFs 72128033 (1.0), a1deb371 (ECO 1) and f508a2a8 (2.2) byte for byte; check_flow read 0 pending rows for efi_slice"

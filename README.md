@@ -592,7 +592,11 @@ Release 2.0 that it takes its floorplan from, with its floorplan, router and
 slack checks, the sign-off command's early check on its placed layout, the
 equivalence proof of its final netlist against its patched RTL. The layouts and proofs of
 Releases 2.0 and 2.1 are left to `make signoff`. `.ci/run` installs what these
-need and calls `make ci`. A clean clone of commit 523d9c6 passed `.ci/run` with
+need and calls `make ci`. A clean clone of commit 4603c43 passed `.ci/run` with
+an empty home folder (the machine's other variables kept) in 80.2 minutes
+(4,811 s) on an otherwise idle but slower machine, with the same final DEFs
+as below; the commits after it change run records and the README. A clean
+clone of commit 523d9c6 passed `.ci/run` with
 an empty home folder (the machine's other variables kept) in 55.7 minutes
 (3,342 s) on an otherwise idle machine, with final DEFs byte for byte
 `72128033` (Release 1.0), `a1deb371` (ECO 1) and `f508a2a8` (Release 2.2);
